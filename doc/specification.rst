@@ -1,0 +1,574 @@
+===========================
+Langeland-PCP specification
+===========================
+
+1 Design
+========
+
+Langeland-PCP is the spectral count preprocessor of a photon-counting CT
+detector-module ASIC in IHP SG13G2. There is one ASIC on each of the 96
+detector modules of the arc. The block receives the four threshold counts of
+each pixel of one 64 x 32-pixel CdTe tile from the counter-link deserializer,
+in raster order. It corrects the counts for pile-up and charge sharing,
+normalizes them by per-pixel gain, takes the negative logarithm, subtracts the
+air scan and sends four 16-bit line integrals per pixel to the module's link
+framer.
+
+A pixel is processed in a slot of three cycles, so a view of 2,048 pixels
+takes 6,144 cycles. The 18,000 views/s protocol therefore needs
+18,000 x 6,144 = 110.6 MHz, and the base revision runs at 115 MHz at the slow
+corner (1.08 V, 125 C), a margin of 4.0 %. The second revision reaches
+120 MHz by timing ECO for the 4,800-view protocol, whose 19,200 views/s need
+118.0 MHz (1.7 % margin).
+
+The block is one level, ``pcp``, with top module ``pcp_top``. It is
+implemented flat, because about 32,000 cells and 11 SRAM macros do not call
+for a partition. Eight 512x64 macros hold the calibration and three 64x64
+macros form the line buffer of the charge-sharing window. Everything seen at
+the ports and registers is defined in "Langeland-PCP interface", which is
+normative for the formats, the arithmetic and the access rules.
+
+2 Interfaces
+============
+
+The ports fall into the six interfaces listed below.
+
+=====================  =====================================================  ===========
+Interface              Ports                                                  Clock
+=====================  =====================================================  ===========
+Core clock and reset   ``clk``, ``rst_n``                                     clk
+Counts input           ``cnt_valid``, ``cnt_ready``, ``cnt_sof``,             clk
+                       ``cnt_data[47:0]``
+Line-integral output   ``li_valid``, ``li_ready``, ``li_sof``,                clk
+                       ``li_data[63:0]``
+AXI4-Lite slave        ``s_axi_aclk``, ``s_axi_aresetn``, ``s_axi_aw*``,      clk_axi
+                       ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``,
+                       ``s_axi_r*`` (16-bit address, 32-bit data)
+Interrupt              ``irq`` (level, active high)                           clk_axi
+Scan                   ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,          tester
+                       ``scan_out[7:0]``
+=====================  =====================================================  ===========
+
+Counts enter on the west edge and line integrals leave on the east edge. The
+AXI4-Lite port, the interrupt, both clocks, both resets and the scan ports are
+on the north edge. Each stream carries one pixel per beat. The external delays
+of the interfaces are given in "Langeland-PCP integration notes", section 4.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The core clock ``clk`` has a period of 8.696 ns (115 MHz) in the base revision
+and 8.333 ns (120 MHz) in the ECO revision. The AXI4-Lite clock ``clk_axi``
+enters on ``s_axi_aclk`` at half that frequency. It is derived outside the
+block from the same source, and each of its rising edges coincides with a
+rising edge of ``clk`` at the block's pins. The crossings between the two
+domains are therefore synchronous and timed, with no synchronizer. A request or
+reply crosses as a toggle or a stretched pulse held in a register of one
+domain and read directly by the other. The SDC declares ``clk_axi`` as a
+generated clock of ``clk`` divided by two on ``s_axi_aclk``. The two clock
+trees are balanced to each other, because the crossing paths are timed with
+their insertion delays.
+
+Setup uncertainty is 3 % of the period and hold uncertainty is 50 ps, with
+5 % OCV derates early and late. The chip may deliver the two clocks with up
+to 150 ps of skew between the block's pins, so the SDC adds 150 ps to the
+setup and hold uncertainty of the paths between ``clk`` and ``clk_axi``, in
+both directions. The setup uncertainty of a crossing path is taken from the
+capturing clock. A crossing path is timed over one ``clk`` period, because the
+rising edges of ``clk_axi`` fall on every second edge of ``clk``. The
+resulting values are listed below.
+
+=====================  =================  ========================  =========
+Clock or path          Period (ns)        Setup uncertainty (ns)    Hold (ns)
+                       115 / 120 MHz      115 / 120 MHz
+=====================  =================  ========================  =========
+clk                    8.696 / 8.333      0.261 / 0.250             0.050
+clk_axi                17.391 / 16.667    0.522 / 0.500             0.050
+clk to clk_axi         8.696 / 8.333      0.672 / 0.650             0.200
+clk_axi to clk         8.696 / 8.333      0.411 / 0.400             0.200
+shift mode             40.0               1.200                     0.050
+=====================  =================  ========================  =========
+
+3.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``s_axi_aresetn`` the ``clk_axi``
+domain. Each domain has a two-flop synchronizer (``pcp_reset_sync``).
+In functional mode the first flop samples the port as data and has no
+asynchronous clear, so the internal reset asserts and releases at the second
+rising edge of the domain clock after the port changes. A reset edge therefore
+does not reach a macro pin or a crossing register in the middle of a cycle. In
+scan mode a multiplexer after the synchronizer, selected by ``scan_mode``,
+passes the port directly. Each port must be held low for at least four cycles
+of its clock.
+
+Most registers have an asynchronous active-low clear driven by the
+synchronized reset. Two groups reset synchronously instead: the registers that
+drive the SRAM macro pins (``A_MEN``, ``A_WEN``, ``A_REN``, address, data and
+bit mask) and the registers that carry requests and replies between ``clk``
+and ``clk_axi``. Their clock gates are open during reset, so a reset leaves no
+macro or crossing with a partly cleared request. Datapath registers that a
+valid bit qualifies have no reset.
+
+A reset of one domain alone has the effects listed below. The outcomes at the
+ports are given with the other cases where requests meet in "Langeland-PCP
+interface", section 8.4.
+
+======================  ============================================  ==========================================
+Item                    ``rst_n`` alone                               ``s_axi_aresetn`` alone
+======================  ============================================  ==========================================
+Pipeline                Empties with no further output. The slot      Unaffected.
+                        grid, the context counter and the line
+                        buffer's row pointer restart.
+Stream handshakes       ``cnt_ready`` and ``li_valid`` are low while  Unaffected.
+                        the ``clk`` domain is in reset.
+Register bank           Reset values (``RUN`` = 0, coefficients the   Unaffected.
+                        identity, counters, sticky bits and
+                        ``IRQ_EN`` 0).
+SRAM contents           Kept.                                         Kept.
+AXI front end           Holds ``AWREADY``, ``WREADY`` and             Returns to idle. ``irq`` is low during
+                        ``ARREADY`` low while the ``clk`` domain      the reset.
+                        is in reset.
+Transaction in flight   Answered with SLVERR (``RDATA`` = 0) once     Gets no response. A write in it may or
+                        the front end sees the ``clk`` domain in      may not take effect. A reply that arrives
+                        reset. A late reply for it is discarded.      later for it is discarded.
+                        A CAL or AIR write answered so may or may
+                        not have changed the addressed word.
+======================  ============================================  ==========================================
+
+3.3 Modes
+---------
+
+The block has two modes, and the SDC files are arranged by them.
+
+=======  =============  ===========  ==================================================
+Mode     ``scan_mode``  ``scan_en``  Clocks
+=======  =============  ===========  ==================================================
+func     0              0            ``clk`` at 115 or 120 MHz, ``clk_axi`` at half
+shift    1              1            ``clk`` and ``s_axi_aclk`` driven by one 25 MHz
+                                     tester clock (40 ns)
+=======  =============  ===========  ==================================================
+
+4 Data path
+===========
+
+The data path is a chain of units that act in pixel slots. The units are
+listed below by instance and module.
+
+==============  ==================  ==========================================================
+Instance        Module              Function
+==============  ==================  ==========================================================
+``u_slot``      ``pcp_slot``        Slot grid, contexts, credits, fill decision
+``u_input``     ``pcp_input``       Input register, pixel counter, view framing, ``RUN`` hold
+``u_cal``       ``pcp_cal``         Calibration store, four banks of a CAL and an AIR macro
+``u_pileup``    ``pcp_pileup``      Pile-up engine, three-pass loop with three contexts
+``u_window``    ``pcp_window``      Rotating line buffer, 3 x 3 window, zero rule, drain
+``u_lane[i]``   ``pcp_lane``        Arithmetic lanes, one bin of one centre per cycle
+``u_output``    ``pcp_output``      Bin collection, result FIFO, ``li_*`` port
+``u_regs``      ``pcp_regs``        Register bank in the ``clk`` domain
+``u_axi``       ``pcp_axi``         AXI4-Lite front end in the ``clk_axi`` domain
+==============  ==================  ==========================================================
+
+The SRAMs, the clock gates and the reset synchronizers sit behind the wrappers
+``pcp_sram_512x64``, ``pcp_sram_64x64``, ``pcp_clock_gate`` and
+``pcp_reset_sync``.
+
+4.1 Slot grid
+-------------
+
+``u_slot`` runs a phase counter (0, 1, 2) that is free-running from the
+release of the ``clk``-domain reset, and a slot counter modulo 3 that counts
+each grid slot, filled or empty. The slot counter gives the context of the
+slot (``ctx`` = g mod 3 for grid slot g). A slot starts in phase 0. It is filled
+when the input register holds a beat that may start, or when a drain step is
+due, and, if the step yields a result, a credit is available. A beat that
+arrives within a slot waits in the input register for the next phase 0, so a
+late beat cannot start a slot off the grid. An empty slot moves nothing.
+
+Each unit acts in fixed phases of the grid. All latencies are therefore fixed,
+and the SRAM access pattern is the same in all slots.
+
+4.2 Input unit
+--------------
+
+``u_input`` holds one beat and counts the column (6 bits) and the row (5 bits)
+of the pixel, which gives the pixel index p = 64y + x. A view starts with its
+first beat and ends at its 2,048th pixel, at a beat with ``cnt_sof`` that
+arrives early, or by ``CTRL.FLUSH``. The last two cases give a short view. A
+short view is not padded. It yields one result per accepted pixel, and the
+pixels it lacks count as zero neighbours. A first beat without ``cnt_sof`` is
+still pixel 0 and is counted as a framing error. The framing rules are given
+in full in "Langeland-PCP interface", section 6.
+
+After a short view, the first beat of the next view waits in the input
+register until the short view's drain has finished, at most 65 slots. The
+drain of a short view can still read all three line buffers, and the next
+view's row 0 would overwrite one of them. ``cnt_ready`` is low while the beat
+waits.
+
+With ``RUN`` = 0, beats are accepted only while a view is open, so the open
+view can complete. A beat with ``cnt_sof`` that arrives then ends the view
+and is held in the input register, without starting its view, until ``RUN`` is
+set.
+
+4.3 Calibration store
+---------------------
+
+``u_cal`` holds four banks by pixel quarter (bank = p[10:9], word = p[8:0]).
+Each bank contains a CAL macro, which holds the dead time and the four bin
+gains of each pixel, and an AIR macro, which holds the four air-scan values.
+Both are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros behind ``pcp_sram_512x64``.
+
+The store has three ports. The dead-time port reads the dead time of the
+incoming pixel. The gains port reads the gains and air values of the centre
+that the lanes process, which is 65 pixels behind and mostly in the same bank.
+The two reads of a bank's CAL macro are therefore placed in two different fixed
+phases of the slot. The other macros are accessed at most once per slot, and
+no macro more than once per cycle. The host port carries AXI4-Lite accesses
+from ``u_regs`` and is used only while ``RUN`` = 0 and ``BUSY`` = 0, so it
+does not meet a pipeline read. Host writes honour the byte strobes through the
+macro's bit mask.
+
+Read data are registered at the macro pins with no logic in between (512
+capture flip-flops), and the bank multiplexers follow these registers.
+``A_MEN`` is high only in the cycle of an access and only for the addressed
+macro. ``A_DLY`` is tied high and the BIST inputs are inactive.
+
+4.4 Pile-up engine
+------------------
+
+``u_pileup`` solves the paralyzable dead-time model, m = n exp(-n tau), for
+the true count n by fixed-point iteration of n = m exp(n tau). The measured
+count m is the sum of the four bins (14 bits), and n starts at m. Each pass
+computes x = n tau (16 x 10 multiply), e = exp(x) by a 32-segment
+piecewise-linear table with a 10 x 10 interpolation multiply, and n = m e
+(14 x 14 multiply). After the third pass each bin is scaled by the last e,
+which equals n / m. The exact arithmetic is defined in "Langeland-PCP
+interface", section 5.1. A pass whose product n tau reaches 2^25 (x = 1.0) is
+beyond the table. It takes the table's last value and counts a saturation
+event.
+
+The pass is a loop of three register stages of one cycle each, and the loop
+holds three pixel contexts. The pixel of grid slot g takes context g mod 3,
+which is at the loop's entry in phase g mod 3. The pixel enters there, makes
+its three passes in nine cycles and leaves through a realignment delay of
+2 - (g mod 3) cycles. A pixel therefore leaves the engine a fixed number
+of cycles after its slot started, and its context is free again for slot
+g + 3. The loop depth stays at three, because the three contexts match the
+three-cycle slot.
+
+The logic of one pass is about 18 ns at 120 MHz. Three stages of 6.9 ns give
+20.7 ns, which leaves 2.7 ns for an uneven split. Stage boundaries fall inside
+the multipliers where needed, in carry-save form.
+
+4.5 Window
+----------
+
+``u_window`` builds the 3 x 3 neighbourhood of each centre from a rotating
+three-row line buffer, in the manner of the rotating line buffer of "Design of
+a hardware acceleration engine for image binarization", section 3.1. The line
+buffer uses three ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macros behind
+``pcp_sram_64x64``. A word holds the four 14-bit corrected counts of one pixel
+(56 of its 64 bits).
+
+A row pointer modulo 3 advances at each row and runs on across views. Only
+``rst_n`` clears it. The corrected counts of pixel (x, y) are written to the
+pointer's buffer at address x, while the two other buffers, which hold rows
+y - 1 and y - 2, are read at address x. Each macro is therefore accessed once
+per slot. The window holds three columns of three rows, and a centre leaves
+65 pixels (one row and one column) behind the pixel that completes its
+window. The slot of pixel p yields the centre p - 65 in raster order.
+
+Neighbours off the sensor (row -1, row 32, column -1 and column 64) count as
+zero, and so do the pixels that a short view lacks. The rule is taken from the
+pixel counter and not from the buffer index, so stale buffer contents from an
+earlier view or from before a reset cannot reach a result. Edges are not
+replicated, unlike the method of "Design of a hardware acceleration engine for
+image binarization", section 1.2. For each bin the window forms the centre
+value C (14 bits), the sum E of the four edge neighbours (16 bits) and the sum
+K of the four corner neighbours (16 bits).
+
+Because a view has 32 rows, the pointer moves on by 32 mod 3 = 2 per view, and
+the next view's row 0 goes to the buffer of the previous view's row 29. The
+last 65 centres of a view, (63, 30) and row 31, leave in drain steps. When the
+next view follows at once, these steps share the slots of its row 0 and of
+pixel (0, 1), which yield no result themselves. The drain then reads the
+buffers of rows 30 and 31 while row 0 writes the third, so a full view costs
+2,048 slots in steady state. When no beat follows, the drain steps take empty
+slots.
+
+4.6 Lanes
+---------
+
+``LANES`` arithmetic lanes (parameter of ``pcp_top``, 2 to 4, default 2)
+process one bin of one centre per cycle, fully pipelined. For output bin b a
+lane forms the weighted sum of C, E and K over the four input bins with twelve
+signed 12-bit coefficients, clamps a negative sum to zero, multiplies by
+gain[b] (20 x 12 bits), takes the natural logarithm by leading-one
+normalization, a 32-entry table and a 10 x 10 interpolation, and subtracts it
+from air[b]. The result is clamped to 16 bits. The 48 coefficients are the
+identity after reset.
+
+With two lanes, bins 0 and 1 enter in phase 0 and bins 2 and 3 in phase 1,
+so two lanes fill the three-cycle slot. More lanes shorten the latency but not
+the slot. The lanes move the size of the block most. ``LANES`` is set after
+the first synthesis to the value whose cell count comes nearest 32,000, and
+the record of that synthesis run gives the value.
+
+4.7 Output unit and credits
+---------------------------
+
+``u_output`` collects the four bins of a centre into ``li_data``, holds the
+results in the result FIFO and drives the ``li_*`` port. ``u_slot`` keeps a
+credit counter that starts at the FIFO depth D after reset. A slot that will
+yield a result takes a credit at its start, and a result taken on ``li``
+returns one. The pixels of row 0 and pixel (0, 1) complete no window, so
+their slots take no credit unless a drain step shares them. The first view
+after reset therefore cannot deadlock on credits.
+
+With ``li_ready`` high, a credit is held from the slot start until its result
+is taken, L cycles later, and it can be used again one cycle after that.
+Slots start every three cycles, so D = ceil((L + 1) / 3) credits carry one
+result per slot and a full stream does not wait on credits. The estimate of 8
+to 10 entries corresponds to L between 21 and 29 cycles. L and D are set
+by the RTL and given at RTL freeze in "Langeland-PCP interface", section 3.3.
+With ``li_ready`` low, the FIFO fills, the credits run out, slots stay empty
+and ``cnt_ready`` falls. No result is lost or duplicated.
+
+5 Clock gating and idle power
+=============================
+
+Standard-cell idle power must be at most 15 % of full load, because the
+module's heat drifts the gain of the CdTe sensor and the gantry idles for
+minutes between scans. Full load is continuous views of pseudo-random counts
+with ``li_ready`` high. Idle is ``RUN`` = 1 with the clock running, no beats
+and the pipeline drained. Both are windows of the testbench run
+``+test=workload``, and the power check is run once for each window. The two
+figures are recorded from those checks and are not yet available.
+
+Three levels of gating reach the target:
+
+1. One gate per unit (``u_pileup``, ``u_window``, each lane and ``u_output``),
+   open only while the unit holds a pixel in flight, or during reset where
+   synchronous-reset registers sit behind it. One gate per calibration bank for
+   its address, data and capture registers, placed in the middle of the bank's
+   channel and open for the bank's pipeline reads and host accesses.
+2. Register-level gating from the slot-phase enables, which synthesis infers.
+3. ``A_MEN`` low except in the cycle of an access, and only for the addressed
+   macro.
+
+The designed gates use ``pcp_clock_gate`` around ``sg13g2_slgcp_1``. Its drive
+is 1, so a buffer follows it where the load is large. The capture registers of
+a bank pass one gate level only, which keeps their clock within the insertion
+delay limit (section 8.4). In idle, only the slot grid, the input unit's
+control, the register bank, the AXI4-Lite front end and the clock tree up to
+the gates still toggle.
+
+6 Test
+======
+
+The design has full scan. All flip-flops are scan flip-flops in eight balanced
+chains, which do not cross a clock domain and never end on the first stage of
+a synchronizer. ``scan_en`` is the test enable of every clock gate, so gated
+registers shift. The RTL leaves ``scan_in`` unused and ties ``scan_out`` low,
+and the scan insertion connects both to the chains. In shift mode both clocks
+are one 25 MHz tester clock and the reset ports drive the internal resets
+directly.
+
+A script of the project simulates the scan shift through all chains. A short
+four-state simulation checks that no control output is unknown after reset.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of 1.5:1, sized from 52 % starting utilization
+(standard-cell and macro area after synthesis, over the core area). The areas
+that size it are listed below.
+
+============================  =========  =====================  ============
+Item                          Count      Size (um)              Area (mm2)
+============================  =========  =====================  ============
+512x64 macro                  8          784.48 x 191.34        1.201
+64x64 macro                   3          784.48 x 64.36         0.151
+Standard cells (estimate)     33,200                            0.65
+Total                                                           2.00
+============================  =========  =====================  ============
+
+The core area is 2.00 / 0.52 = 3.85 mm2. At 1.5:1 that is
+sqrt(1.5 x 3.85) = 2.40 mm by 1.60 mm. A bank stack (two macros and a
+100 um channel) is 2 x 191.34 + 100 = 483 um high, so the two stacks leave a
+band of 1,600 - 966 = 634 um for the pipeline. The line-buffer stack needs
+193 um of macro height plus the window channel, which fits in the band. The
+openings between the banks are 2,400 - 2 x 784.48 = 831 um wide.
+
+The final width and height are fixed at RTL freeze from the cell area of the
+synthesis at freeze, and they are entered here at that point.
+
+7.2 Placement
+-------------
+
+The placement is shown below, with north at the top.
+
+.. code-block:: text
+
+         north: s_axi_*, irq, clk, s_axi_aclk, rst_n, s_axi_aresetn, scan_*
+      +------------------------------------------------------------------------+
+      | CAL0  R0, pins S       | AXI front end,       | CAL1  R0, pins S       |
+      |   bank 0 channel, gate | register bank,       |   bank 1 channel, gate |
+      | AIR0  MX, pins N       | bank 0/1 mux         | AIR1  MX, pins N       |
+      |------------------------+                      +------------------------|
+      |                         LB0  R0, pins S                                |
+    W | cnt_* > u_input         window channel         lanes > u_output > li_* | E
+      |         u_pileup        LB1  MX, pins N                                |
+      |                         LB2  R0, pins S                                |
+      |------------------------+                      +------------------------|
+      | AIR2  R0, pins S       | bank 2/3 mux,        | AIR3  R0, pins S       |
+      |   bank 2 channel, gate | lanes                |   bank 3 channel, gate |
+      | CAL2  MX, pins N       |                      | CAL3  MX, pins N       |
+      +------------------------------------------------------------------------+
+                    south: no pins
+
+Each bank's CAL and AIR macros face each other across a channel of about
+100 um that holds the bank's address, data and read-capture registers and the
+bank's clock gate in its middle. The CAL macro is flush with the north or
+south core edge. The channels open towards the central openings, which hold
+the bank multiplexers. The band between the banks carries the pipeline from
+west to east. The three line-buffer macros stand in the middle of the band as
+a stack. Two of them face each other across a channel that holds the window
+registers, and the third stands back to back with one of them and faces the
+band.
+
+Macro pins face the logic that uses them, and no signal crosses a macro,
+because Metal1 to Metal4 are blocked over the macros and Metal5 carries the
+macro straps. Signals route on Metal1 to Metal5.
+
+7.3 Power grid
+--------------
+
+The grid has Metal1 followpins, vertical TopMetal1 and horizontal TopMetal2
+straps, and a ring on TopMetal1 and TopMetal2. Over each macro, horizontal
+Metal5 straps join the macro's Metal4 supply pins to TopMetal1 (``VDD!`` and
+``VDDARRAY!`` to VDD, ``VSS!`` to VSS). The block's supply pins are on
+TopMetal2. Static IR drop must be at most 3 % per rail, with the supply fed
+where the chip grid meets those pins.
+
+8 Budgets
+=========
+
+Timing is designed for 120 MHz from the first synthesis, so that the ECO only
+resizes and buffers.
+
+8.1 Logic per stage
+-------------------
+
+At the slow corner a single-cycle stage at 120 MHz has 8.333 ns, less the
+0.250 ns setup uncertainty and the 0.34 ns setup of the scan flip-flop. Divided
+by the 5 % late derate this leaves 7.374 ns, and the flip-flop's clock-to-output
+of 0.375 ns leaves 7.0 ns at zero slack. The logic budget is set to 6.9 ns per
+stage, which keeps 0.1 ns for local clock skew and wire.
+
+The base flow repairs setup to a margin of at least 0.36 ns, the difference
+between the two periods (8.696 - 8.333 = 0.363 ns, of which the smaller
+uncertainty at 120 MHz returns 0.011 ns). A register path that closes with this
+margin at 115 MHz therefore holds at 120 MHz, and the ECO stays within its 5 %
+of cells. A port budget is a share of the period, so a port path needs only
+its internal share of the 0.363 ns.
+
+The crossings between ``clk`` and ``clk_axi`` carry up to 0.40 ns more setup
+uncertainty than a ``clk`` path (section 3.1). They are plain
+register-to-register paths with little logic, so the allowance costs no
+stage.
+
+8.2 SRAM reads
+--------------
+
+The 512x64 macro's clock-to-output is 6.4 ns at the slow corner and the 64x64
+macro's is 5.2 ns. With the 7.374 ns of section 8.1, 0.97 ns is left for the
+wire from a 512x64 macro to its capture register and 2.17 ns for a 64x64
+macro. The read data are therefore captured at the pins, by registers whose
+clock is not earlier than the macro's, and the bank multiplexers follow the
+capture registers.
+
+8.3 SRAM hold
+-------------
+
+Hold into the macros' inputs is 0.85 to 1.0 ns at the slow corner. The launch
+registers of the address, data, bit-mask and control pins sit on a clock
+branch no earlier than the macro's, and the remaining hold is repaired with
+delay cells. A 512x64 macro has 140 timed inputs (9 address, 64 data, 64 bit
+mask, 3 control) and a 64x64 macro has 137, so the eleven macros have 1,531.
+About 1,300 delay cells are expected, and the routed run gives the count.
+
+8.4 Clock insertion delay
+-------------------------
+
+The specification's limit on clock insertion delay is 3.0 ns at every sink,
+SRAM clock pins included. The farthest sinks are the capture registers at the
+channel ends, about 2.5 mm of wire from the clock pin. Two gate levels and a
+buffer after the drive-1 gate give 2.8 to 3.2 ns there with derate, so these
+registers pass one gate level only, the bank gate in the middle of the
+channel, and the tree's branches are budgeted so that the channel ends meet
+3.0 ns. The project's insertion-delay script measures all sinks at all corners
+from the first clock tree on.
+
+8.5 Cells
+---------
+
+The cell estimate by unit is listed below. The specification's ceiling is
+64,000 cells, twice the planned 32,000. The synthesis run gives the counts.
+
+=================================================  ==========
+Unit                                               Cells
+=================================================  ==========
+Lanes (two)                                        22,000
+Pile-up engine                                     3,500
+Window                                             2,500
+Calibration store (512 capture flip-flops)         2,000
+Register bank and AXI4-Lite front end              1,500
+Result FIFO                                        700
+Slot grid, input and output units                  1,000
+Total                                              33,200
+=================================================  ==========
+
+8.6 Figures from runs
+---------------------
+
+The figures below come from runs that are still to be made, and each is
+entered when its run has been made.
+
+=========================================  ===========================================================
+Figure                                     Run that gives it
+=========================================  ===========================================================
+``LANES`` and cells by unit                First synthesis
+Outline width and height                   Synthesis at RTL freeze
+Latency L and FIFO depth D                 RTL at freeze, measured by ``+test=workload``
+Cycles per view (``bench_view_cycles``)    ``+test=workload``
+Idle and full-load power                   Power check of the two windows of ``+test=workload``
+WNS, TNS and hold at both frequencies      Placed and routed timing runs
+Hold delay cells                           Routed run
+Insertion delay                            Insertion-delay script on the clock tree
+Static IR drop                             Sign-off
+=========================================  ===========================================================
+
+9 ECO revision
+==============
+
+After the base signs off at 115 MHz, timing ECO rounds on its routed database
+raise ``clk`` to 120 MHz and ``clk_axi`` to 60 MHz, with no RTL change. Macros,
+pins, the power grid and the clock gates stay where they are, and at most 5 %
+of the standard cells are resized, moved or added (about 1,660 of the
+estimated 33,200). Each round is proved equivalent to the frozen RTL and
+signed off at 120 MHz with all other targets held, under a separate sign-off
+configuration with the same limits. The record of each round gives
+its WNS, TNS and idle power.
+
+Register paths already hold at 120 MHz through the base's repair margin
+(section 8.1). The rounds therefore deal with the port paths, whose budgets
+shrink with the period, the SRAM capture paths, whose margin falls from
+1.31 ns to 0.97 ns, and hold at the fast corner after resizing.
