@@ -1,0 +1,9 @@
+# ==============================================================================
+# pcp_flow.sdc: layout constraints of pcp_top, scan inputs free
+# ==============================================================================
+
+# Sign-off holds scan_en and scan_mode by case analysis in each mode. The
+# layout leaves both free, so that shift paths are repaired for hold together
+# with functional ones.
+set scan_free 1
+source constraints/pcp_func.sdc

@@ -1,0 +1,49 @@
+# ==============================================================================
+# pdn.tcl: power grid of pcp_top
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+# The SRAMs' periphery (VDD!) and array (VDDARRAY!) share the block's VDD
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# Metal1 rails under the cells, TopMetal1 and TopMetal2 straps, a ring on both
+# top metals, and the block's supply pins on TopMetal2
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 -core_offsets 4.5
+
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins                  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.20 -pitch 75.60 -offset 13.60 -extend_to_core_ring
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ------------------------------------------------------------------------------
+# Macro grid
+# ------------------------------------------------------------------------------
+
+# The SRAMs' supply pins run upright on Metal4 over their whole height, and the
+# core grid reaches none of them. Metal5 straps across each macro join the
+# pins to the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} \
+    -voltage_domains CORE -grid_over_boundary
+
+add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -spacing 3.00 -pitch 10.00 -offset 2.00
+
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
