@@ -54,7 +54,7 @@ waits for it. A short view gives one result per accepted pixel and is not
 padded.
 
 The deserializer must hold its beats while ``cnt_ready`` is low. This happens
-for at most 65 slots (195 cycles) after a short view, while ``li_ready`` is
+for at most 66 slots (198 cycles) after a short view, while ``li_ready`` is
 low long enough to fill the result FIFO, while ``RUN`` = 0 with no view open,
 and while the ``clk`` domain is in reset.
 

@@ -99,9 +99,9 @@ Slot                                         3 cycles
 Results per accepted pixel                   1
 Lag of a centre behind the pixel whose       65 pixels
 slot yields it
-Latency, slot start to ``li_valid``          Given at RTL freeze
-Result FIFO depth                            Given at RTL freeze
-``cnt_ready`` low after a short view ends    At most 65 slots (195 cycles)
+Latency, slot start to ``li_valid``          31 cycles (``LANES`` = 2 or 3), 30 (``LANES`` = 4)
+Result FIFO depth                            11 results
+``cnt_ready`` low after a short view ends    At most 66 slots (198 cycles)
 ===========================================  ===============================================
 
 3.4 Clocks and resets at the ports
@@ -322,8 +322,10 @@ cycles). Its last 65 centres leave in the slots of the next view's row 0 and
 of pixel (0, 1).
 
 After a short view, the first beat of the next view starts only when the short
-view's drain has finished, at most 65 slots after the short view ended. In
-case b this is the beat that ended the short view. It is accepted and waits in
+view's drain has finished. The drain takes at most 65 slots, and the waiting
+beat starts in the slot after it, so ``cnt_ready`` is low for at most 66 slots
+(198 cycles) after the short view ended. In case b this is the beat that ended
+the short view. It is accepted and waits in
 the input register, and ``cnt_ready`` is low while it waits.
 
 6.4 RUN and the input
@@ -502,7 +504,7 @@ Case                                            Outcome
 First beat of a view without ``cnt_sof``        Taken as pixel 0. ``FRAME_ERR_COUNT`` increments, ``STATUS.FRAME``
                                                 is set. ``li_sof`` marks its result.
 ``cnt_sof`` on a beat of an open view, with     Case b. The view is short, the beat is pixel 0 of the next view
-``RUN`` = 1                                     and waits for the drain, ``cnt_ready`` low for at most 65 slots.
+``RUN`` = 1                                     and waits for the drain, ``cnt_ready`` low for at most 66 slots.
 ``cnt_sof`` on pixel 0 and again on pixel 1     A view of one pixel with one result. The second beat is pixel 0
                                                 of the next view. ``FRAME_ERR_COUNT`` and ``SHORT_COUNT``
                                                 increment once each.

@@ -204,7 +204,8 @@ still pixel 0 and is counted as a framing error. The framing rules are given
 in full in "Langeland-PCP interface", section 6.
 
 After a short view, the first beat of the next view waits in the input
-register until the short view's drain has finished, at most 65 slots. The
+register until the short view's drain has finished, which takes at most 65
+slots, and starts in the slot after it. The
 drain of a short view can still read all three line buffers, and the next
 view's row 0 would overwrite one of them. ``cnt_ready`` is low while the beat
 waits.
@@ -332,9 +333,12 @@ after reset therefore cannot deadlock on credits.
 With ``li_ready`` high, a credit is held from the slot start until its result
 is taken, L cycles later, and it can be used again one cycle after that.
 Slots start every three cycles, so D = ceil((L + 1) / 3) credits carry one
-result per slot and a full stream does not wait on credits. The estimate of 8
-to 10 entries corresponds to L between 21 and 29 cycles. L and D are set
-by the RTL and given at RTL freeze in "Langeland-PCP interface", section 3.3.
+result per slot and a full stream does not wait on credits. The RTL has
+L = 31 cycles with two or three lanes (dead-time read 4, pile-up engine 13,
+gains read and window sums 6, lane 5, FIFO and port 3), so D = 11. The plan's
+estimate of 8 to 10 entries assumed a shorter latency. An assertion in the top
+level fires when a step waits for a credit while the FIFO is empty, and it
+fired in a trial with D = 10.
 With ``li_ready`` low, the FIFO fills, the credits run out, slots stay empty
 and ``cnt_ready`` falls. No result is lost or duplicated.
 
