@@ -1,0 +1,76 @@
+# ==============================================================================
+# pcp.toml: sign-off configuration of level pcp (base revision, 115 MHz)
+# ==============================================================================
+
+include = "signoff/pcp.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/pcp/synth/pcp_top.v"
+def   = "build/pcp/results/ihp-sg13g2/pcp/base/6_final.def"
+gds   = "build/pcp/results/ihp-sg13g2/pcp/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pcp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pcp_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Every neighbour drives through about a buf_4 and loads an output with one
+# register input and about 100 um of wire. Scan ports are held to a quarter of
+# the period in each direction, as the tester's own budget.
+[[timing.port]]
+name       = ["*"]
+driver     = "sg13g2_buf_4"
+load_ff    = 20
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["func"]
+reason = "reset ports are asynchronous; each is sampled as data by a two-flop synchronizer of its own domain"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
