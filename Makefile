@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# Makefile  --  Langeland-PCP build, checks and hand-off views
+# ----------------------------------------------------------------------------
+
+PYTHON ?= python3
+
+.PHONY: all ci cases check-cases model-check
+
+all: place
+
+# Integration run
+ci:
+	scripts/ci.sh
+
+# Reference model and generated cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-cases:
+	$(PYTHON) model/gen_cases.py --check
+
+model-check:
+	$(PYTHON) model/pcp_model.py --self-test
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/equivalence.mk
+include flow/signoff.mk

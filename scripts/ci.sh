@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh  --  steps of the integration run, with a closing count
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Reference model and generated cases
+step model python3 model/pcp_model.py --self-test
+step cases make -s check-cases
+
+# Specification's function checks
+step signoff_function signoff run signoff/pcp.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+# Flow through global placement, its own checks, equivalence
+step place make -s place
+step place_checks make -s check-place
+step floorplan python3 scripts/check_floorplan.py build/pcp
+step equivalence make -s equivalence
+step signoff_early make -s early
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed:$failures"
+    exit 1
+fi
