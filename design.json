@@ -63,7 +63,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=extremes",
-      "+test=registers"
+      "+test=registers",
+      "+test=backpressure +case=framing +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

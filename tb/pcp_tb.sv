@@ -44,12 +44,12 @@ module pcp_tb;
   localparam logic [31:0] CTRL_RUN   = 32'h0000_0001;
   localparam logic [31:0] CTRL_FLUSH = 32'h0000_0002;
 
-  localparam logic [31:0] STATUS_BUSY  = 32'h0000_0001;
-  localparam logic [31:0] STATUS_OPEN  = 32'h0000_0002;
-  localparam logic [31:0] STATUS_DONE  = 32'h0000_0100;
-  localparam logic [31:0] STATUS_FRAME = 32'h0000_0200;
-  localparam logic [31:0] STATUS_PSAT  = 32'h0000_0400;
-  localparam logic [31:0] STATUS_LSAT  = 32'h0000_0800;
+  localparam logic [31:0] STATUS_BUSY   = 32'h0000_0001;
+  localparam logic [31:0] STATUS_OPEN   = 32'h0000_0002;
+  localparam logic [31:0] STATUS_DONE   = 32'h0000_0100;
+  localparam logic [31:0] STATUS_FRAME  = 32'h0000_0200;
+  localparam logic [31:0] STATUS_PSAT   = 32'h0000_0400;
+  localparam logic [31:0] STATUS_LSAT   = 32'h0000_0800;
   localparam logic [31:0] STATUS_STICKY = 32'h0000_0F00;
 
   localparam logic [1:0] OKAY   = 2'b00;
@@ -419,7 +419,6 @@ module pcp_tb;
     source_gaps = 0;
     source_taken = 0;
     gap_left = 0;
-    source_random = 32'h1234_5678;
     view_open = 0;
     view_pixels = 0;
     short_pending = 0;
@@ -518,6 +517,7 @@ module pcp_tb;
     if (result_next >= result_count) begin
       fail($sformatf("unexpected result %0d (sof %0d, data %016h), %0d expected",
                      result_next, li_sof, li_data, result_count));
+      return;
     end
     expected = result_words[result_next];
     if ({li_sof, li_data} !== expected) begin
@@ -541,7 +541,6 @@ module pcp_tb;
     sink_random = 0;
     burst_left = 0;
     burst_kind = 0;
-    sink_random_state = 32'h8765_4321;
     sof_seen = 0;
     forever begin
       clk_drive();
@@ -1529,7 +1528,12 @@ module pcp_tb;
     read_expect(ADDR_IRQ_EN, 32'h0000_0500, OKAY, "IRQ_EN");
     write_register(ADDR_IRQ_EN, 32'h0000_0A00);
     read_expect(ADDR_IRQ_EN, 32'h0000_0A00, OKAY, "IRQ_EN");
+    write_register(ADDR_IRQ_EN, 32'hFFFF_FFFF);
+    read_expect(ADDR_IRQ_EN, STATUS_STICKY, OKAY, "IRQ_EN unnamed bits");
     write_register(ADDR_IRQ_EN, 32'h0);
+    write_register(ADDR_CTRL, 32'hFFFF_FFFC);
+    read_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL unnamed bits");
+    read_expect(ADDR_STATUS, 32'h0, OKAY, "STATUS after writing CTRL");
     for (int index = 0; index < 48; index++) begin
       write_register(coef_address(index), 32'hFFFF_F000 | 32'((index * 741 + 5) % 4096));
     end
@@ -1554,6 +1558,7 @@ module pcp_tb;
       write_expect(unmapped[step], 32'hFFFF_FFFF, 4'hF, DECERR, "unmapped write");
       read_expect(unmapped[step], 32'h0, DECERR, "unmapped read");
     end
+    write_expect(16'h8024, 32'hFFFF_FFFF, 4'b0011, DECERR, "unmapped write with a partial strobe");
 
     // Write and read presented together: the write goes first
     axi_next_drive();
