@@ -551,12 +551,17 @@ Case                                            Outcome
                                                 Results not yet taken on ``li`` are lost, including those of
                                                 beats accepted before the internal reset asserted.
 ``rst_n`` alone, AXI4-Lite side                 ``AWREADY``, ``WREADY`` and ``ARREADY`` are low while the front end
-                                                sees the ``clk`` domain in reset. ``irq`` falls, because the sticky
-                                                bits and ``IRQ_EN`` are cleared.
+                                                sees the ``clk`` domain in reset. It sees the reset at the first
+                                                rising edge of ``s_axi_aclk`` at or after the internal ``clk``
+                                                reset asserts, so a READY can still be high for at most one
+                                                ``s_axi_aclk`` cycle. A transfer accepted in that cycle is
+                                                answered with SLVERR and has no effect. ``irq`` falls, because the
+                                                sticky bits and ``IRQ_EN`` are cleared.
 ``rst_n`` with a transaction accepted and not   Answered with SLVERR (``RDATA`` = 0) once the front end sees the
 yet answered                                    ``clk`` domain in reset. A late reply for it is discarded. A CAL or
                                                 AIR write answered so may or may not have changed its word.
-``s_axi_aresetn`` alone                         The front end returns to idle and ``irq`` is low during the reset.
+``s_axi_aresetn`` alone                         The front end returns to idle. ``irq`` is low from the third rising
+                                                edge of ``s_axi_aclk`` after the port falls until the reset ends.
                                                 A transaction in progress gets no response, and a write in it may
                                                 or may not take effect. The register bank, the calibration and the
                                                 pipeline are unaffected.
