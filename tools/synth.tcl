@@ -50,7 +50,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC_FILE)
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synthesize -stages $reports/stages
+# High effort searches the sized cells longer and builds at medium effort as
+# well, keeping the better netlist by the estimate of the layout.
+synthesize -effort high -stages $reports/stages
 write_hints $reports/hints
 
 report_results                    > $reports/synth_results.txt
