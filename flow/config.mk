@@ -12,7 +12,7 @@ export DESIGN_NICKNAME = pcp
 export WORK_HOME      ?= build/pcp
 
 export VERILOG_FILES  ?= $(sort $(wildcard rtl/*.sv))
-export SYNTH_SDC_FILE  = constraints/pcp_func.sdc
+export SYNTH_SDC_FILE  = constraints/pcp_synth.sdc
 export SDC_FILE        = constraints/pcp_flow.sdc
 
 # ------------------------------------------------------------------------------
@@ -74,21 +74,53 @@ export POST_PDN_TCL = flow/macro_keepouts.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
+# Timing-driven placement shortens the long nets from the window to the lanes,
+# which would otherwise spread across the band. The chains are stitched after
+# it, by location.
 export PLACE_DENSITY     = 0.65
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+
+# The placer's estimate of routes left its top 1 % at 1.1 times the capacity
+# where the window channel, the north opening and the east band meet, and
+# global routing overflowed at the same spots. The placer makes room for wires
+# from 0.9 of the capacity on.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # Chain 0 shifts the clk_axi domain, the other seven the clk domain
 export SCAN_CHAIN_CLOCKS    = s_axi_aclk clk clk clk clk clk clk clk
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 
+# Setup is repaired before the tree with the margin that the base revision
+# keeps, the difference between the periods of 115 and 120 MHz, so that its
+# register paths already hold at 120 MHz.
+export POST_RESIZE_TCL    = flow/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0.36
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
+# at most eight sinks.
+export CTS_CLUSTER_SIZE = 8
 
 # Timing is repaired in the hook, once the constraints are read against the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts_post.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# Hold is repaired with 0.1 ns in hand at both corners. Sign-off's extraction
+# reads the SRAM data inputs and the scan inputs some 0.05 ns worse than the
+# flow's estimates, and the SRAMs ask 0.7 ns of hold at the slow corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Fill cells alone: the kit's decap cells break its Metal1 spacing rule
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
 
 # ------------------------------------------------------------------------------
 # Tools

@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts_post.tcl: port budgets on the built tree, then repair
+# cts_post.tcl: clocks balanced, port budgets on the built tree, then repair
 # ==============================================================================
 
 # Port budgets count from the mean clock arrival at the registers, which is
@@ -7,6 +7,41 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# clk_axi against clk
+# ------------------------------------------------------------------------------
+
+# Every crossing between the domains is timed with both insertion delays, and
+# the tree builder balances each clock on its own. Buffers at the root of
+# clk_axi bring its mean arrival at the registers to that of clk, at the slow
+# corner, to within half a buffer.
+set delay_cell  sg13g2_buf_2
+set root_net    [get_nets -of_objects [get_ports s_axi_aclk]]
+set buffers     0
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow]}]
+set first_gap $gap
+while {$gap > 0.06} {
+    if {$buffers == 30} {
+        utl::error FLW 931 "clk_axi is still [format %.3f $gap] ns ahead of clk after $buffers buffers."
+    }
+    set buffer [insert_buffer -buffer_cell $delay_cell -net $root_net \
+                    -buffer_name clk_axi_delay -net_name clk_axi_delay]
+    set_dont_touch $buffer
+    incr buffers
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow]}]
+}
+utl::info FLW 932 [format "clk_axi delayed by %d buffers: %.3f ns ahead of clk before, %.3f ns after." \
+                       $buffers $first_gap $gap]
+
+# The reference pins of the port budgets follow the new arrivals
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 
 repair_timing_helper
 detailed_placement

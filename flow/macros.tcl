@@ -125,3 +125,53 @@ set channels [list \
 foreach channel $channels {
     create_blockage -region [lmap value $channel {ord::dbu_to_microns $value}] -max_density 50
 }
+
+# The wires from the window and the north opening to the lanes and the output
+# pass the east end of the line buffers, above and below it, through gaps of
+# some 180 um between the stack and the AIR macros. Global routing overflowed
+# there, most where they meet the north opening, so the cell density of the
+# band at the east end of the stack is capped as well, from 100 um inside the
+# stack to 100 um past the macros' edges. The same cap at the west end moved
+# the overflow into the mouths of the window channel and made it larger.
+set margin   [ord::microns_to_dbu 100]
+set east_end [list [expr {$stack_x + $line_width - $margin}] [expr {$band_bottom - $margin}] \
+                   [expr {$east + $margin}]                  [expr {$band_top + $margin}]]
+create_blockage -region [lmap value $east_end {ord::dbu_to_microns $value}] -max_density 30
+
+# ------------------------------------------------------------------------------
+# Regions for global placement
+# ------------------------------------------------------------------------------
+
+# Each bank's own cells stand in its channel: the SRAM's clock-to-output
+# leaves about 1 ns at 120 MHz for the wire to the capture registers, and the
+# placer would pull these registers towards the bank multiplexers in the middle
+# of the die. The repair after placement drops the regions before
+# legalization.
+
+#              region          box                       cells
+set regions [list \
+                bank0_channel  [lindex $channels 0]      {^u_cal\.g_bank\\?\[0\\?\]\.} \
+                bank1_channel  [lindex $channels 1]      {^u_cal\.g_bank\\?\[1\\?\]\.} \
+                bank2_channel  [lindex $channels 2]      {^u_cal\.g_bank\\?\[2\\?\]\.} \
+                bank3_channel  [lindex $channels 3]      {^u_cal\.g_bank\\?\[3\\?\]\.}]
+
+set groups {}
+foreach {name box pattern} $regions {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    $region setRegionType INCLUSIVE
+    lappend groups [odb::dbGroup_create $region $name] $pattern
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach {group pattern} $groups {
+        if {[regexp $pattern [$inst getName]]} {
+            $group addInst $inst
+            break
+        }
+    }
+}
+foreach {group pattern} $groups {
+    utl::info FLW 904 "Region [$group getName] holds [llength [$group getInsts]] cells for global placement."
+}

@@ -10,12 +10,24 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(DEF_FILE)
 
 # Without a window the display cannot be set, so the supply wires, which would
-# cover the cells, are taken out of this session's copy.
+# cover the cells, are taken out of this session's copy. So are the supply
+# pins, whose TopMetal2 shapes and markers would otherwise read as straps.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
         foreach wire [$net getSWires] {
             odb::dbSWire_destroy $wire
         }
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+        }
     }
 }
-save_image -resolution 1.0 $::env(IMAGE_FILE)
+
+# Microns per pixel
+set resolution 1.0
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)
