@@ -26,3 +26,9 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include flow/signoff.mk
+include tools/xcheck.mk
+
+# Scan shift through every chain of the stitched netlist
+.PHONY: scan-shift
+scan-shift: $(PLACED_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --netlist $(PLACED_NETLIST)

@@ -39,6 +39,8 @@ step place make -s place
 step place_checks make -s check-place
 step floorplan python3 scripts/check_floorplan.py build/pcp
 step equivalence make -s equivalence
+step scan_shift make -s scan-shift
+step xcheck make -s xcheck
 step signoff_early make -s early
 
 echo "$passed passed, $failed failed"
