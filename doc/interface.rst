@@ -451,8 +451,10 @@ The front end handles one transaction at a time and accepts the next address
 only after the response of the previous one has been taken. A write is
 presented when ``AWVALID`` and ``WVALID`` are both high, and ``AWREADY`` and
 ``WREADY`` are asserted together in one cycle. A response is held until
-``BREADY`` or ``RREADY``. A write to the register bank takes effect in the
-``clk`` domain before its response is given. ``RUN`` takes effect on the
+``BREADY`` or ``RREADY``. A write to the register bank is performed at the
+rising edge of ``clk`` at which the bank takes its address and data, the same
+number of cycles after the handshake for every register, and takes effect
+before its response is given. ``RUN`` takes effect on the
 ``clk`` cycle in which the write is performed.
 
 8 Where requests meet
@@ -550,19 +552,24 @@ Case                                            Outcome
                                                 slot grid, the context counter and the row pointer restart.
                                                 Results not yet taken on ``li`` are lost, including those of
                                                 beats accepted before the internal reset asserted.
-``rst_n`` alone, AXI4-Lite side                 ``AWREADY``, ``WREADY`` and ``ARREADY`` are low while the front end
-                                                sees the ``clk`` domain in reset. It sees the reset at the first
-                                                rising edge of ``s_axi_aclk`` at or after the internal ``clk``
-                                                reset asserts, so a READY can still be high for at most one
-                                                ``s_axi_aclk`` cycle. A transfer accepted in that cycle is
-                                                answered with SLVERR and has no effect. ``irq`` falls, because the
-                                                sticky bits and ``IRQ_EN`` are cleared.
+``rst_n`` alone, AXI4-Lite side                 Rising edges of ``clk`` are counted from the first after ``rst_n``
+                                                falls. The ``clk`` domain is in reset from edge 2. The front end
+                                                sees the reset at edge 3 or 4, whichever is an ``s_axi_aclk``
+                                                edge. A transfer completing there is answered with SLVERR and has
+                                                no effect, and none completes later until the front end sees the
+                                                release. A transfer completing at edge 1 or 2 is answered normally
+                                                or with SLVERR. ``AWREADY``, ``WREADY`` and ``ARREADY`` stay low
+                                                while the front end sees the reset. ``irq`` is low from the first
+                                                ``s_axi_aclk`` edge after edge 3, because the sticky bits and
+                                                ``IRQ_EN`` are cleared.
 ``rst_n`` with a transaction accepted and not   Answered with SLVERR (``RDATA`` = 0) once the front end sees the
 yet answered                                    ``clk`` domain in reset. A late reply for it is discarded. A CAL or
                                                 AIR write answered so may or may not have changed its word.
-``s_axi_aresetn`` alone                         The front end returns to idle. ``irq`` is low from the third rising
-                                                edge of ``s_axi_aclk`` after the port falls until the reset ends.
-                                                A transaction in progress gets no response, and a write in it may
+``s_axi_aresetn`` alone                         The front end returns to idle. READY, ``BVALID`` and ``RVALID`` are
+                                                low from the second rising edge of ``s_axi_aclk`` after the port
+                                                falls. ``irq`` is low from the third edge after the fall until the
+                                                third edge after the rise. A transaction in progress gets no
+                                                response, and a write in it may
                                                 or may not take effect. The register bank, the calibration and the
                                                 pipeline are unaffected.
 Reply after ``s_axi_aresetn`` for a             Discarded.
@@ -570,12 +577,14 @@ transaction from before it
 Both resets together                            Both domains reset. A transaction in progress gets no response.
                                                 The front end holds its READY signals low until it sees the
                                                 ``clk`` domain out of reset.
-First access after ``rst_n``                    Accepted once the front end sees the ``clk`` domain out of reset,
-                                                and answered from the reset values.
+First access after ``rst_n``                    The ``clk`` domain leaves reset at the second rising edge of
+                                                ``clk`` after the port rises, and an address that waits is taken
+                                                at edge 5 or 6, whichever is an ``s_axi_aclk`` edge. It is
+                                                answered from the reset values.
 First beat after ``rst_n``                      ``cnt_ready`` stays low until ``RUN`` = 1 is written, because
                                                 ``RUN`` resets to 0. The beat is pixel 0 of a view and its result
                                                 carries ``li_sof``.
-First access after ``s_axi_aresetn``            Accepted once the internal reset has released, at the second
-                                                rising edge of ``s_axi_aclk`` after the port rises, and answered
-                                                with its own response.
+First access after ``s_axi_aresetn``            The front end can raise READY at the third rising edge of
+                                                ``s_axi_aclk`` after the port rises, so an address that waits is
+                                                taken at the fourth, and answered with its own response.
 ==============================================  ==================================================================

@@ -23,6 +23,9 @@ module pcp_tb;
   // the input register, counted from the beat that ended the view.
   localparam int SHORT_WAIT_LIMIT = (65 + 3) * 3;
 
+  localparam int RESULT_DEPTH = 11;
+  localparam int CENTRE_LAG   = 65;
+
   localparam int AXI_TIMEOUT = 400;
   localparam int STALL_LIMIT = 5000;
 
@@ -167,32 +170,34 @@ module pcp_tb;
   // Reset tracking
   // ==========================================================================
 
-  // Each domain enters reset at the second rising edge of its clock after the
-  // port falls. The front end may take one more clk_axi cycle to see a reset
-  // of the clk domain.
-  int  core_low_edges;
-  int  axi_low_edges;
-  bit  checks_on;
+  // In functional mode each reset port is sampled by the first of two
+  // flip-flops of its domain, so the domain enters and leaves reset at the
+  // second rising edge of its clock after the port changes. The stages below
+  // follow the ports by that rule. The front end reads the clk-domain reset,
+  // and irq the register bank's interrupt level, at rising edges of
+  // s_axi_aclk.
+  logic [2:0] core_stages;
+  logic [1:0] axi_stages;
+  logic       axi_held_n;
+  logic       front_core_n;
+  logic       front_irq_n;
+  bit         checks_on;
+  bit         irq_steady;
 
   always @(posedge clk) begin
-    if (rst_n) begin
-      core_low_edges <= 0;
-    end else if (core_low_edges < 1000) begin
-      core_low_edges <= core_low_edges + 1;
-    end
+    core_stages <= {core_stages[1:0], rst_n};
   end
 
   always @(posedge s_axi_aclk) begin
-    if (s_axi_aresetn) begin
-      axi_low_edges <= 0;
-    end else if (axi_low_edges < 1000) begin
-      axi_low_edges <= axi_low_edges + 1;
-    end
+    axi_stages   <= {axi_stages[0], s_axi_aresetn};
+    axi_held_n   <= axi_stages[1];
+    front_core_n <= core_stages[1];
+    front_irq_n  <= core_stages[2];
   end
 
-  wire core_in_reset  = !rst_n && core_low_edges >= 2;
-  wire front_in_reset = !rst_n && core_low_edges >= 4;
-  wire axi_in_reset   = !s_axi_aresetn && axi_low_edges >= 2;
+  wire core_in_reset = !core_stages[1];
+  wire axi_in_reset  = !axi_stages[1];
+  wire axi_ready     = s_axi_awready || s_axi_wready || s_axi_arready;
 
   // ==========================================================================
   // Port assertions
@@ -206,7 +211,7 @@ module pcp_tb;
       li_valid && !li_ready |=> li_valid && $stable(li_data) && $stable(li_sof))
     else fail("li_valid fell or li_data changed while li_ready was low");
 
-  a_core_reset : assert property (@(negedge clk) disable iff (!checks_on)
+  a_core_reset : assert property (@(negedge clk) disable iff (!checks_on || scan_mode)
       core_in_reset |-> !cnt_ready && !li_valid)
     else fail($sformatf("cnt_ready %b or li_valid %b high while the clk domain is in reset", cnt_ready, li_valid));
 
@@ -214,11 +219,11 @@ module pcp_tb;
       !$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq}))
     else fail("AXI handshake or irq unknown");
 
-  a_b_hold : assert property (@(posedge axi_sample) disable iff (!checks_on || !s_axi_aresetn)
+  a_b_hold : assert property (@(posedge axi_sample) disable iff (!checks_on || scan_mode || !s_axi_aresetn)
       s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp))
     else fail("write response changed before BREADY");
 
-  a_r_hold : assert property (@(posedge axi_sample) disable iff (!checks_on || !s_axi_aresetn)
+  a_r_hold : assert property (@(posedge axi_sample) disable iff (!checks_on || scan_mode || !s_axi_aresetn)
       s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable(s_axi_rdata) && $stable(s_axi_rresp))
     else fail("read response changed before RREADY");
 
@@ -226,21 +231,30 @@ module pcp_tb;
       s_axi_awvalid && s_axi_wvalid |-> s_axi_awready == s_axi_wready)
     else fail("AWREADY and WREADY not asserted together");
 
-  a_axi_reset : assert property (@(posedge axi_sample) disable iff (!checks_on)
-      axi_in_reset |-> !s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid)
+  a_axi_reset : assert property (@(posedge axi_sample) disable iff (!checks_on || scan_mode)
+      axi_in_reset |-> !axi_ready && !s_axi_bvalid && !s_axi_rvalid)
     else fail($sformatf("AXI ready or response high while clk_axi is in reset (aw %b w %b ar %b b %b r %b)",
                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
 
-  // irq comes from a crossing register, which resets synchronously and so
-  // falls one clk_axi edge after the domain enters reset.
-  a_irq_reset : assert property (@(posedge axi_sample) disable iff (!checks_on)
-      axi_in_reset && axi_low_edges >= 3 |-> !irq)
-    else fail("irq high while clk_axi is in reset");
-
-  a_front_core_reset : assert property (@(posedge axi_sample) disable iff (!checks_on)
-      front_in_reset |-> !s_axi_awready && !s_axi_wready && !s_axi_arready)
-    else fail($sformatf("AXI ready high while the clk domain is in reset (aw %b w %b ar %b)",
+  // A READY is registered, so it can rise only in the cycle after an edge at
+  // which the front end was out of its own reset and saw the clk domain out
+  // of reset. This allows one READY cycle after the clk domain enters reset.
+  a_ready_window : assert property (@(posedge axi_sample) disable iff (!checks_on || scan_mode)
+      axi_ready |-> axi_held_n && front_core_n)
+    else fail($sformatf("AXI ready high in a cycle after the front end saw a reset (aw %b w %b ar %b)",
                         s_axi_awready, s_axi_wready, s_axi_arready));
+
+  // irq is low from the third rising edge of s_axi_aclk after s_axi_aresetn
+  // falls to the third after it rises, and from the first after the clk
+  // domain's interrupt register has been reset. While the bench holds a
+  // sticky bit and its enable set, irq is high outside those windows.
+  a_irq_reset : assert property (@(posedge axi_sample) disable iff (!checks_on || scan_mode)
+      !axi_held_n || !front_irq_n |-> !irq)
+    else fail("irq high while a reset holds it low");
+
+  a_irq_steady : assert property (@(posedge axi_sample) disable iff (!checks_on || scan_mode || !irq_steady)
+      axi_held_n && front_irq_n |-> irq)
+    else fail("irq low outside a reset with an enabled sticky bit set");
 
   // ==========================================================================
   // Random numbers
@@ -877,14 +891,44 @@ module pcp_tb;
 
   // Stream a loaded case with RUN set and check every result and counter.
 
-  task automatic stream_case(input bit gaps, input bit random_ready);
+  // With stall_flush, the last beats of a flushed case go in while li_ready
+  // is low. The result FIFO and its credits take one beat fewer than are
+  // offered, so the last beat still waits in the input register when the
+  // FLUSH arrives.
+  task automatic stream_case(input bit gaps, input bit random_ready, input bit stall_flush);
+    int before_stall;
     sink_random = random_ready;
     expect_results(case_results);
     write_register(ADDR_CTRL, CTRL_RUN);
-    start_source(case_beats, gaps);
-    wait_beats(case_beats, "stream");
-    if (case_flush) begin
+    if (case_flush && stall_flush) begin
+      before_stall = case_beats - RESULT_DEPTH - 1;
+      start_source(before_stall, gaps);
+      wait_beats(before_stall, "stream");
+      if (!view_open || view_pixels < CENTRE_LAG + RESULT_DEPTH + 1) begin
+        fail("the last view of the case is too short to stall before its FLUSH");
+      end
+      wait_results(case_results - RESULT_DEPTH - 1 - CENTRE_LAG, "stream");
+      clk_cycles(100);
+      if (result_next != case_results - RESULT_DEPTH - 1 - CENTRE_LAG) begin
+        fail($sformatf("%0d results before the stall, %0d expected",
+                       result_next, case_results - RESULT_DEPTH - 1 - CENTRE_LAG));
+      end
+      sink_on = 0;
+      beat_count = case_beats;
+      wait_beats(case_beats, "stream with li_ready low");
+      clk_cycles(100);
+      if (cnt_ready || !li_valid) begin
+        fail($sformatf("cnt_ready %b and li_valid %b with the result FIFO full", cnt_ready, li_valid));
+      end
       write_register(ADDR_CTRL, CTRL_FLUSH);
+      clk_cycles(30);
+      sink_on = 1;
+    end else begin
+      start_source(case_beats, gaps);
+      wait_beats(case_beats, "stream");
+      if (case_flush) begin
+        write_register(ADDR_CTRL, CTRL_FLUSH);
+      end
     end
     wait_results(case_results, "stream");
     wait_not_busy(2000, "after the last result");
@@ -915,7 +959,7 @@ module pcp_tb;
       fail("the workload run needs at least four full views");
     end
     configure_case();
-    stream_case(0, 0);
+    stream_case(0, 0, 0);
 
     if (sof_seen != case_views) begin
       fail($sformatf("%0d view starts seen on li_sof, %0d expected", sof_seen, case_views));
@@ -968,14 +1012,14 @@ module pcp_tb;
   task automatic test_stream(input bit gaps, input bit random_ready);
     load_case(case_name);
     configure_case();
-    stream_case(gaps, random_ready);
+    stream_case(gaps, random_ready, 0);
   endtask
 
   task automatic test_framing();
     load_case(case_name);
     configure_case();
     check_short_wait = 1;
-    stream_case(0, 0);
+    stream_case(0, 0, 1);
     if (short_views == 0) begin
       fail("the framing case ends no view early");
     end
@@ -1128,6 +1172,7 @@ module pcp_tb;
   longint      core_fall_cycle;
   longint      core_rise_cycle;
   int          reset_slverr;
+  int          reset_window;
   logic [63:0] kept_cal [0:PIXELS-1];
   logic [63:0] kept_air [0:PIXELS-1];
 
@@ -1142,6 +1187,7 @@ module pcp_tb;
     expect_results(0);
     rst_n = 1;
     core_rise_cycle = cycle;
+    irq_steady = 0;
   endtask
 
   // At a drive point of clk, claim it for the AXI master when s_axi_aclk has
@@ -1152,22 +1198,32 @@ module pcp_tb;
     end
   endtask
 
-  // Judge one access that met a reset of the clk domain. The domain enters
-  // reset two edges after the port falls, and the front end may see it one
-  // clk_axi cycle later. It leaves reset two edges after the port rises.
+  // Judge one access that met a reset of the clk domain, by the rising edge of
+  // clk at which its address was taken. The domain enters reset at the second
+  // edge after the port falls and the front end sees it at the next edge of
+  // s_axi_aclk, so an address taken at the third or fourth edge went in while
+  // the domain was in reset and must get SLVERR. None is taken after that
+  // until the front end sees the release, which puts the first transfer at
+  // the fifth or sixth edge after the port rises.
+  task automatic check_first_after_core_reset(input longint accepted, input string what);
+    longint taken;
+    taken = accepted + 1;
+    if (taken - core_rise_cycle != 5 && taken - core_rise_cycle != 6) begin
+      fail($sformatf("%s: address taken at edge %0d after rst_n rose, the fifth or sixth expected",
+                     what, taken - core_rise_cycle));
+    end
+  endtask
+
   task automatic judge_core_reset_access(input bit is_write, input longint accepted,
                                          input logic [1:0] response, input logic [31:0] data,
                                          input logic [31:0] previous, input logic [31:0] written);
     longint taken;
     longint enter;
-    longint leave;
     taken = accepted + 1;
     enter = core_fall_cycle + 2;
-    leave = core_rise_cycle + 2;
-    $display("  %s accepted at edge %0d, in reset from edge %0d to %0d: response %0d data %08h",
-             is_write ? "write" : "read ", taken - core_fall_cycle, enter - core_fall_cycle,
-             leave - core_fall_cycle, response, data);
-    if (taken <= enter + 2) begin
+    $display("  %s accepted at edge %0d after the fall, %0d after the rise: response %0d data %08h",
+             is_write ? "write" : "read ", taken - core_fall_cycle, taken - core_rise_cycle, response, data);
+    if (taken <= enter) begin
       if (response == SLVERR) begin
         reset_slverr++;
         if (!is_write && data !== 32'h0) begin
@@ -1176,14 +1232,21 @@ module pcp_tb;
       end else if (response != OKAY || (!is_write && data !== previous)) begin
         fail("access cut by the reset got neither its answer nor SLVERR");
       end
-    end else if (taken <= leave) begin
-      fail("access accepted while the clk domain was in reset");
-    end else if (response != OKAY) begin
-      fail("access after the reset refused");
-    end else if (!is_write && data !== 32'h0) begin
-      fail("read after the reset did not return the reset value");
-    end else if (is_write) begin
-      read_expect(ADDR_IRQ_EN, written, OKAY, "write accepted after the reset");
+    end else if (taken <= enter + 2) begin
+      reset_slverr++;
+      reset_window++;
+      if (response != SLVERR || data !== 32'h0) begin
+        fail("access taken after the clk domain entered reset not answered with SLVERR and no data");
+      end
+    end else begin
+      check_first_after_core_reset(accepted, "access waiting for the end of the reset");
+      if (response != OKAY) begin
+        fail("access after the reset refused");
+      end else if (!is_write && data !== 32'h0) begin
+        fail("read after the reset did not return the reset value");
+      end else if (is_write) begin
+        read_expect(ADDR_IRQ_EN, written, OKAY, "write accepted after the reset");
+      end
     end
   endtask
 
@@ -1242,14 +1305,17 @@ module pcp_tb;
     void'($value$plusargs("after=%s", after_case));
     load_case(case_name);
     configure_case();
-    write_register(ADDR_IRQ_EN, 32'h0000_0A00);
+    write_register(ADDR_IRQ_EN, STATUS_STICKY);
     expect_results(case_results);
     write_register(ADDR_CTRL, CTRL_RUN);
     start_source(case_beats, 0);
     wait_beats(PIXELS + 700, "before the reset");
+    wait_irq(1, "first view done");
+    irq_steady = 1;
 
     // Reset in mid-view with a read in flight, a write at once after it
     reset_slverr = 0;
+    reset_window = 0;
     $display("rst_n in mid-view at cycle %0d after %0d results", cycle, result_next);
     axi_next_drive();
     fork
@@ -1264,7 +1330,8 @@ module pcp_tb;
         axi_write(ADDR_IRQ_EN, 32'h0000_0500, 4'hF, write_response);
       end
     join
-    judge_core_reset_access(0, read_accepted, read_response, read_data, 32'h0000_0A00, 32'h0);
+    judge_core_reset_access(0, read_accepted, read_response, read_data, STATUS_STICKY, 32'h0);
+    check_first_after_core_reset(write_accept_cycle, "write presented as the reset ended");
     if (write_response !== OKAY) begin
       fail("write presented as the reset ended was refused");
     end
@@ -1277,10 +1344,11 @@ module pcp_tb;
     for (int offset = -2; offset <= 3; offset++) begin
       core_reset_sweep(offset, 1);
     end
-    if (reset_slverr == 0) begin
-      fail("no access cut by a reset of the clk domain was answered with SLVERR");
+    if (reset_slverr == 0 || reset_window == 0) begin
+      fail("no access met a reset of the clk domain in the cycle after it entered reset");
     end
-    $display("%0d accesses cut by a reset answered with SLVERR", reset_slverr);
+    $display("%0d accesses cut by a reset answered with SLVERR, %0d of them taken in reset",
+             reset_slverr, reset_window);
 
     // Last reset, a read presented as it ends, then the reset values
     write_register(ADDR_IRQ_EN, 32'h0000_0F00);
@@ -1289,6 +1357,7 @@ module pcp_tb;
     pulse_core_reset(0, 6);
     axi_claim_drive_point();
     read_expect(ADDR_ID, ID_VALUE, OKAY, "read presented as the reset ended");
+    check_first_after_core_reset(read_accept_cycle, "read presented as the reset ended");
     check_reset_registers("after rst_n");
 
     // Calibration kept
@@ -1313,10 +1382,58 @@ module pcp_tb;
     end
 
     // The second case on reset coefficients and kept calibration
-    stream_case(0, 0);
+    stream_case(0, 0, 0);
     if (sof_seen == 0 || sof_cycle[0] != result_cycle[0]) begin
       fail("first result after the reset lacks li_sof");
     end
+
+    scan_mode_resets();
+  endtask
+
+  // With scan_mode set, each reset port drives its internal reset directly.
+  // A low pulse that no clock edge sees must still reset its domain, which
+  // in functional mode it would not.
+  task automatic scan_mode_resets();
+    clk_cycles(2);
+    scan_mode = 1;
+    write_register(ADDR_IRQ_EN, STATUS_STICKY);
+    wait_irq(1, "before the resets in scan mode");
+
+    // rst_n between two edges of clk
+    clk_drive();
+    if (!cnt_ready) begin
+      fail("cnt_ready low with RUN set before the reset in scan mode");
+    end
+    rst_n = 0;
+    @(negedge clk);
+    if (cnt_ready) begin
+      fail("cnt_ready high with rst_n low in scan mode");
+    end
+    rst_n = 1;
+    wait_irq(0, "rst_n pulse in scan mode");
+    read_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL after an rst_n pulse in scan mode");
+    read_expect(ADDR_IRQ_EN, 32'h0, OKAY, "IRQ_EN after an rst_n pulse in scan mode");
+
+    // s_axi_aresetn between two edges of s_axi_aclk, with a read response waiting
+    axi_begin();
+    s_axi_araddr = ADDR_ID;
+    s_axi_arvalid = 1;
+    s_axi_rready = 0;
+    wait_address_accepted(0, "read before the AXI reset in scan mode");
+    r_expected = 1;
+    wait_response_valid(0, "read before the AXI reset in scan mode");
+    axi_next_drive();
+    s_axi_aresetn = 0;
+    @(negedge clk);
+    s_axi_aresetn = 1;
+    r_expected = 0;
+    axi_sample_point();
+    if (s_axi_rvalid) begin
+      fail("read response kept through an s_axi_aresetn pulse in scan mode");
+    end
+    read_expect(ADDR_ID, ID_VALUE, OKAY, "read after an s_axi_aresetn pulse in scan mode");
+    scan_mode = 0;
+    clk_cycles(8);
   endtask
 
   // ==========================================================================
@@ -1325,6 +1442,8 @@ module pcp_tb;
 
   // Responses outstanding at the reset must never appear, so the bench stops
   // expecting them once the domain is in reset.
+  longint axi_rise_cycle;
+
   task automatic pulse_axi_reset(input int hold);
     s_axi_aresetn = 0;
     repeat (2) begin
@@ -1336,6 +1455,17 @@ module pcp_tb;
       axi_next_drive();
     end
     s_axi_aresetn = 1;
+    axi_rise_cycle = cycle;
+  endtask
+
+  // The front end leaves reset at the second rising edge of s_axi_aclk after
+  // the port rises and registers READY at the third, so an address waiting
+  // since the reset is taken at the fourth.
+  task automatic check_first_after_axi_reset(input longint accepted, input string what);
+    if (accepted + 1 != axi_rise_cycle + 8) begin
+      fail($sformatf("%s: address taken %0d clk cycles after s_axi_aresetn rose, 8 expected",
+                     what, accepted + 1 - axi_rise_cycle));
+    end
   endtask
 
   task automatic wait_address_accepted(input bit is_write, input string what);
@@ -1344,6 +1474,11 @@ module pcp_tb;
     forever begin
       axi_sample_point();
       if (is_write ? (s_axi_awready && s_axi_wready) : s_axi_arready) begin
+        if (is_write) begin
+          write_accept_cycle = cycle;
+        end else begin
+          read_accept_cycle = cycle;
+        end
         break;
       end
       if (++waited > AXI_TIMEOUT) begin
@@ -1383,6 +1518,7 @@ module pcp_tb;
     start_source(case_beats, 0);
     wait_results(PIXELS + 16, "first view");
     wait_irq(1, "after the first view");
+    irq_steady = 1;
 
     // Read response held back by RREADY, then a read as the reset ends
     axi_begin();
@@ -1396,6 +1532,7 @@ module pcp_tb;
     $display("s_axi_aresetn with a read response pending at cycle %0d", cycle);
     pulse_axi_reset(6);
     read_expect(ADDR_IRQ_EN, STATUS_DONE, OKAY, "read presented as the AXI reset ended");
+    check_first_after_axi_reset(read_accept_cycle, "read presented as the AXI reset ended");
 
     // Write response held back by BREADY, then a write as the reset ends
     axi_begin();
@@ -1412,6 +1549,7 @@ module pcp_tb;
     $display("s_axi_aresetn with a write response pending at cycle %0d", cycle);
     pulse_axi_reset(5);
     write_expect(ADDR_IRQ_EN, STATUS_DONE, 4'hF, OKAY, "write presented as the AXI reset ended");
+    check_first_after_axi_reset(write_accept_cycle, "write presented as the AXI reset ended");
 
     // Reset right after a read is accepted, with a read held across it
     axi_begin();
@@ -1437,7 +1575,9 @@ module pcp_tb;
       axi_next_drive();
     end
     s_axi_aresetn = 1;
+    axi_rise_cycle = cycle;
     wait_address_accepted(0, "read held across the AXI reset");
+    check_first_after_axi_reset(read_accept_cycle, "read held across the AXI reset");
     r_expected = 1;
     s_axi_rready = 1;
     wait_response_valid(0, "read held across the AXI reset");
@@ -1690,6 +1830,19 @@ module pcp_tb;
     check_counter_values(2, 2, 2, 5, 28, "after FLUSH");
     expect_status(STATUS_STICKY, "after FLUSH");
 
+    // COEF[0] to COEF[8] share word offsets with ID to LSAT_COUNT
+    for (int index = 0; index <= 8; index++) begin
+      write_register(coef_address(index), 32'h0000_0F03);
+    end
+    read_expect(ADDR_CTRL, 32'h0, OKAY, "CTRL after COEF writes");
+    read_expect(ADDR_IRQ_EN, 32'h0, OKAY, "IRQ_EN after COEF writes");
+    expect_status(STATUS_STICKY, "STATUS after COEF writes");
+    check_counter_values(2, 2, 2, 5, 28, "after COEF writes");
+    for (int index = 0; index <= 8; index++) begin
+      read_expect(coef_address(index), 32'h0000_0F03, OKAY, "COEF beside the register page");
+      write_register(coef_address(index), {20'h0, identity_coef(index)});
+    end
+
     // Interrupt enables and write-one-to-clear
     if (irq !== 1'b0) begin
       fail("irq high with IRQ_EN clear");
@@ -1720,6 +1873,156 @@ module pcp_tb;
       end
     end
     axi_random_ready = 0;
+
+    meet_clears();
+  endtask
+
+  // ==========================================================================
+  // Run: register map, pipeline event in the cycle of a clear
+  // ==========================================================================
+
+  // Every beat here carries cnt_sof and zero counts for pixel 0, so each one
+  // after the first ends a view of one pixel (an early flag) and gives one
+  // zero-count result. Its event increments FRAME_ERR_COUNT and sets
+  // STATUS.FRAME. The beat is taken offset clk cycles after the write that
+  // clears one of them is presented. Every register-bank write is performed
+  // at the same distance from its presentation, so an offset puts the event
+  // at the same distance from either clear, and each sweep meets its clear
+  // at exactly one offset.
+  localparam int MEET_FIRST = -3;
+  localparam int MEET_LAST  = 9;
+  localparam int MEET_BASE  = 6;
+  localparam int MEET_BEATS = 64;
+
+  task automatic wait_input_free(input string what);
+    int high;
+    int waited;
+    high = 0;
+    waited = 0;
+    while (high < 4) begin
+      @(negedge clk);
+      high = cnt_ready ? high + 1 : 0;
+      if (++waited > SHORT_WAIT_LIMIT + 100) begin
+        fail({what, ": cnt_ready stays low after a short view"});
+      end
+    end
+  endtask
+
+  task automatic meet_event(input string what);
+    if (beat_next >= MEET_BEATS) begin
+      fail("too many beats for the meeting sweep");
+    end
+    wait_input_free(what);
+    beat_count = beat_next + 1;
+    wait_beats(beat_count, what);
+  endtask
+
+  task automatic meet_clear(input logic [15:0] address, input logic [31:0] data, input int offset,
+                            input logic [15:0] read_address, output logic [31:0] value);
+    int          beat;
+    longint      base;
+    logic [1:0]  response;
+    wait_input_free("before a meeting");
+    axi_next_drive();
+    base = cycle;
+    beat = beat_next;
+    fork
+      begin
+        repeat (MEET_BASE / 2) begin
+          axi_next_drive();
+        end
+        axi_write(address, data, 4'hF, response);
+      end
+      begin
+        repeat (MEET_BASE - 1 + offset) begin
+          @(negedge clk);
+        end
+        beat_count = beat + 1;
+      end
+    join
+    wait_beats(beat + 1, "meeting beat");
+    if (response !== OKAY || accept_cycle[beat] + 1 != base + MEET_BASE + offset) begin
+      fail($sformatf("meeting at offset %0d: write answered %0d, beat taken at edge %0d instead of %0d",
+                     offset, response, accept_cycle[beat] + 1 - base, MEET_BASE + offset));
+    end
+    clk_cycles(20);
+    read_register(read_address, value);
+  endtask
+
+  task automatic meet_clears();
+    logic [31:0] value;
+    logic [31:0] frames;
+    bit          sticky [MEET_FIRST:MEET_LAST];
+    logic [31:0] count [MEET_FIRST:MEET_LAST];
+    int          sticky_edge;
+    int          count_edge;
+
+    for (int beat = 0; beat < MEET_BEATS; beat++) begin
+      beat_words[beat] = {1'b1, 48'h0};
+      result_words[beat] = {1'b1, 64'hFFFF_FFFF_FFFF_FFFF};
+    end
+    expect_results(MEET_BEATS);
+    write_register(ADDR_CTRL, CTRL_RUN);
+    start_source(0, 0);
+    meet_event("first beat");
+
+    // STATUS.FRAME, set before each clear
+    for (int offset = MEET_LAST; offset >= MEET_FIRST; offset--) begin
+      read_register(ADDR_STATUS, value);
+      if ((value & STATUS_FRAME) == 0) begin
+        meet_event("STATUS.FRAME set again");
+      end
+      meet_clear(ADDR_STATUS, STATUS_FRAME, offset, ADDR_STATUS, value);
+      sticky[offset] = value[9];
+    end
+
+    // FRAME_ERR_COUNT, at least 1 before each clear
+    for (int offset = MEET_LAST; offset >= MEET_FIRST; offset--) begin
+      read_register(ADDR_FRAMES, frames);
+      if (frames == 0) begin
+        meet_event("FRAME_ERR_COUNT raised again");
+      end
+      meet_clear(ADDR_FRAMES, 32'h0, offset, ADDR_FRAMES, count[offset]);
+    end
+
+    // Each sweep changes once, and the sticky bit survives one offset more
+    sticky_edge = MEET_LAST + 1;
+    count_edge = MEET_LAST + 1;
+    for (int offset = MEET_FIRST; offset <= MEET_LAST; offset++) begin
+      $display("offset %3d: STATUS.FRAME %0d, FRAME_ERR_COUNT %0d", offset, sticky[offset], count[offset]);
+      if (count[offset] > 1) begin
+        fail($sformatf("FRAME_ERR_COUNT %0d after its clear met one increment", count[offset]));
+      end
+      if (sticky[offset] && sticky_edge > MEET_LAST) begin
+        sticky_edge = offset;
+      end
+      if (count[offset] == 1 && count_edge > MEET_LAST) begin
+        count_edge = offset;
+      end
+      if ((offset > sticky_edge && !sticky[offset]) || (offset > count_edge && count[offset] != 1)) begin
+        fail("a late event was lost to an earlier clear");
+      end
+    end
+    if (sticky_edge <= MEET_FIRST || count_edge <= MEET_FIRST || count_edge > MEET_LAST) begin
+      fail("the meeting sweep does not bracket the clears");
+    end
+    if (sticky_edge != count_edge - 1) begin
+      fail($sformatf("event in the cycle of its clear: STATUS.FRAME kept from offset %0d, FRAME_ERR_COUNT from %0d",
+                     sticky_edge, count_edge));
+    end
+
+    // End the last view and check the totals
+    write_register(ADDR_CTRL, CTRL_FLUSH);
+    wait_results(beats_accepted, "meeting sweep");
+    wait_not_busy(1000, "meeting sweep");
+    clk_cycles(50);
+    if (result_next != beats_accepted) begin
+      fail($sformatf("%0d results for %0d beats in the meeting sweep", result_next, beats_accepted));
+    end
+    read_expect(ADDR_VIEWS,  32'(beats_accepted),     OKAY, "meeting sweep: VIEW_COUNT");
+    read_expect(ADDR_SHORTS, 32'(beats_accepted),     OKAY, "meeting sweep: SHORT_COUNT");
+    read_expect(ADDR_PSATS,  32'h0,                   OKAY, "meeting sweep: PSAT_COUNT");
+    read_expect(ADDR_LSATS,  32'(4 * beats_accepted), OKAY, "meeting sweep: LSAT_COUNT");
   endtask
 
   // ==========================================================================
@@ -1757,8 +2060,7 @@ module pcp_tb;
     cycle = 0;
     failed = 0;
     checks_on = 0;
-    core_low_edges = 0;
-    axi_low_edges = 0;
+    irq_steady = 0;
     b_expected = 0;
     r_expected = 0;
     axi_random_ready = 0;
