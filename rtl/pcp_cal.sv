@@ -258,14 +258,14 @@ module pcp_cal (
 
   // one request per macro per cycle
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    cal_one_access: assert property (@(posedge clk_i) disable iff (!rst_n_i)
+    cal_one_access: assert property (@(posedge clk_i) disable iff (rst_n_i !== 1'b1)
       $onehot0({dt_hit[b], ga_hit[b], host_hit[b] & ~host_air_i}));
-    air_one_access: assert property (@(posedge clk_i) disable iff (!rst_n_i)
+    air_one_access: assert property (@(posedge clk_i) disable iff (rst_n_i !== 1'b1)
       $onehot0({ga_hit[b], host_hit[b] & host_air_i}));
   end
 
   // host only while the pipeline reads nothing
-  host_alone: assert property (@(posedge clk_i) disable iff (!rst_n_i)
+  host_alone: assert property (@(posedge clk_i) disable iff (rst_n_i !== 1'b1)
     host_req_i |-> !dt_req_i && !ga_req_i);
 
 endmodule

@@ -233,18 +233,18 @@ module pcp_lane #(
   // A reset drops the bins in flight, so a bin counts only when no reset came
   // in the LATENCY cycles after it (one rst_n_i term per stage).
   latency_fixed : assert property (
-    @(posedge clk) disable iff (!rst_n_i)
+    @(posedge clk) disable iff (rst_n_i !== 1'b1)
     $past(in_valid, LATENCY) && $past(rst_n_i, 1) && $past(rst_n_i, 2) && $past(rst_n_i, 3)
       && $past(rst_n_i, 4) && $past(rst_n_i, 5) |-> out_valid
   );
 
   latency_exact : assert property (
-    @(posedge clk) disable iff (!rst_n_i) out_valid |-> $past(in_valid, LATENCY)
+    @(posedge clk) disable iff (rst_n_i !== 1'b1) out_valid |-> $past(in_valid, LATENCY)
   );
 
   // count within 20 bits
   count_range : assert property (
-    @(posedge clk) disable iff (!rst_n_i) sum_valid |-> charge_total[31] || !charge_total[30]
+    @(posedge clk) disable iff (rst_n_i !== 1'b1) sum_valid |-> charge_total[31] || !charge_total[30]
   );
 
 endmodule

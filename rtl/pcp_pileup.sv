@@ -299,16 +299,16 @@ module pcp_pileup #(
     end
   end
 
-  latency_fixed : assert property (@(posedge clk) disable iff (!rst_n_i) out_valid == valid_history[LATENCY]);
+  latency_fixed : assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1) out_valid == valid_history[LATENCY]);
 
-  context_free : assert property (@(posedge clk) disable iff (!rst_n_i) claim |-> !occupied[input_context] || (leave && factor_context == input_context));
+  context_free : assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1) claim |-> !occupied[input_context] || (leave && factor_context == input_context));
 
-  entry_free : assert property (@(posedge clk) disable iff (!rst_n_i) claim |-> !(factor_valid && !leave));
+  entry_free : assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1) claim |-> !(factor_valid && !leave));
 
-  release_single : assert property (@(posedge clk) disable iff (!rst_n_i) leave |-> release_delay == 2'b00);
+  release_single : assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1) leave |-> release_delay == 2'b00);
 
-  slot_spacing : assert property (@(posedge clk) disable iff (!rst_n_i) in_valid |-> valid_history[2:1] == 2'b00);
+  slot_spacing : assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1) in_valid |-> valid_history[2:1] == 2'b00);
 
-  context_range : assert property (@(posedge clk) disable iff (!rst_n_i) in_valid |-> in_ctx != 2'd3);
+  context_range : assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1) in_valid |-> in_ctx != 2'd3);
 
 endmodule
