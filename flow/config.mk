@@ -120,6 +120,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Fill cells alone: the kit's decap cells break its Metal1 spacing rule
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
 
 # ------------------------------------------------------------------------------

@@ -87,18 +87,21 @@ foreach {bank x cal_y cal_orient air_y air_orient} $corners {
 
 # A stack in the middle of the band: line 0 and line 1 face each other across
 # the window registers, and line 2 stands back to back with line 1, facing the
-# band below.
+# band below. Abutted, lines 1 and 2 broke Metal2 spacing (M2.b) and the
+# well spacing (NW.b1) along their common edge, so two rows are left between
+# them.
 set band_bottom [expr {$air_south + $bank_height}]
 set band_top    $air_north
-set stack_height [expr {3 * $line_height + $window_channel}]
+set line_gap     [expr {2 * $row_height}]
+set stack_height [expr {3 * $line_height + $window_channel + $line_gap}]
 set stack_x [expr {$core_left + (($core_right - $core_left - $line_width) / 2 / $site_width) * $site_width}]
 set stack_y [expr {$core_bottom + (($band_bottom + $band_top - $stack_height) / 2 - $core_bottom) / $row_height * $row_height}]
 
 #           line  y                                                     orient.
 set stack [list \
               2   $stack_y                                              R0 \
-              1   [expr {$stack_y + $line_height}]                      MX \
-              0   [expr {$stack_y + 2 * $line_height + $window_channel}] R0]
+              1   [expr {$stack_y + $line_height + $line_gap}]          MX \
+              0   [expr {$stack_y + 2 * $line_height + $line_gap + $window_channel}] R0]
 
 foreach {line y orient} $stack {
     place_macro -macro_name [[dict get $lines $line] getName] -orientation $orient -exact \
@@ -120,8 +123,8 @@ set channels [list \
     [list $east  [expr {$air_north + $bank_height}] [expr {$east + $bank_width}] $cal_north] \
     [list $west  [expr {$cal_south + $bank_height}] [expr {$west + $bank_width}] $air_south] \
     [list $east  [expr {$cal_south + $bank_height}] [expr {$east + $bank_width}] $air_south] \
-    [list $stack_x [expr {$stack_y + 2 * $line_height}] [expr {$stack_x + $line_width}] \
-                   [expr {$stack_y + 2 * $line_height + $window_channel}]]]
+    [list $stack_x [expr {$stack_y + 2 * $line_height + $line_gap}] [expr {$stack_x + $line_width}] \
+                   [expr {$stack_y + 2 * $line_height + $line_gap + $window_channel}]]]
 foreach channel $channels {
     create_blockage -region [lmap value $channel {ord::dbu_to_microns $value}] -max_density 50
 }

@@ -197,3 +197,35 @@ dict for {chain flop_order} $chains {
     }
     utl::info FLW 926 "Scan chain $chain on [lindex $chain_clocks $chain]: [llength $flop_order] flops."
 }
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Ports were buffered ahead of global placement, when the scan inputs were
+# unread and the scan outputs constant, so these got none. A port that meets
+# anything but one buffer of its own gets one now. The repairs would rebuild
+# or remove a buffer put in by hand, so each is kept as it is.
+set port_buffer sg13g2_buf_2
+set inserted 0
+foreach chain [lsort -integer [dict keys $chains]] {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+        set buffer [insert_buffer -buffer_cell $port_buffer \
+                        -net [get_nets -of_objects [get_ports "scan_in\[$chain\]"]] \
+                        -buffer_name scan_in_buffer -net_name scan_in_buffered]
+        set_dont_touch $buffer
+        incr inserted
+    }
+
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set pins [$net getITerms]
+    if {[llength $pins] != 1 || ![is_buffer [[lindex $pins 0] getInst]]} {
+        set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports "scan_out\[$chain\]"] \
+                        -buffer_name scan_out_buffer -net_name scan_out_buffered]
+        set_dont_touch $buffer
+        incr inserted
+    }
+}
+utl::info FLW 927 "Buffered $inserted scan ports."

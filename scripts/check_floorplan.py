@@ -235,7 +235,11 @@ def check_macros(faults, design, settings, floorplan, macros):
     band_top = min(banks[(bank, "air")]["box"][1] for bank in (0, 1))
     faults.check([lines[line]["orient"] for line in range(3)] == ["N", "FS", "N"],
                  f"macro: line buffers are {[lines[line]['orient'] for line in range(3)]}, not R0, MX, R0")
-    faults.check(lines[2]["box"][3] == lines[1]["box"][1], "macro: line buffers 1 and 2 are not back to back")
+    # Back to back, with the well spacing of the kit (NW.b1, 1.8 um) and at
+    # most two rows between them
+    back_gap = lines[1]["box"][1] - lines[2]["box"][3]
+    faults.check(1.8 * dbu <= back_gap <= 7.56 * dbu,
+                 f"macro: line buffers 1 and 2 are {back_gap / dbu:.2f} um apart, not 1.8 to 7.56 um back to back")
     gap = lines[0]["box"][1] - lines[1]["box"][3]
     faults.check(gap == window_channel,
                  f"macro: window channel is {gap / dbu:.2f} um, not {window_channel / dbu:.2f} um")

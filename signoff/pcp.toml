@@ -76,6 +76,15 @@ modes  = ["func"]
 reason = "reset ports are asynchronous; each is sampled as data by a two-flop synchronizer of its own domain"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules take over an hour on this die and are left out, as a
+# release run leaves them out above 10,000 cells; the main deck runs in full.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

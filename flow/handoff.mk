@@ -1,0 +1,96 @@
+# ==============================================================================
+# handoff.mk: views of the routed block for chip integration
+# ==============================================================================
+
+# Follows flow/flow.mk, whose paths it takes.
+
+HANDOFF_DIR  = $(WORK_HOME)/handoff
+HANDOFF_LOGS = $(WORK_HOME)/handoff_logs
+FINAL_LAYOUT = $(FLOW_RESULTS)/6_final
+VIEW_STEM    = $(HANDOFF_DIR)/$(DESIGN_NAME)
+
+# ------------------------------------------------------------------------------
+# Corners and modes
+# ------------------------------------------------------------------------------
+
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   = func shift
+
+VIEW_LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
+VIEW_LIBS_typ_1p20V_25C   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                            $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+
+# The kit has one set of extraction rules, so every corner's SPEF comes from it
+EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+HANDOFF_VIEWS = $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM).v \
+                $(foreach mode,$(HANDOFF_MODES),$(VIEW_STEM)_$(mode).sdc) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_STEM)_$(corner).spef $(VIEW_STEM)_$(corner).lib)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@echo "Hand-off views in $(HANDOFF_DIR):"
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
+
+# Runs a script of OpenROAD commands with its log in HANDOFF_LOGS. Arguments:
+# log name, environment, script.
+define RUN_VIEW_SCRIPT
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	$(2) $(RUN_LAYOUT) $(3) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Layout, abstract and netlist
+# ------------------------------------------------------------------------------
+
+$(VIEW_STEM).gds: $(FINAL_LAYOUT).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The final report writes the netlist together with the database
+$(VIEW_STEM).v: $(FINAL_LAYOUT).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_LAYOUT).v $@
+
+$(VIEW_STEM).lef: $(FINAL_LAYOUT).odb flow/handoff_lef.tcl
+	$(call RUN_VIEW_SCRIPT,lef,ODB_FILE=$< LEF_FILE=$@,flow/handoff_lef.tcl)
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+$(VIEW_STEM)_%.spef: $(FINAL_LAYOUT).odb flow/extract.tcl
+	$(call RUN_VIEW_SCRIPT,spef_$*,ODB_FILE=$< SPEF_FILE=$@ TECH_LEF=$(TECH_LEF) \
+		EXTRACTION_RULES=$(EXTRACTION_RULES),flow/extract.tcl)
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Each mode's constraints as read on the routed block at the slow corner, so
+# that the port budgets name the register whose clock arrival they count from
+$(VIEW_STEM)_%.sdc: $(FINAL_LAYOUT).odb $(VIEW_STEM)_slow_1p08V_125C.spef constraints/pcp_%.sdc constraints/pcp_interfaces.sdc \
+                   flow/handoff_sdc.tcl
+	$(call RUN_VIEW_SCRIPT,sdc_$*,ODB_FILE=$< SPEF_FILE=$(VIEW_STEM)_slow_1p08V_125C.spef \
+		LIB_FILES="$(VIEW_LIBS_slow_1p08V_125C)" MODE_SDC_FILE=constraints/pcp_$*.sdc \
+		OUTPUT_SDC_FILE=$@,flow/handoff_sdc.tcl)
+
+# write_timing_model counts an input's driving cell into every arc from that
+# input, the clock ports' included, so the timing views are written from the
+# functional constraints without them.
+MODEL_SDC = $(HANDOFF_LOGS)/$(DESIGN_NAME)_model.sdc
+
+$(MODEL_SDC): $(VIEW_STEM)_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "A driving cell is left in $@"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+
+# One session for each corner, with that corner's libraries alone
+$(VIEW_STEM)_%.lib: $(FINAL_LAYOUT).odb $(VIEW_STEM)_%.spef $(MODEL_SDC) flow/handoff_model.tcl
+	$(call RUN_VIEW_SCRIPT,lib_$*,ODB_FILE=$< SPEF_FILE=$(VIEW_STEM)_$*.spef LIB_FILES="$(VIEW_LIBS_$*)" \
+		MODEL_SDC_FILE=$(MODEL_SDC) LIBRARY_NAME=$(DESIGN_NAME)_$* MODEL_FILE=$@,flow/handoff_model.tcl)
