@@ -411,8 +411,11 @@ band of 1,600 - 966 = 634 um for the pipeline. The line-buffer stack needs
 193 um of macro height plus the window channel, which fits in the band. The
 openings between the banks are 2,400 - 2 x 784.48 = 831 um wide.
 
-The final width and height are fixed at RTL freeze from the cell area of the
-synthesis at freeze, and they are entered here at that point.
+The outline was fixed at RTL freeze (section 8.7) from the synthesis of the
+frozen RTL: 0.644 mm2 of standard cells (buffers aside) and 1.352 mm2 of
+macros at 51.9 % of a core of 2,400.00 x 1,602.72 um (3.846 mm2), in a die of
+2,440.32 x 1,648.08 um (4.022 mm2). The core and die are snapped to the rows
+and sites, so the utilization falls just under 52 %.
 
 7.2 Placement
 -------------
@@ -524,21 +527,32 @@ from the first clock tree on.
 8.5 Cells
 ---------
 
-The cell estimate by unit is listed below. The specification's ceiling is
-64,000 cells, twice the planned 32,000. The synthesis run gives the counts.
+The plan's estimate and the synthesized count by unit are listed below. The
+specification's ceiling is 64,000 cells, twice the planned 32,000. The counts
+come from a synthesis with the units kept apart at 8.696 ns; the flow's flat
+synthesis of the frozen RTL gives 48,222 cells, 5,064 of them flip-flops.
 
-=================================================  ==========
-Unit                                               Cells
-=================================================  ==========
-Lanes (two)                                        22,000
-Pile-up engine                                     3,500
-Window                                             2,500
-Calibration store (512 capture flip-flops)         2,000
-Register bank and AXI4-Lite front end              1,500
-Result FIFO                                        700
-Slot grid, input and output units                  1,000
-Total                                              33,200
-=================================================  ==========
+=================================================  ==========  ===========
+Unit                                               Estimate    Synthesized
+=================================================  ==========  ===========
+Lanes (two)                                        22,000      25,521
+Pile-up engine                                     3,500       5,763
+Window                                             2,500       5,508
+Calibration store (512 capture flip-flops)         2,000       2,787
+Register bank and AXI4-Lite front end              1,500       4,354
+Result FIFO and output unit                        700         3,436
+Slot grid, input unit and top                      1,000       1,437
+Total                                              33,200      48,806
+=================================================  ==========  ===========
+
+``LANES`` is 2, the smallest value the specification allows, so no other value
+comes nearer 32,000; each further lane would add about 12,700 cells. The
+units are larger than planned because the kit has no full-adder cell, so each
+multiplier maps to some 350 to 800 cells, and because the window keeps three
+columns of four bins with their neighbour sums, and because the 48
+coefficients are flip-flops in the register bank with a copy for each lane in
+the window. No logic was added to
+reach a size.
 
 8.6 Figures from runs
 ---------------------
@@ -559,6 +573,16 @@ Hold delay cells                           Routed run
 Insertion delay                            Insertion-delay script on the clock tree
 Static IR drop                             Sign-off
 =========================================  ===========================================================
+
+8.7 RTL freeze
+--------------
+
+The RTL was frozen at commit 7954766, once the testbench covered every line
+and branch and caught 30 of 30 mutants and 19 of 20 in control logic. At
+freeze the flow's synthesis gives 48,222 cells (5,064 flip-flops), 0.644 mm2
+of standard cells and 1.352 mm2 of macros, with ``LANES`` = 2, and the outline
+of section 7.1. A later change of the RTL needs a reason from a report, a
+review or a failing test.
 
 9 ECO revision
 ==============
