@@ -6,6 +6,7 @@
 module pcp_regs (
   input  logic         clk_i,
   input  logic         rst_n_i,
+  input  logic         scan_en_i,
 
   // request from the AXI front end
   input  logic         req_i,
@@ -214,9 +215,36 @@ module pcp_regs (
     end
   end
 
+  // Counters and coefficients change only on an event or a host write, and
+  // their clock would otherwise run through every idle cycle. Each group gets
+  // a gate of its own, so the bank stays on one gate level.
+  logic counter_clk;
+  logic counter_enable;
+  logic coef_clk;
+  logic coef_enable;
+
+  // Both gates are open during reset, so that the clear also reaches the
+  // registers in a simulation that starts with the reset already low.
+  assign counter_enable = ~rst_n_i | (|clear_counter) | view_start_q | frame_err_q | short_view_q | psat_q | (|lsat_count_q);
+  assign coef_enable    = ~rst_n_i | (reg_write & page_coef);
+
+  pcp_clock_gate u_counter_gate (
+    .clk_i         (clk_i),
+    .enable_i      (counter_enable),
+    .test_enable_i (scan_en_i),
+    .gated_clk_o   (counter_clk)
+  );
+
+  pcp_clock_gate u_coef_gate (
+    .clk_i         (clk_i),
+    .enable_i      (coef_enable),
+    .test_enable_i (scan_en_i),
+    .gated_clk_o   (coef_clk)
+  );
+
   // A clear in the same cycle as an increment wins.
   for (genvar i = 0; i < 5; i++) begin : g_counter
-    always_ff @(posedge clk_i or negedge rst_n_i) begin
+    always_ff @(posedge counter_clk or negedge rst_n_i) begin
       if (!rst_n_i) begin
         counter_q[i] <= '0;
       end else if (clear_counter[i]) begin
@@ -231,7 +259,7 @@ module pcp_regs (
   for (genvar i = 0; i < COEFS; i++) begin : g_coef
     localparam logic [11:0] RESET_VALUE = (i < 16 && i % 5 == 0) ? 12'h400 : 12'h000;
 
-    always_ff @(posedge clk_i or negedge rst_n_i) begin
+    always_ff @(posedge coef_clk or negedge rst_n_i) begin
       if (!rst_n_i) begin
         coef_q[i] <= RESET_VALUE;
       end else if (reg_write & page_coef & (index == i)) begin

@@ -362,6 +362,7 @@ module pcp_top #(
   pcp_regs u_regs (
     .clk_i        (clk),
     .rst_n_i      (core_rst_n),
+    .scan_en_i    (scan_en),
     .req_i        (req),
     .req_write_i  (req_write),
     .req_addr_i   (req_addr),

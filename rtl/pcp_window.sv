@@ -393,16 +393,19 @@ module pcp_window #(
   logic        d_left_zero_q;
   logic        d_right_zero_q;
 
-  function automatic logic [55:0] captured(input logic [1:0] ptr);
+  // The captures come in as arguments, so that a simulator re-evaluates the
+  // selection when they change and not only when the pointer does.
+  function automatic logic [55:0] captured(input logic [1:0] ptr, input logic [55:0] line0,
+                                           input logic [55:0] line1, input logic [55:0] line2);
     case (ptr)
-      2'd0:    return capture_q[0];
-      2'd1:    return capture_q[1];
-      default: return capture_q[2];
+      2'd0:    return line0;
+      2'd1:    return line1;
+      default: return line2;
     endcase
   endfunction
 
-  assign column_top    = a_top_zero_q    ? 56'd0 : captured(a_top_ptr_q);
-  assign column_mid    = a_mid_zero_q    ? 56'd0 : captured(a_mid_ptr_q);
+  assign column_top    = a_top_zero_q    ? 56'd0 : captured(a_top_ptr_q, capture_q[0], capture_q[1], capture_q[2]);
+  assign column_mid    = a_mid_zero_q    ? 56'd0 : captured(a_mid_ptr_q, capture_q[0], capture_q[1], capture_q[2]);
   assign column_bottom = a_bottom_zero_q ? 56'd0 : din_q;
 
   for (genvar b = 0; b < 4; b++) begin : g_pair
