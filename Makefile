@@ -27,6 +27,8 @@ include flow/flow.mk
 include tools/equivalence.mk
 include flow/signoff.mk
 include tools/xcheck.mk
+include flow/checks.mk
+include flow/release.mk
 
 # Scan shift through every chain of the stitched netlist
 .PHONY: scan-shift

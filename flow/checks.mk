@@ -8,7 +8,7 @@ OPENROAD   ?= openroad
 CHECKS_OUT  = build/checks
 
 # The whole sign-off run whose extracted parasitics the checks read
-SIGNOFF_FULL ?= build/signoff/full1
+SIGNOFF_FULL ?= build/signoff/release
 PARASITICS   ?= $(SIGNOFF_FULL)/parasitics
 
 .PHONY: insertion-delay idle-power

@@ -5,6 +5,14 @@
 include = "signoff/pcp.limits.toml"
 design  = "design.json"
 
+# The power windows are the workload's full load unless the idle check names
+# its own (scripts/idle_power.py through make idle-power); the clock period is
+# the base revision's unless a timing report at 120 MHz names 8.333.
+[vars]
+window_from  = "load_start_ns"
+window_to    = "load_end_ns"
+clock_period = "8.6955"
+
 [files]
 synth = "build/pcp/synth/pcp_top.v"
 def   = "build/pcp/results/ihp-sg13g2/pcp/base/6_final.def"
@@ -17,6 +25,7 @@ gds   = "build/pcp/results/ihp-sg13g2/pcp/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/pcp_func.sdc"]
+vars = { PCP_CLOCK_PERIOD = "$clock_period" }
 
 [[mode]]
 name = "shift"
@@ -90,5 +99,5 @@ extra_rules = false
 
 [power]
 workload = "test=workload"
-from_ns  = "load_start_ns"
-to_ns    = "load_end_ns"
+from_ns  = "$window_from"
+to_ns    = "$window_to"
