@@ -43,17 +43,15 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # ------------------------------------------------------------------------------
 
 # flow/floorplan.py sizes the outline from 52 % utilization of the
-# synthesized cells and the macros and writes DIE_AREA and CORE_AREA. The
-# outline was fixed at RTL freeze (commit 7954766) to the values below, which
-# the generator gave then; scripts/check_floorplan.py fails if the generator's
-# outline and this one part.
+# synthesized cells and the macros and writes DIE_AREA and CORE_AREA. The core
+# was fixed at RTL freeze (commit 7954766) to the size that it gave then, and
+# the generator now only places that core in the die and reports the
+# utilization, which scripts/check_floorplan.py holds to 52 % within 0.5.
 FLOORPLAN_UTILIZATION = 52
 FLOORPLAN_ASPECT      = 1.5
 FLOORPLAN_MARGIN      = 20
+FLOORPLAN_FROZEN_CORE = 2400.00 1602.72
 -include $(WORK_HOME)/floorplan.mk
-
-export DIE_AREA  = 0.000 0.000 2440.320 1648.080
-export CORE_AREA = 20.160 22.680 2420.160 1625.400
 
 export MAKE_TRACKS       = flow/tracks.tcl
 export FASTROUTE_TCL     = flow/fastroute.tcl

@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--bank-channel", type=float, required=True)
     parser.add_argument("--window-channel", type=float, required=True)
+    parser.add_argument("--frozen-core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="core size in um fixed at RTL freeze, in place of the one sized here")
     parser.add_argument("--makefile", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -81,6 +83,8 @@ def main():
     core_area = (cell_area + macro_area) / (args.utilization / 100.0)
     core_width = snap_up(math.sqrt(core_area * args.aspect), site_width)
     core_height = snap_up(core_width / args.aspect, row_height)
+    if args.frozen_core:
+        core_width, core_height = args.frozen_core
 
     # Macros as the floorplan stacks them
     bank_width, bank_height = sizes["RM_IHPSG13_1P_512x64_c2_bm_bist"]

@@ -99,6 +99,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
 		--utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) --margin $(FLOORPLAN_MARGIN) \
 		--halo $(lastword $(MACRO_PLACE_HALO)) --bank-channel $(MACRO_BANK_CHANNEL) \
 		--window-channel $(MACRO_WINDOW_CHANNEL) \
+		$(if $(FLOORPLAN_FROZEN_CORE),--frozen-core $(FLOORPLAN_FROZEN_CORE)) \
 		--makefile $(WORK_HOME)/floorplan.mk --json $(WORK_HOME)/floorplan.json
 	$(ORFS) do-floorplan
 
