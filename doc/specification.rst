@@ -557,22 +557,24 @@ reach a size.
 8.6 Figures from runs
 ---------------------
 
-The figures below come from runs that are still to be made, and each is
-entered when its run has been made.
+The figures below come from the runs named beside them. The layout figures
+are those of the whole sign-off run full3 on commit 9f122fd, which signed the
+base revision off.
 
-=========================================  ===========================================================
-Figure                                     Run that gives it
-=========================================  ===========================================================
-``LANES`` and cells by unit                First synthesis
-Outline width and height                   Synthesis at RTL freeze
-Latency L and FIFO depth D                 RTL at freeze, measured by ``+test=workload``
-Cycles per view (``bench_view_cycles``)    ``+test=workload``
-Idle and full-load power                   Power check of the two windows of ``+test=workload``
-WNS, TNS and hold at both frequencies      Placed and routed timing runs
-Hold delay cells                           Routed run
-Insertion delay                            Insertion-delay script on the clock tree
-Static IR drop                             Sign-off
-=========================================  ===========================================================
+=========================================  ==================================  ==============================
+Figure                                     Value                               Run
+=========================================  ==================================  ==============================
+``LANES``, synthesized cells               2, 48,215 (60,164 with 3 lanes)     Synthesis, full3
+Latency L and FIFO depth D                 31 cycles, 11 results               ``+test=workload`` (RTL)
+Cycles per view (``bench_view_cycles``)    6,144                               ``+test=workload``, full3
+Standard-cell power, full load and idle    42.72 mW and 5.13 mW (12.0 %)       ``make idle-power``, typical
+Setup slack at 115 MHz, slow corner        +0.636 ns                           full3
+Setup slack at 120 MHz, same layout        +0.284 ns                           ``--only slack`` at 8.333 ns
+Hold slack, slow and fast                  +0.219 ns, +0.035 ns                full3
+Largest insertion delay                    2.139 ns (slow), SRAM 1.695 ns      ``make insertion-delay``
+Static IR drop                             1.07 mV (0.09 %)                    full3
+Placed cells, standard-cell area           57,259, 0.804 mm2 (56.1 %)          full3
+=========================================  ==================================  ==============================
 
 8.7 RTL freeze
 --------------

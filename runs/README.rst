@@ -26,8 +26,15 @@ r11    9aa5962   GDS               +0.876 (2)   0          +0.038 (2)      185  
 r12    9aa5962   global route      +1.103       0          +0.100          3,655       --     815,464     r10_east_end_congestion.rst
 r13    9aa5962   global route      +0.867       0          +0.100          451         --     812,684     r10_east_end_congestion.rst
 r14    9aa5962   GDS               +0.876 (2)   0          +0.038 (2)      185         0      805,283     r14_signoff_timing.rst
+r15    c96fd3a   sign-off          +1.150 (2)   0          +0.044 (2)      18          3 (3)  804,189     signoff_full2.rst
+r16    9f122fd   sign-off          +0.636 (2)   0          +0.035 (2)      674         0      804,420     signoff_full3.rst
 =====  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) After the clock tree; global routing failed. (2) Sign-off extraction;
-+0.524 ns at 120 MHz. Runs r0 to r14 were made with the flow's settings as
+at 120 MHz +0.524 ns for r11 and r14, and +0.284 ns for r16. (3) Markers of the
+kit's DRC deck; the router's checker found none. Run r0 to r14 figures are
+from the layout flow's folders of those runs; r15 and r16 are the layouts of
+the whole sign-off runs full2 and full3 (r16 signed off). The first whole run,
+full1, was made on the layout of r14 and is recorded in
+``signoff_full1.rst``. Runs r0 to r14 were made with the flow's settings as
 they stood before commit 9aa5962, which holds the settings of r11 and r14.
