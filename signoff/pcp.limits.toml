@@ -62,3 +62,10 @@ output_pct = [0.0, 49.8]
 [[goal]]
 figure = "bench_view_cycles"
 max    = 6144
+
+# Outline: fixed at RTL freeze from 52 % starting utilization at about 1.5:1
+# (die 2,440.32 x 1,648.08 um, core 2,400.00 x 1,602.72 um)
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4022000

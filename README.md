@@ -16,15 +16,17 @@ database.
 ![Routed layout of pcp, 2,440 x 1,648 um](runs/pcp_routed.png)
 
 The picture above is the routed layout of commit 9f122fd (`make route-image`
-at 4 um a pixel), the layout that signed off in the whole run full3.
+at 4 um a pixel), the layout that passed the whole run full3.
 
 ## Targets and results
 
-The base revision is **signed off**: the whole run `signoff run
+The base revision is not signed off yet. Sign-off is one `make signoff` from
+a clean checkout that ends in SIGNOFF PASS with the project's own checks
+passing, and that has not been run. The whole run `signoff run
 signoff/pcp.toml` on commit 9f122fd (run full3) gave SIGNOFF PASS, and the
-project's own checks passed on the same layout. The table gives each target
-against the measured result; `runs/signoff_full3.rst` and `runs/signoff.csv`
-hold the run's figures.
+project's own checks passed on the same layout, run one by one. The table
+gives each target against the measured result; `runs/signoff_full3.rst` and
+`runs/signoff.csv` hold the run's figures.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
