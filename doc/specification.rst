@@ -449,7 +449,13 @@ the bank multiplexers. The band between the banks carries the pipeline from
 west to east. The three line-buffer macros stand in the middle of the band as
 a stack. Two of them face each other across a channel that holds the window
 registers, and the third stands back to back with one of them and faces the
-band.
+band. No wire crosses the stack, so the passages above and below it carry
+all traffic between the band's ends and the openings. The passage above
+carries the window's charge-sharing logic, which is the largest unit and
+spreads into the north opening, and the register bank's coefficients, so the
+stack sits 65 um below the band's middle: the passage above is 247 um high
+and the one below 117 um. Centred, the stack left the passage above short of
+tracks at its ends (run r18).
 
 Macro pins face the logic that uses them, and no signal crosses a macro,
 because Metal1 to Metal4 are blocked over the macros and Metal5 carries the

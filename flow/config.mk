@@ -65,6 +65,7 @@ export MACRO_PLACEMENT_TCL  = flow/macros.tcl
 export MACRO_PLACE_HALO     = 10 10
 export MACRO_BANK_CHANNEL   = 100
 export MACRO_WINDOW_CHANNEL = 80
+export MACRO_STACK_DROP     = 65
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 
 # The macro placer only adds soft blockages round placed macros, which would
@@ -81,8 +82,11 @@ export POST_PDN_TCL = flow/macro_keepouts.tcl
 
 # Timing-driven placement shortens the long nets from the window to the lanes,
 # which would otherwise spread across the band. The chains are stitched after
-# it, by location.
-export PLACE_DENSITY     = 0.65
+# it, by location. The window's charge-sharing logic is the largest unit, and
+# at a density of 0.65 it spread round the line-buffer stack into both ends of
+# the band, so that its own nets crowded the passages beside the stack; at
+# 0.72 it stays nearer the stack.
+export PLACE_DENSITY     = 0.72
 export GPL_TIMING_DRIVEN = 1
 
 # The placer's estimate of routes left its top 1 % at 1.1 times the capacity

@@ -12,7 +12,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(WORK_HOME) VERILOG_FILES="$(VERILOG_FILES)"
 
 .PHONY: synth floorplan place place-repair cts grt route finish final-def gds \
-        check-place check-floorplan place-image route-image place-timing stage-timing clean-flow
+        check-place check-floorplan place-image route-image congestion-map place-timing stage-timing \
+        clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -44,7 +45,8 @@ endef
 
 FLOORPLAN_SETTINGS = PLATFORM DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS DONT_USE_CELLS \
                      FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_MARGIN MIN_ROUTING_LAYER \
-                     MAX_ROUTING_LAYER MACRO_PLACE_HALO MACRO_BANK_CHANNEL MACRO_WINDOW_CHANNEL RTLMP_ARGS
+                     MAX_ROUTING_LAYER MACRO_PLACE_HALO MACRO_BANK_CHANNEL MACRO_WINDOW_CHANNEL MACRO_STACK_DROP \
+                     RTLMP_ARGS
 PLACE_SETTINGS     = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GLOBAL_PLACEMENT_ARGS SCAN_CHAIN_CLOCKS
 REPAIR_SETTINGS    = SETUP_SLACK_MARGIN
 CTS_SETTINGS       = CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_SLACK_MARGIN \
@@ -182,6 +184,14 @@ place-image: $(FLOW_RESULTS)/3_3_place_gp.def
 route-image: $(FLOW_RESULTS)/6_final.def
 	DEF_FILE=$< IMAGE_FILE=$(WORK_HOME)/pcp_routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/save_image.tcl > $(WORK_HOME)/pcp_routed.log 2>&1
+
+# Picture of the global-route overflow over the placed units, with the
+# overflow by tile and the units whose nets cross the overflowing edges
+PYTHON_EXE ?= python3
+congestion-map: $(FLOW_RESULTS)/5_1_grt.def
+	$(PYTHON_EXE) scripts/congestion_map.py --def $< --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+		--congestion $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/congestion.rpt \
+		--image $(WORK_HOME)/congestion.png
 
 # Worst slack at placement in functional mode at the slow corner;
 # PCP_CLOCK_PERIOD=8.333 gives the 120 MHz revision

@@ -90,12 +90,19 @@ foreach {bank x cal_y cal_orient air_y air_orient} $corners {
 # band below. Abutted, lines 1 and 2 broke Metal2 spacing (M2.b) and the
 # well spacing (NW.b1) along their common edge, so two rows are left between
 # them.
+#
+# No signal crosses the stack, so the passages above and below it are the
+# only way between the band's ends and the openings. The one above carries
+# the register bank's coefficients and the window's logic that spreads into
+# the north opening, and was short of tracks at its ends with the stack
+# centred, so the stack sits MACRO_STACK_DROP below the band's middle.
 set band_bottom [expr {$air_south + $bank_height}]
 set band_top    $air_north
 set line_gap     [expr {2 * $row_height}]
 set stack_height [expr {3 * $line_height + $window_channel + $line_gap}]
+set stack_drop   [ord::microns_to_dbu $::env(MACRO_STACK_DROP)]
 set stack_x [expr {$core_left + (($core_right - $core_left - $line_width) / 2 / $site_width) * $site_width}]
-set stack_y [expr {$core_bottom + (($band_bottom + $band_top - $stack_height) / 2 - $core_bottom) / $row_height * $row_height}]
+set stack_y [expr {$core_bottom + (($band_bottom + $band_top - $stack_height) / 2 - $stack_drop - $core_bottom) / $row_height * $row_height}]
 
 #           line  y                                                     orient.
 set stack [list \

@@ -250,8 +250,11 @@ def check_macros(faults, design, settings, floorplan, macros):
     row = 3.78 * dbu
     faults.check(abs((stack[0] + stack[2]) - (core[0] + core[2])) / 2 <= site,
                  "macro: the line-buffer stack is not centred between west and east")
-    faults.check(abs((stack[1] + stack[3]) - (band_bottom + band_top)) / 2 <= row,
-                 "macro: the line-buffer stack is not centred in the band")
+    drop = round(float(settings["MACRO_STACK_DROP"]) * dbu)
+    offset = (band_bottom + band_top - stack[1] - stack[3]) / 2
+    faults.check(abs(offset - drop) <= row,
+                 f"macro: the line-buffer stack is {offset / dbu:.2f} um below the band's middle, "
+                 f"not {drop / dbu:.2f} um")
 
     names = sorted(macros)
     for index, name in enumerate(names):

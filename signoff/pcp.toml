@@ -7,16 +7,18 @@ design  = "design.json"
 
 # The power windows are the workload's full load unless the idle check names
 # its own (scripts/idle_power.py through make idle-power); the clock period is
-# the base revision's unless a timing report at 120 MHz names 8.333.
+# the base revision's unless a timing report at 120 MHz names 8.333. work is
+# the flow's WORK_HOME.
 [vars]
 window_from  = "load_start_ns"
 window_to    = "load_end_ns"
 clock_period = "8.6955"
+work         = "build/pcp"
 
 [files]
-synth = "build/pcp/synth/pcp_top.v"
-def   = "build/pcp/results/ihp-sg13g2/pcp/base/6_final.def"
-gds   = "build/pcp/results/ihp-sg13g2/pcp/base/6_final.gds"
+synth = "$work/synth/pcp_top.v"
+def   = "$work/results/ihp-sg13g2/pcp/base/6_final.def"
+gds   = "$work/results/ihp-sg13g2/pcp/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
