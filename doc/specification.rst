@@ -453,8 +453,8 @@ band. No wire crosses the stack, so the passages above and below it carry
 all traffic between the band's ends and the openings. The passage above
 carries the window's charge-sharing logic, which is the largest unit and
 spreads into the north opening, and the register bank's coefficients, so the
-stack sits 65 um below the band's middle: the passage above is 247 um high
-and the one below 117 um. Centred, the stack left the passage above short of
+stack sits 65 um below the band's middle: the passage above is 246 um high
+and the one below 111 um. Centred, the stack left the passage above short of
 tracks at its ends (run r18).
 
 Macro pins face the logic that uses them, and no signal crosses a macro,

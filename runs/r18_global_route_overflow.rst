@@ -90,8 +90,8 @@ Fix
 
 Two settings follow from the cause. The stack sits 65 um below the band's
 middle (``MACRO_STACK_DROP`` in ``flow/config.mk``, used by
-``flow/macros.tcl``), so the passage above it is 247 um high and the one
-below 117 um; the one above carries the window's traffic with the north
+``flow/macros.tcl``), so the passage above it is 246 um high and the one
+below 111 um; the one above carries the window's traffic with the north
 opening and the register bank. The placement density is 0.72, which keeps
 the window in one piece above the stack and into the west band, and shortens
 the global routes by 5.5 % (4.71 m against 4.99 m in r18.5). The picture
