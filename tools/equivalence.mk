@@ -10,7 +10,18 @@ EQCHECK_EXE ?= eqcheck
 PLACED_DATABASE    = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_NETLIST     = $(PLACED_DATABASE:.odb=.v)
 
-EQUIVALENCE_HOME   = $(WORK_HOME)/equivalence
+# The database whose netlist is proved: the placed one, or another such as
+# EQUIVALENCE_DATABASE=build/pcp/post_route/6_final.odb, which is proved in a
+# folder beside it
+EQUIVALENCE_DATABASE ?= $(PLACED_DATABASE)
+ifeq ($(EQUIVALENCE_DATABASE),$(PLACED_DATABASE))
+EQUIVALENCE_HOME     = $(WORK_HOME)/equivalence
+EQUIVALENCE_NETLIST  = $(PLACED_NETLIST)
+else
+EQUIVALENCE_HOME     = $(dir $(EQUIVALENCE_DATABASE))equivalence
+EQUIVALENCE_NETLIST  = $(EQUIVALENCE_HOME)/netlist.v
+endif
+
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_HOME)/inputs
 SYNTH_HINTS        = $(dir $(SYNTH_NETLIST_FILES))hints
 SCAN_OUTPUTS       = scan_out
@@ -23,12 +34,12 @@ SCAN_OUTPUTS       = scan_out
 
 # The netlist of the database after scan stitching, and the copy that is
 # compared, without the scan outputs
-$(PLACED_NETLIST) $(EQUIVALENCE_INPUTS)/placed.v &: $(PLACED_DATABASE) flow/write_netlist.tcl
+$(EQUIVALENCE_NETLIST) $(EQUIVALENCE_INPUTS)/placed.v &: $(EQUIVALENCE_DATABASE) flow/write_netlist.tcl
 	@mkdir -p $(EQUIVALENCE_INPUTS)
-	ODB_FILE=$< NETLIST_FILE=$(PLACED_NETLIST) COMPARED_NETLIST_FILE=$(EQUIVALENCE_INPUTS)/placed.v \
+	ODB_FILE=$< NETLIST_FILE=$(EQUIVALENCE_NETLIST) COMPARED_NETLIST_FILE=$(EQUIVALENCE_INPUTS)/placed.v \
 		REMOVED_PORTS="$(SCAN_OUTPUTS)*" $(RUN_LAYOUT) flow/write_netlist.tcl \
 		> $(EQUIVALENCE_HOME)/write_netlist.log 2>&1 \
-		|| { rm -f $(PLACED_NETLIST) $(EQUIVALENCE_INPUTS)/placed.v; \
+		|| { rm -f $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_INPUTS)/placed.v; \
 		     tail -n 20 $(EQUIVALENCE_HOME)/write_netlist.log; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -72,8 +83,44 @@ equivalence: $(EQUIVALENCE_HOME)/job.yaml $(EQUIVALENCE_INPUTS)/reference.v $(EQ
 	$(EQCHECK_EXE) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	sed -n 's/.*\[eqcheck\] Verdict: //p' eqcheck.out; \
 	if [ $$status -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.out; then \
-		echo "EQUIVALENCE FAILED: eqcheck exit $$status on $(PLACED_NETLIST); last lines of $$PWD/eqcheck.out:"; \
+		echo "EQUIVALENCE FAILED: eqcheck exit $$status on $(EQUIVALENCE_DATABASE); last lines of $$PWD/eqcheck.out:"; \
 		tail -n 25 eqcheck.out | sed 's/^/    /'; \
 		exit 1; \
 	fi; \
-	echo "EQUIVALENCE PASSED: $(PLACED_NETLIST) against the RTL of $(DESIGN_NAME)"
+	echo "EQUIVALENCE PASSED: netlist of $(EQUIVALENCE_DATABASE) against the RTL of $(DESIGN_NAME)"
+
+# ------------------------------------------------------------------------------
+# Repaired netlist against the one it was repaired from
+# ------------------------------------------------------------------------------
+
+# A post-route round adds and resizes cells, and its netlist is proved against
+# the netlist of the database that it read, register by register and with the
+# scan inputs free. The routed netlists hold the restructuring of the layout's
+# timing repair, on which the proof against the RTL runs out of its budget.
+EQUIVALENCE_BEFORE ?= $(FLOW_RESULTS)/6_final.odb
+EQUIVALENCE_AFTER  ?= $(WORK_HOME)/post_route/6_final.odb
+EQUIVALENCE_STEP    = $(dir $(EQUIVALENCE_AFTER))equivalence_step
+
+.PHONY: equivalence-step
+
+equivalence-step: $(EQUIVALENCE_BEFORE) $(EQUIVALENCE_AFTER) flow/write_netlist.tcl
+	@mkdir -p $(EQUIVALENCE_STEP)/inputs
+	ODB_FILE=$(EQUIVALENCE_BEFORE) NETLIST_FILE=$(EQUIVALENCE_STEP)/inputs/before.v \
+		$(RUN_LAYOUT) flow/write_netlist.tcl > $(EQUIVALENCE_STEP)/before.log 2>&1 \
+		|| { tail -n 20 $(EQUIVALENCE_STEP)/before.log; exit 1; }
+	ODB_FILE=$(EQUIVALENCE_AFTER) NETLIST_FILE=$(EQUIVALENCE_STEP)/inputs/after.v \
+		$(RUN_LAYOUT) flow/write_netlist.tcl > $(EQUIVALENCE_STEP)/after.log 2>&1 \
+		|| { tail -n 20 $(EQUIVALENCE_STEP)/after.log; exit 1; }
+	@libraries=$$(realpath $(SLOW_LIB_FILES) | sed 's/^/--lib /'); \
+	cd "$$(realpath $(EQUIVALENCE_STEP))" || exit 1; \
+	rm -f eqcheck.out eqcheck.log report.json; \
+	status=0; \
+	$(EQCHECK_EXE) inputs/before.v inputs/after.v --top $(DESIGN_NAME) $$libraries --paired \
+		--clock clk --clock s_axi_aclk --threads $(NUM_CORES) --wall 600 \
+		--report report.json --log eqcheck.log > eqcheck.out 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.log; then \
+		echo "EQUIVALENCE FAILED: eqcheck exit $$status on $(EQUIVALENCE_AFTER); last lines of $$PWD/eqcheck.out:"; \
+		tail -n 25 eqcheck.out | sed 's/^/    /'; \
+		exit 1; \
+	fi; \
+	echo "EQUIVALENCE PASSED: netlist of $(EQUIVALENCE_AFTER) against that of $(EQUIVALENCE_BEFORE)"
