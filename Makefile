@@ -29,6 +29,7 @@ include flow/signoff.mk
 include tools/xcheck.mk
 include flow/checks.mk
 include flow/release.mk
+include flow/post_route.mk
 
 # Scan shift through every chain of the stitched netlist
 .PHONY: scan-shift
