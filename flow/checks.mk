@@ -59,6 +59,7 @@ POWER_JOBS   ?= 2
 POWER_LOAD    = build/signoff/power-load
 POWER_IDLE    = build/signoff/power-idle
 IDLE_WINDOW   = -D window_from=idle_start_ns -D window_to=idle_end_ns
+POWER_VARS   ?=
 
 # Both windows of the workload run are measured at once, the full load with
 # the configuration as it stands and the idle window by its two variables.
@@ -66,9 +67,9 @@ IDLE_WINDOW   = -D window_from=idle_start_ns -D window_to=idle_end_ns
 idle-power:
 	@mkdir -p $(dir $(POWER_LOAD))
 	@rm -f $(POWER_LOAD)/report.json $(POWER_IDLE)/report.json
-	@signoff run $(POWER_CONFIG) --only power -j $(POWER_JOBS) --out $(POWER_LOAD) \
+	@signoff run $(POWER_CONFIG) --only power -j $(POWER_JOBS) $(POWER_VARS) --out $(POWER_LOAD) \
 		> $(POWER_LOAD).log 2>&1 & load=$$!; \
-	signoff run $(POWER_CONFIG) --only power -j $(POWER_JOBS) $(IDLE_WINDOW) --out $(POWER_IDLE) \
+	signoff run $(POWER_CONFIG) --only power -j $(POWER_JOBS) $(POWER_VARS) $(IDLE_WINDOW) --out $(POWER_IDLE) \
 		> $(POWER_IDLE).log 2>&1 & idle=$$!; \
 	status=0; \
 	wait $$load || { status=1; tail -n 5 $(POWER_LOAD).log; }; \

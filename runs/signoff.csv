@@ -5,16 +5,16 @@ pcp,bench_latency_cycles,33
 pcp,bench_load_end_ns,1.16318e+06
 pcp,bench_load_start_ns,1.05632e+06
 pcp,bench_view_cycles,6144
-pcp,cell_area_um2,804420
+pcp,cell_area_um2,799608
 pcp,core_area_um2,3.84653e+06
 pcp,die_area_um2,4.02184e+06
-pcp,excepted_endpoints,2980
+pcp,excepted_endpoints,2978
 pcp,exceptions,8
-pcp,hold_slack_ns,0.034709
+pcp,hold_slack_ns,0.053775
 pcp,max_delays_ns,66.0865
 pcp,period_ns,8.6955
-pcp,power_mw,45.1445
-pcp,setup_slack_ns,0.635987
+pcp,power_mw,44.6028
+pcp,setup_slack_ns,0.703172
 pcp,synth_cells,48215
-pcp,timed_endpoints,25105
-pcp,wire_length_um,3.95109e+06
+pcp,timed_endpoints,25104
+pcp,wire_length_um,3.70813e+06
