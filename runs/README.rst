@@ -29,8 +29,7 @@ r14    9aa5962   GDS               +0.876 (2)   0          +0.038 (2)      185  
 r15    c96fd3a   sign-off          +1.150 (2)   0          +0.044 (2)      18          3 (3)  804,189     signoff_full2.rst
 r16    9f122fd   sign-off          +0.636 (2)   0          +0.035 (2)      674         0      804,420     signoff_full3.rst
 r17    9f122fd   router timing     +0.634 (4)   0          +0.035 (4)      --          --     804,420     r17_correlation.rst
-r18    8d90a7b   sign-off          +0.703 (2)   0          +0.054 (2)      3           0      799,608     r18_global_route_overflow.rst,
-                                                                                                         signoff_full4.rst
+r18    8d90a7b   sign-off          +0.703 (2)   0          +0.054 (2)      3           0      799,608     r18_global_route_overflow.rst
 =====  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) After the clock tree; global routing failed. (2) Sign-off extraction;
@@ -38,7 +37,8 @@ at 120 MHz +0.524 ns for r11 and r14, and +0.284 ns for r16. (3) Markers of the
 kit's DRC deck; the router's checker found none. (4) The router's timing of
 r16's routed database on sign-off's parasitics, one corner a session. The
 trials r18.1 to r18.17, which reached global route only, are listed in their
-record. Run r0 to r14 figures are
+record; the whole run full4 on r18's layout is recorded in
+``signoff_full4.rst``. Run r0 to r14 figures are
 from the layout flow's folders of those runs; r15 and r16 are the layouts of
 the whole sign-off runs full2 and full3 (full3 passed). The first whole run,
 full1, was made on the layout of r14 and is recorded in

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run r18: global-route overflow beside the line-buffer stack
-==========================================================
+===========================================================
 
 The signed-off layout of r16 (commit 9f122fd, run full3) ended global routing
 with 674 tracks over the derated capacity, after 18 on c96fd3a. The trials
