@@ -30,6 +30,7 @@ include tools/xcheck.mk
 include flow/checks.mk
 include flow/release.mk
 include flow/post_route.mk
+include eco/eco.mk
 
 # Scan shift through every chain of the stitched netlist
 .PHONY: scan-shift

@@ -22,8 +22,10 @@ corner (1.08 V, 125 C), a margin of 4.0 %. The second revision reaches
 118.0 MHz (1.7 % margin).
 
 The block is one level, ``pcp``, with top module ``pcp_top``. It is
-implemented flat, because about 32,000 cells and 11 SRAM macros do not call
-for a partition. Eight 512x64 macros hold the calibration and three 64x64
+implemented flat, because 48,222 synthesized cells (``LANES`` = 2, the
+smallest value allowed) and 11 SRAM macros do not call for a partition. The
+plan's 32,000 cells was an estimate; section 8.5 gives the count by unit and
+why it is larger. Eight 512x64 macros hold the calibration and three 64x64
 macros form the line buffer of the charge-sharing window. Everything seen at
 the ports and registers is defined in "Langeland-PCP interface", which is
 normative for the formats, the arithmetic and the access rules.
@@ -598,13 +600,22 @@ review or a failing test.
 After the base signs off at 115 MHz, timing ECO rounds on its routed database
 raise ``clk`` to 120 MHz and ``clk_axi`` to 60 MHz, with no RTL change. Macros,
 pins, the power grid and the clock gates stay where they are, and at most 5 %
-of the standard cells are resized, moved or added (about 1,660 of the
-estimated 33,200). Each round is proved equivalent to the frozen RTL and
-signed off at 120 MHz with all other targets held, under a separate sign-off
-configuration with the same limits. The record of each round gives
-its WNS, TNS and idle power.
+of the base's placed standard cells are resized, moved or added (2,839 of the
+56,786 placed cells of the whole run full4). Each round is proved equivalent
+to the frozen RTL and signed off at 120 MHz with all other targets held, under
+a separate sign-off configuration with the same limits. The record of each
+round gives its WNS, TNS and idle power.
 
 Register paths already hold at 120 MHz through the base's repair margin
 (section 8.1). The rounds therefore deal with the port paths, whose budgets
 shrink with the period, the SRAM capture paths, whose margin falls from
 1.31 ns to 0.97 ns, and hold at the fast corner after resizing.
+
+Round 0 is the base's routed database, unchanged, timed and signed off at
+120 MHz. A further round runs the post-route repair stage on the database of
+the round before it, with the sign-off extraction of that database, and only
+for what that round's sign-off run finds. At 8.333 ns, 3 % of the divided
+``clk_axi`` period is 0.49998 ns, under the 0.5 ns that 3 % of 60 MHz gives,
+so the revision's functional constraints round each setup uncertainty up to
+the picosecond. This is the one constraint change of the revision, and it is
+kept as a patch of the base's constraints.

@@ -4,9 +4,35 @@
 
 # Follows flow/flow.mk, whose paths it takes.
 
-HANDOFF_DIR  = $(WORK_HOME)/handoff
-HANDOFF_LOGS = $(WORK_HOME)/handoff_logs
-FINAL_LAYOUT = $(FLOW_RESULTS)/6_final
+# ------------------------------------------------------------------------------
+# Revisions
+# ------------------------------------------------------------------------------
+
+# REVISION selects one revision's views; make handoff builds both. The ECO
+# revision's database is that of its last round, which make eco-final links
+# into build/eco/final (eco/eco.mk).
+HANDOFF_REVISIONS = base eco120
+REVISION         ?= base
+
+HANDOFF_LAYOUT_base   = $(FLOW_RESULTS)/6_final
+HANDOFF_LAYOUT_eco120 = build/eco/final/6_final
+HANDOFF_PERIOD_base   = 8.6955
+HANDOFF_PERIOD_eco120 = 8.333
+
+# The ECO revision's functional constraints are the patched copy of eco/eco.mk
+HANDOFF_SDC_func_base   = constraints/pcp_func.sdc
+HANDOFF_SDC_func_eco120 = build/eco/constraints/pcp_func.sdc
+HANDOFF_SDC_shift_base   = constraints/pcp_shift.sdc
+HANDOFF_SDC_shift_eco120 = constraints/pcp_shift.sdc
+
+FINAL_LAYOUT   = $(HANDOFF_LAYOUT_$(REVISION))
+HANDOFF_PERIOD = $(HANDOFF_PERIOD_$(REVISION))
+ifeq ($(FINAL_LAYOUT),)
+$(error No hand-off revision $(REVISION); the revisions are $(HANDOFF_REVISIONS))
+endif
+
+HANDOFF_DIR  = $(WORK_HOME)/handoff/$(REVISION)
+HANDOFF_LOGS = $(WORK_HOME)/handoff/logs/$(REVISION)
 VIEW_STEM    = $(HANDOFF_DIR)/$(DESIGN_NAME)
 
 # ------------------------------------------------------------------------------
@@ -28,16 +54,24 @@ HANDOFF_VIEWS = $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM).v \
                 $(foreach mode,$(HANDOFF_MODES),$(VIEW_STEM)_$(mode).sdc) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_STEM)_$(corner).spef $(VIEW_STEM)_$(corner).lib)
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
-	@echo "Hand-off views in $(HANDOFF_DIR):"
+.PHONY: handoff handoff-views
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views REVISION=base
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory handoff-views REVISION=eco120
+
+handoff-views: $(HANDOFF_VIEWS)
+	@echo "Hand-off views of revision $(REVISION) in $(HANDOFF_DIR):"
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
 
-# Runs a script of OpenROAD commands with its log in HANDOFF_LOGS. Arguments:
-# log name, environment, script.
+# Runs a script of OpenROAD commands with its log in HANDOFF_LOGS, with the
+# revision's clock period for the functional constraints. Arguments: log
+# name, environment, script.
 define RUN_VIEW_SCRIPT
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	$(2) $(RUN_LAYOUT) $(3) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+	PCP_CLOCK_PERIOD=$(HANDOFF_PERIOD) $(2) $(RUN_LAYOUT) $(3) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
@@ -60,9 +94,12 @@ $(VIEW_STEM).lef: $(FINAL_LAYOUT).odb flow/handoff_lef.tcl
 # Parasitics
 # ------------------------------------------------------------------------------
 
+# Sign-off scales the nominal extraction's capacitance to each corner, and so
+# does each corner's view (CAPACITANCE_SCALE_* in flow/post_route.mk)
 $(VIEW_STEM)_%.spef: $(FINAL_LAYOUT).odb flow/extract.tcl
-	$(call RUN_VIEW_SCRIPT,spef_$*,ODB_FILE=$< SPEF_FILE=$@ TECH_LEF=$(TECH_LEF) \
-		EXTRACTION_RULES=$(EXTRACTION_RULES),flow/extract.tcl)
+	$(call RUN_VIEW_SCRIPT,spef_$*,ODB_FILE=$< SPEF_FILE=$(HANDOFF_LOGS)/nominal_$*.spef TECH_LEF=$(TECH_LEF) \
+		EXTRACTION_RULES=$(EXTRACTION_RULES) CORNER_SPEF_FILES="$@ $(CAPACITANCE_SCALE_$*)",flow/extract.tcl)
+	@test -s $@ || { echo "No $@"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -70,11 +107,14 @@ $(VIEW_STEM)_%.spef: $(FINAL_LAYOUT).odb flow/extract.tcl
 
 # Each mode's constraints as read on the routed block at the slow corner, so
 # that the port budgets name the register whose clock arrival they count from
-$(VIEW_STEM)_%.sdc: $(FINAL_LAYOUT).odb $(VIEW_STEM)_slow_1p08V_125C.spef constraints/pcp_%.sdc constraints/pcp_interfaces.sdc \
-                   flow/handoff_sdc.tcl
-	$(call RUN_VIEW_SCRIPT,sdc_$*,ODB_FILE=$< SPEF_FILE=$(VIEW_STEM)_slow_1p08V_125C.spef \
-		LIB_FILES="$(VIEW_LIBS_slow_1p08V_125C)" MODE_SDC_FILE=constraints/pcp_$*.sdc \
-		OUTPUT_SDC_FILE=$@,flow/handoff_sdc.tcl)
+define mode_sdc
+$(VIEW_STEM)_$(1).sdc: $(FINAL_LAYOUT).odb $(VIEW_STEM)_slow_1p08V_125C.spef $(HANDOFF_SDC_$(1)_$(REVISION)) \
+                       constraints/pcp_interfaces.sdc flow/handoff_sdc.tcl
+	$$(call RUN_VIEW_SCRIPT,sdc_$(1),ODB_FILE=$$< SPEF_FILE=$(VIEW_STEM)_slow_1p08V_125C.spef \
+		LIB_FILES="$(VIEW_LIBS_slow_1p08V_125C)" MODE_SDC_FILE=$(HANDOFF_SDC_$(1)_$(REVISION)) \
+		OUTPUT_SDC_FILE=$$@,flow/handoff_sdc.tcl)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc,$(mode))))
 
 # write_timing_model counts an input's driving cell into every arc from that
 # input, the clock ports' included, so the timing views are written from the
@@ -90,7 +130,8 @@ $(MODEL_SDC): $(VIEW_STEM)_func.sdc
 # Timing views
 # ------------------------------------------------------------------------------
 
-# One session for each corner, with that corner's libraries alone
+# One session for each corner, with that corner's libraries alone. The
+# library's name carries the revision, so that a chip can tell the views apart.
 $(VIEW_STEM)_%.lib: $(FINAL_LAYOUT).odb $(VIEW_STEM)_%.spef $(MODEL_SDC) flow/handoff_model.tcl
 	$(call RUN_VIEW_SCRIPT,lib_$*,ODB_FILE=$< SPEF_FILE=$(VIEW_STEM)_$*.spef LIB_FILES="$(VIEW_LIBS_$*)" \
-		MODEL_SDC_FILE=$(MODEL_SDC) LIBRARY_NAME=$(DESIGN_NAME)_$* MODEL_FILE=$@,flow/handoff_model.tcl)
+		MODEL_SDC_FILE=$(MODEL_SDC) LIBRARY_NAME=$(DESIGN_NAME)_$(REVISION)_$* MODEL_FILE=$@,flow/handoff_model.tcl)

@@ -1,42 +1,57 @@
 # ==============================================================================
-# release.mk: layout, whole sign-off run and the project's own checks
+# release.mk: both revisions, their sign-off runs and own checks
 # ==============================================================================
 
-# Follows flow/flow.mk, whose paths it takes. The steps' targets come from the
-# Makefile and its other includes; a step whose target is missing fails.
+# Follows flow/flow.mk, flow/checks.mk and eco/eco.mk, whose paths and
+# targets it takes. A step whose target is missing fails.
 
-RELEASE_CONFIG = signoff/pcp.toml
-RELEASE_OUT    = build/signoff/release
-RELEASE_LOGS   = build/signoff/release-logs
-RELEASE_CHECKS = check-floorplan scan-shift xcheck insertion-delay idle-power
+RELEASE_CONFIG     = signoff/pcp.toml
+RELEASE_OUT        = build/signoff/release
+RELEASE_LOGS       = build/signoff/release-logs
+RELEASE_CHECKS     = check-floorplan scan-shift xcheck insertion-delay idle-power
+ECO_RELEASE_OUT    = build/signoff/release-eco120
+ECO_RELEASE_CHECKS = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
+                     $(if $(filter 0,$(ECO_ROUND)),eco-frozen)
 
-.PHONY: signoff signoff-full
+.PHONY: signoff signoff-full signoff-eco
 
 # ------------------------------------------------------------------------------
-# Whole sign-off run
+# Whole sign-off runs
 # ------------------------------------------------------------------------------
 
-# The configuration reads the layout of the default WORK_HOME. Only SIGNOFF
-# PASS passes: OPEN still leaves pending items, and PARTIAL left checks out.
-signoff-full:
-	@mkdir -p $(dir $(RELEASE_OUT))
+# Only SIGNOFF PASS passes: OPEN still leaves pending items, and PARTIAL left
+# checks out. Arguments: configuration, output folder, further options.
+define run_signoff
+	@mkdir -p $(dir $(2))
 	@status=0; \
-	signoff run $(RELEASE_CONFIG) -j $(NUM_CORES) --out $(RELEASE_OUT) > $(RELEASE_OUT).log 2>&1 || status=$$?; \
-	verdict=$$(tail -n 1 $(RELEASE_OUT).log); \
-	echo "$$verdict (exit $$status), log in $(RELEASE_OUT).log"; \
+	signoff run $(1) --release -j $(NUM_CORES) $(3) --out $(2) > $(2).log 2>&1 || status=$$?; \
+	verdict=$$(tail -n 1 $(2).log); \
+	echo "$$verdict (exit $$status), log in $(2).log"; \
 	case "$$status:$$verdict" in \
 	"0:SIGNOFF PASS"*) ;; \
-	*) grep -E "^(FAIL|ERROR|OPEN)" $(RELEASE_OUT).log | head -n 40; exit 1 ;; \
+	*) grep -E "^(FAIL|ERROR|OPEN)" $(2).log | head -n 40; exit 1 ;; \
 	esac
+endef
+
+# The base revision, on the layout of the default WORK_HOME
+signoff-full:
+	$(call run_signoff,$(RELEASE_CONFIG),$(RELEASE_OUT))
+
+# The 120 MHz revision, on the last ECO round, with the base's placed cells
+# from the base's whole run
+signoff-eco: eco-final eco-constraints
+	@$(MAKE) --no-print-directory $(ECO_BASE_CELLS) ECO_BASE_REPORT=$(RELEASE_OUT)/report.json
+	$(call run_signoff,$(ECO_CONFIG),$(ECO_RELEASE_OUT),-D base_placed_cells=$$(cat $(ECO_BASE_CELLS)))
 
 # ------------------------------------------------------------------------------
 # Release
 # ------------------------------------------------------------------------------
 
-# Every step runs in a make of its own, with its log in RELEASE_LOGS. The
-# checks read the layout and the sign-off run's parasitics, so none of them
-# runs once the layout has failed; after that each runs whatever the others
-# gave. The summary lists every step, and any failure fails the target.
+# Every step runs in a make of its own, with its log in RELEASE_LOGS. A
+# revision's sign-off and checks run only once its layout is built, and the
+# ECO rounds only once the base has passed its sign-off run, whose parasitics
+# the first round reads. The summary lists every step, and any failure fails
+# the target.
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
 	@passed=""; failed=""; skipped=""; \
@@ -62,6 +77,18 @@ signoff:
 	else \
 		skipped=" signoff-full $(RELEASE_CHECKS)"; \
 	fi; \
+	case " $$passed " in \
+	*" signoff-full "*) step eco $(MAKE) --no-print-directory eco ECO_BASE_RUN=$(RELEASE_OUT) ;; \
+	*) skipped="$$skipped eco" ;; \
+	esac; \
+	case " $$passed " in \
+	*" eco "*) \
+		step signoff-eco $(MAKE) --no-print-directory signoff-eco; \
+		for check in $(ECO_RELEASE_CHECKS); do \
+			step $$check $(MAKE) --no-print-directory $$check ECO_SIGNOFF_RUN=$(ECO_RELEASE_OUT); \
+		done ;; \
+	*) skipped="$$skipped signoff-eco $(ECO_RELEASE_CHECKS)" ;; \
+	esac; \
 	echo; \
 	echo "Passed:$${passed:- none}"; \
 	echo "Failed:$${failed:- none}"; \

@@ -1,0 +1,189 @@
+# ==============================================================================
+# eco.mk: ECO rounds of the 120 MHz revision and their checks
+# ==============================================================================
+
+# Follows flow/flow.mk and flow/checks.mk, whose paths and targets it takes.
+
+ECO_CONFIG       = signoff/pcp_eco.toml
+ECO_CLOCK_PERIOD = 8.333
+ECO_HOME         = build/eco
+ECO_JOBS         = 4
+
+.PHONY: eco eco-constraints eco-final eco-base-placement eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
+        eco-frozen eco-checks
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The base's functional constraints with the revision's patch, in a copy
+ECO_SDC = $(ECO_HOME)/constraints/pcp_func.sdc
+
+eco-constraints: $(ECO_SDC)
+
+$(ECO_SDC): constraints/pcp_func.sdc eco/pcp_func_120mhz.patch
+	@rm -rf $(ECO_HOME)/patched && mkdir -p $(ECO_HOME)/patched/constraints $(@D)
+	cp constraints/pcp_func.sdc $(ECO_HOME)/patched/constraints/
+	cd $(ECO_HOME)/patched && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/pcp_func_120mhz.patch
+	mv $(ECO_HOME)/patched/constraints/pcp_func.sdc $@
+	@rm -rf $(ECO_HOME)/patched
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+
+# Round 0 is the base's routed database unchanged. Round N runs the post-route
+# repair stage (flow/post_route.mk) on the database of round N-1 with the
+# edits of eco/roundN.tcl and the parasitics of round N-1's sign-off timing
+# part, and leaves 6_final.odb, .def, .gds and .v in build/eco/roundN. List
+# the rounds in order, by number.
+ECO_ROUNDS =
+
+ECO_ROUND  = $(if $(ECO_ROUNDS),$(lastword $(ECO_ROUNDS)),0)
+
+# Sign-off's extraction of round 0, the base layout: its timing part, or the
+# base's whole run
+ECO_BASE_RUN ?= build/signoff/eco0-timing
+eco_layout = $(if $(filter 0,$(1)),$(FLOW_RESULTS)/6_final,$(ECO_HOME)/round$(1)/6_final)
+ECO_LAYOUT = $(call eco_layout,$(ECO_ROUND))
+
+define eco_round
+$(ECO_HOME)/round$(1)/6_final.odb: eco/round$(1).tcl $(if $(filter 0,$(2)),,$(ECO_HOME)/round$(2)/6_final.odb)
+	$(MAKE) --no-print-directory post-route \
+		POST_ROUTE_INPUT=$$(call eco_layout,$(2)).odb \
+		POST_ROUTE_OUTPUT=$(ECO_HOME)/round$(1) \
+		POST_ROUTE_PARASITICS=$(if $(filter 0,$(2)),$(ECO_BASE_RUN),build/signoff/eco$(2)-timing)/parasitics \
+		POST_ROUTE_SCRIPT=eco/round$(1).tcl \
+		POST_ROUTE_PERIOD=$(ECO_CLOCK_PERIOD)
+endef
+
+# Each round with the one before it, as PREVIOUS:ROUND from 0:FIRST on. The
+# first round reads the base as it stands; make does not rebuild the base for it.
+ECO_PAIRS = $(wordlist 1,$(words $(ECO_ROUNDS)),$(join 0 $(ECO_ROUNDS),$(addprefix :,$(ECO_ROUNDS))))
+
+$(foreach pair,$(ECO_PAIRS), \
+    $(eval $(call eco_round,$(lastword $(subst :, ,$(pair))),$(firstword $(subst :, ,$(pair))))))
+
+eco: $(if $(ECO_ROUNDS),$(ECO_HOME)/round$(ECO_ROUND)/6_final.odb)
+	@$(MAKE) --no-print-directory eco-final
+
+# ------------------------------------------------------------------------------
+# Last round
+# ------------------------------------------------------------------------------
+
+# build/eco/final links the last round's database, DEF, GDS and netlist, which
+# the ECO configuration, its own checks and the hand-off views read. The base
+# is never rebuilt from here, so a missing file fails.
+ECO_FINAL = $(ECO_HOME)/final
+
+eco-final:
+	@for suffix in odb def gds v; do \
+		test -f $(ECO_LAYOUT).$$suffix || { echo "ECO round $(ECO_ROUND): no $(ECO_LAYOUT).$$suffix"; exit 1; }; \
+	done
+	@mkdir -p $(ECO_FINAL)
+	@for suffix in odb def gds v; do \
+		link=$(ECO_FINAL)/6_final.$$suffix; \
+		[ "$$(readlink -f $$link)" = "$$(readlink -f $(ECO_LAYOUT).$$suffix)" ] || ln -sfnr $(ECO_LAYOUT).$$suffix $$link; \
+	done
+	@echo $(ECO_ROUND) > $(ECO_FINAL)/round
+	@echo "ECO round $(ECO_ROUND) in $(ECO_FINAL): $(ECO_LAYOUT)"
+
+# ------------------------------------------------------------------------------
+# Cell budget
+# ------------------------------------------------------------------------------
+
+# The 5 % budget counts against the base's placed standard cells, taken from a
+# sign-off run that read the base DEF as it is now. The base's whole run
+# serves as well as this placement run (ECO_BASE_REPORT).
+ECO_BASE_REPORT ?= $(ECO_HOME)/base-placement/report.json
+ECO_BASE_CELLS   = $(ECO_HOME)/base_cells
+
+eco-base-placement:
+	@mkdir -p $(ECO_HOME)
+	signoff run signoff/pcp.toml --only placement -j $(ECO_JOBS) --out $(ECO_HOME)/base-placement \
+		> $(ECO_HOME)/base-placement.log 2>&1 || { tail -n 5 $(ECO_HOME)/base-placement.log; exit 1; }
+
+$(ECO_BASE_CELLS): FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) eco/base_cells.py --report $(ECO_BASE_REPORT) --def $(FLOW_RESULTS)/6_final.def > $@.new \
+		|| { rm -f $@.new $@; exit 1; }
+	@mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Sign-off in parts
+# ------------------------------------------------------------------------------
+
+# Each part runs with its own folder, build/signoff/ecoN-PART. The goals are
+# judged in the logic part, which also runs the checks that give their
+# figures (view cycles, die area, period, changed cells). At round 0 the
+# frozen check cannot run, because its start is the final layout itself, and
+# the cell budget then has no figure; both fail there.
+ECO_OUT = build/signoff/eco$(ECO_ROUND)
+
+ECO_PART_function = lock,design,bench
+ECO_PART_timing   = corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+ECO_PART_logic    = lock,design,bench,size,equiv,rtl,structure,crossings,frozen,placement,slack,goals
+ECO_PART_layout   = placement,macros,grid,routing,antenna,power,ir
+ECO_PART_decks    = drc,lvs
+
+# The best verdict of a part is SIGNOFF PARTIAL
+eco-signoff-%: eco-final $(ECO_BASE_CELLS) $(ECO_SDC)
+	@test -n "$(ECO_PART_$*)" || { echo "No sign-off part $*"; exit 1; }
+	@mkdir -p $(dir $(ECO_OUT))
+	@status=0; \
+	signoff run $(ECO_CONFIG) --only $(ECO_PART_$*) -j $(ECO_JOBS) -v \
+		-D base_placed_cells=$$(cat $(ECO_BASE_CELLS)) --out $(ECO_OUT)-$* > $(ECO_OUT)-$*.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN) " $(ECO_OUT)-$*.log; \
+	verdict=$$(tail -n 1 $(ECO_OUT)-$*.log); \
+	echo "$$verdict (exit $$status), log in $(ECO_OUT)-$*.log"; \
+	case "$$status:$$verdict" in "0:SIGNOFF PARTIAL "*) ;; *) exit 1 ;; esac
+
+# ------------------------------------------------------------------------------
+# Own checks of the round
+# ------------------------------------------------------------------------------
+
+ECO_CHECKS = $(ECO_HOME)/checks/round$(ECO_ROUND)
+
+# Both workload windows at 120 MHz, from the ECO configuration
+eco-idle-power: eco-final eco-constraints
+	$(MAKE) --no-print-directory idle-power POWER_CONFIG=$(ECO_CONFIG) \
+		POWER_LOAD=$(ECO_OUT)-power-load POWER_IDLE=$(ECO_OUT)-power-idle
+
+# On the parasitics of the round's timing part (make eco-signoff-timing)
+ECO_SIGNOFF_RUN ?= $(ECO_OUT)-timing
+
+eco-insertion-delay: eco-final
+	$(MAKE) --no-print-directory insertion-delay FLOW_RESULTS=$(ECO_FINAL) SIGNOFF_FULL=$(ECO_SIGNOFF_RUN) \
+		INSERTION_OUT=$(ECO_CHECKS)/insertion_delay PCP_CLOCK_PERIOD=$(ECO_CLOCK_PERIOD)
+
+# The script is called directly: the scan-shift target would remake its
+# netlist from the placed database.
+eco-scan-shift: eco-final
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_FINAL)/6_final.v --out $(ECO_CHECKS)/scan_shift --threads $(ECO_JOBS)
+
+eco-xcheck: eco-final
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/6_final.v \
+		XCHECK_HOME=$(ECO_CHECKS)/xcheck
+
+# Sign-off's frozen check refuses a final layout that equals its start, so it
+# cannot judge round 0. There the layout must be the base's file for file,
+# which leaves no cell added, resized or moved.
+ECO_FROZEN_BASE ?= $(FLOW_RESULTS)/6_final
+
+eco-frozen: eco-final
+	@test "$(ECO_ROUND)" = 0 || { echo "ECO FROZEN: round $(ECO_ROUND) is judged by sign-off's frozen check"; exit 1; }
+	@status=0; \
+	for suffix in def gds v; do \
+		if cmp -s $(ECO_FINAL)/6_final.$$suffix $(ECO_FROZEN_BASE).$$suffix; then \
+			echo "ECO FROZEN: 6_final.$$suffix equals the base's"; \
+		else \
+			echo "ECO FROZEN: 6_final.$$suffix differs from the base's"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+		echo "ECO FROZEN PASSED: round 0 is the base layout, with no cell added, resized or moved"; \
+	else \
+		echo "ECO FROZEN FAILED: round 0 is not the base layout"; exit 1; \
+	fi
+
+eco-checks: eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck $(if $(filter 0,$(ECO_ROUND)),eco-frozen)
