@@ -12,23 +12,76 @@ edge. A host reaches its calibration and registers over AXI4-Lite on the north
 edge. The ports and their behaviour are defined in "Langeland-PCP interface",
 and the design is described in "Langeland-PCP specification".
 
-2 Clocks
+2 Revisions
+===========
+
+The block is delivered in two revisions with the same RTL, pins, outline,
+macros, power grid and clock tree. The ECO revision is made by timing ECO
+rounds on the base's routed database, and at most 5 % of the base's placed
+standard cells are added, resized or moved. The revisions are listed below.
+
+==========  ================  ================  ==========================  ===========================
+Revision    ``clk``           ``s_axi_aclk``    Database                    Sign-off configuration
+==========  ================  ================  ==========================  ===========================
+base        8.6955 ns         17.391 ns         routed base layout of run   ``signoff/pcp.toml``
+            (115 MHz)         (57.5 MHz)        r18
+eco120      8.333 ns          16.666 ns         last ECO round (round 0 is  ``signoff/pcp_eco.toml``
+            (120 MHz)         (60 MHz)          the base layout unchanged)
+==========  ================  ================  ==========================  ===========================
+
+The base layout is that of run r18, with the line-buffer stack 65 um below
+the band's middle and a placement density of 0.72. The base revision passed
+the whole sign-off run full4 on it (SIGNOFF PASS). It counts as signed off only
+when one ``make signoff`` from a clean checkout passes, and that release run
+has not finished, so the base is not yet signed off.
+
+The eco120 revision is not signed off. Its round 0 is the r18 base database
+unchanged, and its whole sign-off run eco0-full ended SIGNOFF OPEN with 28
+checks passed. The two open items are the frozen check and the goal on the
+share of changed cells. Both are recorded as tool rows in ``signoff/pending``,
+because sign-off refuses a frozen start that equals the final layout, and the
+goal has no figure without that check. ``make eco-frozen`` stands in for them
+and found the round's DEF, GDS and netlist equal to the base's.
+
+3 Clocks
 ========
 
-``clk`` runs at 115 MHz in the base revision and at 120 MHz in the ECO
-revision. ``s_axi_aclk`` must be ``clk`` divided by two from the same source
-(57.5 MHz and 60 MHz), with each of its rising edges on a rising edge of
-``clk``. The two clocks must be edge-aligned at the block's pins within
-150 ps. The block has no synchronizer between the two domains, because each
-crossing is timed as a synchronous path with that 150 ps included in its
-uncertainty. An asynchronous or unrelated ``s_axi_aclk`` is not supported.
+``s_axi_aclk`` must be ``clk`` divided by two from the same source, with each
+of its rising edges on a rising edge of ``clk``. The two clocks must be
+edge-aligned at the block's pins within 150 ps. The block has no
+synchronizer between the two domains, because each crossing is timed as a
+synchronous path with that 150 ps added to its setup and hold uncertainty. An
+asynchronous or unrelated ``s_axi_aclk`` is not supported.
 
 The AXI4-Lite ports and ``irq`` are timed against ``s_axi_aclk`` at the
 boundary, which the block's SDC declares as a generated clock of ``clk``
-divided by two. The block's clock insertion delay is at most 3.0 ns at every
-sink, and its Liberty view gives the figure for the chip's clock balancing.
+divided by two. The ECO revision's constraints are the base's
+``constraints/pcp_func.sdc`` with ``eco/pcp_func_120mhz.patch`` applied. They
+take the ``clk`` period as 8.333 ns, so ``s_axi_aclk`` is 16.666 ns, and 3 % of
+that is 0.49998 ns, just under the specification's 0.500 ns. The patch
+therefore rounds each setup uncertainty up to the picosecond, which gives
+0.250 ns for ``clk`` and 0.500 ns for ``clk_axi``. The crossings add the
+150 ps pin skew to these (0.400 ns into ``clk``, 0.650 ns into ``clk_axi``).
+The sdc check passes on them in the run eco0-full.
 
-3 Resets
+The block's clock insertion delay is at most 3.0 ns at every sink, SRAM
+clock pins included, and its Liberty views give the figure for the chip's
+clock balancing. The measured arrivals are listed below.
+
+==========  ===========  ===========  ===========  ==================  ===================================
+Revision    Slow         Typical      Fast         SRAM pins (slow)    Run
+==========  ===========  ===========  ===========  ==================  ===================================
+base        2.014 ns     1.284 ns     0.880 ns     1.501 ns            ``make insertion-delay`` on the
+                                                                       parasitics of full4 (r18)
+eco120      2.014 ns     1.284 ns     0.880 ns     1.501 ns            none of its own, round 0 has the
+                                                                       base's layout and netlist
+==========  ===========  ===========  ===========  ==================  ===================================
+
+Round 0 of eco120 has the same layout, netlist and parasitics as the base, so
+its clock arrivals are the base's. A later round that moves or resizes clock
+cells must be measured again with ``make eco-insertion-delay``.
+
+4 Resets
 ========
 
 ``rst_n`` resets the ``clk`` domain and ``s_axi_aresetn`` the ``clk_axi``
@@ -36,45 +89,80 @@ domain. Each port may change asynchronously, because it is sampled by a
 two-flop synchronizer of its domain. In functional mode both assertion and
 release take effect at the second rising edge of the domain clock after the
 port changes. A reset port must be held low for at least four cycles of its
-clock (``clk`` for ``rst_n``, ``s_axi_aclk`` for ``s_axi_aresetn``).
+clock (``clk`` for ``rst_n``, ``s_axi_aclk`` for ``s_axi_aresetn``). The
+constraints bound each reset input to one period of its clock from the pin.
 
-Either reset may be applied alone. ``rst_n`` alone clears the register bank,
-so ``RUN`` must be written again before beats are accepted, while the
-calibration SRAMs keep their contents. ``s_axi_aresetn`` alone leaves the
-pipeline and the register bank running. The outcomes are listed in
-"Langeland-PCP interface", section 8.4.
+Either reset may be applied alone. ``rst_n`` alone empties the pipeline with
+no further output and clears the register bank, so ``RUN`` must be written
+again before beats are accepted, while the calibration SRAMs keep their
+contents. ``cnt_ready`` and ``li_valid`` are low while the ``clk`` domain is
+in reset, and the AXI front end accepts no address. ``s_axi_aresetn`` alone
+returns the AXI front end to idle, a transaction in progress gets no
+response, and the pipeline and the register bank run on. The outcomes are
+listed in "Langeland-PCP interface", section 8.4.
 
-4 Streams
+5 Streams
 =========
 
 The link framer must align on ``li_sof`` and must not count 2,048 results to
 find the next view. ``li_sof`` marks the first result of each view, so after
 a reset of the block or of the framer, and after a short view, the framer
-waits for it. A short view gives one result per accepted pixel and is not
-padded.
+waits for it. A ``rst_n`` in the middle of a view ends that view's results,
+and the first result after the reset carries ``li_sof``. A short view gives
+one result per accepted pixel and is not padded.
 
 The deserializer must hold its beats while ``cnt_ready`` is low. This happens
 for at most 66 slots (198 cycles) after a short view, while ``li_ready`` is
 low long enough to fill the result FIFO, while ``RUN`` = 0 with no view open,
 and while the ``clk`` domain is in reset.
 
+6 Port budgets
+==============
+
 The external delays are shares of the interface clock's period, taken from
-the 120 MHz figures and kept as shares at 115 MHz. They are listed below.
+the 120 MHz figures and kept as shares at 115 MHz. The minimum delay is 0 on
+every port. The values that the SDC gives at each revision's period are
+listed below. At 8.333 ns they are 3.300, 3.750 and 8.300 ns to within
+0.4 ps (eco0-full, constraints as read).
 
 ==========================  ==================  ======  ==============  ==============
-Interface                   Ports               Share   115 MHz (ns)    120 MHz (ns)
+Interface                   Ports               Share   base (ns)       eco120 (ns)
 ==========================  ==================  ======  ==============  ==============
-Counts input                ``cnt_*``           39.6 %  3.44            3.30
-Line-integral output        ``li_*``            45.0 %  3.91            3.75
-AXI4-Lite and interrupt     ``s_axi_*``,        49.8 %  8.66            8.30
+Counts input                ``cnt_*``           39.6 %  3.443           3.300
+Line-integral output        ``li_*``            45.0 %  3.913           3.750
+AXI4-Lite and interrupt     ``s_axi_*``,        49.8 %  8.661           8.300
                             ``irq``
+Scan ports, functional      ``scan_*``          25.0 %  2.174 (4.348)   2.083 (4.167)
+mode
 ==========================  ==================  ======  ==============  ==============
 
-The counts input assumes that the deserializer is placed next to the west
-edge. The AXI4-Lite figures are shares of the ``clk_axi`` period (17.391 ns
-and 16.667 ns).
+The AXI4-Lite figures are shares of the ``clk_axi`` period, and so is the
+scan figure in parentheses, which applies to chain 0 (``scan_in[0]``,
+``scan_out[0]``). The counts input assumes that the deserializer is placed
+next to the west edge. Budgets count from the mean clock arrival at the
+block's port registers, which is 1.857 ns for ``clk`` and 1.864 ns for
+``clk_axi`` at the slow corner in both revisions (full4, eco0-full). The
+chip must therefore balance its clock tree to the block's insertion delay,
+which the Liberty views give.
 
-5 AXI4-Lite and interrupt
+The port paths with the least setup slack are listed below for both
+revisions (slow corner, runs full4 and eco0-full, round 0 for eco120). Every
+port path meets its budget. The timing reports keep the worst path at each
+endpoint, so an input's figure is taken from the registers where its path is
+the worst one.
+
+==========================  ==============================  ===========  ===========
+Port                        Register                        base (ns)    eco120 (ns)
+==========================  ==============================  ===========  ===========
+``cnt_sof`` (input)         ``u_input.early_count_q[7]``    +1.521       +1.312
+``li_data[18]`` (output)    ``u_output.read_ptr_q[0]``      +1.547       +1.359
+``li_ready`` (input)        ``u_output.read_ptr_q[3]``      +1.940       +1.752
+``cnt_ready`` (output)      ``u_regs.run_q``                +2.058       +1.850
+``s_axi_rdata[12]``         ``u_axi.s_axi_rdata[12]``       +7.529       +7.187
+(output)
+==========================  ==============================  ===========  ===========
+
+7 AXI4-Lite and interrupt
 =========================
 
 The slave has a 16-bit byte address and 32-bit data and no PROT signals. It
@@ -83,18 +171,19 @@ writes return SLVERR while ``RUN`` or ``BUSY`` is 1, so the host loads
 calibration between scans with ``RUN`` = 0 after ``BUSY`` has fallen.
 ``irq`` is a level, active high, driven from a ``clk_axi`` register.
 
-6 Scan
+8 Scan
 ======
 
 The block has full scan with eight chains on ``scan_in[7:0]`` and
-``scan_out[7:0]``. The modes are listed below.
+``scan_out[7:0]``. Chain 0 shifts the ``clk_axi`` domain and chains 1 to 7
+the ``clk`` domain. The modes are listed below.
 
 =======  =============  ===========  =======================================================
 Mode     ``scan_mode``  ``scan_en``  Clocks
 =======  =============  ===========  =======================================================
 func     0              0            ``clk`` and ``s_axi_aclk`` as in section 2
 shift    1              1            ``clk`` and ``s_axi_aclk`` driven by one 25 MHz tester
-                                     clock
+                                     clock, in both revisions
 =======  =============  ===========  =======================================================
 
 ``scan_mode`` is static and must be tied or held at 0 in functional use. With
@@ -102,8 +191,31 @@ shift    1              1            ``clk`` and ``s_axi_aclk`` driven by one 25
 tester holds them high during shift. ``scan_en`` is also the test enable of
 every clock gate.
 
-7 Power
-=======
+9 Outline, pins and layers
+==========================
+
+The die is 2,440.32 x 1,648.08 um and the core 2,400.00 x 1,602.72 um, in
+both revisions. Signals route on Metal1 to Metal5 inside the block, and
+Metal1 to Metal4 are blocked over the SRAM macros. The pins are placed by
+interface as listed below (pin centres from the die's lower left corner, in
+the base layout of run r18, which round 0 of the ECO keeps).
+
+===========================================  ======  =========  ===================
+Ports                                        Edge    Layer      Span (um)
+===========================================  ======  =========  ===================
+``cnt_*`` (51)                               west    Metal3     y 516.2 to 580.0
+``li_*`` (67)                                east    Metal3     y 550.6 to 900.9
+``s_axi_*`` (116, ``s_axi_aclk`` and         north   Metal2     x 815.5 to 1,622.9
+``s_axi_aresetn`` included), ``irq``,
+``clk``, ``rst_n``, ``scan_*`` (18)
+VDD, VSS                                     top     TopMetal2
+===========================================  ======  =========  ===================
+
+The south edge has no pins. The LEF view gives the exact pin shapes and the
+routing obstructions.
+
+10 Power
+========
 
 The block's supply pins, VDD and VSS, are on TopMetal2. Its grid uses
 TopMetal1 and TopMetal2 straps with a ring on both layers, and the macros'
@@ -116,36 +228,84 @@ grid up to those pins adds to it, so the chip's budget for these rails
 must leave the block its 3 %.
 
 Idle power is kept low by clock gating. With ``RUN`` = 1, the clocks running
-and no beats, standard-cell power is at most 15 % of full load.
+and no beats, standard-cell power is at most 15 % of full load. The figures
+are taken at the typical corner (1.20 V, 25 C) on the testbench's workload run
+at each revision's period, full load being continuous views with ``li_ready``
+high. They are listed below.
 
-8 Outline, pins and layers
-==========================
+==========  ===========  =========  ========  ================  ===================  ==========================
+Revision    Window       Total      SRAMs     Standard cells    Static IR drop       Run
+                                    (est.)
+==========  ===========  =========  ========  ================  ===================  ==========================
+base        full load    44.60 mW   2.42 mW   42.18 mW          1.005 mV (0.084 %)   r18-power-load, full4
+base        idle         5.18 mW    0.00 mW   5.18 mW (12.3 %)                       r18-power-idle
+eco120      full load    46.54 mW   2.53 mW   44.01 mW          1.049 mV (0.087 %)   eco0-power-load, eco0-full
+eco120      idle         5.41 mW    0.00 mW   5.40 mW (12.3 %)                       eco0-power-idle
+==========  ===========  =========  ========  ================  ===================  ==========================
 
-The outline is a rectangle of about 1.5:1, near 2,400 um by 1,600 um. Its
-final size is set at RTL freeze and is given in "Langeland-PCP
-specification", section 7.1. Counts pins are on the west edge, line-integral
-pins on the east edge, and the AXI4-Lite, interrupt, clock, reset and scan
-pins on the north edge. Signals route on Metal1 to Metal5 inside the block.
-The LEF view gives the pins and the routing obstructions.
+The base's power windows were measured by ``make idle-power`` on the layout
+of r18, and its IR drop by the whole run full4, whose power check gives the
+same full-load total. The eco120 power windows were measured by ``make
+eco-idle-power`` on round 0, and its IR drop by the whole run eco0-full on the
+same layout. The drop is the worse of the two rails (VDD in both). The energy
+of the full-load window is the same in both revisions (4.77 uJ), so power
+rises with the clock.
 
-9 Hand-off views
-================
+11 Hand-off views
+=================
 
-The build produces the views listed below for both revisions, the 115 MHz
-base and the 120 MHz ECO revision.
+``make handoff`` builds the views of both revisions, each in
+``build/pcp/handoff/REVISION/`` (``base``, ``eco120``), and
+``make handoff-views REVISION=NAME`` builds one of them. The ECO revision's
+views come from the database of its last round, with its functional
+constraints at 8.333 ns. The views are listed below.
 
 ===========  ===============================================================
 View         Content
 ===========  ===============================================================
 GDS          Layout with the SRAM macros merged
 LEF          Outline, pins and obstructions
-Liberty      Timing model of the block at the sign-off corners, slow and fast
+Liberty      Timing model of the block at three corners, each written in a
+             session with that corner's libraries alone
 Netlist      Routed gate-level netlist with scan chains
-SPEF         Extracted parasitics of the routed block
+SPEF         Extracted parasitics of the routed block, one file a corner
 SDC          Constraints of the ``func`` and ``shift`` modes
 ===========  ===============================================================
 
-10 What the block does not do
+The corners of the timing models are listed below. The Liberty library name
+carries the revision and the corner (for example ``pcp_top_eco120_slow_1p08V_125C``).
+
+===================  ==========  ============  ===========================================
+Corner               Voltage     Temperature   Libraries
+===================  ==========  ============  ===========================================
+slow_1p08V_125C      1.08 V      125 C         standard cells and SRAMs at the same corner
+typ_1p20V_25C        1.20 V      25 C          standard cells and SRAMs at the same corner
+fast_1p32V_m40C      1.32 V      -40 C         standard cells at -40 C, SRAMs at -55 C,
+                                               the kit's nearest SRAM corner
+===================  ==========  ============  ===========================================
+
+The kit has one set of extraction rules, so the three SPEF files are the same
+nominal extraction. Sign-off scales that extraction's capacitance by 1.12 at
+the slow corner and 0.88 at the fast one, so the Liberty views rest on
+nominal parasitics at every corner.
+
+12 Estimates
+============
+
+The SRAM macros are described only by the kit's abstract views: LEF
+(pins and obstructions), Liberty and a behavioural model. Every figure that
+depends on the inside of a macro therefore rests on those views and is an
+estimate. These are the SRAM read and write timing, the SRAM power in the
+table of section 10 (Liberty energies) and the share of the IR drop drawn by
+the macros, whose own supply grid is not modelled. The worst capture path
+from ``A_DOUT`` runs from bank 1's AIR macro (``A_DOUT[62]``) to
+``u_cal.g_bank[1].air_data_q[62]`` and has +1.531 ns of setup slack at 115 MHz
+(full4) and +1.180 ns at 120 MHz (eco0-full, round 0), both at the slow
+corner. Hold into ``A_DIN`` has +0.221 ns at the slow corner in both runs. The
+timing models of section 11 carry these estimates into every path that starts
+or ends at a macro.
+
+13 What the block does not do
 =============================
 
 The block does not do the following:
