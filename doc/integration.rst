@@ -31,13 +31,14 @@ eco120      8.333 ns          16.666 ns         last ECO round (round 0 is  ``si
 
 The base layout is that of run r18, with the line-buffer stack 65 um below
 the band's middle and a placement density of 0.72. The base revision passed
-the whole sign-off run full4 on it (SIGNOFF PASS). It counts as signed off only
-when one ``make signoff`` from a clean checkout passes, and that release run
-has not finished, so the base is not yet signed off.
+the whole sign-off run full4 on it (SIGNOFF PASS), and is signed off by one
+``make signoff`` from a clean checkout (run rel1), whose whole run with
+``--release`` gave SIGNOFF PASS with every own check passing.
 
 The eco120 revision is not signed off. Its round 0 is the r18 base database
 unchanged, and its whole sign-off run eco0-full ended SIGNOFF OPEN with 28
-checks passed. The two open items are the frozen check and the goal on the
+checks passed (SIGNOFF FAIL with ``--release`` in run rel1, on the same two
+items). The two open items are the frozen check and the goal on the
 share of changed cells. Both are recorded as tool rows in ``signoff/pending``,
 because sign-off refuses a frozen start that equals the final layout, and the
 goal has no figure without that check. ``make eco-frozen`` stands in for them
@@ -284,10 +285,13 @@ fast_1p32V_m40C      1.32 V      -40 C         standard cells at -40 C, SRAMs at
                                                the kit's nearest SRAM corner
 ===================  ==========  ============  ===========================================
 
-The kit has one set of extraction rules, so the three SPEF files are the same
-nominal extraction. Sign-off scales that extraction's capacitance by 1.12 at
-the slow corner and 0.88 at the fast one, so the Liberty views rest on
-nominal parasitics at every corner.
+The kit has one set of extraction rules. Each corner's SPEF is the router's
+extraction of the routed block with its capacitance scaled as sign-off scales
+it, by 1.12 at the slow corner, 1.0 at the typical one and 0.88 at the fast
+one, and each Liberty view is timed on its corner's SPEF. The router's
+extraction puts 0.15 to 0.4 fF more on each net than sign-off's does (run
+r17), so the slow views read setup up to about 0.1 ns pessimistic against
+the signed-off timing, and hold within 3 ps at the fast corner.
 
 12 Estimates
 ============

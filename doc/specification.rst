@@ -566,22 +566,24 @@ reach a size.
 ---------------------
 
 The figures below come from the runs named beside them. The layout figures
-are those of the whole sign-off run full3 on commit 9f122fd, which signed the
-base revision off.
+are those of the whole sign-off run full4 on the layout of run r18, which the
+clean-checkout run rel1 reproduced and signed off, and of round 0 of the
+120 MHz revision on the same layout.
 
 =========================================  ==================================  ==============================
 Figure                                     Value                               Run
 =========================================  ==================================  ==============================
-``LANES``, synthesized cells               2, 48,215 (60,164 with 3 lanes)     Synthesis, full3
+``LANES``, synthesized cells               2, 48,215 (60,164 with 3 lanes)     Synthesis, full4
 Latency L and FIFO depth D                 31 cycles, 11 results               ``+test=workload`` (RTL)
-Cycles per view (``bench_view_cycles``)    6,144                               ``+test=workload``, full3
-Standard-cell power, full load and idle    42.72 mW and 5.13 mW (12.0 %)       ``make idle-power``, typical
-Setup slack at 115 MHz, slow corner        +0.636 ns                           full3
-Setup slack at 120 MHz, same layout        +0.284 ns                           ``--only slack`` at 8.333 ns
-Hold slack, slow and fast                  +0.219 ns, +0.035 ns                full3
-Largest insertion delay                    2.139 ns (slow), SRAM 1.695 ns      ``make insertion-delay``
-Static IR drop                             1.07 mV (0.09 %)                    full3
-Placed cells, standard-cell area           57,259, 0.804 mm2 (56.1 %)          full3
+Cycles per view (``bench_view_cycles``)    6,144                               ``+test=workload``, full4
+Standard-cell power, full load and idle    42.18 mW and 5.18 mW (12.3 %)       ``make idle-power``, typical
+Same at 120 MHz                            44.01 mW and 5.40 mW (12.3 %)       ``make eco-idle-power``
+Setup slack at 115 MHz, slow corner        +0.703 ns                           full4
+Setup slack at 120 MHz, same layout        +0.352 ns                           eco0-full (round 0)
+Hold slack, slow and fast                  +0.221 ns, +0.054 ns                full4
+Largest insertion delay                    2.014 ns (slow), SRAM 1.501 ns      ``make insertion-delay``
+Static IR drop                             1.00 mV (0.08 %)                    full4
+Placed cells, standard-cell area           56,786, 0.800 mm2                   full4
 =========================================  ==================================  ==============================
 
 8.7 RTL freeze

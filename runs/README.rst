@@ -30,6 +30,7 @@ r15    c96fd3a   sign-off          +1.150 (2)   0          +0.044 (2)      18   
 r16    9f122fd   sign-off          +0.636 (2)   0          +0.035 (2)      674         0      804,420     signoff_full3.rst
 r17    9f122fd   router timing     +0.634 (4)   0          +0.035 (4)      --          --     804,420     r17_correlation.rst
 r18    8d90a7b   sign-off          +0.703 (2)   0          +0.054 (2)      3           0      799,608     r18_global_route_overflow.rst
+rel1   c4594d9   release           +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release1.rst
 =====  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) After the clock tree; global routing failed. (2) Sign-off extraction;
@@ -38,7 +39,8 @@ kit's DRC deck; the router's checker found none. (4) The router's timing of
 r16's routed database on sign-off's parasitics, one corner a session. The
 trials r18.1 to r18.17, which reached global route only, are listed in their
 record; the whole run full4 on r18's layout is recorded in
-``signoff_full4.rst``. Run r0 to r14 figures are
+``signoff_full4.rst``. rel1 is ``make signoff`` from a clean checkout, both
+revisions; round 0 of the 120 MHz revision is in ``eco_rounds.rst``. Run r0 to r14 figures are
 from the layout flow's folders of those runs; r15 and r16 are the layouts of
 the whole sign-off runs full2 and full3 (full3 passed). The first whole run,
 full1, was made on the layout of r14 and is recorded in

@@ -9,40 +9,49 @@ four 16-bit line integrals per pixel. One pixel is processed every three
 cycles, 6,144 cycles a view. The block is one flat level, `pcp` (top module
 `pcp_top`), with eight 512x64 calibration SRAMs, three 64x64 line-buffer
 SRAMs, an AXI4-Lite slave at half the core clock, full scan and unit-level
-clock gating. The base revision is built for 115 MHz at the slow corner
-(1.08 V, 125 C); the 120 MHz revision is to follow by timing ECO on its routed
-database.
+clock gating. It comes in two revisions with one layout: the base at 115 MHz
+and the 120 MHz revision, made by timing ECO on the base's routed database.
 
 ![Routed layout of pcp, 2,440 x 1,648 um](runs/pcp_routed.png)
 
-The picture above is the routed layout of commit 9f122fd (`make route-image`
-at 4 um a pixel), the layout that passed the whole run full3.
+The picture is the routed layout that both revisions share (run r18, commit
+8d90a7b, `make route-image` at 4 um a pixel).
 
 ## Targets and results
 
-The base revision is not signed off yet. Sign-off is one `make signoff` from
-a clean checkout that ends in SIGNOFF PASS with the project's own checks
-passing, and that has not been run. The whole run `signoff run
-signoff/pcp.toml` on commit 9f122fd (run full3) gave SIGNOFF PASS, and the
-project's own checks passed on the same layout, run one by one. The table
-gives each target against the measured result; `runs/signoff_full3.rst` and
-`runs/signoff.csv` hold the run's figures.
+The base revision (115 MHz) is **signed off**: one `make signoff` from a clean
+checkout of commit c4594d9 (run rel1, `runs/signoff_release1.rst`) gave
+SIGNOFF PASS for its whole run with `--release`, with the record check
+applied, and every own check passed. The 120 MHz revision is **not signed
+off**: the same run gave SIGNOFF FAIL for it on two items only, the tool rows
+of `signoff/pending` (sign-off's frozen check refuses round 0, whose layout is
+the base's unchanged, and the changed-cell goal has no figure without it).
+Every other check of the 120 MHz revision passed. The run as a whole
+therefore ended RELEASE FAILED, on that one step.
 
-| Target | Limit | Result | Source | Status |
+The table gives each target against the measured result of both revisions.
+The base figures come from the whole run full4 (`runs/signoff_full4.rst`) and
+the 120 MHz figures from round 0 of the ECO (`runs/eco_rounds.rst`), both on
+the layout of run r18; run rel1 reproduced both byte for byte in the DEF.
+
+| Target | Limit | Base, 115 MHz | 120 MHz revision (round 0) | Status |
 |---|---|---|---|---|
-| Throughput | at most 6,144 cycles a view | 6,144 | bench `+test=workload`, full3 | met |
-| Setup, 115 MHz, slow corner, 5 % OCV | slack >= 0 | +0.636 ns | full3 | met |
-| Setup, 120 MHz, same layout | slack >= 0 | +0.284 ns | `--only slack -D clock_period=8.333` on full3's layout | met on the base layout |
-| Hold, slow and fast | slack >= 0 | +0.219 ns slow, +0.035 ns fast | full3 | met |
-| Clock insertion delay | at most 3.0 ns at every sink | 2.14 ns slow, 1.38 typical, 0.97 fast (SRAM pins 1.70 ns) | `make insertion-delay` on full3 | met |
-| Idle standard-cell power | at most 15 % of full load | 12.0 % (5.13 of 42.72 mW, typical corner) | `make idle-power` on full3's layout | met |
-| Static IR drop | at most 3 % per rail | 0.09 % (1.07 mV) at full load | full3 | met |
-| Cells | about 32,000; ceiling 64,000 | 48,215 synthesized (46,864 logic cells), 57,259 placed | full3 | within the ceiling |
-| Bench on RTL and netlists | every run passes | 11 of 11 on RTL; gatesim 22 of 22 | full3 | met |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | full3 | met |
-| Mutants | 26 of 30; 14 of 20 in control | 30 of 30; 19 of 20 | full3 | met |
-| Equivalence | proved | equiv and rtl pass | full3 | met |
-| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | full3 | met |
+| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | met |
+| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | met |
+| Hold, slow and fast | slack >= 0 | +0.221 ns, +0.054 ns | +0.221 ns, +0.054 ns | met |
+| Port budgets (counts, line integrals, AXI4-Lite) | 3.30, 3.75, 8.30 ns at 120 MHz, same shares at 115 MHz | all met, least slack +1.52 ns | all met, least slack +1.31 ns | met |
+| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same clock tree and layout | met |
+| Idle standard-cell power | at most 15 % of full load | 12.3 % (5.18 of 42.18 mW, typical) | 12.3 % (5.40 of 44.01 mW) | met |
+| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | met |
+| ECO cells changed | at most 5 % of 56,786 placed | -- | 0 (`make eco-frozen`; sign-off gives no figure at round 0) | met, not judged by sign-off |
+| Outline | die at most 4,022,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | met |
+| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | same | within the ceiling |
+| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | met |
+| Mutants | 85 %; 70 % in control | 30 of 30; 19 of 20 | 30 of 30; 19 of 20 | met |
+| Equivalence | proved | equiv and rtl pass | equiv and rtl pass | met |
+| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | met |
+| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 | same layout | not met |
 
 ## What is closed and what is open
 
@@ -57,33 +66,57 @@ Closed:
   2,400.00 x 1,602.72 um and die 2,440.32 x 1,648.08 um (52 % at 1.5:1). One
   later RTL change (9f720d6) gates the register bank's coefficients and
   counters, with its reason from the idle-power check.
-- Constraints by mode with the locked port shares, the flow from RTL to a
-  merged GDS in about 6 minutes, scan in eight chains, hand-off views
-  (`make handoff`), and run records in `runs/`.
+- Global-route overflow traced to its cause and cut from 648 to 3 tracks
+  (run r18): the window's logic was split round the line-buffer stack and
+  passed its own nets between the stack and bank 0's AIR macro. The stack
+  now sits 65 um below the band's middle and the placement density is 0.72.
+  `make congestion-map` draws the overflow over the units.
+- Router timing correlated with sign-off (run r17): routed databases are timed
+  on sign-off's SPEF, one corner a session, and the 20 worst setup and hold
+  endpoints agree within 5.0 ps and 0.1 ps (`make correlate`).
+- Post-route repair as a scripted stage (`make post-route`), with incremental
+  routing of the touched nets, a saved database, DEF, netlist and GDS, and an
+  equivalence proof against the database it read (`make equivalence-step`).
+  It is not applied to the base, whose sign-off shows no miss.
+- The 120 MHz revision's configuration (`signoff/pcp_eco.toml`), its rounds
+  (`eco/eco.mk`), its constraint patch (`eco/pcp_func_120mhz.patch`) and its
+  own checks; round 0 is recorded in `runs/eco_rounds.rst`.
+- Hand-off views of both revisions (`make handoff`) and integration notes for
+  both (`doc/integration.rst`).
 - The project's own checks, each seen to fail on a bad input: floorplan and
   scan targets (`scripts/check_floorplan.py`), placement stop rules
   (`scripts/check_place.tcl`), scan shift through every chain
   (`scripts/scan_shift.py`, 5,064 flops), four-state reset check
-  (`make xcheck`), clock insertion delay (`scripts/insertion_delay.tcl`), and
-  idle over full-load power (`scripts/idle_power.py`).
+  (`make xcheck`), clock insertion delay (`scripts/insertion_delay.tcl`), idle
+  over full-load power (`scripts/idle_power.py`), router timing against
+  sign-off (`scripts/timing_correlation.py`) and the round-0 stand-in for the
+  frozen check (`make eco-frozen`).
 
 Open:
 
-- The 120 MHz ECO revision has not been started; the base layout's slack at
-  120 MHz is in the table.
-- Global routing of the signed-off layout ends with 674 tracks over the
-  derated capacity (every such edge with free tracks), up from 18 before the
-  gating change moved the placement; detailed routing is clean.
-- Hold at the fast corner is +0.035 ns, under the flow's 0.1 ns aim, because
-  the flow's estimates and the sign-off extraction differ on these paths; the
-  flow has no hold repair after routing.
+- The 120 MHz revision is not signed off, as above. Round 0 passed every
+  check that can judge it and needed no change, so no further ECO round was
+  made; `make eco-frozen` stands in for the frozen check and the cell-share
+  goal (`signoff/pending`).
+- Global routing ends 3 tracks over the derated capacity on three Metal1
+  edges at the south-west corner of bank 1's AIR macro (from 648), against the
+  flow's rule of none before detailed routing; detailed routing closes with no
+  violation (`signoff/pending`, run r18).
+- eqcheck gives no answer on routed netlists against the RTL (117 points
+  undecided on the base), so the post-route stage is proved against the
+  netlist it starts from; sign-off's equiv and rtl checks pass on the routed
+  netlist of both revisions.
+- The kit's extra DRC rules (`signoff/pcp_drc.toml`) were started on the
+  routed GDS of r18, whose geometry both revisions share; that run had not
+  ended after two hours, and no result is recorded yet. The
+  kit's density rules were not run, because the block carries no metal fill.
+- The router's own extraction reads each net 0.15 to 0.4 fF heavier than
+  sign-off's (run r17). Routed timing therefore uses sign-off's SPEF, but the
+  hand-off SPEF and Liberty views come from the router's extraction, about
+  0.1 ns pessimistic on setup at the slow corner.
 - One control mutant survives (`u_input.count_q` without its reset). No test
   can show it: every read of the counter needs a flag that is reset, and every
   way of opening a view writes it.
-- `make signoff` (layout, whole run and own checks in one target) has been
-  run only on its failure paths; its parts were run one by one for full3.
-- The kit's extra DRC rules and density rules have not been run on the final
-  layout (left out above 10,000 cells, as at a release).
 
 ## Building and testing
 
@@ -100,8 +133,11 @@ sign-off command's early run on the placed design. It ends with a line
 |---|---|
 | `make place` | synthesis, floorplan, global placement and scan stitching |
 | `make gds final-def` | the flow on to the routed, merged GDS and the DEF for sign-off |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/pcp/handoff/` |
+| `make signoff` | both revisions from a clean checkout to GDS, ECO rounds included, both whole sign-off runs with `--release` and every own check (about 80 minutes) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both revisions in `build/pcp/handoff/base/` and `build/pcp/handoff/eco120/` |
+| `make correlate` | the router's timing of a routed database on sign-off's SPEF, against sign-off's reports |
+| `make post-route` | timing repair and incremental routing of a routed database (the ECO rounds' stage) |
+| `make congestion-map` | a picture of the global-route overflow over the units |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` is meant to be a link to a folder outside the checkout (for example
@@ -124,9 +160,10 @@ equivalence programs, and which step each runs, are described in
 | `tests/cases/` | test cases generated by `model/gen_cases.py` |
 | `tests/` | harnesses of the scan shift and four-state checks |
 | `constraints/` | SDC by mode (`func`, `shift`), interfaces, synthesis and flow variants |
-| `flow/` | flow settings, floorplan generator and layout hooks |
+| `flow/` | flow settings, floorplan generator, layout hooks, post-route stage and release steps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and the CI sequence |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
+| `eco/` | the 120 MHz revision: rounds, its design file and its constraint patch |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records, pictures and report excerpts |
