@@ -40,7 +40,8 @@ r16's routed database on sign-off's parasitics, one corner a session. The
 trials r18.1 to r18.17, which reached global route only, are listed in their
 record; the whole run full4 on r18's layout is recorded in
 ``signoff_full4.rst``. rel1 is ``make signoff`` from a clean checkout, both
-revisions; round 0 of the 120 MHz revision is in ``eco_rounds.rst``. Run r0 to r14 figures are
+revisions; round 0 of the 120 MHz revision is in ``eco_rounds.rst``, and the
+kit's extra DRC rules on r18's layout in ``drc_extra_r18.rst``. Run r0 to r14 figures are
 from the layout flow's folders of those runs; r15 and r16 are the layouts of
 the whole sign-off runs full2 and full3 (full3 passed). The first whole run,
 full1, was made on the layout of r14 and is recorded in

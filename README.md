@@ -50,7 +50,7 @@ the layout of run r18; run rel1 reproduced both byte for byte in the DEF.
 | Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | met |
 | Mutants | 85 %; 70 % in control | 30 of 30; 19 of 20 | 30 of 30; 19 of 20 | met |
 | Equivalence | proved | equiv and rtl pass | equiv and rtl pass | met |
-| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | met |
+| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass; extra rules 0 | 0, 0, 0, pass; same layout | met |
 | Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 | same layout | not met |
 
 ## What is closed and what is open
@@ -106,10 +106,9 @@ Open:
   undecided on the base), so the post-route stage is proved against the
   netlist it starts from; sign-off's equiv and rtl checks pass on the routed
   netlist of both revisions.
-- The kit's extra DRC rules (`signoff/pcp_drc.toml`) were started on the
-  routed GDS of r18, whose geometry both revisions share; that run had not
-  ended after two hours, and no result is recorded yet. The
-  kit's density rules were not run, because the block carries no metal fill.
+- The kit's density rules were not run, because the block carries no metal
+  fill. Its extra DRC rules passed with no marker on the layout that both
+  revisions share (`runs/drc_extra_r18.rst`, 137 minutes).
 - The router's own extraction reads each net 0.15 to 0.4 fF heavier than
   sign-off's (run r17). Routed timing therefore uses sign-off's SPEF, but the
   hand-off SPEF and Liberty views come from the router's extraction, about
