@@ -31,8 +31,20 @@ include flow/checks.mk
 include flow/release.mk
 include flow/post_route.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # Scan shift through every chain of the stitched netlist
-.PHONY: scan-shift
+.PHONY: scan-shift scan-shift-final xcheck-final
 scan-shift: $(PLACED_NETLIST)
 	$(PYTHON) scripts/scan_shift.py --netlist $(PLACED_NETLIST)
+
+# The same, and the four-state reset check, on the routed netlist that the
+# hand-off carries (flow/release.mk runs both on each revision)
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+
+scan-shift-final: $(FINAL_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --out build/checks/scan_shift_final
+
+xcheck-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) \
+		XCHECK_HOME=build/checks/xcheck_final

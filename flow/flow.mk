@@ -153,6 +153,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def &: $(FLOW_RESULTS)/5_route.odb $(FINISH_HOOKS)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
+# The routed netlist comes with the database; a report that left it out fails
+$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb
+	@test -s $@ || { echo "The final report wrote no $@"; exit 1; }
+
 # The cells' and the macros' GDS merged into the final layout
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(ORFS) do-gds
@@ -207,8 +211,3 @@ stage-timing: $(FLOW_RESULTS)/$(STAGE).odb
 clean-flow:
 	rm -rf $(WORK_HOME)
 
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-include flow/handoff.mk

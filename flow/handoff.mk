@@ -2,7 +2,7 @@
 # handoff.mk: views of the routed block for chip integration
 # ==============================================================================
 
-# Follows flow/flow.mk, whose paths it takes.
+# Follows flow/flow.mk, flow/release.mk and eco/eco.mk, whose paths it takes.
 
 # ------------------------------------------------------------------------------
 # Revisions
@@ -15,7 +15,7 @@ HANDOFF_REVISIONS = base eco120
 REVISION         ?= base
 
 HANDOFF_LAYOUT_base   = $(FLOW_RESULTS)/6_final
-HANDOFF_LAYOUT_eco120 = build/eco/final/6_final
+HANDOFF_LAYOUT_eco120 = $(ECO_FINAL)/6_final
 HANDOFF_PERIOD_base   = 8.6955
 HANDOFF_PERIOD_eco120 = 8.333
 
@@ -25,8 +25,14 @@ HANDOFF_SDC_func_eco120 = build/eco/constraints/pcp_func.sdc
 HANDOFF_SDC_shift_base   = constraints/pcp_shift.sdc
 HANDOFF_SDC_shift_eco120 = constraints/pcp_shift.sdc
 
-FINAL_LAYOUT   = $(HANDOFF_LAYOUT_$(REVISION))
-HANDOFF_PERIOD = $(HANDOFF_PERIOD_$(REVISION))
+# Each revision's whole sign-off run of make signoff (flow/release.mk), whose
+# extracted parasitics the views carry
+HANDOFF_SIGNOFF_base   = $(RELEASE_OUT)
+HANDOFF_SIGNOFF_eco120 = $(ECO_RELEASE_OUT)
+
+FINAL_LAYOUT    = $(HANDOFF_LAYOUT_$(REVISION))
+HANDOFF_PERIOD  = $(HANDOFF_PERIOD_$(REVISION))
+HANDOFF_SIGNOFF = $(HANDOFF_SIGNOFF_$(REVISION))
 ifeq ($(FINAL_LAYOUT),)
 $(error No hand-off revision $(REVISION); the revisions are $(HANDOFF_REVISIONS))
 endif
@@ -47,9 +53,6 @@ VIEW_LIBS_typ_1p20V_25C   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
                             $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
 
-# The kit has one set of extraction rules, so every corner's SPEF comes from it
-EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-
 HANDOFF_VIEWS = $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM).v \
                 $(foreach mode,$(HANDOFF_MODES),$(VIEW_STEM)_$(mode).sdc) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_STEM)_$(corner).spef $(VIEW_STEM)_$(corner).lib)
@@ -57,9 +60,9 @@ HANDOFF_VIEWS = $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM).v \
 .PHONY: handoff handoff-views
 
 handoff:
-	$(MAKE) --no-print-directory handoff-views REVISION=base
+	$(MAKE) --no-print-directory handoff-views handoff-agreement REVISION=base
 	$(MAKE) --no-print-directory eco-final
-	$(MAKE) --no-print-directory handoff-views REVISION=eco120
+	$(MAKE) --no-print-directory handoff-views handoff-agreement REVISION=eco120
 
 handoff-views: $(HANDOFF_VIEWS)
 	@echo "Hand-off views of revision $(REVISION) in $(HANDOFF_DIR):"
@@ -71,6 +74,13 @@ handoff-views: $(HANDOFF_VIEWS)
 define RUN_VIEW_SCRIPT
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	PCP_CLOCK_PERIOD=$(HANDOFF_PERIOD) $(2) $(RUN_LAYOUT) $(3) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+endef
+
+# The same with sign-off's timer, which reads a layout from LEF and DEF
+define RUN_TIMER_SCRIPT
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	PCP_CLOCK_PERIOD=$(HANDOFF_PERIOD) $(2) $(OPENROAD) -exit -no_splash -threads 1 $(3) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 endef
 
@@ -94,12 +104,13 @@ $(VIEW_STEM).lef: $(FINAL_LAYOUT).odb flow/handoff_lef.tcl
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# Sign-off scales the nominal extraction's capacitance to each corner, and so
-# does each corner's view (CAPACITANCE_SCALE_* in flow/post_route.mk)
-$(VIEW_STEM)_%.spef: $(FINAL_LAYOUT).odb flow/extract.tcl
-	$(call RUN_VIEW_SCRIPT,spef_$*,ODB_FILE=$< SPEF_FILE=$(HANDOFF_LOGS)/nominal_$*.spef TECH_LEF=$(TECH_LEF) \
-		EXTRACTION_RULES=$(EXTRACTION_RULES) CORNER_SPEF_FILES="$@ $(CAPACITANCE_SCALE_$*)",flow/extract.tcl)
-	@test -s $@ || { echo "No $@"; exit 1; }
+# Each corner's SPEF is the one that the revision's sign-off run extracted from
+# its final layout and timed, scaled to the corner as sign-off scales it. It is
+# taken only if that run read the layout as it is now.
+$(VIEW_STEM)_%.spef: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(FINAL_LAYOUT).def $(HANDOFF_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_signoff_input.py --report $(HANDOFF_SIGNOFF)/report.json --file $(FINAL_LAYOUT).def
+	cp $< $@
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -135,3 +146,53 @@ $(MODEL_SDC): $(VIEW_STEM)_func.sdc
 $(VIEW_STEM)_%.lib: $(FINAL_LAYOUT).odb $(VIEW_STEM)_%.spef $(MODEL_SDC) flow/handoff_model.tcl
 	$(call RUN_VIEW_SCRIPT,lib_$*,ODB_FILE=$< SPEF_FILE=$(VIEW_STEM)_$*.spef LIB_FILES="$(VIEW_LIBS_$*)" \
 		MODEL_SDC_FILE=$(MODEL_SDC) LIBRARY_NAME=$(DESIGN_NAME)_$(REVISION)_$* MODEL_FILE=$@,flow/handoff_model.tcl)
+
+# ------------------------------------------------------------------------------
+# Agreement of the timing views with the block
+# ------------------------------------------------------------------------------
+
+# At the slow and fast corners, the block on sign-off's parasitics and its
+# timing view in a wrapper are timed by sign-off's timer with the hand-off
+# constraints, each in a session of its own (flow/handoff_agreement.tcl). scripts/handoff_agreement.py
+# sets the five input and five output ports of least slack side by side.
+AGREEMENT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+AGREEMENT_DIR     = $(HANDOFF_LOGS)/agreement
+AGREEMENT_TOP     = pcp_view_top
+AGREEMENT_TABLES  = $(foreach corner,$(AGREEMENT_CORNERS),$(AGREEMENT_DIR)/$(corner).txt)
+
+.PHONY: handoff-agreement handoff-agreement-views
+
+# The figure files stay for the run record
+.PRECIOUS: $(AGREEMENT_DIR)/block_%.tsv $(AGREEMENT_DIR)/view_%.tsv
+
+handoff-agreement: handoff-agreement-views
+
+handoff-agreement-views: $(AGREEMENT_TABLES)
+	@cat $(AGREEMENT_TABLES)
+
+$(AGREEMENT_DIR)/wrapper.v: $(VIEW_STEM).v scripts/handoff_agreement.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_agreement.py wrapper --netlist $< --module $(DESIGN_NAME) \
+		--top $(AGREEMENT_TOP) --out $@
+
+$(AGREEMENT_DIR)/view.sdc: $(VIEW_STEM)_func.sdc scripts/handoff_agreement.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_agreement.py sdc --sdc $< --out $@
+
+$(AGREEMENT_DIR)/block_%.tsv: $(FINAL_LAYOUT).def $(VIEW_STEM)_%.spef $(HANDOFF_SDC_func_$(REVISION)) \
+                              flow/handoff_agreement.tcl
+	$(call RUN_TIMER_SCRIPT,agreement_block_$*,ROLE=block CORNER=$* DEF_FILE=$< SPEF_FILE=$(VIEW_STEM)_$*.spef \
+		LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" LIB_FILES="$(VIEW_LIBS_$*)" \
+		SDC_FILE=$(HANDOFF_SDC_func_$(REVISION)) FIGURE_FILE=$@,flow/handoff_agreement.tcl)
+
+$(AGREEMENT_DIR)/view_%.tsv: $(VIEW_STEM)_%.lib $(VIEW_STEM).lef $(AGREEMENT_DIR)/wrapper.v $(AGREEMENT_DIR)/view.sdc \
+                             flow/handoff_agreement.tcl
+	$(call RUN_TIMER_SCRIPT,agreement_view_$*,ROLE=model CORNER=$* WRAPPER_FILE=$(AGREEMENT_DIR)/wrapper.v \
+		LEF_FILES="$(TECH_LEF) $(VIEW_STEM).lef" \
+		WRAPPER_TOP=$(AGREEMENT_TOP) LIB_FILES="$(firstword $(VIEW_LIBS_$*)) $<" \
+		SDC_FILE=$(AGREEMENT_DIR)/view.sdc FIGURE_FILE=$@,flow/handoff_agreement.tcl)
+
+$(AGREEMENT_DIR)/%.txt: $(AGREEMENT_DIR)/block_%.tsv $(AGREEMENT_DIR)/view_%.tsv \
+                        $(HANDOFF_SIGNOFF)/timing/func/%/sta.tsv scripts/handoff_agreement.py
+	$(PYTHON) scripts/handoff_agreement.py table --block $< --model $(AGREEMENT_DIR)/view_$*.tsv \
+		--signoff $(HANDOFF_SIGNOFF)/timing/func/$*/sta.tsv --revision $(REVISION) --corner $* > $@ || { cat $@; exit 1; }

@@ -8,7 +8,9 @@
 RELEASE_CONFIG     = signoff/pcp.toml
 RELEASE_OUT        = build/signoff/release
 RELEASE_LOGS       = build/signoff/release-logs
-RELEASE_CHECKS     = check-floorplan scan-shift xcheck insertion-delay idle-power
+# Scan shift and the four-state reset check run on each revision's routed
+# netlist, the one that the hand-off carries
+RELEASE_CHECKS     = check-floorplan scan-shift-final xcheck-final insertion-delay idle-power
 ECO_RELEASE_OUT    = build/signoff/release-eco120
 ECO_RELEASE_CHECKS = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
                      $(if $(filter 0,$(ECO_ROUND)),eco-frozen)
