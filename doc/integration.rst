@@ -285,13 +285,36 @@ fast_1p32V_m40C      1.32 V      -40 C         standard cells at -40 C, SRAMs at
                                                the kit's nearest SRAM corner
 ===================  ==========  ============  ===========================================
 
-The kit has one set of extraction rules. Each corner's SPEF is the router's
-extraction of the routed block with its capacitance scaled as sign-off scales
-it, by 1.12 at the slow corner, 1.0 at the typical one and 0.88 at the fast
-one, and each Liberty view is timed on its corner's SPEF. The router's
-extraction puts 0.15 to 0.4 fF more on each net than sign-off's does (run
-r17), so the slow views read setup up to about 0.1 ns pessimistic against
-the signed-off timing, and hold within 3 ps at the fast corner.
+Each corner's SPEF is the one that the revision's whole sign-off run of
+``make signoff`` extracted from the final layout and timed, with its
+capacitance scaled to the corner as sign-off scales it (1.12 at the slow
+corner, 1.0 at the typical one, 0.88 at the fast one). ``make handoff`` takes
+it only if that run read the revision's DEF as it is, by its SHA-256 in the
+run's report. Each Liberty view is written by the router's timer with that
+SPEF read.
+
+The views' delay arcs (clock-to-output, clock tree) carry no derate. The
+hand-off SDC of the ``func`` mode derates cell and net delays by 0.95 early
+and 1.05 late, and the chip's timer must apply the same derates to the
+block's cell: set_timing_derate without a type reaches the view's delay arcs
+and leaves its setup and hold arcs as written. With that, the views agree
+with the block as sign-off times it; without it, the late clock-to-output
+reads about 5 % optimistic and the early one about 5 % pessimistic, which
+hides hold misses at the chip.
+
+``make handoff-agreement REVISION=NAME`` checks that. At the slow and fast
+corners, sign-off's timer times the routed block on the hand-off SPEF, and
+then the view alone in a wrapper, both with the hand-off ``func``
+constraints (in the wrapper without the budgets' reference pins, which lie
+inside the block). For the five input and five output ports with the least
+setup slack, and again with the least hold slack, it lists the block's setup
+time, hold time or clock-to-output beside the view's, and sign-off's own slack
+of the same path. The figures of the release run are in the record of that
+run. The one difference over 10 ps is the setup time of ``cnt_sof``, which
+the views give up to 21 ps high (pessimistic) at the slow corner: its input
+buffer sits at the end of a 107 fF wire, which the view stands for by a
+lumped pin capacitance, so the neighbour's driver is slower into the view
+than into the block's resistive wire.
 
 12 Estimates
 ============
