@@ -309,12 +309,14 @@ constraints (in the wrapper without the budgets' reference pins, which lie
 inside the block). For the five input and five output ports with the least
 setup slack, and again with the least hold slack, it lists the block's setup
 time, hold time or clock-to-output beside the view's, and sign-off's own slack
-of the same path. The figures of the release run are in the record of that
-run. The one difference over 10 ps is the setup time of ``cnt_sof``, which
-the views give up to 21 ps high (pessimistic) at the slow corner: its input
-buffer sits at the end of a 107 fF wire, which the view stands for by a
-lumped pin capacitance, so the neighbour's driver is slower into the view
-than into the block's resistive wire.
+of the same path. In the release run rel2 the block's slack equalled
+sign-off's on every row that sign-off's table has, and 76 of the 80 compared
+figures agreed within 10 ps. The four others are the setup time of
+``cnt_sof``, which the views give 21 ps high at the slow corner and 13 ps
+high at the fast one, in both revisions (pessimistic): its input buffer sits
+at the end of a 107 fF wire, which the view stands for by a lumped pin
+capacitance, so the neighbour's driver is slower into the view than into the
+block's resistive wire.
 
 12 Estimates
 ============

@@ -56,3 +56,9 @@ No further round was made, because no check that judged round 0 failed, and
 the specification derives no margin for the revision beyond the base's. A
 round that changed the layout only to let the frozen check run would be a
 change that no report calls for.
+
+The frozen check was tried again on 2026-12-21 with signoff 1.6d, on the
+rel1 database: ``signoff run signoff/pcp_eco.toml --only frozen`` stopped
+with the same message, once with the final DEF a link to the base's and once
+with a byte copy of it in another folder. The check compares content, not
+paths, and both rows of ``signoff/pending`` stay tool rows.

@@ -12,46 +12,61 @@ SRAMs, an AXI4-Lite slave at half the core clock, full scan and unit-level
 clock gating. It comes in two revisions with one layout: the base at 115 MHz
 and the 120 MHz revision, made by timing ECO on the base's routed database.
 
+## Release 1.0
+
+Release 1.0 is commit e41c3a1. One `make signoff` ran from a clean clone of
+that commit with an empty `build/`, laid beside the project's own checkout so
+that the sign-off command's lock check judges it, and `make handoff` ran next
+in the same clone (run rel2, `runs/signoff_release2.rst`). Every figure below
+comes from that run unless its row names another.
+
+- The base revision (115 MHz) is **signed off**: SIGNOFF PASS for its whole
+  run with `--release`, with the lock check and the record check passed, and
+  every own check passed, scan shift and the four-state reset check on its
+  routed netlist.
+- The 120 MHz revision **meets every target at 120 MHz with no cell
+  changed, and is not signed off**: sign-off's frozen check cannot judge a
+  layout that equals its start, and the 120 MHz layout is the base's,
+  unchanged (round 0). Its whole run failed on those two items only, the tool
+  rows of `signoff/pending`; every other check and every own check passed.
+  The release run therefore ends RELEASE FAILED, on that one step.
+- The hand-off views of both revisions carry sign-off's parasitics. At the
+  slow and fast corners they agree with the block within 10 ps on 76 of the
+  80 compared figures; the other four are the setup time of one input,
+  `cnt_sof`, which the views give up to 21 ps high, explained in the record.
+
 ![Routed layout of pcp, 2,440 x 1,648 um](runs/pcp_routed.png)
 
 The picture is the routed layout that both revisions share (run r18, commit
-8d90a7b, `make route-image` at 4 um a pixel).
+8d90a7b, `make route-image` at 4 um a pixel). The release run rebuilt the same
+layout: its DEF equals r18's byte for byte and its GDS record for record but
+for the dates (`scripts/gds_digest.py`).
 
 ## Targets and results
 
-The base revision (115 MHz) is **signed off**: one `make signoff` from a clean
-checkout of commit c4594d9 (run rel1, `runs/signoff_release1.rst`) gave
-SIGNOFF PASS for its whole run with `--release`, with the record check
-applied, and every own check passed. The 120 MHz revision is **not signed
-off**: the same run gave SIGNOFF FAIL for it on two items only, the tool rows
-of `signoff/pending` (sign-off's frozen check refuses round 0, whose layout is
-the base's unchanged, and the changed-cell goal has no figure without it).
-Every other check of the 120 MHz revision passed. The run as a whole
-therefore ended RELEASE FAILED, on that one step.
-
-The table gives each target against the measured result of both revisions.
-The base figures come from the whole run full4 (`runs/signoff_full4.rst`) and
-the 120 MHz figures from round 0 of the ECO (`runs/eco_rounds.rst`), both on
-the layout of run r18; run rel1 reproduced both byte for byte in the DEF.
-
 | Target | Limit | Base, 115 MHz | 120 MHz revision (round 0) | Status |
 |---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | FAIL on the two tool rows only: 29 passed, lock and record included; failed: frozen, goals | base signed off; 120 MHz not |
 | Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | met |
 | Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | met |
-| Hold, slow and fast | slack >= 0 | +0.221 ns, +0.054 ns | +0.221 ns, +0.054 ns | met |
-| Port budgets (counts, line integrals, AXI4-Lite) | 3.30, 3.75, 8.30 ns at 120 MHz, same shares at 115 MHz | all met, least slack +1.52 ns | all met, least slack +1.31 ns | met |
-| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same clock tree and layout | met |
-| Idle standard-cell power | at most 15 % of full load | 12.3 % (5.18 of 42.18 mW, typical) | 12.3 % (5.40 of 44.01 mW) | met |
+| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | met |
+| Port budgets (counts, line integrals, AXI4-Lite) | 3.30, 3.75, 8.30 ns at 120 MHz, same shares at 115 MHz | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.312 ns (`cnt_sof`) | met |
+| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | 2.014 ns slow, 1.284 typical, 0.880 fast (same tree) | met |
+| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.28 % (5.40 of 44.01 mW) | met |
 | Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | met |
 | ECO cells changed | at most 5 % of 56,786 placed | -- | 0 (`make eco-frozen`; sign-off gives no figure at round 0) | met, not judged by sign-off |
 | Outline | die at most 4,022,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | met |
 | Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | same | within the ceiling |
 | Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
 | Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | met |
-| Mutants | 85 %; 70 % in control | 30 of 30; 19 of 20 | 30 of 30; 19 of 20 | met |
+| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | 100 % (30 of 30); 95 % (19 of 20) | met |
 | Equivalence | proved | equiv and rtl pass | equiv and rtl pass | met |
-| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass; extra rules 0 | 0, 0, 0, pass; same layout | met |
-| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 | same layout | not met |
+| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | 8 chains, 5,064 flops, no mismatch | met |
+| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | met |
+| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | met |
+| The kit's extra DRC rules | no marker | 0 markers of 862 rules (run on r18's GDS, equal to rel2's but for dates; `runs/drc_extra_r18.rst`) | same layout | met |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 compared figures within 10 ps; `cnt_sof` setup +21.2 ps slow, +13.2 ps fast (pessimistic, explained) | as the base (same layout) | met, one explained |
+| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same layout | not met |
 
 ## What is closed and what is open
 
@@ -66,6 +81,16 @@ Closed:
   2,400.00 x 1,602.72 um and die 2,440.32 x 1,648.08 um (52 % at 1.5:1). One
   later RTL change (9f720d6) gates the register bank's coefficients and
   counters, with its reason from the idle-power check.
+- The base revision's sign-off (run rel2, above), with the lock check judged
+  in the release clone.
+- Hand-off views of both revisions (`make handoff`): each corner's SPEF is the
+  one that the revision's sign-off run extracted from its final layout, taken
+  only if that run read the revision's DEF as it is now, and each Liberty view
+  is written from it. `make handoff-agreement` compares the views with the
+  block port by port, and the integration notes (`doc/integration.rst`) say
+  how a chip applies the derates to the views.
+- Scan shift and the four-state reset check run on each revision's routed
+  netlist in `make signoff`.
 - Global-route overflow traced to its cause and cut from 648 to 3 tracks
   (run r18): the window's logic was split round the line-buffer stack and
   passed its own nets between the stack and bank 0's AIR macro. The stack
@@ -81,38 +106,39 @@ Closed:
 - The 120 MHz revision's configuration (`signoff/pcp_eco.toml`), its rounds
   (`eco/eco.mk`), its constraint patch (`eco/pcp_func_120mhz.patch`) and its
   own checks; round 0 is recorded in `runs/eco_rounds.rst`.
-- Hand-off views of both revisions (`make handoff`) and integration notes for
-  both (`doc/integration.rst`).
 - The project's own checks, each seen to fail on a bad input: floorplan and
   scan targets (`scripts/check_floorplan.py`), placement stop rules
   (`scripts/check_place.tcl`), scan shift through every chain
   (`scripts/scan_shift.py`, 5,064 flops), four-state reset check
   (`make xcheck`), clock insertion delay (`scripts/insertion_delay.tcl`), idle
   over full-load power (`scripts/idle_power.py`), router timing against
-  sign-off (`scripts/timing_correlation.py`) and the round-0 stand-in for the
-  frozen check (`make eco-frozen`).
+  sign-off (`scripts/timing_correlation.py`), the round-0 stand-in for the
+  frozen check (`make eco-frozen`), the hand-off's sign-off input check
+  (`scripts/check_signoff_input.py`), the agreement table
+  (`scripts/handoff_agreement.py`) and the GDS comparison
+  (`scripts/gds_digest.py`).
 
 Open:
 
 - The 120 MHz revision is not signed off, as above. Round 0 passed every
   check that can judge it and needed no change, so no further ECO round was
-  made; `make eco-frozen` stands in for the frozen check and the cell-share
-  goal (`signoff/pending`).
+  made. `make eco-frozen` stands in for the frozen check and the cell-share
+  goal (`signoff/pending`). The frozen check was tried again with signoff
+  1.6d on 2026-12-21 and stopped the same way (`runs/eco_rounds.rst`).
 - Global routing ends 3 tracks over the derated capacity on three Metal1
   edges at the south-west corner of bank 1's AIR macro (from 648), against the
   flow's rule of none before detailed routing; detailed routing closes with no
   violation (`signoff/pending`, run r18).
-- eqcheck gives no answer on routed netlists against the RTL (117 points
-  undecided on the base), so the post-route stage is proved against the
-  netlist it starts from; sign-off's equiv and rtl checks pass on the routed
-  netlist of both revisions.
+- The equivalence checker gives no answer on routed netlists against the RTL
+  (117 points undecided on the base), so the post-route stage is proved
+  against the netlist it starts from; sign-off's equiv and rtl checks pass on
+  the routed netlist of both revisions.
 - The kit's density rules were not run, because the block carries no metal
-  fill. Its extra DRC rules passed with no marker on the layout that both
-  revisions share (`runs/drc_extra_r18.rst`, 137 minutes).
-- The router's own extraction reads each net 0.15 to 0.4 fF heavier than
-  sign-off's (run r17). Routed timing therefore uses sign-off's SPEF, but the
-  hand-off SPEF and Liberty views come from the router's extraction, about
-  0.1 ns pessimistic on setup at the slow corner.
+  fill.
+- The views give `cnt_sof` a setup time up to 21 ps higher than the block
+  has (pessimistic): its input buffer sits at the end of a 107 fF wire, which
+  a view stands for by a lumped pin capacitance. The pin-to-buffer wire itself
+  is a placement weakness that no check flags.
 - One control mutant survives (`u_input.count_q` without its reset). No test
   can show it: every read of the counter needs a flag that is reset, and every
   way of opening a view writes it.
@@ -132,8 +158,9 @@ sign-off command's early run on the placed design. It ends with a line
 |---|---|
 | `make place` | synthesis, floorplan, global placement and scan stitching |
 | `make gds final-def` | the flow on to the routed, merged GDS and the DEF for sign-off |
-| `make signoff` | both revisions from a clean checkout to GDS, ECO rounds included, both whole sign-off runs with `--release` and every own check (about 80 minutes) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both revisions in `build/pcp/handoff/base/` and `build/pcp/handoff/eco120/` |
+| `make signoff` | both revisions from a clean checkout to GDS, ECO rounds included, both whole sign-off runs with `--release` and every own check, scan shift and the four-state check on each routed netlist (about 80 minutes) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of both revisions in `build/pcp/handoff/base/` and `build/pcp/handoff/eco120/`, and the agreement of the views with the block |
+| `make handoff-agreement REVISION=base` | the table of one revision's views against the block, port by port, at the slow and fast corners |
 | `make correlate` | the router's timing of a routed database on sign-off's SPEF, against sign-off's reports |
 | `make post-route` | timing repair and incremental routing of a routed database (the ECO rounds' stage) |
 | `make congestion-map` | a picture of the global-route overflow over the units |
