@@ -10,7 +10,7 @@ ECO_HOME         = build/eco
 ECO_JOBS         = 4
 
 .PHONY: eco eco-constraints eco-final eco-base-placement eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
-        eco-frozen eco-checks
+        eco-frozen eco-equivalence-step eco-checks
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -37,7 +37,25 @@ $(ECO_SDC): constraints/pcp_func.sdc eco/pcp_func_120mhz.patch
 # edits of eco/roundN.tcl and the parasitics of round N-1's sign-off timing
 # part, and leaves 6_final.odb, .def, .gds and .v in build/eco/roundN. List
 # the rounds in order, by number.
-ECO_ROUNDS =
+ECO_ROUNDS = 1
+
+# A round repairs only what fails at the revision's period: the base closed
+# with its own margins, and a margin here would add cells that no report of
+# the round calls for. At a hold margin of 0, laypnr still pads endpoints
+# that meet hold narrowly (RSZ-9495: 22 buffers in a first run of round 1,
+# with no hold failure); a margin of -1 ps leaves that padding out, and
+# sign-off judges hold at 0 itself.
+ECO_SETUP_MARGIN = 0.0
+ECO_HOLD_MARGIN  = -0.001
+ECO_SETTINGS     = $(ECO_HOME)/round_settings
+ECO_ROUND_INPUTS = $(ECO_SDC) eco/port_wires.tcl flow/post_route.tcl $(ECO_SETTINGS)
+
+# The settings above, in a file that changes only with them, so that a
+# round is made again when they change
+$(ECO_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "period=$(ECO_CLOCK_PERIOD) setup_margin=$(ECO_SETUP_MARGIN) hold_margin=$(ECO_HOLD_MARGIN)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 ECO_ROUND  = $(if $(ECO_ROUNDS),$(lastword $(ECO_ROUNDS)),0)
 
@@ -48,13 +66,16 @@ eco_layout = $(if $(filter 0,$(1)),$(FLOW_RESULTS)/6_final,$(ECO_HOME)/round$(1)
 ECO_LAYOUT = $(call eco_layout,$(ECO_ROUND))
 
 define eco_round
-$(ECO_HOME)/round$(1)/6_final.odb: eco/round$(1).tcl $(if $(filter 0,$(2)),,$(ECO_HOME)/round$(2)/6_final.odb)
+$(ECO_HOME)/round$(1)/6_final.odb: eco/round$(1).tcl $(ECO_ROUND_INPUTS) $(if $(filter 0,$(2)),,$(ECO_HOME)/round$(2)/6_final.odb)
 	$(MAKE) --no-print-directory post-route \
 		POST_ROUTE_INPUT=$$(call eco_layout,$(2)).odb \
 		POST_ROUTE_OUTPUT=$(ECO_HOME)/round$(1) \
 		POST_ROUTE_PARASITICS=$(if $(filter 0,$(2)),$(ECO_BASE_RUN),build/signoff/eco$(2)-timing)/parasitics \
 		POST_ROUTE_SCRIPT=eco/round$(1).tcl \
-		POST_ROUTE_PERIOD=$(ECO_CLOCK_PERIOD)
+		POST_ROUTE_SDC=$(ECO_SDC) \
+		POST_ROUTE_PERIOD=$(ECO_CLOCK_PERIOD) \
+		POST_ROUTE_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		POST_ROUTE_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 endef
 
 # Each round with the one before it, as PREVIOUS:ROUND from 0:FIRST on. The
@@ -186,4 +207,58 @@ eco-frozen: eco-final
 		echo "ECO FROZEN FAILED: round 0 is not the base layout"; exit 1; \
 	fi
 
-eco-checks: eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck $(if $(filter 0,$(ECO_ROUND)),eco-frozen)
+# The last round's netlist against that of the round before it, register by
+# register (make equivalence-step, tools/equivalence.mk)
+ECO_PREVIOUS = $(lastword $(filter-out $(ECO_ROUND),0 $(ECO_ROUNDS)))
+
+eco-equivalence-step: eco-final
+	@test "$(ECO_ROUND)" != 0 || { echo "EQUIVALENCE FAILED: round 0 has no round before it"; exit 1; }
+	$(MAKE) --no-print-directory equivalence-step EQUIVALENCE_BEFORE=$(call eco_layout,$(ECO_PREVIOUS)).odb \
+		EQUIVALENCE_AFTER=$(ECO_LAYOUT).odb
+
+eco-checks: eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
+            $(if $(filter 0,$(ECO_ROUND)),eco-frozen,eco-equivalence-step eco-port-wires)
+
+# ------------------------------------------------------------------------------
+# Port wires
+# ------------------------------------------------------------------------------
+
+# The wire at each signal port of the base and of the last round, and the
+# table of the ports that the round's rule selects (eco/round1.tcl). Fails if a
+# port's wire after the round is longer than the rule.
+ECO_PORT_WIRES  = $(ECO_CHECKS)/port_wires
+ECO_PORT_RULE   = $(shell sed -n 's/^ *set port_wire_max_um *//p' eco/round1.tcl)
+
+.PHONY: eco-port-wires eco-port-rule eco-port-map
+
+# Arguments: database, listing
+define port_wire_listing
+ODB_FILE=$(1) PORT_WIRES_FILE=$(2) $(RUN_LAYOUT) eco/report_port_wires.tcl > $(2:.tsv=.log) 2>&1 \
+	|| { tail -n 20 $(2:.tsv=.log); exit 1; }
+endef
+
+eco-port-wires: eco-final
+	@test -n "$(ECO_PORT_RULE)" || { echo "PORT WIRES FAILED: no port_wire_max_um in eco/round1.tcl"; exit 1; }
+	@mkdir -p $(ECO_PORT_WIRES)
+	$(call port_wire_listing,$(FLOW_RESULTS)/6_final.odb,$(ECO_PORT_WIRES)/base.tsv)
+	$(call port_wire_listing,$(ECO_FINAL)/6_final.odb,$(ECO_PORT_WIRES)/round.tsv)
+	$(PYTHON) scripts/port_wires.py table --before $(ECO_PORT_WIRES)/base.tsv --after $(ECO_PORT_WIRES)/round.tsv \
+		--max-um $(ECO_PORT_RULE) > $(ECO_PORT_WIRES)/table.rst; \
+		status=$$?; cat $(ECO_PORT_WIRES)/table.rst; exit $$status
+
+# The rule's derivation from a base sign-off run's slow SPEF and the base's
+# agreement tables (make handoff-agreement REVISION=base)
+PORT_RULE_RUN       ?= $(RELEASE_OUT)
+PORT_RULE_AGREEMENT ?= build/pcp/handoff/logs/base/agreement
+
+eco-port-rule:
+	@mkdir -p $(ECO_PORT_WIRES)
+	$(call port_wire_listing,$(FLOW_RESULTS)/6_final.odb,$(ECO_PORT_WIRES)/base.tsv)
+	$(PYTHON) scripts/port_wires.py rule --agreement $(PORT_RULE_AGREEMENT) \
+		--spef $(PORT_RULE_RUN)/parasitics/slow_1p08V_125C.spef --wires $(ECO_PORT_WIRES)/base.tsv
+
+# Picture of the buffered ports' wires in the base and after the last round
+# (scripts/port_wire_map.py), from the listing of make eco-port-wires
+eco-port-map: $(ECO_PORT_WIRES)/round.tsv
+	$(PYTHON_EXE) scripts/port_wire_map.py --before $(FLOW_RESULTS)/6_final.def --after $(ECO_FINAL)/6_final.def \
+		--wires $< --lef $(ADDITIONAL_LEFS) --image $(ECO_PORT_WIRES)/port_wires.png
