@@ -24,16 +24,17 @@ pcp-eco120,bench_latency_cycles,33
 pcp-eco120,bench_load_end_ns,1.11476e+06
 pcp-eco120,bench_load_start_ns,1.01235e+06
 pcp-eco120,bench_view_cycles,6144
-pcp-eco120,cell_area_um2,799608
+pcp-eco120,cell_area_um2,800726
 pcp-eco120,core_area_um2,3.84653e+06
 pcp-eco120,die_area_um2,4.02184e+06
+pcp-eco120,eco_changed_cells_pct,0.135597
 pcp-eco120,excepted_endpoints,2978
 pcp-eco120,exceptions,8
 pcp-eco120,hold_slack_ns,0.053775
 pcp-eco120,max_delays_ns,64.999
 pcp-eco120,period_ns,8.333
-pcp-eco120,power_mw,46.5394
+pcp-eco120,power_mw,46.5857
 pcp-eco120,setup_slack_ns,0.351537
 pcp-eco120,synth_cells,48215
 pcp-eco120,timed_endpoints,25104
-pcp-eco120,wire_length_um,3.70813e+06
+pcp-eco120,wire_length_um,3.70902e+06
