@@ -25,8 +25,10 @@ Revision    ``clk``           ``s_axi_aclk``    Database                    Sign
 ==========  ================  ================  ==========================  ===========================
 base        8.6955 ns         17.391 ns         routed base layout of run   ``signoff/pcp.toml``
             (115 MHz)         (57.5 MHz)        r18
-eco120      8.333 ns          16.666 ns         last ECO round (round 0 is  ``signoff/pcp_eco.toml``
-            (120 MHz)         (60 MHz)          the base layout unchanged)
+eco120      8.333 ns          16.666 ns         last ECO round, round 1:    ``signoff/pcp_eco.toml``
+            (120 MHz)         (60 MHz)          the base layout with a
+                                                buffer at each long port
+                                                wire
 ==========  ================  ================  ==========================  ===========================
 
 The base layout is that of run r18, with the line-buffer stack 65 um below
@@ -35,14 +37,15 @@ the whole sign-off run full4 on it (SIGNOFF PASS), and is signed off by one
 ``make signoff`` from a clean checkout (run rel1), whose whole run with
 ``--release`` gave SIGNOFF PASS with every own check passing.
 
-The eco120 revision is not signed off. Its round 0 is the r18 base database
-unchanged, and its whole sign-off run eco0-full ended SIGNOFF OPEN with 28
-checks passed (SIGNOFF FAIL with ``--release`` in run rel1, on the same two
-items). The two open items are the frozen check and the goal on the
-share of changed cells. Both are recorded as tool rows in ``signoff/pending``,
-because sign-off refuses a frozen start that equals the final layout, and the
-goal has no figure without that check. ``make eco-frozen`` stands in for them
-and found the round's DEF, GDS and netlist equal to the base's.
+The eco120 revision's layout is round 1 of its ECO (runs/eco_rounds.rst):
+the base's routed database with an ``sg13g2_buf_4`` at the pin of each of
+the 77 signal ports whose wire to its first or last cell was longer than
+210 um, and no other cell added, resized or moved (0.136 % of the base's
+placed cells). Its whole sign-off run eco1-full gave SIGNOFF PASS with 30
+checks passed, the frozen check against the base DEF and the changed-cell
+goal among them. Round 0, the base database unchanged, could not be signed
+off, because sign-off's frozen check refuses a start that equals the final
+layout.
 
 3 Clocks
 ========
@@ -63,7 +66,7 @@ that is 0.49998 ns, just under the specification's 0.500 ns. The patch
 therefore rounds each setup uncertainty up to the picosecond, which gives
 0.250 ns for ``clk`` and 0.500 ns for ``clk_axi``. The crossings add the
 150 ps pin skew to these (0.400 ns into ``clk``, 0.650 ns into ``clk_axi``).
-The sdc check passes on them in the run eco0-full.
+The sdc check passes on them in the runs eco0-full and eco1-full.
 
 The block's clock insertion delay is at most 3.0 ns at every sink, SRAM
 clock pins included, and its Liberty views give the figure for the chip's
@@ -74,12 +77,13 @@ Revision    Slow         Typical      Fast         SRAM pins (slow)    Run
 ==========  ===========  ===========  ===========  ==================  ===================================
 base        2.014 ns     1.284 ns     0.880 ns     1.501 ns            ``make insertion-delay`` on the
                                                                        parasitics of full4 (r18)
-eco120      2.014 ns     1.284 ns     0.880 ns     1.501 ns            none of its own, round 0 has the
-                                                                       base's layout and netlist
+eco120      2.014 ns     1.284 ns     0.880 ns     1.501 ns            ``make eco-insertion-delay`` on
+                                                                       the parasitics of eco1-full
+                                                                       (round 1)
 ==========  ===========  ===========  ===========  ==================  ===================================
 
-Round 0 of eco120 has the same layout, netlist and parasitics as the base, so
-its clock arrivals are the base's. A later round that moves or resizes clock
+Round 1 of eco120 adds port buffers only and touches no clock cell, and its
+clock arrivals equal the base's. A later round that moves or resizes clock
 cells must be measured again with ``make eco-insertion-delay``.
 
 4 Resets
@@ -142,23 +146,27 @@ scan figure in parentheses, which applies to chain 0 (``scan_in[0]``,
 ``scan_out[0]``). The counts input assumes that the deserializer is placed
 next to the west edge. Budgets count from the mean clock arrival at the
 block's port registers, which is 1.857 ns for ``clk`` and 1.864 ns for
-``clk_axi`` at the slow corner in both revisions (full4, eco0-full). The
+``clk_axi`` at the slow corner in both revisions (full4, eco1-full). The
 chip must therefore balance its clock tree to the block's insertion delay,
 which the Liberty views give.
 
 The port paths with the least setup slack are listed below for both
-revisions (slow corner, runs full4 and eco0-full, round 0 for eco120). Every
-port path meets its budget. The timing reports keep the worst path at each
+revisions (slow corner, runs full4 and eco1-full, round 1 for eco120). Every
+port path meets its budget. Against round 0 (run eco0-full), round 1's
+port buffers cost ``cnt_sof``, ``li_ready`` and ``cnt_ready`` 0.105, 0.129
+and 0.158 ns of slack; ``li_data[36]``, also buffered, now has the least
+slack of the outputs. The timing reports keep the worst path at each
 endpoint, so an input's figure is taken from the registers where its path is
 the worst one.
 
 ==========================  ==============================  ===========  ===========
 Port                        Register                        base (ns)    eco120 (ns)
 ==========================  ==============================  ===========  ===========
-``cnt_sof`` (input)         ``u_input.early_count_q[7]``    +1.521       +1.312
+``cnt_sof`` (input)         ``u_input.early_count_q[7]``    +1.521       +1.207
+``li_data[36]`` (output)    ``u_output.read_ptr_q[0]``      +1.612       +1.255
 ``li_data[18]`` (output)    ``u_output.read_ptr_q[0]``      +1.547       +1.359
-``li_ready`` (input)        ``u_output.read_ptr_q[3]``      +1.940       +1.752
-``cnt_ready`` (output)      ``u_regs.run_q``                +2.058       +1.850
+``li_ready`` (input)        ``u_output.read_ptr_q[3]``      +1.940       +1.623
+``cnt_ready`` (output)      ``u_regs.run_q``                +2.058       +1.692
 ``s_axi_rdata[12]``         ``u_axi.s_axi_rdata[12]``       +7.529       +7.187
 (output)
 ==========================  ==============================  ===========  ===========
@@ -199,7 +207,7 @@ The die is 2,440.32 x 1,648.08 um and the core 2,400.00 x 1,602.72 um, in
 both revisions. Signals route on Metal1 to Metal5 inside the block, and
 Metal1 to Metal4 are blocked over the SRAM macros. The pins are placed by
 interface as listed below (pin centres from the die's lower left corner, in
-the base layout of run r18, which round 0 of the ECO keeps).
+the base layout of run r18, which the ECO keeps).
 
 ===========================================  ======  =========  ===================
 Ports                                        Edge    Layer      Span (um)
@@ -240,14 +248,14 @@ Revision    Window       Total      SRAMs     Standard cells    Static IR drop  
 ==========  ===========  =========  ========  ================  ===================  ==========================
 base        full load    44.60 mW   2.42 mW   42.18 mW          1.005 mV (0.084 %)   r18-power-load, full4
 base        idle         5.18 mW    0.00 mW   5.18 mW (12.3 %)                       r18-power-idle
-eco120      full load    46.54 mW   2.53 mW   44.01 mW          1.049 mV (0.087 %)   eco0-power-load, eco0-full
-eco120      idle         5.41 mW    0.00 mW   5.40 mW (12.3 %)                       eco0-power-idle
+eco120      full load    46.59 mW   2.53 mW   44.06 mW          1.048 mV (0.087 %)   eco1-power-load, eco1-full
+eco120      idle         5.41 mW    0.00 mW   5.40 mW (12.3 %)                       eco1-power-idle
 ==========  ===========  =========  ========  ================  ===================  ==========================
 
 The base's power windows were measured by ``make idle-power`` on the layout
 of r18, and its IR drop by the whole run full4, whose power check gives the
 same full-load total. The eco120 power windows were measured by ``make
-eco-idle-power`` on round 0, and its IR drop by the whole run eco0-full on the
+eco-idle-power`` on round 1, and its IR drop by the whole run eco1-full on the
 same layout. The drop is the worse of the two rails (VDD in both). The energy
 of the full-load window is the same in both revisions (4.77 uJ), so power
 rises with the clock.
@@ -318,6 +326,17 @@ at the end of a 107 fF wire, which the view stands for by a lumped pin
 capacitance, so the neighbour's driver is slower into the view than into the
 block's resistive wire.
 
+The 120 MHz revision's round 1 puts a buffer at the pin of every port whose
+wire is longer than 210 um, a length derived from those figures so that the
+wire costs a view 5 ps at most (runs/eco_rounds.rst). On round 1, with the
+SPEF of its whole run eco1-full, all 80 compared figures agree within 10 ps,
+the largest being 5.2 ps (late clock-to-output of ``li_data[36]`` at the
+slow corner), and ``cnt_sof``'s setup time is within 2.4 ps. Over every
+port, not only the compared rows, two hold times at the slow corner still
+read 10 to 19 ps high (``cnt_data[16]``, ``cnt_valid``; pessimistic, on
+ports with 0.85 ns of hold slack or more), for a cause that was not traced.
+The base's views stay as released, with ``cnt_sof``'s 21 ps.
+
 12 Estimates
 ============
 
@@ -329,8 +348,8 @@ table of section 10 (Liberty energies) and the share of the IR drop drawn by
 the macros, whose own supply grid is not modelled. The worst capture path
 from ``A_DOUT`` runs from bank 1's AIR macro (``A_DOUT[62]``) to
 ``u_cal.g_bank[1].air_data_q[62]`` and has +1.531 ns of setup slack at 115 MHz
-(full4) and +1.180 ns at 120 MHz (eco0-full, round 0), both at the slow
-corner. Hold into ``A_DIN`` has +0.221 ns at the slow corner in both runs. The
+(full4) and +1.180 ns at 120 MHz (eco0-full and eco1-full, rounds 0 and 1),
+both at the slow corner. Hold into ``A_DIN`` has +0.221 ns at the slow corner in both runs. The
 timing models of section 11 carry these estimates into every path that starts
 or ends at a macro.
 

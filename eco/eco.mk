@@ -10,7 +10,7 @@ ECO_HOME         = build/eco
 ECO_JOBS         = 4
 
 .PHONY: eco eco-constraints eco-final eco-base-placement eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
-        eco-frozen eco-equivalence-step eco-checks
+        eco-equivalence-step eco-checks
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -138,7 +138,8 @@ $(ECO_BASE_CELLS): FORCE
 # judged in the logic part, which also runs the checks that give their
 # figures (view cycles, die area, period, changed cells). At round 0 the
 # frozen check cannot run, because its start is the final layout itself, and
-# the cell budget then has no figure; both fail there.
+# the cell budget then has no figure; both fail there, and only a round that
+# changes the layout can be signed off.
 ECO_OUT = build/signoff/eco$(ECO_ROUND)
 
 ECO_PART_function = lock,design,bench
@@ -186,27 +187,6 @@ eco-xcheck: eco-final
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/6_final.v \
 		XCHECK_HOME=$(ECO_CHECKS)/xcheck
 
-# Sign-off's frozen check refuses a final layout that equals its start, so it
-# cannot judge round 0. There the layout must be the base's file for file,
-# which leaves no cell added, resized or moved.
-ECO_FROZEN_BASE ?= $(FLOW_RESULTS)/6_final
-
-eco-frozen: eco-final
-	@test "$(ECO_ROUND)" = 0 || { echo "ECO FROZEN: round $(ECO_ROUND) is judged by sign-off's frozen check"; exit 1; }
-	@status=0; \
-	for suffix in def gds v; do \
-		if cmp -s $(ECO_FINAL)/6_final.$$suffix $(ECO_FROZEN_BASE).$$suffix; then \
-			echo "ECO FROZEN: 6_final.$$suffix equals the base's"; \
-		else \
-			echo "ECO FROZEN: 6_final.$$suffix differs from the base's"; status=1; \
-		fi; \
-	done; \
-	if [ $$status -eq 0 ]; then \
-		echo "ECO FROZEN PASSED: round 0 is the base layout, with no cell added, resized or moved"; \
-	else \
-		echo "ECO FROZEN FAILED: round 0 is not the base layout"; exit 1; \
-	fi
-
 # The last round's netlist against that of the round before it, register by
 # register (make equivalence-step, tools/equivalence.mk)
 ECO_PREVIOUS = $(lastword $(filter-out $(ECO_ROUND),0 $(ECO_ROUNDS)))
@@ -216,8 +196,7 @@ eco-equivalence-step: eco-final
 	$(MAKE) --no-print-directory equivalence-step EQUIVALENCE_BEFORE=$(call eco_layout,$(ECO_PREVIOUS)).odb \
 		EQUIVALENCE_AFTER=$(ECO_LAYOUT).odb
 
-eco-checks: eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
-            $(if $(filter 0,$(ECO_ROUND)),eco-frozen,eco-equivalence-step eco-port-wires)
+eco-checks: eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck eco-equivalence-step eco-port-wires
 
 # ------------------------------------------------------------------------------
 # Port wires

@@ -13,7 +13,7 @@ RELEASE_LOGS       = build/signoff/release-logs
 RELEASE_CHECKS     = check-floorplan scan-shift-final xcheck-final insertion-delay idle-power
 ECO_RELEASE_OUT    = build/signoff/release-eco120
 ECO_RELEASE_CHECKS = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
-                     $(if $(filter 0,$(ECO_ROUND)),eco-frozen,eco-equivalence-step eco-port-wires)
+                     eco-equivalence-step eco-port-wires
 
 .PHONY: signoff signoff-full signoff-eco
 

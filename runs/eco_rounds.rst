@@ -5,13 +5,15 @@ ECO rounds of the 120 MHz revision
 The 120 MHz revision starts from the routed base database of r18 (whole run
 full4). Round 0 is that database unchanged, timed and signed off with
 ``signoff/pcp_eco.toml`` at ``clk`` 8.333 ns and ``clk_axi`` 16.666 ns, with
-the workload at 8.333 ns. The table holds one row for each round.
+the workload at 8.333 ns. Round 1 buffers the long port wires of that
+database. The table holds one row for each round.
 
 =====  ========  ===========  ========  ===========  ===========  =================  ============  =====  ==========  ===========  ========
 Round  Commit    WNS slow     TNS slow  Hold slow    Hold fast    Std-cell power     Idle share    DRC    Cells       Share of     Verdict
                  (ns)         (ns)      (ns)         (ns)         idle / load (mW)                        changed     56,786
 =====  ========  ===========  ========  ===========  ===========  =================  ============  =====  ==========  ===========  ========
 0      5320814   +0.352       0         +0.221       +0.054       5.40 / 44.01       12.3 %        0      0 (1)       0 % (1)      OPEN (2)
+1      5becc1a   +0.352       0         +0.221       +0.054       5.40 / 44.06       12.3 %        0      77 (3)      0.136 %      PASS (4)
 =====  ========  ===========  ========  ===========  ===========  =================  ============  =====  ==========  ===========  ========
 
 (1) Sign-off's frozen check gives no figure at round 0 (note 2); ``make
@@ -20,7 +22,12 @@ no cell was added, resized or moved. (2) ``SIGNOFF OPEN pcp-eco120: 28
 passed; open: frozen, goals``. Both open items are the tool rows of
 ``signoff/pending``: the frozen check stops with "frozen.start is the final
 layout itself", and the goal on the changed-cell share has no figure without
-it.
+it. (3) 77 added, 0 resized, 0 moved, 0 removed, in sign-off's frozen check
+against the base DEF, which found nothing that ``[frozen]`` keeps changed.
+(4) ``SIGNOFF PASS pcp-eco120: 30 passed`` in the whole run eco1-full
+(``signoff run signoff/pcp_eco.toml --record``), which renewed the
+revision's rows of ``runs/signoff.csv``; the release run rel3 judges round 1
+with ``--release``.
 
 Round 0
 =======
@@ -62,3 +69,211 @@ rel1 database: ``signoff run signoff/pcp_eco.toml --only frozen`` stopped
 with the same message, once with the final DEF a link to the base's and once
 with a byte copy of it in another folder. The check compares content, not
 paths, and both rows of ``signoff/pending`` stay tool rows.
+
+Round 1
+=======
+
+Round 1 (``eco/round1.tcl``, commit 5becc1a) buffers every signal port whose
+wire between the pin and its first cell (an input) or its last cell (an
+output) is longer than 210 um. It runs in the post-route stage
+(``flow/post_route.tcl``) on the base's routed database of run rel2, with
+the base's sign-off parasitics (whole run ``release`` of rel2) and the
+revision's constraints. No port is named in the script.
+
+Why
+---
+
+Run rel2's agreement table found the hand-off views of both revisions 21.2 ps
+high on ``cnt_sof``'s setup time at the slow corner and 13.2 ps at the fast
+one: the port's net ran 679 um from the pin before it reached a cell, and a
+view lumps that wire into the pin's capacitance, which the block times as a
+distributed wire. ``cnt_valid`` (610 um) and ``cnt_data[30]`` (297 um) showed
+the same effect at 8 to 10 ps.
+
+The rule
+--------
+
+``make eco-port-rule`` derives it (``scripts/port_wires.py rule``) from the
+base's agreement figures of rel2 (every timed port, setup and hold time or
+clock-to-output, slow and fast corners), the base's slow-corner SPEF of
+rel2's sign-off run and the routed length of each port's net:
+
+- The view's error on a port, the largest of its four figures, is at most
+  0.406 times the R*C of the port's net, among the ports whose R*C is at
+  least 15 ps, where the wire stands above the views' other differences
+  (up to 6.6 ps on a port of under 1 ps R*C). The largest ratio is
+  ``cnt_data[31]``'s.
+- A port net's R*C is at most 2.568e-4 ps/um2 times its length squared,
+  among the 115 ports of 100 um or more (``cnt_data[30]``).
+- A wire of 219 um therefore costs a view 5 ps at most, half of the 10 ps
+  within which the views must agree with the block; the other half is left
+  to the views' other differences. The rule rounds the length down to 210 um.
+
+The edit
+--------
+
+For each selected port, ``insert_buffer`` puts an ``sg13g2_buf_4`` (3.5 fF
+at its input) on the point of the core nearest the pin: an input port then
+drives only the buffer, which drives the cells that the port drove; an
+output port is driven only by the buffer, which the port's former driver
+drives. The port keeps its net name. The stage then repaired setup and hold
+with no margin (hold at -1 ps, since laypnr pads narrow hold at 0, which
+added 22 buffers in a first trial with no hold failure), found nothing to
+repair, legalized the 77 buffers with every other cell locked (no
+displacement), and routed the 154 nets whose pins changed. The router's own
+check found no violation. ``make eco-equivalence-step`` proved the round's
+netlist equal to the base's, register by register.
+
+The 77 ports are 48 of ``cnt_data``, ``cnt_sof``, ``cnt_valid``, ``li_ready``
+and ``scan_en`` (inputs), and 23 of ``li_data``, ``li_sof`` and
+``cnt_ready`` (outputs). ``make eco-port-wires`` lists them with the routed
+wire before (the base) and after (round 1): the port's own wire, and the
+wire that its buffer took over. It fails if any port of the round has more
+than 210 um of wire; it was seen to fail when given the base's listing as
+the round's (77 ports over the rule) and a listing cut to four ports. The
+longest port wire of round 1 is 204.9 um (an unbuffered port).
+
+.. code-block:: text
+
+   ============  =========  ===========  ==========  =============
+   Port          Direction  Before (um)  After (um)  Buffered (um)
+   ============  =========  ===========  ==========  =============
+   cnt_sof       input            678.6        37.4          639.1
+   cnt_ready     output           667.0        24.8          681.7
+   cnt_valid     input            610.2        24.7          588.4
+   cnt_data[4]   input            445.7        28.5          416.9
+   scan_en       input            375.0        27.1          351.7
+   cnt_data[3]   input            373.5        33.1          360.6
+   cnt_data[8]   input            370.2        33.1          347.1
+   cnt_data[47]  input            369.4        34.2          359.8
+   cnt_data[6]   input            369.2        31.9          347.9
+   cnt_data[1]   input            365.0        38.2          342.0
+   cnt_data[14]  input            360.5        27.1          334.7
+   cnt_data[5]   input            359.1        31.9          338.9
+   cnt_data[7]   input            354.5        33.1          341.8
+   li_sof        output           353.3        22.0          374.3
+   cnt_data[37]  input            352.0        27.2          333.4
+   cnt_data[38]  input            351.1        35.7          328.7
+   cnt_data[2]   input            350.7        26.3          330.8
+   cnt_data[23]  input            343.4        28.5          320.1
+   cnt_data[19]  input            340.1        30.4          318.2
+   cnt_data[9]   input            338.4        39.2          315.2
+   cnt_data[13]  input            336.5        33.4          323.7
+   cnt_data[36]  input            336.3        34.9          312.2
+   cnt_data[24]  input            335.1        29.3          310.5
+   cnt_data[21]  input            333.4        31.7          320.4
+   cnt_data[33]  input            332.9        31.4          318.1
+   cnt_data[27]  input            332.9        33.2          317.5
+   cnt_data[25]  input            327.4        33.5          309.7
+   cnt_data[12]  input            324.1        29.3          300.7
+   cnt_data[26]  input            323.1        32.2          309.8
+   li_data[12]   output           322.7        22.4          339.6
+   cnt_data[0]   input            317.5        34.9          307.9
+   cnt_data[20]  input            317.5        31.9          297.2
+   cnt_data[39]  input            313.0        28.5          287.5
+   cnt_data[15]  input            312.8        39.1          292.9
+   cnt_data[32]  input            311.6        31.4          298.8
+   cnt_data[11]  input            310.5        30.2          289.4
+   cnt_data[29]  input            310.3        35.7          284.8
+   cnt_data[22]  input            309.4        40.0          288.7
+   li_data[33]   output           309.1        21.9          288.1
+   cnt_data[31]  input            307.1        29.0          287.5
+   cnt_data[40]  input            306.3        30.2          277.1
+   li_data[35]   output           306.0        30.1          285.9
+   li_data[43]   output           303.9        25.8          287.9
+   cnt_data[43]  input            303.3        31.5          289.2
+   cnt_data[17]  input            302.6        32.2          288.5
+   cnt_data[46]  input            301.6        40.0          280.9
+   li_data[34]   output           301.5        24.1          284.2
+   cnt_data[42]  input            301.4        36.2          283.0
+   li_data[47]   output           298.3        29.6          286.5
+   cnt_data[45]  input            298.3        29.3          275.4
+   cnt_data[16]  input            298.1        32.7          276.1
+   cnt_data[30]  input            296.6        37.4          274.9
+   li_data[32]   output           293.6        25.1          276.5
+   li_data[11]   output           292.4        26.7          270.3
+   li_data[62]   output           291.3        25.8          275.6
+   cnt_data[18]  input            291.1        39.1          270.4
+   cnt_data[35]  input            289.4        37.4          267.0
+   cnt_data[44]  input            288.3        30.5          274.4
+   cnt_data[41]  input            287.8        28.5          263.6
+   cnt_data[28]  input            284.9        28.9          268.4
+   cnt_data[34]  input            283.4        31.9          261.3
+   li_data[40]   output           280.3        25.0          264.3
+   li_ready      input            279.1        22.7          253.8
+   li_data[49]   output           278.9        23.3          261.2
+   cnt_data[10]  input            277.7        37.4          254.7
+   li_data[0]    output           266.3        22.0          245.2
+   li_data[63]   output           256.4        23.3          238.7
+   li_data[44]   output           251.5        22.0          231.6
+   li_data[8]    output           244.0        25.8          220.3
+   li_data[1]    output           240.0        24.1          223.1
+   li_data[42]   output           239.7        28.1          213.5
+   li_data[3]    output           236.7        25.8          221.6
+   li_data[15]   output           227.1        25.0          209.0
+   li_data[2]    output           226.8        24.5          210.0
+   li_data[30]   output           219.1        23.7          201.4
+   li_data[36]   output           216.3        22.9          196.1
+   li_data[31]   output           210.1        25.0          193.7
+   ============  =========  ===========  ==========  =============
+
+``runs/eco_round1_port_wires.png`` (``make eco-port-map``) draws these
+wires in the base (left, red) and in round 1 (right): the port's own wire in
+blue, the wire that the buffer now drives in green. The round shortens no
+wire; it moves each long wire behind a cell, where the views time it as a
+cell's load.
+
+.. image:: eco_round1_port_wires.png
+
+Sign-off
+--------
+
+The whole run eco1-full (``signoff run signoff/pcp_eco.toml --record``,
+8 threads, on the round's DEF) gave ``SIGNOFF PASS pcp-eco120: 30 passed``.
+Its frozen check judged the round against the base DEF: 77 cells added, 0
+resized, 0 moved, 0 removed, 155 nets rerouted, and no change to the ports,
+pins, pin order, outline, logic, clock tree or the grid's top layers. The
+changed-cell goal read 0.1356 % (at most 5 %). Its equiv and rtl checks
+passed on the round's routed netlist. The run wrote the revision's figures
+to ``runs/signoff.csv``; against round 0 the cell area rose from 799,608 to
+800,726 um2, the wire length from 3,708,130 to 3,709,023 um and the power
+from 46.54 to 46.59 mW.
+
+======================================  ===========  ==========================================================
+Path                                    Slack (ns)   Endpoints
+======================================  ===========  ==========================================================
+Register to register, slow corner       +0.352       ``u_window.centre_e_q[54]`` to ``g_lane[1].u_lane.edge_sum[19]``
+Input port (counts), slow corner        +1.207       ``cnt_sof`` to ``u_input.early_count_q[7]`` (+1.312 at round 0)
+Output port (line integrals), slow      +1.255       ``u_output.read_ptr_q[0]`` to ``li_data[36]``
+Hold, fast corner                       +0.054       ``u_regs.ack_rdata_o[27]`` to ``u_axi.s_axi_rdata[27]``
+======================================  ===========  ==========================================================
+
+The buffers cost the buffered ports about 0.1 ns of their budgets; every
+port budget holds. Own checks on round 1: scan shift through all eight
+chains (5,064 flops) and the four-state reset check passed on the round's
+routed netlist, the insertion delay is the base's (2.014 ns slow, 1.284
+typical, 0.880 fast; the round touches no clock cell), and idle power is in
+the table (``make eco-idle-power``).
+
+Views
+-----
+
+``make handoff-views handoff-agreement REVISION=eco120`` on round 1, with the
+SPEF of eco1-full, gave 80 compared figures, all within 10 ps of the block:
+the largest is 5.2 ps (``li_data[36]`` and ``li_data[1]``, late
+clock-to-output at the slow corner). ``cnt_sof``'s setup time now reads
+2.4 ps low at the slow corner and 0.7 ps low at the fast one, against 21.2
+and 13.2 ps high in rel2. The release run rel3 makes the tables again.
+
+Across every timed port (245 ports, four figures each, not only the tables'
+rows), 2 of 980 figures differ by more than 10 ps, against 4 in the base:
+the hold time at the slow corner of ``cnt_valid`` (+19.4 ps) and
+``cnt_data[16]`` (+10.2 ps), both pessimistic, on ports whose hold slack at
+that corner is 0.85 ns or more. Setup times and clock-to-output agree within
+5.5 ps on every port. The hold times of the 52 buffered inputs at the slow
+corner read 2.1 to 19.4 ps high (median 3.2 ps, 15 of them over 8 ps),
+where the base's read -18.7 to +10.0 ps (median -0.8 ps); the cause was not
+traced. One reading, not checked, is that the hand-off SDC's 0.95
+early derate reaches the block's data path but not the view's hold-check
+arc, whose data path the buffer lengthened. This is a weakness of the views
+that no compared row shows.

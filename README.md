@@ -24,12 +24,17 @@ comes from that run unless its row names another.
   run with `--release`, with the lock check and the record check passed, and
   every own check passed, scan shift and the four-state reset check on its
   routed netlist.
-- The 120 MHz revision **meets every target at 120 MHz with no cell
-  changed, and is not signed off**: sign-off's frozen check cannot judge a
-  layout that equals its start, and the 120 MHz layout is the base's,
-  unchanged (round 0). Its whole run failed on those two items only, the tool
-  rows of `signoff/pending`; every other check and every own check passed.
-  The release run therefore ends RELEASE FAILED, on that one step.
+- The 120 MHz revision of release 1.0 (round 0, the base's layout
+  unchanged) was not signed off: sign-off's frozen check cannot judge a
+  layout that equals its start.
+- Since release 1.0, the 120 MHz revision has a first ECO round (round 1,
+  `runs/eco_rounds.rst`): a buffer at the pin of each of the 77 signal ports
+  whose wire to its first or last cell was longer than 210 um, a rule derived
+  from rel2's agreement figures. Its whole run eco1-full (without
+  `--release`, which the release run applies) gave SIGNOFF PASS with 30
+  checks passed, the frozen check and the changed-cell goal (0.136 %) among
+  them, and every own check passed. The 120 MHz column below comes from
+  round 1.
 - The hand-off views of both revisions carry sign-off's parasitics. At the
   slow and fast corners they agree with the block within 10 ps on 76 of the
   80 compared figures; the other four are the setup time of one input,
@@ -44,28 +49,29 @@ for the dates (`scripts/gds_digest.py`).
 
 ## Targets and results
 
-| Target | Limit | Base, 115 MHz | 120 MHz revision (round 0) | Status |
+| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | FAIL on the two tool rows only: 29 passed, lock and record included; failed: frozen, goals | base signed off; 120 MHz not |
+| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 30 passed without `--release` (eco1-full, which renewed the record); `--release` in the next release run | base signed off; 120 MHz pending its release run |
 | Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | met |
 | Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | met |
 | Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | met |
-| Port budgets (counts, line integrals, AXI4-Lite) | 3.30, 3.75, 8.30 ns at 120 MHz, same shares at 115 MHz | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.312 ns (`cnt_sof`) | met |
+| Port budgets (counts, line integrals, AXI4-Lite) | 3.30, 3.75, 8.30 ns at 120 MHz, same shares at 115 MHz | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | met |
 | Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | 2.014 ns slow, 1.284 typical, 0.880 fast (same tree) | met |
-| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.28 % (5.40 of 44.01 mW) | met |
+| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | met |
 | Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | met |
-| ECO cells changed | at most 5 % of 56,786 placed | -- | 0 (`make eco-frozen`; sign-off gives no figure at round 0) | met, not judged by sign-off |
+| ECO cells changed | at most 5 % of 56,786 placed | -- | 0.136 %: 77 added, 0 resized, 0 moved (sign-off's frozen check) | met |
 | Outline | die at most 4,022,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | met |
-| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | same | within the ceiling |
+| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | within the ceiling |
 | Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
 | Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | met |
 | Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | 100 % (30 of 30); 95 % (19 of 20) | met |
-| Equivalence | proved | equiv and rtl pass | equiv and rtl pass | met |
+| Equivalence | proved | equiv and rtl pass | equiv and rtl pass; round 1 against the base's netlist (`make eco-equivalence-step`) | met |
 | Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | 8 chains, 5,064 flops, no mismatch | met |
 | Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | met |
 | Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | met |
-| The kit's extra DRC rules | no marker | 0 markers of 862 rules (run on r18's GDS, equal to rel2's but for dates; `runs/drc_extra_r18.rst`) | same layout | met |
-| Hand-off views against the block | within 10 ps, or explained | 38 of 40 compared figures within 10 ps; `cnt_sof` setup +21.2 ps slow, +13.2 ps fast (pessimistic, explained) | as the base (same layout) | met, one explained |
+| The kit's extra DRC rules | no marker | 0 markers of 862 rules (run on r18's GDS, equal to rel2's but for dates; `runs/drc_extra_r18.rst`) | running on round 1's GDS | base met |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 compared figures within 10 ps; `cnt_sof` setup +21.2 ps slow, +13.2 ps fast (pessimistic, explained) | 40 of 40 within 10 ps, largest 5.2 ps (on eco1-full's SPEF) | base: one explained; 120 MHz met |
+| Port wires, 120 MHz round 1 (the round's own rule) | none over 210 um | -- | none; longest 204.9 um (`make eco-port-wires`) | met |
 | Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same layout | not met |
 
 ## What is closed and what is open
@@ -105,26 +111,28 @@ Closed:
   It is not applied to the base, whose sign-off shows no miss.
 - The 120 MHz revision's configuration (`signoff/pcp_eco.toml`), its rounds
   (`eco/eco.mk`), its constraint patch (`eco/pcp_func_120mhz.patch`) and its
-  own checks; round 0 is recorded in `runs/eco_rounds.rst`.
+  own checks. Round 1 (`eco/round1.tcl`) buffers every signal port whose wire
+  is longer than 210 um, found by query; the rule is derived by `make
+  eco-port-rule` (`scripts/port_wires.py`). Rounds 0 and 1 are recorded in
+  `runs/eco_rounds.rst`, with a picture of the port wires before and after.
 - The project's own checks, each seen to fail on a bad input: floorplan and
   scan targets (`scripts/check_floorplan.py`), placement stop rules
   (`scripts/check_place.tcl`), scan shift through every chain
   (`scripts/scan_shift.py`, 5,064 flops), four-state reset check
   (`make xcheck`), clock insertion delay (`scripts/insertion_delay.tcl`), idle
   over full-load power (`scripts/idle_power.py`), router timing against
-  sign-off (`scripts/timing_correlation.py`), the round-0 stand-in for the
-  frozen check (`make eco-frozen`), the hand-off's sign-off input check
+  sign-off (`scripts/timing_correlation.py`), the port wires of an ECO round
+  against its rule (`make eco-port-wires`), the hand-off's sign-off input check
   (`scripts/check_signoff_input.py`), the agreement table
   (`scripts/handoff_agreement.py`) and the GDS comparison
   (`scripts/gds_digest.py`).
 
 Open:
 
-- The 120 MHz revision is not signed off, as above. Round 0 passed every
-  check that can judge it and needed no change, so no further ECO round was
-  made. `make eco-frozen` stands in for the frozen check and the cell-share
-  goal (`signoff/pending`). The frozen check was tried again with signoff
-  1.6d on 2026-12-21 and stopped the same way (`runs/eco_rounds.rst`).
+- The 120 MHz revision's round 1 is judged with `--release` only by the next
+  release run; its whole run eco1-full passed without it. The kit's extra DRC
+  rules have not yet run on round 1's GDS, whose 77 port buffers make it
+  differ from the base's.
 - Global routing ends 3 tracks over the derated capacity on three Metal1
   edges at the south-west corner of bank 1's AIR macro (from 648), against the
   flow's rule of none before detailed routing; detailed routing closes with no
@@ -135,10 +143,16 @@ Open:
   the routed netlist of both revisions.
 - The kit's density rules were not run, because the block carries no metal
   fill.
-- The views give `cnt_sof` a setup time up to 21 ps higher than the block
-  has (pessimistic): its input buffer sits at the end of a 107 fF wire, which
-  a view stands for by a lumped pin capacitance. The pin-to-buffer wire itself
-  is a placement weakness that no check flags.
+- The base's views give `cnt_sof` a setup time up to 21 ps higher than the
+  block has (pessimistic): its input buffer sits at the end of a 107 fF wire,
+  which a view stands for by a lumped pin capacitance. The base keeps that
+  layout; the 120 MHz revision's round 1 buffers the port at its pin.
+- Over every port of the 120 MHz revision, not only the agreement table's
+  rows, two hold times at the slow corner read 10.2 and 19.4 ps higher in the
+  views than in the block (`cnt_data[16]`, `cnt_valid`; pessimistic, with
+  0.85 ns of hold slack or more). The buffered inputs' hold times there rose
+  from a median of -0.8 to +3.2 ps against the block; the cause was not
+  traced (`runs/eco_rounds.rst`).
 - One control mutant survives (`u_input.count_q` without its reset). No test
   can show it: every read of the counter needs a flag that is reset, and every
   way of opening a view writes it.
@@ -163,6 +177,8 @@ sign-off command's early run on the placed design. It ends with a line
 | `make handoff-agreement REVISION=base` | the table of one revision's views against the block, port by port, at the slow and fast corners |
 | `make correlate` | the router's timing of a routed database on sign-off's SPEF, against sign-off's reports |
 | `make post-route` | timing repair and incremental routing of a routed database (the ECO rounds' stage) |
+| `make eco ECO_BASE_RUN=build/signoff/release` | the 120 MHz revision's ECO rounds on the base's routed database, with the parasitics of a base sign-off run (`make signoff` passes its own) |
+| `make eco-port-wires` | each port's wire in the base and after the last round, failing on a wire over round 1's rule |
 | `make congestion-map` | a picture of the global-route overflow over the units |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
