@@ -34,18 +34,19 @@ eco120      8.333 ns          16.666 ns         last ECO round, round 1:    ``si
 The base layout is that of run r18, with the line-buffer stack 65 um below
 the band's middle and a placement density of 0.72. The base revision passed
 the whole sign-off run full4 on it (SIGNOFF PASS), and is signed off by one
-``make signoff`` from a clean checkout (run rel1), whose whole run with
-``--release`` gave SIGNOFF PASS with every own check passing.
+``make signoff`` from a clean checkout (runs rel1, rel2 and rel3), whose
+whole run with ``--release`` gave SIGNOFF PASS with every own check
+passing.
 
 The eco120 revision's layout is round 1 of its ECO (runs/eco_rounds.rst):
 the base's routed database with an ``sg13g2_buf_4`` at the pin of each of
 the 77 signal ports whose wire to its first or last cell was longer than
 210 um, and no other cell added, resized or moved (0.136 % of the base's
-placed cells). Its whole sign-off run eco1-full gave SIGNOFF PASS with 30
-checks passed, the frozen check against the base DEF and the changed-cell
-goal among them. Round 0, the base database unchanged, could not be signed
-off, because sign-off's frozen check refuses a start that equals the final
-layout.
+placed cells). It is signed off by the release run rel3, whose whole run
+with ``--release`` gave SIGNOFF PASS with 31 checks passed, the frozen check
+against the base DEF, the changed-cell goal, the lock and the record among
+them. Round 0, the base database unchanged, could not be signed off, because
+sign-off's frozen check refuses a start that equals the final layout.
 
 3 Clocks
 ========

@@ -33,6 +33,7 @@ r18    8d90a7b   sign-off          +0.703 (2)   0          +0.054 (2)      3    
 rel1   c4594d9   release           +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release1.rst
 rel2   e41c3a1   release 1.0       +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release2.rst
 e1     5becc1a   ECO round 1       +0.352 (5)   0          +0.054 (5)      --          0      800,726     eco_rounds.rst
+rel3   dc264e2   release 1.1       +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release3.rst
 =====  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) After the clock tree; global routing failed. (2) Sign-off extraction;
@@ -45,7 +46,9 @@ trials r18.1 to r18.17, which reached global route only, are listed in their
 record; the whole run full4 on r18's layout is recorded in
 ``signoff_full4.rst``. rel1 is ``make signoff`` from a clean checkout, both
 revisions, and rel2 the same for release 1.0 with ``make handoff`` after it
-and the agreement of the hand-off views with the block; rounds 0 and 1 of the 120 MHz revision are in ``eco_rounds.rst``, and the
+and the agreement of the hand-off views with the block, and rel3 the same for
+release 1.1, whose 120 MHz revision is round 1 (+0.352 ns at 120 MHz, 800,726
+um2); rounds 0 and 1 of the 120 MHz revision are in ``eco_rounds.rst``, and the
 kit's extra DRC rules on r18's layout in ``drc_extra_r18.rst``. Run r0 to r14 figures are
 from the layout flow's folders of those runs; r15 and r16 are the layouts of
 the whole sign-off runs full2 and full3 (full3 passed). The first whole run,

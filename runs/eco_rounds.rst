@@ -26,8 +26,9 @@ it. (3) 77 added, 0 resized, 0 moved, 0 removed, in sign-off's frozen check
 against the base DEF, which found nothing that ``[frozen]`` keeps changed.
 (4) ``SIGNOFF PASS pcp-eco120: 30 passed`` in the whole run eco1-full
 (``signoff run signoff/pcp_eco.toml --record``), which renewed the
-revision's rows of ``runs/signoff.csv``; the release run rel3 judges round 1
-with ``--release``.
+revision's rows of ``runs/signoff.csv``. The release run rel3 then gave
+``SIGNOFF PASS pcp-eco120: 31 passed`` on the same round with ``--release``,
+the record check included (``signoff_release3.rst``).
 
 Round 0
 =======
@@ -263,7 +264,8 @@ SPEF of eco1-full, gave 80 compared figures, all within 10 ps of the block:
 the largest is 5.2 ps (``li_data[36]`` and ``li_data[1]``, late
 clock-to-output at the slow corner). ``cnt_sof``'s setup time now reads
 2.4 ps low at the slow corner and 0.7 ps low at the fast one, against 21.2
-and 13.2 ps high in rel2. The release run rel3 makes the tables again.
+and 13.2 ps high in rel2. The release run rel3 made the tables again, equal
+to these but for the run's path.
 
 Across every timed port (245 ports, four figures each, not only the tables'
 rows), 2 of 980 figures differ by more than 10 ps, against 4 in the base:
@@ -273,7 +275,12 @@ that corner is 0.85 ns or more. Setup times and clock-to-output agree within
 5.5 ps on every port. The hold times of the 52 buffered inputs at the slow
 corner read 2.1 to 19.4 ps high (median 3.2 ps, 15 of them over 8 ps),
 where the base's read -18.7 to +10.0 ps (median -0.8 ps); the cause was not
-traced. One reading, not checked, is that the hand-off SDC's 0.95
-early derate reaches the block's data path but not the view's hold-check
-arc, whose data path the buffer lengthened. This is a weakness of the views
-that no compared row shows.
+traced. A probe on the block at the slow corner (the agreement script
+with the delay from the port, the register's margin and the capture clock's
+delay written out, on eco1-full's SPEF) rules out one reading, that the
+0.95 early derate reaches the block's data path and not the view's hold
+arc: that would make the views 40 to 54 ps low on these ports, not high.
+A least-squares fit over the 128 timed inputs gives 7.7 ps per ns of data
+delay and -2.2 ps per ns of clock delay, with residuals up to 15 ps
+(``cnt_valid``). This is a weakness of the views that no compared row
+shows.

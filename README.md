@@ -12,46 +12,48 @@ SRAMs, an AXI4-Lite slave at half the core clock, full scan and unit-level
 clock gating. It comes in two revisions with one layout: the base at 115 MHz
 and the 120 MHz revision, made by timing ECO on the base's routed database.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e41c3a1. One `make signoff` ran from a clean clone of
+Release 1.1 is commit dc264e2. One `make signoff` ran from a clean clone of
 that commit with an empty `build/`, laid beside the project's own checkout so
-that the sign-off command's lock check judges it, and `make handoff` ran next
-in the same clone (run rel2, `runs/signoff_release2.rst`). Every figure below
+that the sign-off command's lock check judges it (the locked limits and
+testbench), and `make handoff` ran next in the same clone (run rel3,
+`runs/signoff_release3.rst`). It ended RELEASE PASSED. Every figure below
 comes from that run unless its row names another.
 
-- The base revision (115 MHz) is **signed off**: SIGNOFF PASS for its whole
-  run with `--release`, with the lock check and the record check passed, and
-  every own check passed, scan shift and the four-state reset check on its
-  routed netlist.
-- The 120 MHz revision of release 1.0 (round 0, the base's layout
-  unchanged) was not signed off: sign-off's frozen check cannot judge a
-  layout that equals its start.
-- Since release 1.0, the 120 MHz revision has a first ECO round (round 1,
-  `runs/eco_rounds.rst`): a buffer at the pin of each of the 77 signal ports
-  whose wire to its first or last cell was longer than 210 um, a rule derived
-  from rel2's agreement figures. Its whole run eco1-full (without
-  `--release`, which the release run applies) gave SIGNOFF PASS with 30
-  checks passed, the frozen check and the changed-cell goal (0.136 %) among
-  them, and every own check passed. The 120 MHz column below comes from
-  round 1.
-- The hand-off views of both revisions carry sign-off's parasitics. At the
-  slow and fast corners they agree with the block within 10 ps on 76 of the
-  80 compared figures; the other four are the setup time of one input,
-  `cnt_sof`, which the views give up to 21 ps high, explained in the record.
+- The base revision (115 MHz) is **signed off**, unchanged since release
+  1.0: SIGNOFF PASS for its whole run with `--release`, lock and record
+  checks included, and every own check passed. Its DEF equals rel2's byte
+  for byte.
+- The 120 MHz revision is **signed off**: SIGNOFF PASS for its whole run
+  with `--release` (31 passed), lock and record checks included, and every
+  own check passed. Its layout is round 1 of its timing ECO
+  (`runs/eco_rounds.rst`): the base's routed database with an
+  `sg13g2_buf_4` at the pin of each of the 77 signal ports whose wire to its
+  first or last cell was longer than 210 um, a rule derived from release
+  1.0's agreement figures. Sign-off's frozen check found 77 cells added and
+  none resized or moved (0.136 % of the base's placed cells), and nothing
+  that the ECO keeps changed.
+- The hand-off views of both revisions carry sign-off's parasitics. The
+  120 MHz revision's agree with the block within 10 ps on all 40 compared
+  figures (largest 5.2 ps). The base's are release 1.0's: 38 of 40 within
+  10 ps, the other two being the setup time of `cnt_sof`, which they give up
+  to 21 ps high (pessimistic), explained in the record.
 
 ![Routed layout of pcp, 2,440 x 1,648 um](runs/pcp_routed.png)
 
-The picture is the routed layout that both revisions share (run r18, commit
-8d90a7b, `make route-image` at 4 um a pixel). The release run rebuilt the same
-layout: its DEF equals r18's byte for byte and its GDS record for record but
-for the dates (`scripts/gds_digest.py`).
+The picture is the base's routed layout (run r18, commit 8d90a7b, `make
+route-image` at 4 um a pixel), which the 120 MHz revision keeps but for its
+77 port buffers. The release run rebuilt the same base layout: its DEF equals
+r18's byte for byte and its GDS record for record but for the dates
+(`scripts/gds_digest.py`). `runs/eco_round1_port_wires.png` shows the port
+wires that round 1 buffered.
 
 ## Targets and results
 
 | Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 30 passed without `--release` (eco1-full, which renewed the record); `--release` in the next release run | base signed off; 120 MHz pending its release run |
+| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | both signed off |
 | Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | met |
 | Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | met |
 | Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | met |
@@ -65,14 +67,14 @@ for the dates (`scripts/gds_digest.py`).
 | Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
 | Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | met |
 | Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | 100 % (30 of 30); 95 % (19 of 20) | met |
-| Equivalence | proved | equiv and rtl pass | equiv and rtl pass; round 1 against the base's netlist (`make eco-equivalence-step`) | met |
+| Equivalence | proved | equiv and rtl pass | equiv and rtl pass; round 1 equal to the base's netlist (`make eco-equivalence-step`) | met |
 | Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | 8 chains, 5,064 flops, no mismatch | met |
 | Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | met |
 | Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | met |
-| The kit's extra DRC rules | no marker | 0 markers of 862 rules (run on r18's GDS, equal to rel2's but for dates; `runs/drc_extra_r18.rst`) | running on round 1's GDS | base met |
-| Hand-off views against the block | within 10 ps, or explained | 38 of 40 compared figures within 10 ps; `cnt_sof` setup +21.2 ps slow, +13.2 ps fast (pessimistic, explained) | 40 of 40 within 10 ps, largest 5.2 ps (on eco1-full's SPEF) | base: one explained; 120 MHz met |
+| The kit's extra DRC rules | no marker | 0 markers of 862 rules (run on r18's GDS, equal to rel3's but for dates; `runs/drc_extra_r18.rst`) | running on round 1's GDS | base met |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 compared figures within 10 ps; `cnt_sof` setup +21.2 ps slow, +13.2 ps fast (pessimistic, explained) | 40 of 40 within 10 ps, largest 5.2 ps | base: one explained; 120 MHz met |
 | Port wires, 120 MHz round 1 (the round's own rule) | none over 210 um | -- | none; longest 204.9 um (`make eco-port-wires`) | met |
-| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same layout | not met |
+| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes only its 154 nets incrementally | not met |
 
 ## What is closed and what is open
 
@@ -87,8 +89,8 @@ Closed:
   2,400.00 x 1,602.72 um and die 2,440.32 x 1,648.08 um (52 % at 1.5:1). One
   later RTL change (9f720d6) gates the register bank's coefficients and
   counters, with its reason from the idle-power check.
-- The base revision's sign-off (run rel2, above), with the lock check judged
-  in the release clone.
+- Both revisions' sign-off (run rel3, above), with the lock check judged in
+  the release clone.
 - Hand-off views of both revisions (`make handoff`): each corner's SPEF is the
   one that the revision's sign-off run extracted from its final layout, taken
   only if that run read the revision's DEF as it is now, and each Liberty view
@@ -108,7 +110,8 @@ Closed:
 - Post-route repair as a scripted stage (`make post-route`), with incremental
   routing of the touched nets, a saved database, DEF, netlist and GDS, and an
   equivalence proof against the database it read (`make equivalence-step`).
-  It is not applied to the base, whose sign-off shows no miss.
+  It is not applied to the base, whose sign-off shows no miss; the 120 MHz
+  revision's round 1 runs in it.
 - The 120 MHz revision's configuration (`signoff/pcp_eco.toml`), its rounds
   (`eco/eco.mk`), its constraint patch (`eco/pcp_func_120mhz.patch`) and its
   own checks. Round 1 (`eco/round1.tcl`) buffers every signal port whose wire
@@ -129,10 +132,8 @@ Closed:
 
 Open:
 
-- The 120 MHz revision's round 1 is judged with `--release` only by the next
-  release run; its whole run eco1-full passed without it. The kit's extra DRC
-  rules have not yet run on round 1's GDS, whose 77 port buffers make it
-  differ from the base's.
+- The kit's extra DRC rules have not yet finished on round 1's GDS, whose 77
+  port buffers make it differ from the base's.
 - Global routing ends 3 tracks over the derated capacity on three Metal1
   edges at the south-west corner of bank 1's AIR macro (from 648), against the
   flow's rule of none before detailed routing; detailed routing closes with no
