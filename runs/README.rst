@@ -49,7 +49,8 @@ revisions, and rel2 the same for release 1.0 with ``make handoff`` after it
 and the agreement of the hand-off views with the block, and rel3 the same for
 release 1.1, whose 120 MHz revision is round 1 (+0.352 ns at 120 MHz, 800,726
 um2); rounds 0 and 1 of the 120 MHz revision are in ``eco_rounds.rst``, and the
-kit's extra DRC rules on r18's layout in ``drc_extra_r18.rst``. Run r0 to r14 figures are
+kit's extra DRC rules on r18's layout in ``drc_extra_r18.rst`` and on round 1's
+in ``drc_extra_eco1.rst``. Run r0 to r14 figures are
 from the layout flow's folders of those runs; r15 and r16 are the layouts of
 the whole sign-off runs full2 and full3 (full3 passed). The first whole run,
 full1, was made on the layout of r14 and is recorded in

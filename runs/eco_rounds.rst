@@ -254,7 +254,8 @@ port budget holds. Own checks on round 1: scan shift through all eight
 chains (5,064 flops) and the four-state reset check passed on the round's
 routed netlist, the insertion delay is the base's (2.014 ns slow, 1.284
 typical, 0.880 fast; the round touches no clock cell), and idle power is in
-the table (``make eco-idle-power``).
+the table (``make eco-idle-power``). The kit's extra DRC rules found no
+marker in the round's GDS (``drc_extra_eco1.rst``).
 
 Views
 -----
