@@ -46,3 +46,10 @@ endef
 
 # Runs a script of OpenROAD commands on the flow's databases
 RUN_LAYOUT = $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES)
+
+# ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+
+# Sourced by flow/handoff_model.tcl before a view is written
+export VIEW_TIMER_TCL = tools/view_timer.tcl
