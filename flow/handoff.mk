@@ -8,27 +8,30 @@
 # Revisions
 # ------------------------------------------------------------------------------
 
-# REVISION selects one revision's views; make handoff builds both. The ECO
-# revision's database is that of its last round, which make eco-final links
-# into build/eco/final (eco/eco.mk).
-HANDOFF_REVISIONS = base eco120
+# REVISION selects one revision's views; make handoff builds every one. An
+# ECO revision's database is that of its last round, which make eco-final
+# links into its ECO_HOME/final (eco/eco.mk).
+HANDOFF_REVISIONS = base $(ECO_REVISIONS)
 REVISION         ?= base
 
-HANDOFF_LAYOUT_base   = $(FLOW_RESULTS)/6_final
-HANDOFF_LAYOUT_eco120 = $(ECO_FINAL)/6_final
-HANDOFF_PERIOD_base   = 8.6955
-HANDOFF_PERIOD_eco120 = 8.333
-
-# The ECO revision's functional constraints are the patched copy of eco/eco.mk
-HANDOFF_SDC_func_base   = constraints/pcp_func.sdc
-HANDOFF_SDC_func_eco120 = build/eco/constraints/pcp_func.sdc
-HANDOFF_SDC_shift_base   = constraints/pcp_shift.sdc
-HANDOFF_SDC_shift_eco120 = constraints/pcp_shift.sdc
-
-# Each revision's whole sign-off run of make signoff (flow/release.mk), whose
+HANDOFF_LAYOUT_base    = $(FLOW_RESULTS)/6_final
+HANDOFF_PERIOD_base    = 8.6955
+HANDOFF_SDC_func_base  = constraints/pcp_func.sdc
+HANDOFF_SDC_shift_base = constraints/pcp_shift.sdc
+# The base's whole sign-off run of make signoff (flow/release.mk), whose
 # extracted parasitics the views carry
 HANDOFF_SIGNOFF_base   = $(RELEASE_OUT)
-HANDOFF_SIGNOFF_eco120 = $(ECO_RELEASE_OUT)
+
+# Each ECO revision: its last round, its period, its patched functional
+# constraints (eco/eco.mk) and its whole run of make signoff
+define handoff_eco_revision
+HANDOFF_LAYOUT_$(1)    = $(ECO_HOME_$(1))/final/6_final
+HANDOFF_PERIOD_$(1)    = $(ECO_PERIOD_$(1))
+HANDOFF_SDC_func_$(1)  = $(ECO_HOME_$(1))/constraints/pcp_func.sdc
+HANDOFF_SDC_shift_$(1) = constraints/pcp_shift.sdc
+HANDOFF_SIGNOFF_$(1)   = $(ECO_RELEASE_OUT_$(1))
+endef
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call handoff_eco_revision,$(revision))))
 
 FINAL_LAYOUT    = $(HANDOFF_LAYOUT_$(REVISION))
 HANDOFF_PERIOD  = $(HANDOFF_PERIOD_$(REVISION))
@@ -61,8 +64,9 @@ HANDOFF_VIEWS = $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM).v \
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views handoff-agreement REVISION=base
-	$(MAKE) --no-print-directory eco-final
-	$(MAKE) --no-print-directory handoff-views handoff-agreement REVISION=eco120
+	$(foreach revision,$(ECO_REVISIONS),\
+		$(MAKE) --no-print-directory eco-final ECO_REVISION=$(revision) && \
+		$(MAKE) --no-print-directory handoff-views handoff-agreement REVISION=$(revision) ECO_REVISION=$(revision) &&) true
 
 handoff-views: $(HANDOFF_VIEWS)
 	@echo "Hand-off views of revision $(REVISION) in $(HANDOFF_DIR):"
@@ -143,7 +147,7 @@ $(MODEL_SDC): $(VIEW_STEM)_func.sdc
 
 # One session for each corner, with that corner's libraries alone. The
 # library's name carries the revision, so that a chip can tell the views apart.
-$(VIEW_STEM)_%.lib: $(FINAL_LAYOUT).odb $(VIEW_STEM)_%.spef $(MODEL_SDC) flow/handoff_model.tcl
+$(VIEW_STEM)_%.lib: $(FINAL_LAYOUT).odb $(VIEW_STEM)_%.spef $(MODEL_SDC) flow/handoff_model.tcl $(VIEW_TIMER_TCL)
 	$(call RUN_VIEW_SCRIPT,lib_$*,ODB_FILE=$< SPEF_FILE=$(VIEW_STEM)_$*.spef LIB_FILES="$(VIEW_LIBS_$*)" \
 		MODEL_SDC_FILE=$(MODEL_SDC) LIBRARY_NAME=$(DESIGN_NAME)_$(REVISION)_$* MODEL_FILE=$@,flow/handoff_model.tcl)
 

@@ -13,4 +13,9 @@ read_spef $::env(SPEF_FILE)
 read_sdc $::env(MODEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Timer settings of the tool that writes the view
+if {[info exists ::env(VIEW_TIMER_TCL)]} {
+    source $::env(VIEW_TIMER_TCL)
+}
+
 write_timing_model -library_name $::env(LIBRARY_NAME) $::env(MODEL_FILE)

@@ -1,5 +1,5 @@
 # ==============================================================================
-# release.mk: both revisions, their sign-off runs and own checks
+# release.mk: every revision, its sign-off run and own checks
 # ==============================================================================
 
 # Follows flow/flow.mk, flow/checks.mk and eco/eco.mk, whose paths and
@@ -11,7 +11,8 @@ RELEASE_LOGS       = build/signoff/release-logs
 # Scan shift and the four-state reset check run on each revision's routed
 # netlist, the one that the hand-off carries
 RELEASE_CHECKS     = check-floorplan scan-shift-final xcheck-final insertion-delay idle-power
-ECO_RELEASE_OUT    = build/signoff/release-eco120
+# Each ECO revision's own checks run on its last round; its whole run is
+# ECO_RELEASE_OUT of eco/eco.mk (build/signoff/release-REVISION)
 ECO_RELEASE_CHECKS = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
                      eco-equivalence-step eco-port-wires
 
@@ -39,8 +40,8 @@ endef
 signoff-full:
 	$(call run_signoff,$(RELEASE_CONFIG),$(RELEASE_OUT))
 
-# The 120 MHz revision, on the last ECO round, with the base's placed cells
-# from the base's whole run
+# An ECO revision (ECO_REVISION), on its last round, with the base's placed
+# cells from the base's whole run
 signoff-eco: eco-final eco-constraints
 	@$(MAKE) --no-print-directory $(ECO_BASE_CELLS) ECO_BASE_REPORT=$(RELEASE_OUT)/report.json
 	$(call run_signoff,$(ECO_CONFIG),$(ECO_RELEASE_OUT),-D base_placed_cells=$$(cat $(ECO_BASE_CELLS)))
@@ -50,10 +51,12 @@ signoff-eco: eco-final eco-constraints
 # ------------------------------------------------------------------------------
 
 # Every step runs in a make of its own, with its log in RELEASE_LOGS. A
-# revision's sign-off and checks run only once its layout is built, and the
-# ECO rounds only once the base has passed its sign-off run, whose parasitics
-# the first round reads. The summary lists every step, and any failure fails
-# the target.
+# revision's sign-off and checks run only once its layout is built. The ECO
+# revisions follow in the order of ECO_REVISIONS, each made from the one
+# before it: its rounds run only once that one has passed its whole sign-off
+# run, whose parasitics its first round reads (the base's for eco120, the 120
+# MHz revision's for eco130). The summary lists every step, and any failure
+# fails the target.
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
 	@passed=""; failed=""; skipped=""; \
@@ -79,18 +82,24 @@ signoff:
 	else \
 		skipped=" signoff-full $(RELEASE_CHECKS)"; \
 	fi; \
-	case " $$passed " in \
-	*" signoff-full "*) step eco $(MAKE) --no-print-directory eco ECO_BASE_RUN=$(RELEASE_OUT) ;; \
-	*) skipped="$$skipped eco" ;; \
-	esac; \
-	case " $$passed " in \
-	*" eco "*) \
-		step signoff-eco $(MAKE) --no-print-directory signoff-eco; \
-		for check in $(ECO_RELEASE_CHECKS); do \
-			step $$check $(MAKE) --no-print-directory $$check ECO_SIGNOFF_RUN=$(ECO_RELEASE_OUT); \
-		done ;; \
-	*) skipped="$$skipped signoff-eco $(ECO_RELEASE_CHECKS)" ;; \
-	esac; \
+	before=signoff-full; \
+	for revision in $(ECO_REVISIONS); do \
+		case " $$passed " in \
+		*" $$before "*) step eco-$$revision $(MAKE) --no-print-directory eco ECO_REVISION=$$revision \
+			ECO_BASE_RUN=$(RELEASE_OUT) ;; \
+		*) skipped="$$skipped eco-$$revision" ;; \
+		esac; \
+		case " $$passed " in \
+		*" eco-$$revision "*) \
+			step signoff-$$revision $(MAKE) --no-print-directory signoff-eco ECO_REVISION=$$revision; \
+			for check in $(ECO_RELEASE_CHECKS); do \
+				step $$check-$$revision $(MAKE) --no-print-directory $$check ECO_REVISION=$$revision \
+					ECO_SIGNOFF_RUN=build/signoff/release-$$revision; \
+			done ;; \
+		*) skipped="$$skipped signoff-$$revision $(addsuffix -$$revision,$(ECO_RELEASE_CHECKS))" ;; \
+		esac; \
+		before=signoff-$$revision; \
+	done; \
 	echo; \
 	echo "Passed:$${passed:- none}"; \
 	echo "Failed:$${failed:- none}"; \
