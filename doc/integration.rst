@@ -15,10 +15,12 @@ and the design is described in "Langeland-PCP specification".
 2 Revisions
 ===========
 
-The block is delivered in two revisions with the same RTL, pins, outline,
-macros, power grid and clock tree. The ECO revision is made by timing ECO
-rounds on the base's routed database, and at most 5 % of the base's placed
-standard cells are added, resized or moved. The revisions are listed below.
+The block is delivered in three revisions with the same RTL, pins, outline,
+macros, power grid and clock tree. The 120 MHz revision is made by timing ECO
+rounds on the base's routed database, and the 130 MHz speed grade by further
+rounds on the 120 MHz revision's layout. In each ECO revision at most 5 % of
+the base's placed standard cells are added, resized or moved, counted
+against the base. The revisions are listed below.
 
 ==========  ================  ================  ==========================  ===========================
 Revision    ``clk``           ``s_axi_aclk``    Database                    Sign-off configuration
@@ -29,6 +31,9 @@ eco120      8.333 ns          16.666 ns         last ECO round, round 1:    ``si
             (120 MHz)         (60 MHz)          the base layout with a
                                                 buffer at each long port
                                                 wire
+eco130      7.692 ns          15.384 ns         last round of the grade,    ``signoff/pcp_eco130.toml``
+            (130 MHz)         (65 MHz)          round 1: eco120's layout
+                                                with 98 cells sized
 ==========  ================  ================  ==========================  ===========================
 
 The base layout is that of run r18, with the line-buffer stack 65 um below
@@ -48,6 +53,14 @@ against the base DEF, the changed-cell goal, the lock and the record among
 them. Round 0, the base database unchanged, could not be signed off, because
 sign-off's frozen check refuses a start that equals the final layout.
 
+The eco130 grade's layout is its round 1 (runs/eco_rounds.rst): eco120's
+layout with 98 cells of the paths that missed 7.692 ns resized (92 up, 6
+down), 36 of them on a site up to 11 um away, and none added. With eco120's
+buffers, sign-off's frozen check counts 211 changes against the base
+(0.372 %). Its setup slack at the slow corner is +0.014 ns, against
+-0.289 ns on eco120's layout (runs eco130-1-full and eco130-0-full, SIGNOFF
+PASS and FAIL).
+
 3 Clocks
 ========
 
@@ -60,14 +73,18 @@ asynchronous or unrelated ``s_axi_aclk`` is not supported.
 
 The AXI4-Lite ports and ``irq`` are timed against ``s_axi_aclk`` at the
 boundary, which the block's SDC declares as a generated clock of ``clk``
-divided by two. The ECO revision's constraints are the base's
+divided by two. The 120 MHz revision's constraints are the base's
 ``constraints/pcp_func.sdc`` with ``eco/pcp_func_120mhz.patch`` applied. They
 take the ``clk`` period as 8.333 ns, so ``s_axi_aclk`` is 16.666 ns, and 3 % of
 that is 0.49998 ns, just under the specification's 0.500 ns. The patch
 therefore rounds each setup uncertainty up to the picosecond, which gives
 0.250 ns for ``clk`` and 0.500 ns for ``clk_axi``. The crossings add the
 150 ps pin skew to these (0.400 ns into ``clk``, 0.650 ns into ``clk_axi``).
-The sdc check passes on them in the runs eco0-full and eco1-full.
+The sdc check passes on them in the runs eco0-full and eco1-full. The
+eco130 grade's constraints take ``eco/pcp_func_130mhz.patch`` instead, which
+sets each setup uncertainty to 3 % of its period but not below the
+specification's floors of 0.250 ns and 0.500 ns. At 7.692 ns both floors
+bind, so the grade's uncertainties equal eco120's (run eco130-1-full).
 
 The block's clock insertion delay is at most 3.0 ns at every sink, SRAM
 clock pins included, and its Liberty views give the figure for the chip's
@@ -81,11 +98,16 @@ base        2.014 ns     1.284 ns     0.880 ns     1.501 ns            ``make in
 eco120      2.014 ns     1.284 ns     0.880 ns     1.501 ns            ``make eco-insertion-delay`` on
                                                                        the parasitics of eco1-full
                                                                        (round 1)
+eco130      2.015 ns     1.284 ns     0.880 ns     1.501 ns            ``make eco-insertion-delay
+                                                                       ECO_REVISION=eco130`` on the
+                                                                       parasitics of eco130-1-timing
+                                                                       (round 1)
 ==========  ===========  ===========  ===========  ==================  ===================================
 
 Round 1 of eco120 adds port buffers only and touches no clock cell, and its
-clock arrivals equal the base's. A later round that moves or resizes clock
-cells must be measured again with ``make eco-insertion-delay``.
+clock arrivals equal the base's. Round 1 of eco130 resizes seven flops
+(``sg13g2_sdfrbpq_1`` to ``_2``) and no clock-tree cell; the larger clock
+pins move the latest slow-corner arrival by 1 ps.
 
 4 Resets
 ========
@@ -129,30 +151,33 @@ The external delays are shares of the interface clock's period, taken from
 the 120 MHz figures and kept as shares at 115 MHz. The minimum delay is 0 on
 every port. The values that the SDC gives at each revision's period are
 listed below. At 8.333 ns they are 3.300, 3.750 and 8.300 ns to within
-0.4 ps (eco0-full, constraints as read).
+0.4 ps (eco0-full, constraints as read), and at 7.692 ns 3.046, 3.461 and
+7.661 ns (eco130-1-full).
 
-==========================  ==================  ======  ==============  ==============
-Interface                   Ports               Share   base (ns)       eco120 (ns)
-==========================  ==================  ======  ==============  ==============
-Counts input                ``cnt_*``           39.6 %  3.443           3.300
-Line-integral output        ``li_*``            45.0 %  3.913           3.750
-AXI4-Lite and interrupt     ``s_axi_*``,        49.8 %  8.661           8.300
+==========================  ==================  ======  ==============  ==============  ==============
+Interface                   Ports               Share   base (ns)       eco120 (ns)     eco130 (ns)
+==========================  ==================  ======  ==============  ==============  ==============
+Counts input                ``cnt_*``           39.6 %  3.443           3.300           3.046
+Line-integral output        ``li_*``            45.0 %  3.913           3.750           3.461
+AXI4-Lite and interrupt     ``s_axi_*``,        49.8 %  8.661           8.300           7.661
                             ``irq``
-Scan ports, functional      ``scan_*``          25.0 %  2.174 (4.348)   2.083 (4.167)
+Scan ports, functional      ``scan_*``          25.0 %  2.174 (4.348)   2.083 (4.167)   1.923 (3.846)
 mode
-==========================  ==================  ======  ==============  ==============
+==========================  ==================  ======  ==============  ==============  ==============
 
 The AXI4-Lite figures are shares of the ``clk_axi`` period, and so is the
 scan figure in parentheses, which applies to chain 0 (``scan_in[0]``,
 ``scan_out[0]``). The counts input assumes that the deserializer is placed
 next to the west edge. Budgets count from the mean clock arrival at the
 block's port registers, which is 1.857 ns for ``clk`` and 1.864 ns for
-``clk_axi`` at the slow corner in both revisions (full4, eco1-full). The
+``clk_axi`` at the slow corner in every revision (full4, eco1-full,
+eco130-1-full). The
 chip must therefore balance its clock tree to the block's insertion delay,
 which the Liberty views give.
 
-The port paths with the least setup slack are listed below for both
-revisions (slow corner, runs full4 and eco1-full, round 1 for eco120). Every
+The port paths with the least setup slack are listed below for every
+revision (slow corner, runs full4, eco1-full and eco130-1-full, round 1 of
+each ECO revision). Every
 port path meets its budget. Against round 0 (run eco0-full), round 1's
 port buffers cost ``cnt_sof``, ``li_ready`` and ``cnt_ready`` 0.105, 0.129
 and 0.158 ns of slack; ``li_data[36]``, also buffered, now has the least
@@ -160,17 +185,17 @@ slack of the outputs. The timing reports keep the worst path at each
 endpoint, so an input's figure is taken from the registers where its path is
 the worst one.
 
-==========================  ==============================  ===========  ===========
-Port                        Register                        base (ns)    eco120 (ns)
-==========================  ==============================  ===========  ===========
-``cnt_sof`` (input)         ``u_input.early_count_q[7]``    +1.521       +1.207
-``li_data[36]`` (output)    ``u_output.read_ptr_q[0]``      +1.612       +1.255
-``li_data[18]`` (output)    ``u_output.read_ptr_q[0]``      +1.547       +1.359
-``li_ready`` (input)        ``u_output.read_ptr_q[3]``      +1.940       +1.623
-``cnt_ready`` (output)      ``u_regs.run_q``                +2.058       +1.692
-``s_axi_rdata[12]``         ``u_axi.s_axi_rdata[12]``       +7.529       +7.187
+==========================  ==============================  ===========  ===========  ===========
+Port                        Register                        base (ns)    eco120 (ns)  eco130 (ns)
+==========================  ==============================  ===========  ===========  ===========
+``cnt_sof`` (input)         ``u_input.early_count_q[7]``    +1.521       +1.207       +0.820
+``li_data[36]`` (output)    ``u_output.read_ptr_q[0]``      +1.612       +1.255       +0.902
+``li_data[18]`` (output)    ``u_output.read_ptr_q[0]``      +1.547       +1.359       +1.006
+``li_ready`` (input)        ``u_output.read_ptr_q[3]``      +1.940       +1.623       +1.270
+``cnt_ready`` (output)      ``u_regs.run_q``                +2.058       +1.692       +1.305
+``s_axi_rdata[12]``         ``u_axi.s_axi_rdata[12]``       +7.529       +7.187       +6.543
 (output)
-==========================  ==============================  ===========  ===========
+==========================  ==============================  ===========  ===========  ===========
 
 7 AXI4-Lite and interrupt
 =========================
@@ -251,15 +276,19 @@ base        full load    44.60 mW   2.42 mW   42.18 mW          1.005 mV (0.084 
 base        idle         5.18 mW    0.00 mW   5.18 mW (12.3 %)                       r18-power-idle
 eco120      full load    46.59 mW   2.53 mW   44.06 mW          1.048 mV (0.087 %)   eco1-power-load, eco1-full
 eco120      idle         5.41 mW    0.00 mW   5.40 mW (12.3 %)                       eco1-power-idle
+eco130      full load    50.49 mW   2.74 mW   47.75 mW          1.136 mV (0.095 %)   eco130-1-power-load,
+                                                                                     eco130-1-full
+eco130      idle         5.86 mW    0.00 mW   5.85 mW (12.3 %)                       eco130-1-power-idle
 ==========  ===========  =========  ========  ================  ===================  ==========================
 
 The base's power windows were measured by ``make idle-power`` on the layout
 of r18, and its IR drop by the whole run full4, whose power check gives the
 same full-load total. The eco120 power windows were measured by ``make
 eco-idle-power`` on round 1, and its IR drop by the whole run eco1-full on the
-same layout. The drop is the worse of the two rails (VDD in both). The energy
-of the full-load window is the same in both revisions (4.77 uJ), so power
-rises with the clock.
+same layout, and the eco130 figures likewise on the grade's round 1. The
+drop is the worse of the two rails (VDD in each). The energy of the
+full-load window is the same in every revision (4.77 uJ), so power rises
+with the clock.
 
 11 Hand-off views
 =================

@@ -19,7 +19,8 @@ takes 6,144 cycles. The 18,000 views/s protocol therefore needs
 18,000 x 6,144 = 110.6 MHz, and the base revision runs at 115 MHz at the slow
 corner (1.08 V, 125 C), a margin of 4.0 %. The second revision reaches
 120 MHz by timing ECO for the 4,800-view protocol, whose 19,200 views/s need
-118.0 MHz (1.7 % margin).
+118.0 MHz (1.7 % margin). A third revision, a 130 MHz speed grade, is made by
+further timing ECO from the second's layout, for 21,160 views/s.
 
 The block is one level, ``pcp``, with top module ``pcp_top``. It is
 implemented flat, because 48,222 synthesized cells (``LANES`` = 2, the
@@ -62,8 +63,9 @@ of the interfaces are given in "Langeland-PCP integration notes", section 4.
 3.1 Clocks
 ----------
 
-The core clock ``clk`` has a period of 8.696 ns (115 MHz) in the base revision
-and 8.333 ns (120 MHz) in the ECO revision. The AXI4-Lite clock ``clk_axi``
+The core clock ``clk`` has a period of 8.696 ns (115 MHz) in the base revision,
+8.333 ns (120 MHz) in the 120 MHz revision and 7.692 ns (130 MHz) in the
+speed grade. The AXI4-Lite clock ``clk_axi``
 enters on ``s_axi_aclk`` at half that frequency. It is derived outside the
 block from the same source, and each of its rising edges coincides with a
 rising edge of ``clk`` at the block's pins. The crossings between the two
@@ -74,8 +76,10 @@ generated clock of ``clk`` divided by two on ``s_axi_aclk``. The two clock
 trees are balanced to each other, because the crossing paths are timed with
 their insertion delays.
 
-Setup uncertainty is 3 % of the period and hold uncertainty is 50 ps, with
-5 % OCV derates early and late. The chip may deliver the two clocks with up
+Setup uncertainty is 3 % of the period, but not below 0.250 ns on ``clk`` and
+0.500 ns on ``clk_axi``, and hold uncertainty is 50 ps, with 5 % OCV derates
+early and late. The floors are 3 % of the 120 MHz periods, so they bind in the
+130 MHz grade. The chip may deliver the two clocks with up
 to 150 ps of skew between the block's pins, so the SDC adds 150 ps to the
 setup and hold uncertainty of the paths between ``clk`` and ``clk_axi``, in
 both directions. The setup uncertainty of a crossing path is taken from the
@@ -83,16 +87,16 @@ capturing clock. A crossing path is timed over one ``clk`` period, because the
 rising edges of ``clk_axi`` fall on every second edge of ``clk``. The
 resulting values are listed below.
 
-=====================  =================  ========================  =========
-Clock or path          Period (ns)        Setup uncertainty (ns)    Hold (ns)
-                       115 / 120 MHz      115 / 120 MHz
-=====================  =================  ========================  =========
-clk                    8.696 / 8.333      0.261 / 0.250             0.050
-clk_axi                17.391 / 16.667    0.522 / 0.500             0.050
-clk to clk_axi         8.696 / 8.333      0.672 / 0.650             0.200
-clk_axi to clk         8.696 / 8.333      0.411 / 0.400             0.200
-shift mode             40.0               1.200                     0.050
-=====================  =================  ========================  =========
+=====================  ========================  ===========================  =========
+Clock or path          Period (ns)               Setup uncertainty (ns)       Hold (ns)
+                       115 / 120 / 130 MHz       115 / 120 / 130 MHz
+=====================  ========================  ===========================  =========
+clk                    8.696 / 8.333 / 7.692     0.261 / 0.250 / 0.250        0.050
+clk_axi                17.391 / 16.667 / 15.384  0.522 / 0.500 / 0.500        0.050
+clk to clk_axi         8.696 / 8.333 / 7.692     0.672 / 0.650 / 0.650        0.200
+clk_axi to clk         8.696 / 8.333 / 7.692     0.411 / 0.400 / 0.400        0.200
+shift mode             40.0                      1.200                        0.050
+=====================  ========================  ===========================  =========
 
 3.2 Resets
 ----------
@@ -149,7 +153,7 @@ The block has two modes, and the SDC files are arranged by them.
 =======  =============  ===========  ==================================================
 Mode     ``scan_mode``  ``scan_en``  Clocks
 =======  =============  ===========  ==================================================
-func     0              0            ``clk`` at 115 or 120 MHz, ``clk_axi`` at half
+func     0              0            ``clk`` at 115, 120 or 130 MHz, ``clk_axi`` at half
 shift    1              1            ``clk`` and ``s_axi_aclk`` driven by one 25 MHz
                                      tester clock (40 ns)
 =======  =============  ===========  ==================================================
@@ -495,6 +499,13 @@ margin at 115 MHz therefore holds at 120 MHz, and the ECO stays within its 5 %
 of cells. A port budget is a share of the period, so a port path needs only
 its internal share of the 0.363 ns.
 
+The 130 MHz grade lies outside this budget. At 7.692 ns the same sum leaves
+6.39 ns of logic at zero slack, 0.51 ns less than a stage may hold, so the
+grade's ECO sizes the cells of the stages that use more than that. Its
+round 0 missed by 0.289 ns at most, on 29 endpoints (runs/eco_rounds.rst).
+The SRAM reads of section 8.2 keep 0.36 ns for the wire from a 512x64 macro
+at that period.
+
 The crossings between ``clk`` and ``clk_axi`` carry up to 0.40 ns more setup
 uncertainty than a ``clk`` path (section 3.1). They are plain
 register-to-register paths with little logic, so the allowance costs no
@@ -580,6 +591,9 @@ Standard-cell power, full load and idle    42.18 mW and 5.18 mW (12.3 %)       `
 Same at 120 MHz                            44.01 mW and 5.40 mW (12.3 %)       ``make eco-idle-power``
 Setup slack at 115 MHz, slow corner        +0.703 ns                           full4
 Setup slack at 120 MHz, same layout        +0.352 ns                           eco0-full (round 0)
+Setup slack at 130 MHz, 120 MHz layout     -0.289 ns, 29 endpoints             eco130-0-full (grade round 0)
+Setup slack at 130 MHz, 98 cells sized     +0.014 ns                           eco130-1-full (grade round 1)
+Same at 130 MHz, power                     47.75 mW and 5.85 mW (12.3 %)       ``make eco-idle-power``, grade
 Hold slack, slow and fast                  +0.221 ns, +0.054 ns                full4
 Largest insertion delay                    2.014 ns (slow), SRAM 1.501 ns      ``make insertion-delay``
 Static IR drop                             1.00 mV (0.08 %)                    full4

@@ -157,11 +157,31 @@ foreach inst [$block getInsts] {
 set removed [lmap name [dict keys $cells] { if {[$block findInst $name] ne "NULL"} continue; set name }]
 utl::info FLW 971 "Cells added [llength $added], resized [llength $resized], moved [llength $moved],\
     removed [llength $removed]."
+
+# Sizing may put a larger cell on another site; sign-off counts such a cell
+# as moved as well as resized
+set displaced {}
+set largest 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach name $resized {
+    lassign [lindex [dict get $cells $name] 1] x y
+    lassign [[$block findInst $name] getLocation] new_x new_y
+    if {$x != $new_x || $y != $new_y} {
+        set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu}]
+        lappend displaced [list $name $distance]
+        set largest [expr {max($largest, $distance)}]
+    }
+}
+utl::info FLW 976 "Resized cells on another site: [llength $displaced], largest displacement\
+    [format %.2f $largest] um."
 set changes [open $output/changes.txt w]
 foreach kind {added resized moved removed} {
     foreach name [set $kind] {
         puts $changes "$kind $name"
     }
+}
+foreach row $displaced {
+    puts $changes [format "displaced %s %.2f um" {*}$row]
 }
 close $changes
 

@@ -1,6 +1,6 @@
-=====================================
-ECO rounds of the 120 MHz revision
-=====================================
+================================================================
+ECO rounds of the 120 MHz revision and the 130 MHz speed grade
+================================================================
 
 The 120 MHz revision starts from the routed base database of r18 (whole run
 full4). Round 0 is that database unchanged, timed and signed off with
@@ -285,3 +285,192 @@ A least-squares fit over the 128 timed inputs gives 7.7 ps per ns of data
 delay and -2.2 ps per ns of clock delay, with residuals up to 15 ps
 (``cnt_valid``). This is a weakness of the views that no compared row
 shows.
+
+The cause was traced after release 1.1 (commit 64a8647). The views are
+written by the router's timer, which by default lets the inputs of a gate
+that carry one signal switch together; sign-off's timer, which times the
+block, takes each input alone. On ``cnt_valid``'s early path an
+``sg13g2_a22oi_1`` (``remap17067``) takes a signal derived from the port on
+one input and its complement on another, and the credit made it 99.2 ps
+against 128.2 ps. On ``cnt_data[16]``'s path the same credit on
+``remap17125`` lowered its output slew from 96.7 to 79.1 ps, and the next
+gate was 6.5 ps faster. Rewritten with each input timed alone
+(``tools/view_timer.tcl``), the slow view of round 1 gave ``cnt_valid``
++2.8 ps and ``cnt_data[16]`` +2.5 ps, and the 51 timed buffered inputs +2.1
+to +2.8 ps (``scan_en`` is held by case analysis and not timed). Only input
+hold times changed (34 of 128); setup times and clock-to-output moved by
+less than 0.1 ps. The common +2 to +3 ps on every ``clk`` input is partly
+the clock pin's slew in the wrapper (63.7 ps against the block's 61.4 ps,
+about 1.1 ps); the rest, about 1 ps, was inferred by subtraction and not
+isolated. The base's low readings (down to -18.7 ps on ``cnt_sof``) do not
+change with the setting and have another cause, which was not traced. The
+fast and typical corners were not probed; ``make handoff`` in release 1.2
+writes every view with the setting.
+
+130 MHz speed grade
+===================
+
+The 130 MHz grade starts from the 120 MHz revision's released layout, its
+round 1, with that layout's sign-off parasitics (whole run
+``release-eco120`` of rel3). It is timed and signed off with
+``signoff/pcp_eco130.toml`` at ``clk`` 7.692 ns and ``clk_axi`` 15.384 ns,
+with the workload at 7.692 ns. Its constraints are the base's with
+``eco/pcp_func_130mhz.patch``: 3 % of each period is 0.231 and 0.462 ns,
+under the specification's floors, so the floors bind (0.250 ns on ``clk``,
+0.500 ns on ``clk_axi``). Frozen items and the 5 % budget count against the
+base DEF, so the 120 MHz revision's 77 port buffers count too. The rounds run
+in the same stage as the 120 MHz revision's (``make eco ECO_REVISION=eco130``),
+with ``eco/eco130/roundN.tcl`` as round N's script.
+
+=====  ========  ===========  ========  ===========  ===========  =================  ============  =====  ==========  ===========  ========
+Round  Commit    WNS slow     TNS slow  Hold slow    Hold fast    Std-cell power     Idle share    DRC    Cells       Share of     Verdict
+                 (ns)         (ns)      (ns)         (ns)         idle / load (mW)                        changed     56,786
+=====  ========  ===========  ========  ===========  ===========  =================  ============  =====  ==========  ===========  ========
+0      55334f1   -0.289       -3.27     +0.221       +0.054       not run (1)        not run (1)   0      77 (2)      0.136 %      FAIL (3)
+1      1e45e87   +0.014       0         +0.221       +0.054       5.85 / 47.75       12.3 %        0      211 (4)     0.372 %      PASS (5)
+=====  ========  ===========  ========  ===========  ===========  =================  ============  =====  ==========  ===========  ========
+
+(1) Round 0's layout is the 120 MHz revision's, whose idle share at
+8.333 ns is 12.3 %; the grade's power windows were run on round 1 only. (2)
+The 120 MHz revision's port buffers, in sign-off's frozen check against the
+base DEF. (3) ``SIGNOFF FAIL pcp-eco130: 29 passed; failed: slack,
+record`` in the whole run eco130-0-full: 29 of 11,454 endpoints miss setup
+at the slow corner, and the grade had no row in ``runs/signoff.csv`` yet.
+Every other check passed, hold at every corner, port budgets, power, IR
+drop, DRC and LVS among them. (4) 77 added by the 120 MHz revision and 98
+resized by round 1, 36 of which the sizing put on another site, so that
+sign-off's frozen check counts them as moved too (77 + 98 + 36); none
+removed. (5) ``SIGNOFF PASS pcp-eco130: 30 passed`` in the whole run
+eco130-1-full (``signoff run signoff/pcp_eco130.toml --record``), which
+wrote the grade's rows of ``runs/signoff.csv``.
+
+Round 0 of the grade
+--------------------
+
+The whole run eco130-0-full (``signoff run signoff/pcp_eco130.toml``, 8
+threads) timed the released layout at 7.692 ns. The worst setup slack is
+-0.289 ns and the total -3.27 ns over 29 endpoints; 77 endpoints lie under
++0.2 ns. ``make eco-paths ECO_REVISION=eco130 ECO_PATHS_ROUND=0
+ECO_PATHS_RUN=build/signoff/eco130-0-full`` (``eco/report_paths.tcl``) sorts
+them into three groups on the router's timing with that run's slow SPEF,
+which read the worst endpoint 2.3 ps lower than sign-off:
+
+============================================  =========  ===========  ===================================================================
+Group                                         Failing    Worst (ns)   Worst path
+============================================  =========  ===========  ===================================================================
+``u_window``'s centre registers into both     26         -0.292       ``u_window.centre_e_q[54]`` to ``g_lane[1].u_lane.edge_sum[19]``
+lanes' edge and centre sums
+``u_pileup``'s rate path from ``factor_e``    2          -0.178       ``u_pileup.factor_e[5]`` to ``u_pileup.rate_n[15]``
+Register bank's read data                     1          -0.225       ``u_regs.cmd_addr_q[4]`` to ``u_regs.ack_rdata_o[1]``
+============================================  =========  ===========  ===================================================================
+
+Each group's worst path, read stage by stage, starts with drivers of the
+smallest size on long or wide nets:
+
+- Window sums (30 cells). The centre register drives a chain of three
+  ``sg13g2_inv_1`` that drive 222, 171 and 321 um of wire with six loads
+  each, 1.35 ns of the path's 6.77 ns. The other 27 cells take 0.12 to
+  0.34 ns each and drive nets of 3 to 144 um.
+- Pile-up rate (35 cells). Two ``sg13g2_buf_1`` of the flow's repair drive
+  eight loads each over 99 and 106 um, 0.69 ns, and three more gates of
+  size 1 drive five or six loads each.
+- Register read data (17 cells). Two ``sg13g2_inv_1`` drive 532 and 742 um
+  (1.31 ns), and four ``sg13g2_o21ai_1`` of the read multiplexer each drive
+  one load 114 to 420 um away (0.56 to 0.79 ns each): the multiplexer
+  gathers registers that lie across the die.
+
+On these three paths no net has more than eight loads, and each long wire
+follows the distance between its cells, so the cause that they share is the
+size of the cells that drive those wires, not a fan-out tree or a misplaced
+cell. Only the worst path of each group was read stage by stage.
+
+Round 1 of the grade
+--------------------
+
+Round 1 (``eco/eco130/round1.tcl``, with ``eco/eco130/path_cells.tcl``)
+sizes cells along the failing paths and does nothing else. It lists every
+setup endpoint below the stage's setup margin and, for the record, the
+drivers of size 1 on the worst path to each one whose net is routed over
+100 um or has five loads or more (26 drivers). The choice of sizes is then
+left to the router's setup repair, restricted to sizing, with no buffering,
+cloning, pin swaps, cell moves or clock-tree changes: it times each change
+with the load that a larger input puts on the stage before, which a choice
+cell by cell does not see. A first script that sized the listed drivers one
+at a time, each to the size that gave the least total negative slack, sized
+9 of them and left the worst slack at -0.203 ns, because a larger inverter
+loads the one before it.
+
+The setup margin is 25 ps (``ECO_SETUP_MARGIN_eco130`` in ``eco/eco.mk``).
+``make correlate`` on round 0 (run eco130-0-full) read the 20 worst
+endpoints 0.3 to 2.4 ps lower on the router's timer than sign-off, so the
+timer itself needs no margin. The rerouted nets are extracted by the router,
+and ``make correlate-own`` read one failing path 23.1 ps higher on the
+router's own extraction than on sign-off's (the register bank's read data,
+whose wires are the longest), while the others read 60 to 105 ps lower. A
+trial of the round at a margin of 0 sized 79 cells, reached +0.003 ns in the
+repair, -0.004 ns on the router's extraction after routing, and -0.0004 ns
+at sign-off (timing part, run try130-r1d): it missed by 0.4 ps.
+
+At 25 ps the repair sized 98 cells (92 up, 6 down; 10 of them among the 26
+listed drivers, and 7 launch flops from ``sg13g2_sdfrbpq_1`` to ``_2``) and
+reached +0.025 ns. The sizing put 36 of the larger cells on a nearby free
+site, 11.0 um away at most and 4.2 um on average; the legalizer, with every
+other cell locked, moved nothing more. The 267 nets of the sized cells were
+routed again, and the router's check found no violation. The router's extraction then read +0.001 ns, and sign-off
++0.014 ns. Hold was not touched: the stage's hold repair found no violation,
+and hold stays +0.221, +0.124 and +0.054 ns at the slow, typical and fast
+corners. ``make eco-equivalence-step ECO_REVISION=eco130`` proved the round's
+netlist equal to the 120 MHz revision's, register by register.
+
+=================================  ==========  ==========  ===================================================================
+Group                              Round 0     Round 1     Worst path after round 1
+=================================  ==========  ==========  ===================================================================
+Window sums                        -0.292      +0.014      ``u_window.g_issue[0].g_two_groups.coef_q[74]`` to ``g_lane[0].u_lane.edge_sum[29]``
+Register read data                 -0.225      +0.034      ``u_regs.cmd_addr_q[4]`` to ``u_regs.ack_rdata_o[1]``
+Pile-up rate                       -0.178      +0.086      ``u_pileup.factor_e[2]`` to ``u_pileup.rate_n[15]``
+Other endpoints                    +0.045      +0.075      ``u_window.centre_k_q[38]`` to a lane's sum
+=================================  ==========  ==========  ===================================================================
+
+The slacks are the router's on each round's sign-off SPEF (eco130-0-full,
+eco130-1-timing), ``make eco-paths``. After round 1, 27 endpoints lie under
++0.1 ns and 61 under +0.2 ns (51 and 77 at round 0).
+
+Sign-off of the grade
+---------------------
+
+The whole run eco130-1-full (``signoff run signoff/pcp_eco130.toml
+--record``, 8 threads, on round 1's DEF) gave ``SIGNOFF PASS pcp-eco130: 30
+passed``. Its frozen check judged the round against the base DEF: 77 cells
+added, 98 resized, 36 moved, 0 removed, and no change to the ports, pins,
+pin order, outline, logic, clock tree or the grid's top layers. It counts
+786 nets rerouted against the base, where the stages routed 155 and 267:
+detailed routing also reroutes neighbouring wires. The changed-cell goal
+read 0.372 % (at most 5 %), and the goals on the periods 7.692 and
+15.384 ns. Its equiv check proved every output, register, clock, reset and
+macro input equal to the synthesized netlist, and its rtl check passed with
+the same note as the 120 MHz revision's: 406 of 18,412 compare points rest
+on 20,000 random cycles and not on a proof. Against round 0, the cell area
+rose from 800,726 to 801,000 um2, the wire length from 3,709,023 to
+3,709,180 um, and the workload's power from 50.47 to 50.49 mW.
+
+============================================  ===========  ==============================================================
+Path                                          Slack (ns)   Endpoints
+============================================  ===========  ==============================================================
+Register to register, slow corner             +0.014       ``u_window.g_issue[0].g_two_groups.coef_q[74]`` to ``g_lane[0].u_lane.edge_sum[29]``
+Input port (counts), slow corner              +0.820       ``cnt_sof`` to ``u_input.early_count_q[7]``
+Output port (line integrals), slow corner     +0.902       ``u_output.read_ptr_q[0]`` to ``li_data[36]``
+Hold, fast corner                             +0.054       ``u_regs.ack_rdata_o[27]`` to ``u_axi.s_axi_rdata[27]``
+============================================  ===========  ==============================================================
+
+Own checks on round 1, each on the round's routed netlist or layout:
+
+=========================================  ============================================================
+Check                                      Result
+=========================================  ============================================================
+Scan shift (``make eco-scan-shift``)       8 chains, 5,064 flops, no mismatch
+Four-state reset (``make eco-xcheck``)     no unknown control output in 400 cycles
+Insertion delay                            2.015 ns slow, 1.284 typical, 0.880 fast (limit 3.0 ns)
+Idle power (``make eco-idle-power``)       5.85 of 47.75 mW, 12.26 % (limit 15 %)
+Equivalence step                           equal to the 120 MHz revision's round 1
+Port wires (``make eco-port-wires``)       none over 210 um; longest 204.9 um
+=========================================  ============================================================

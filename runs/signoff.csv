@@ -38,3 +38,23 @@ pcp-eco120,setup_slack_ns,0.351537
 pcp-eco120,synth_cells,48215
 pcp-eco120,timed_endpoints,25104
 pcp-eco120,wire_length_um,3.70902e+06
+pcp-eco130,bench_idle_end_ns,1.10081e+06
+pcp-eco130,bench_idle_start_ns,1.07773e+06
+pcp-eco130,bench_latency_cycles,33
+pcp-eco130,bench_load_end_ns,1.02888e+06
+pcp-eco130,bench_load_start_ns,934363
+pcp-eco130,bench_view_cycles,6144
+pcp-eco130,cell_area_um2,801000
+pcp-eco130,core_area_um2,3.84653e+06
+pcp-eco130,die_area_um2,4.02184e+06
+pcp-eco130,eco_changed_cells_pct,0.37157
+pcp-eco130,excepted_endpoints,2978
+pcp-eco130,exceptions,8
+pcp-eco130,hold_slack_ns,0.053812
+pcp-eco130,max_delays_ns,63.076
+pcp-eco130,period_ns,7.692
+pcp-eco130,power_mw,50.4888
+pcp-eco130,setup_slack_ns,0.014249
+pcp-eco130,synth_cells,48215
+pcp-eco130,timed_endpoints,25104
+pcp-eco130,wire_length_um,3.70918e+06
