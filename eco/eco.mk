@@ -290,7 +290,7 @@ eco-checks: eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck eco-equ
 ECO_PORT_WIRES  = $(ECO_CHECKS)/port_wires
 ECO_PORT_RULE   = $(shell sed -n 's/^ *set port_wire_max_um *//p' eco/round1.tcl)
 
-.PHONY: eco-port-wires eco-port-rule eco-port-map
+.PHONY: eco-port-wires eco-port-rule eco-port-map eco-cell-map
 
 # Arguments: database, listing
 define port_wire_listing
@@ -323,6 +323,13 @@ eco-port-rule:
 eco-port-map: $(ECO_PORT_WIRES)/round.tsv
 	$(PYTHON_EXE) scripts/port_wire_map.py --before $(FLOW_RESULTS)/6_final.def --after $(ECO_FINAL)/6_final.def \
 		--wires $< --lef $(ADDITIONAL_LEFS) --image $(ECO_PORT_WIRES)/port_wires.png
+
+# Picture of the cells that the last round changed, over the die
+# (scripts/eco_cell_map.py), from the round's changes.txt
+eco-cell-map: $(ECO_LAYOUT).def
+	$(PYTHON_EXE) scripts/eco_cell_map.py --before $(call eco_layout,$(ECO_PREVIOUS)).def --after $< \
+		--changes $(ECO_HOME)/round$(ECO_ROUND)/changes.txt --lef $(ADDITIONAL_LEFS) \
+		--image $(ECO_HOME)/round$(ECO_ROUND)/cells.png
 
 # ------------------------------------------------------------------------------
 # Failing paths
