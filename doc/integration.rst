@@ -218,7 +218,7 @@ Mode     ``scan_mode``  ``scan_en``  Clocks
 =======  =============  ===========  =======================================================
 func     0              0            ``clk`` and ``s_axi_aclk`` as in section 2
 shift    1              1            ``clk`` and ``s_axi_aclk`` driven by one 25 MHz tester
-                                     clock, in both revisions
+                                     clock, in every revision
 =======  =============  ===========  =======================================================
 
 ``scan_mode`` is static and must be tied or held at 0 in functional use. With
@@ -230,7 +230,7 @@ every clock gate.
 ==========================
 
 The die is 2,440.32 x 1,648.08 um and the core 2,400.00 x 1,602.72 um, in
-both revisions. Signals route on Metal1 to Metal5 inside the block, and
+every revision. Signals route on Metal1 to Metal5 inside the block, and
 Metal1 to Metal4 are blocked over the SRAM macros. The pins are placed by
 interface as listed below (pin centres from the die's lower left corner, in
 the base layout of run r18, which the ECO keeps).
@@ -293,11 +293,11 @@ with the clock.
 11 Hand-off views
 =================
 
-``make handoff`` builds the views of both revisions, each in
-``build/pcp/handoff/REVISION/`` (``base``, ``eco120``), and
-``make handoff-views REVISION=NAME`` builds one of them. The ECO revision's
+``make handoff`` builds the views of every revision, each in
+``build/pcp/handoff/REVISION/`` (``base``, ``eco120``, ``eco130``), and
+``make handoff-views REVISION=NAME`` builds one of them. An ECO revision's
 views come from the database of its last round, with its functional
-constraints at 8.333 ns. The views are listed below.
+constraints at its period (8.333 or 7.692 ns). The views are listed below.
 
 ===========  ===============================================================
 View         Content
@@ -329,7 +329,8 @@ capacitance scaled to the corner as sign-off scales it (1.12 at the slow
 corner, 1.0 at the typical one, 0.88 at the fast one). ``make handoff`` takes
 it only if that run read the revision's DEF as it is, by its SHA-256 in the
 run's report. Each Liberty view is written by the router's timer with that
-SPEF read.
+SPEF read, and with each input of a gate timed alone, as sign-off's timer
+times it (``tools/view_timer.tcl``).
 
 The views' delay arcs (clock-to-output, clock tree) carry no derate. The
 hand-off SDC of the ``func`` mode derates cell and net delays by 0.95 early
@@ -361,11 +362,26 @@ wire is longer than 210 um, a length derived from those figures so that the
 wire costs a view 5 ps at most (runs/eco_rounds.rst). On round 1, with the
 SPEF of its whole run eco1-full, all 80 compared figures agree within 10 ps,
 the largest being 5.2 ps (late clock-to-output of ``li_data[36]`` at the
-slow corner), and ``cnt_sof``'s setup time is within 2.4 ps. Over every
-port, not only the compared rows, two hold times at the slow corner still
-read 10 to 19 ps high (``cnt_data[16]``, ``cnt_valid``; pessimistic, on
-ports with 0.85 ns of hold slack or more), for a cause that was not traced.
-The base's views stay as released, with ``cnt_sof``'s 21 ps.
+slow corner), and ``cnt_sof``'s setup time is within 2.4 ps. The base's
+views keep ``cnt_sof``'s 21 ps, because the base keeps its layout.
+
+Release 1.1's views of the 120 MHz revision read three hold times at the
+slow corner 10 to 19 ps high over every port, not only the compared rows
+(``cnt_data[0]``, ``cnt_data[16]``, ``cnt_valid``; pessimistic). The router's timer had let
+two inputs of a gate that carry a signal and its complement switch
+together, which shortened the gate's early delay; sign-off's timer takes
+each input alone. Written without that credit, the buffered inputs read 2.1
+to 2.8 ps high at that corner (runs/eco_rounds.rst).
+
+In release 1.2 (run rel4, runs/signoff_release4.rst), over every timed port
+figure at the slow and fast corners, 490 a corner, the views of the 120 MHz
+revision and of the 130 MHz grade are within 5.6 ps of the block. The base's
+views have two figures over 10 ps, both on ``cnt_sof``: its setup time
+21.2 ps high at the slow corner and 13.2 ps at the fast one (pessimistic),
+and its hold time 18.7 ps low at the slow corner and 11.8 ps at the fast one
+(optimistic). A chip that times ``cnt_sof`` with the base's views should add
+19 ps to that port's hold requirement; the block itself has 0.62 ns of hold
+slack on it at the slow corner and 0.20 ns at the fast one (rel4).
 
 12 Estimates
 ============
@@ -378,8 +394,9 @@ table of section 10 (Liberty energies) and the share of the IR drop drawn by
 the macros, whose own supply grid is not modelled. The worst capture path
 from ``A_DOUT`` runs from bank 1's AIR macro (``A_DOUT[62]``) to
 ``u_cal.g_bank[1].air_data_q[62]`` and has +1.531 ns of setup slack at 115 MHz
-(full4) and +1.180 ns at 120 MHz (eco0-full and eco1-full, rounds 0 and 1),
-both at the slow corner. Hold into ``A_DIN`` has +0.221 ns at the slow corner in both runs. The
+(full4), +1.180 ns at 120 MHz (eco0-full and eco1-full, rounds 0 and 1) and
++0.539 ns at 130 MHz (eco130-1-full), each at the slow corner. Hold into
+``A_DIN`` has +0.221 ns at the slow corner in each of these runs. The
 timing models of section 11 carry these estimates into every path that starts
 or ends at a macro.
 

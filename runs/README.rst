@@ -34,6 +34,9 @@ rel1   c4594d9   release           +0.703 (2)   0          +0.054 (2)      3    
 rel2   e41c3a1   release 1.0       +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release2.rst
 e1     5becc1a   ECO round 1       +0.352 (5)   0          +0.054 (5)      --          0      800,726     eco_rounds.rst
 rel3   dc264e2   release 1.1       +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release3.rst
+g0     55334f1   grade round 0     -0.289 (6)   -3.27      +0.054 (6)      --          0      800,726     eco_rounds.rst
+g1     1e45e87   grade round 1     +0.014 (6)   0          +0.054 (6)      --          0      801,000     eco_rounds.rst
+rel4   3b15a32   release 1.2       +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release4.rst
 =====  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) After the clock tree; global routing failed. (2) Sign-off extraction;
@@ -41,16 +44,22 @@ at 120 MHz +0.524 ns for r11 and r14, and +0.284 ns for r16. (3) Markers of the
 kit's DRC deck; the router's checker found none. (4) The router's timing of
 r16's routed database on sign-off's parasitics, one corner a session. (5)
 Sign-off extraction at 120 MHz, whole run eco1-full on round 1 of the 120 MHz
-revision, made by the post-route stage on rel2's base database. The
+revision, made by the post-route stage on rel2's base database. (6) Sign-off
+extraction at 130 MHz, whole runs eco130-0-full (the 120 MHz revision's
+round 1, unchanged) and eco130-1-full (round 1 of the 130 MHz grade, 98
+cells sized). The
 trials r18.1 to r18.17, which reached global route only, are listed in their
 record; the whole run full4 on r18's layout is recorded in
 ``signoff_full4.rst``. rel1 is ``make signoff`` from a clean checkout, both
 revisions, and rel2 the same for release 1.0 with ``make handoff`` after it
 and the agreement of the hand-off views with the block, and rel3 the same for
 release 1.1, whose 120 MHz revision is round 1 (+0.352 ns at 120 MHz, 800,726
-um2); rounds 0 and 1 of the 120 MHz revision are in ``eco_rounds.rst``, and the
-kit's extra DRC rules on r18's layout in ``drc_extra_r18.rst`` and on round 1's
-in ``drc_extra_eco1.rst``. Run r0 to r14 figures are
+um2), and rel4 the same for release 1.2, with all three revisions, the 130 MHz
+grade on its round 1 (+0.014 ns at 130 MHz, 801,000 um2); the rounds of the
+120 MHz revision and of the grade are in ``eco_rounds.rst``, and the kit's
+extra DRC rules on r18's layout in ``drc_extra_r18.rst``, on the 120 MHz
+round 1's in ``drc_extra_eco1.rst`` and on the grade's round 1 in
+``drc_extra_eco130.rst``. Run r0 to r14 figures are
 from the layout flow's folders of those runs; r15 and r16 are the layouts of
 the whole sign-off runs full2 and full3 (full3 passed). The first whole run,
 full1, was made on the layout of r14 and is recorded in

@@ -303,9 +303,17 @@ less than 0.1 ps. The common +2 to +3 ps on every ``clk`` input is partly
 the clock pin's slew in the wrapper (63.7 ps against the block's 61.4 ps,
 about 1.1 ps); the rest, about 1 ps, was inferred by subtraction and not
 isolated. The base's low readings (down to -18.7 ps on ``cnt_sof``) do not
-change with the setting and have another cause, which was not traced. The
+change with the setting. They are likely the lumped port wire that raises
+``cnt_sof``'s setup time by about as much (-18.7 against +21.2 ps at the
+slow corner, -11.8 against +13.2 ps at the fast one), since a later edge at
+the view's pin raises a setup time and lowers a hold time; this is reasoned
+from the figures and was not traced. The
 fast and typical corners were not probed; ``make handoff`` in release 1.2
-writes every view with the setting.
+writes every view with the setting. Counted again over rel3's figure files
+(block against view, every timed port), the slow corner of release 1.1's
+120 MHz views has a third figure over 10 ps, the hold time of
+``cnt_data[0]`` at +10.05 ps, which the count above missed; it is one of
+the buffered inputs that the setting brings under 2.8 ps.
 
 130 MHz speed grade
 ===================
@@ -435,6 +443,17 @@ The slacks are the router's on each round's sign-off SPEF (eco130-0-full,
 eco130-1-timing), ``make eco-paths``. After round 1, 27 endpoints lie under
 +0.1 ns and 61 under +0.2 ns (51 and 77 at round 0).
 
+.. image:: eco130_round1_cells.png
+
+The picture (``make eco-cell-map ECO_REVISION=eco130``,
+``scripts/eco_cell_map.py``, drawn from round 1 of the release run rel4,
+whose DEF is the one signed off) shows the 98 sized cells over the die, the
+macros in grey: 62 on their site in blue and the 36 that the sizing put on
+another site in orange, with their shift. They lie in the core's middle
+column: 92 above the line-buffer stack, between the upper calibration banks,
+and six below the stack, among them ``u_pileup.factor_e[5]`` and the two
+``sg13g2_buf_1`` of the pile-up rate path.
+
 Sign-off of the grade
 ---------------------
 
@@ -474,3 +493,10 @@ Idle power (``make eco-idle-power``)       5.85 of 47.75 mW, 12.26 % (limit 15 %
 Equivalence step                           equal to the 120 MHz revision's round 1
 Port wires (``make eco-port-wires``)       none over 210 um; longest 204.9 um
 =========================================  ============================================================
+
+The release run rel4 (``runs/signoff_release4.rst``) rebuilt round 1 of the
+grade from a clean clone of commit 3b15a32, through the 120 MHz revision's
+round 1 and that revision's whole run, and signed it off with ``--release``:
+``SIGNOFF PASS pcp-eco130: 31 passed`` (the 30 above and the lock check),
+with every figure of the record equal to eco130-1-full's and every own check
+passed again.

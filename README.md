@@ -9,72 +9,88 @@ four 16-bit line integrals per pixel. One pixel is processed every three
 cycles, 6,144 cycles a view. The block is one flat level, `pcp` (top module
 `pcp_top`), with eight 512x64 calibration SRAMs, three 64x64 line-buffer
 SRAMs, an AXI4-Lite slave at half the core clock, full scan and unit-level
-clock gating. It comes in two revisions with one layout: the base at 115 MHz
-and the 120 MHz revision, made by timing ECO on the base's routed database.
+clock gating. It comes in three revisions with one layout family: the base at 115 MHz,
+the 120 MHz revision, made by timing ECO on the base's routed database, and
+the 130 MHz speed grade, made by further timing ECO on the 120 MHz revision's
+layout.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit dc264e2. One `make signoff` ran from a clean clone of
+Release 1.2 is commit 3b15a32. One `make signoff` ran from a clean clone of
 that commit with an empty `build/`, laid beside the project's own checkout so
 that the sign-off command's lock check judges it (the locked limits and
-testbench), and `make handoff` ran next in the same clone (run rel3,
-`runs/signoff_release3.rst`). It ended RELEASE PASSED. Every figure below
-comes from that run unless its row names another.
+testbench), and `make handoff` ran next in the same clone (run rel4,
+`runs/signoff_release4.rst`). It ended `RELEASE PASSED`, every step
+passed, on 2026-12-21 (91 minutes for `make signoff`, 7 for `make
+handoff`). Every figure below comes from that run unless its row names
+another. rel3's own files were not kept, so the layouts were compared with
+a rebuild of release 1.1's commit dc264e2 on the machine of rel4, whose
+SHA-256 values the run record lists.
 
 - The base revision (115 MHz) is **signed off**, unchanged since release
   1.0: SIGNOFF PASS for its whole run with `--release`, lock and record
-  checks included, and every own check passed. Its DEF equals rel2's byte
-  for byte.
-- The 120 MHz revision is **signed off**: SIGNOFF PASS for its whole run
-  with `--release` (31 passed), lock and record checks included, and every
-  own check passed. Its layout is round 1 of its timing ECO
-  (`runs/eco_rounds.rst`): the base's routed database with an
-  `sg13g2_buf_4` at the pin of each of the 77 signal ports whose wire to its
-  first or last cell was longer than 210 um, a rule derived from release
-  1.0's agreement figures. Sign-off's frozen check found 77 cells added and
-  none resized or moved (0.136 % of the base's placed cells), and nothing
-  that the ECO keeps changed.
-- The hand-off views of both revisions carry sign-off's parasitics. The
-  120 MHz revision's agree with the block within 10 ps on all 40 compared
-  figures (largest 5.2 ps). The base's are release 1.0's: 38 of 40 within
-  10 ps, the other two being the setup time of `cnt_sof`, which they give up
-  to 21 ps high (pessimistic), explained in the record.
+  checks included, and every own check passed. Its DEF equals release
+  1.1's byte for byte.
+- The 120 MHz revision is **signed off**, unchanged since release 1.1:
+  SIGNOFF PASS with `--release`, every own check passed, and its round-1
+  DEF equal to release 1.1's byte for byte. Its layout is the base's routed
+  database with an `sg13g2_buf_4` at the pin of each of the 77 signal ports
+  whose wire to its first or last cell was longer than 210 um.
+- The 130 MHz speed grade is **signed off**: SIGNOFF PASS for its whole run
+  with `--release` on its round 1, lock and record checks included, and
+  every own check passed. Round 0, the 120 MHz layout timed at 7.692 ns,
+  missed setup by 0.289 ns on 29 endpoints in three groups, whose worst
+  paths start with drivers of the smallest size on long or wide nets.
+  Round 1 sizes 98 cells of those paths at a 25 ps margin derived from
+  the router's timing against sign-off, and reaches +0.014 ns.
+  Sign-off's frozen check counts 211 changes against the base (77 added by
+  the 120 MHz revision, 98 resized, 36 of those on another site): 0.372 % of
+  the base's placed cells (`runs/eco_rounds.rst`).
+- The hand-off views of all three revisions carry sign-off's parasitics and
+  are now written with each gate input timed alone, as sign-off times them.
+  All 40 compared figures of each ECO revision agree within 10 ps, and a
+  probe over every timed port figure (490 a corner) found none of theirs over
+  5.6 ps at the slow and fast corners. The base's views keep two figures over
+  10 ps, both on `cnt_sof` (below).
 
 ![Routed layout of pcp, 2,440 x 1,648 um](runs/pcp_routed.png)
 
 The picture is the base's routed layout (run r18, commit 8d90a7b, `make
 route-image` at 4 um a pixel), which the 120 MHz revision keeps but for its
-77 port buffers. The release run rebuilt the same base layout: its DEF equals
-r18's byte for byte and its GDS record for record but for the dates
-(`scripts/gds_digest.py`). `runs/eco_round1_port_wires.png` shows the port
-wires that round 1 buffered.
+77 port buffers, and the 130 MHz grade but for those and its 98 resized
+cells. The release runs rebuild the same base layout: rel2's and rel3's
+DEF equal r18's byte for byte and their GDS record for record but for the
+dates (`scripts/gds_digest.py`), and rel4's equal a rebuild of release
+1.1's commit in the same way. `runs/eco_round1_port_wires.png` shows the port
+wires that the 120 MHz round 1 buffered, and `runs/eco130_round1_cells.png`
+the cells that the grade's round 1 sized (`make eco-cell-map`).
 
 ## Targets and results
 
-| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | Status |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | both signed off |
-| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | met |
-| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | met |
-| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | met |
-| Port budgets (counts, line integrals, AXI4-Lite) | 3.30, 3.75, 8.30 ns at 120 MHz, same shares at 115 MHz | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | met |
-| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | 2.014 ns slow, 1.284 typical, 0.880 fast (same tree) | met |
-| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | met |
-| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | met |
-| ECO cells changed | at most 5 % of 56,786 placed | -- | 0.136 %: 77 added, 0 resized, 0 moved (sign-off's frozen check) | met |
-| Outline | die at most 4,022,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | met |
-| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | within the ceiling |
-| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | met |
-| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | 100 % (30 of 30); 95 % (19 of 20) | met |
-| Equivalence | proved | equiv and rtl pass | equiv and rtl pass; round 1 equal to the base's netlist (`make eco-equivalence-step`) | met |
-| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | 8 chains, 5,064 flops, no mismatch | met |
-| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | met |
-| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | met |
-| The kit's extra DRC rules | no marker | 0 markers of 862 rules (run on r18's GDS, equal to rel3's but for dates; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (run on round 1's GDS, equal to rel3's but for dates; `runs/drc_extra_eco1.rst`) | met |
-| Hand-off views against the block | within 10 ps, or explained | 38 of 40 compared figures within 10 ps; `cnt_sof` setup +21.2 ps slow, +13.2 ps fast (pessimistic, explained) | 40 of 40 within 10 ps, largest 5.2 ps | base: one explained; 120 MHz met |
-| Port wires, 120 MHz round 1 (the round's own rule) | none over 210 um | -- | none; longest 204.9 um (`make eco-port-wires`) | met |
-| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes only its 154 nets incrementally | not met |
+| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | 130 MHz grade (round 1) | Status |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all three signed off |
+| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | met |
+| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | met |
+| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | met |
+| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | met |
+| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | met |
+| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | met |
+| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | met |
+| ECO cells changed, against the base | at most 5 % of 56,786 placed | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | met |
+| Outline | die at most 4,022,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | met |
+| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | within the ceiling |
+| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 7.692 ns; gatesim 22 of 22 | met |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
+| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | met |
+| Equivalence | proved | equiv and rtl pass | equiv and rtl pass; round 1 equal to the base's netlist (`make eco-equivalence-step`) | equiv and rtl pass; round 1 equal to the 120 MHz revision's netlist | met |
+| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | met |
+| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
+| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
+| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | met |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | ECO revisions met; base's `cnt_sof` explained, not closed |
+| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | met |
+| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | not met |
 
 ## What is closed and what is open
 
@@ -89,16 +105,27 @@ Closed:
   2,400.00 x 1,602.72 um and die 2,440.32 x 1,648.08 um (52 % at 1.5:1). One
   later RTL change (9f720d6) gates the register bank's coefficients and
   counters, with its reason from the idle-power check.
-- Both revisions' sign-off (run rel3, above), with the lock check judged in
-  the release clone.
-- Hand-off views of both revisions (`make handoff`): each corner's SPEF is the
+- All three revisions' sign-off (run rel4, above), with the lock check
+  judged in the release clone.
+- Hand-off views of all three revisions (`make handoff`): each corner's SPEF is the
   one that the revision's sign-off run extracted from its final layout, taken
   only if that run read the revision's DEF as it is now, and each Liberty view
-  is written from it. `make handoff-agreement` compares the views with the
-  block port by port, and the integration notes (`doc/integration.rst`) say
-  how a chip applies the derates to the views.
+  is written from it, with each gate input timed alone
+  (`tools/view_timer.tcl`). `make handoff-agreement` compares the views with
+  the block port by port, and the integration notes (`doc/integration.rst`)
+  say how a chip applies the derates to the views.
+- The cause of the 120 MHz views' high slow-corner hold times on `cnt_valid`
+  and `cnt_data[16]` (19.4 and 10.2 ps in release 1.1): the router's timer,
+  which writes the views, lets gate inputs that carry one signal switch
+  together, and sign-off's timer does not. Written without that credit, the
+  buffered inputs read 2.1 to 2.8 ps high (`runs/eco_rounds.rst`).
 - Scan shift and the four-state reset check run on each revision's routed
   netlist in `make signoff`.
+- The kit's extra DRC rules (its maximal deck, 862 rules) on the layout of
+  each revision, which a whole sign-off run leaves out above 10,000 cells:
+  no marker on the base, the 120 MHz round 1 or the grade's round 1
+  (`signoff/pcp_drc.toml`; `runs/drc_extra_r18.rst`,
+  `runs/drc_extra_eco1.rst`, `runs/drc_extra_eco130.rst`).
 - Global-route overflow traced to its cause and cut from 648 to 3 tracks
   (run r18): the window's logic was split round the line-buffer stack and
   passed its own nets between the stack and bank 0's AIR macro. The stack
@@ -110,14 +137,22 @@ Closed:
 - Post-route repair as a scripted stage (`make post-route`), with incremental
   routing of the touched nets, a saved database, DEF, netlist and GDS, and an
   equivalence proof against the database it read (`make equivalence-step`).
-  It is not applied to the base, whose sign-off shows no miss; the 120 MHz
-  revision's round 1 runs in it.
+  It is not applied to the base, whose sign-off shows no miss; the rounds of
+  the 120 MHz revision and of the 130 MHz grade run in it.
 - The 120 MHz revision's configuration (`signoff/pcp_eco.toml`), its rounds
   (`eco/eco.mk`), its constraint patch (`eco/pcp_func_120mhz.patch`) and its
   own checks. Round 1 (`eco/round1.tcl`) buffers every signal port whose wire
   is longer than 210 um, found by query; the rule is derived by `make
   eco-port-rule` (`scripts/port_wires.py`). Rounds 0 and 1 are recorded in
   `runs/eco_rounds.rst`, with a picture of the port wires before and after.
+- The 130 MHz grade's configuration (`signoff/pcp_eco130.toml`), its
+  constraint patch (`eco/pcp_func_130mhz.patch`, whose setup uncertainties
+  stop at the specification's floors) and its round 1
+  (`eco/eco130/round1.tcl`), made by the same ECO machinery with
+  `ECO_REVISION=eco130`. `make eco-paths` (`eco/report_paths.tcl`) sorts a
+  round's failing endpoints into groups and reads each group's worst path
+  stage by stage; rounds 0 and 1 of the grade are in `runs/eco_rounds.rst`
+  with their worst paths before and after.
 - The project's own checks, each seen to fail on a bad input: floorplan and
   scan targets (`scripts/check_floorplan.py`), placement stop rules
   (`scripts/check_place.tcl`), scan shift through every chain
@@ -139,19 +174,32 @@ Open:
 - The equivalence checker gives no answer on routed netlists against the RTL
   (117 points undecided on the base), so the post-route stage is proved
   against the netlist it starts from; sign-off's equiv and rtl checks pass on
-  the routed netlist of both revisions.
+  the routed netlist of all three revisions. The rtl check rests 406 of its
+  18,412 compare points (bits of the lanes' centre and edge sums among them)
+  on 20,000 random cycles and not on a proof, in every revision.
 - The kit's density rules were not run, because the block carries no metal
   fill.
 - The base's views give `cnt_sof` a setup time up to 21 ps higher than the
   block has (pessimistic): its input buffer sits at the end of a 107 fF wire,
   which a view stands for by a lumped pin capacitance. The base keeps that
-  layout; the 120 MHz revision's round 1 buffers the port at its pin.
-- Over every port of the 120 MHz revision, not only the agreement table's
-  rows, two hold times at the slow corner read 10.2 and 19.4 ps higher in the
-  views than in the block (`cnt_data[16]`, `cnt_valid`; pessimistic, with
-  0.85 ns of hold slack or more). The buffered inputs' hold times there rose
-  from a median of -0.8 to +3.2 ps against the block; the cause was not
-  traced (`runs/eco_rounds.rst`).
+  layout; the 120 MHz revision's round 1 buffers the port at its pin, and
+  the grade keeps that buffer.
+- The base's views read some input hold times low against the block
+  (optimistic): `cnt_sof` -18.7 ps at the slow corner and -11.8 ps at the
+  fast one, where the block has 0.62 and 0.20 ns of hold slack on it, and
+  four more ports (`cnt_data[31]`, `cnt_data[30]`, `cnt_valid`,
+  `cnt_data[14]`) -5 to -7.7 ps at the slow corner (rel4). `cnt_sof`'s
+  reading is release 1.1's, and timing each gate input alone did not
+  change the base's low readings. The likely cause is the one that makes
+  `cnt_sof`'s setup time read 21 ps high, its 679 um port wire lumped into
+  the view's pin, since a later edge at the pin raises a setup time and
+  lowers a hold time by about as much; this is reasoned from the figures,
+  not traced. The integration notes ask a chip that uses the base's views
+  to add 19 ps to `cnt_sof`'s hold requirement.
+- The common +2 to +3 ps on the hold time of every `clk` input in the views
+  of both ECO revisions at the slow corner is about 1.1 ps of clock-pin slew
+  in the agreement's wrapper and about 1 ps inferred by subtraction, not
+  isolated.
 - One control mutant survives (`u_input.count_q` without its reset). No test
   can show it: every read of the counter needs a flag that is reset, and every
   way of opening a view writes it.
@@ -171,13 +219,16 @@ sign-off command's early run on the placed design. It ends with a line
 |---|---|
 | `make place` | synthesis, floorplan, global placement and scan stitching |
 | `make gds final-def` | the flow on to the routed, merged GDS and the DEF for sign-off |
-| `make signoff` | both revisions from a clean checkout to GDS, ECO rounds included, both whole sign-off runs with `--release` and every own check, scan shift and the four-state check on each routed netlist (about 80 minutes) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of both revisions in `build/pcp/handoff/base/` and `build/pcp/handoff/eco120/`, and the agreement of the views with the block |
+| `make signoff` | all three revisions from a clean checkout to GDS, ECO rounds included, each revision's whole sign-off run with `--release` and every own check, scan shift and the four-state check on each routed netlist (91 minutes in rel4, 8 threads) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of every revision in `build/pcp/handoff/base/`, `eco120/` and `eco130/`, and the agreement of the views with the block |
 | `make handoff-agreement REVISION=base` | the table of one revision's views against the block, port by port, at the slow and fast corners |
 | `make correlate` | the router's timing of a routed database on sign-off's SPEF, against sign-off's reports |
 | `make post-route` | timing repair and incremental routing of a routed database (the ECO rounds' stage) |
 | `make eco ECO_BASE_RUN=build/signoff/release` | the 120 MHz revision's ECO rounds on the base's routed database, with the parasitics of a base sign-off run (`make signoff` passes its own) |
-| `make eco-port-wires` | each port's wire in the base and after the last round, failing on a wire over round 1's rule |
+| `make eco ECO_REVISION=eco130` | the 130 MHz grade's rounds on the 120 MHz revision's last round, with the parasitics of that revision's whole run (`build/signoff/release-eco120`) |
+| `make eco-paths ECO_REVISION=eco130` | a round's failing setup endpoints by group and each group's worst path, stage by stage, on a sign-off run's parasitics of that round |
+| `make eco-cell-map ECO_REVISION=eco130` | a picture of the cells that a revision's last round changed, over the die |
+| `make eco-port-wires` | each port's wire in the base and after the last round, failing on a wire over the 120 MHz round 1 rule (`ECO_REVISION` selects the revision) |
 | `make congestion-map` | a picture of the global-route overflow over the units |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -204,7 +255,7 @@ equivalence programs, and which step each runs, are described in
 | `flow/` | flow settings, floorplan generator, layout hooks, post-route stage and release steps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and the CI sequence |
-| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
-| `eco/` | the 120 MHz revision: rounds, its design file and its constraint patch |
+| `signoff/` | sign-off configurations of the three revisions, the locked limits and the pending list |
+| `eco/` | the ECO revisions: rounds, design files and constraint patches (`eco/eco130/` for the 130 MHz grade) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records, pictures and report excerpts |
