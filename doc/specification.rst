@@ -635,3 +635,160 @@ for what that round's sign-off run finds. At 8.333 ns, 3 % of the divided
 so the revision's functional constraints round each setup uncertainty up to
 the picosecond. This is the one constraint change of the revision, and it is
 kept as a patch of the base's constraints.
+
+10 Compact derivative
+=====================
+
+The compact derivative is the same design in a smaller outline: the same RTL
+with ``LANES`` = 2, the same synthesized netlist and the same testbench, laid
+out afresh and signed off directly at 120 MHz (``clk`` 8.333 ns, ``clk_axi``
+16.667 ns) with no ECO. Its limits are the specification's for the
+derivative, its sign-off configuration is ``signoff/pcp_compact.toml`` (run
+name ``pcp-compact``), and the flow builds it with ``LAYOUT=compact``. The
+three released revisions keep their layouts. The base outline left wide
+empty areas beside the calibration macros, and block area is cost on each of
+the 96 modules. Shorter wires should also lower switching power.
+
+10.1 Outline
+------------
+
+The outline is sized from 65 % starting utilization at 1.5:1, from the
+synthesized area of the frozen RTL, with the base's core-to-die margins. The
+figures are listed below.
+
+==============================  =======================  ============================
+Item                            Base                     Derivative
+==============================  =======================  ============================
+Standard cells, buffers aside   0.644687 mm2             same netlist
+Macros                          1.352287 mm2             same
+Starting utilization            52 %                     65 %
+Core (um)                       2,400.00 x 1,602.72      2,147.04 x 1,432.62
+Die (um)                        2,440.32 x 1,648.08      2,187.36 x 1,477.98
+Die area (um2)                  4,021,843                3,232,874 (at most 3,235,000)
+Bank stack, core edge inward    191.34 + 100 + 191.34    191.34 + 80 + 191.34
+Band between the bank stacks    637.36                   507.26
+Openings between the banks      831.04 wide              578.08 wide
+==============================  =======================  ============================
+
+The core is sqrt(1.996974 / 0.65 x 1.5) = 2,146.7 um wide, rounded up to the
+0.48 um site, and 2,147.04 / 1.5 = 1,431.36 um high, rounded up to 379 rows of
+3.78 um. The utilization is then 64.92 %. The margins of 20.16 um (west and
+east) and 22.68 um (south and north) hold the power ring.
+
+10.2 Macro arrangement
+----------------------
+
+The arrangement follows the data flow of the base (section 7.2). Counts
+enter on the west into ``u_input`` and pass the calibration banks by pixel
+quarter, ``u_pileup``, the window's line-buffer stack and the lanes, and leave
+on the east from ``u_output``. AXI4-Lite comes from the north into the north
+opening, which holds the register bank, the AXI front end and the loading of
+the banks. The banks stand in the corners with the CAL macro flush with the
+north or south core edge and the AIR macro facing it across the bank channel,
+in the base's orientations. The line-buffer stack stands in the band,
+centred between west and east, with lines 0 and 1 facing each other across
+the 80 um window channel and line 2 back to back with line 1, two rows apart.
+
+The stack is 784.48 um wide and the openings only 578.08 um, so each end of
+the stack reaches 103.2 um under a bank column. There the band is pinched
+between the stack and an AIR macro, and these four pinches carry all
+traffic between the band's ends and its middle outside the window channel.
+The stack's 280.64 um leave 226.62 um of the band's height for the two
+passages. Above the stack run the window's logic that spreads towards the
+north opening and the register bank's coefficients, so the stack sits 25 um
+below the band's middle: the passage above is 138.31 um high and the one
+below 88.31 um, in the ratio of their traffic in the base (section 10.3).
+
+10.3 Channels and tracks
+------------------------
+
+Signal tracks follow the cells' grid (0.42 um on the horizontal layers
+Metal1, Metal3 and Metal5, 0.48 um on the vertical layers Metal2 and Metal4).
+Metal1 to Metal4 are blocked over the macros, and Metal5 there carries the
+macro straps, so no signal crosses a macro. With the global router's
+derating (Metal1 0.90, Metal3 0.35, Metal5 0.15), a horizontal cut offers
+(0.10 + 0.65 + 0.85) / 0.42 = 3.81 tracks per um of height, and a vertical
+cut (Metal2 0.50, Metal4 0.15) (0.50 + 0.85) / 0.48 = 2.81 tracks per um of
+width.
+
+The demand is taken from the base's routed layout (run rel4): the nets whose
+wires cross each cut, counted by ``scripts/cut_demand.py``. In the base the
+cuts lie at the stack's ends (x = 827.52 and 1,612.00 um), at the bank
+channels' mouths (x = 804.64 and 1,635.68 um) and along the band's top edge
+in the north opening (y = 1,142.72 um), and the larger of each pair is
+listed. It is an upper
+bound for the derivative, whose wires are shorter, but the derivative has the
+same logic in each channel. The capacities and demands are listed below.
+
+=================================  ==========  ===========  =========  =====
+Cut                                Base (um)   Derivative   Demand in  Share
+                                               (um)         the base
+=================================  ==========  ===========  =========  =====
+Bank channel mouth                 100.0       80.0         223        73 %
+Window channel mouth               80.0        80.0         184        60 %
+Passage above the stack, pinch     245.94      138.31       466        88 %
+Passage below the stack, pinch     110.78      88.31        282        84 %
+All three at one end of the stack  436.72      306.62       898        77 %
+North opening into the band        831.04      578.08       1,312      81 %
+=================================  ==========  ===========  =========  =====
+
+A bank channel holds each bank's address, write-data, mask and read-capture
+registers (about 15,000 um2 of cells, 24 % of an 80 um channel) and the
+escapes of the 351 pins of each macro. 80 um give 305 derated tracks at the
+mouth for at most 223 nets. The passages at the stack's ends are the
+tightest cuts, and they decide the stack's drop. The cells stay at a
+placement density of 0.72, which kept the window's logic round the stack in
+the base, and the channels keep their density caps (50 % in the bank and
+window channels). Global routing must end with no overflow before detailed
+routing.
+
+10.4 Pins and port wires
+------------------------
+
+The ports keep the base's edges and order along each edge. The order is read
+from the base's floorplan, and the pins are spread evenly over the same
+regions as in the base: the counts over the band on the west edge (51 pins
+over 487 um), the line integrals over the band on the east edge (67 pins),
+and AXI4-Lite, the interrupt, the clocks, the resets and the scan ports over
+the north opening (137 pins over 558 um). Sign-off's frozen check compares
+the edge and order of every port with the base's DEF.
+
+No port wire may be longer than 210 um as laid out (the rule of the 120 MHz
+revision's round 1). After the clock tree, every signal port whose net
+spans more than 100 um gets an ``sg13g2_buf_4`` on the core point nearest
+its pin, as in that round, so the port's own wire is the short stub to the
+buffer. The buffers are kept from later repair.
+
+10.5 Power grid
+---------------
+
+The grid is the base's (section 7.3) on the new outline: Metal1 followpins,
+TopMetal1 straps every 37.8 um of each net, TopMetal2 straps every 75.6 um, a
+ring on both top metals, and Metal5 straps over each macro. The base dropped
+1.00 mV (0.08 %) at 42.2 mW of standard-cell power (run full4). The
+derivative draws about 44 mW at 120 MHz through the same strap pitch over
+shorter rails, so its drop is estimated near 1.1 mV, under 0.1 % against the
+limit of 3 %.
+
+10.6 Clock tree and insertion delay
+-----------------------------------
+
+The clock gates are the RTL's (section 5), the tree is built as in the base
+with clusters of at most eight sinks, and ``clk_axi`` is balanced to ``clk``
+at its root. The farthest sinks are again the capture registers at the ends
+of the bank channels. The base reached 2.014 ns at the slow corner over up
+to about 2.0 mm of wire from the clock pin. The derivative's farthest sink
+is about 1.8 mm away, so its insertion delay is budgeted at 2.0 ns at the
+slow corner against the limit of 3.0 ns.
+
+10.7 Timing at 120 MHz
+----------------------
+
+The flow times the derivative at 8.333 ns from the first placement, with the
+120 MHz revision's constraints (the base's, with its uncertainty rounding).
+Setup is repaired with 0.1 ns in hand before the tree and after it, and hold
+with 0.1 ns, as in the base. The stage budget of section 8.1 holds at this
+period. A 512x64 read leaves 0.97 ns for the wire to its capture register
+(section 8.2), which the capture registers at the pins meet with the channel
+80 um high. The port budgets are the 120 MHz figures (counts 3.3 ns, line
+integrals 3.75 ns, AXI4-Lite 8.3 ns), and a port buffer adds about 0.1 ns.
