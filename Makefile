@@ -43,8 +43,8 @@ scan-shift: $(PLACED_NETLIST)
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 
 scan-shift-final: $(FINAL_NETLIST)
-	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --out build/checks/scan_shift_final
+	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --out $(CHECKS_OUT)/scan_shift_final
 
 xcheck-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) \
-		XCHECK_HOME=build/checks/xcheck_final
+		XCHECK_HOME=$(CHECKS_OUT)/xcheck_final

@@ -5,7 +5,7 @@
 # Follows flow/flow.mk, whose paths it takes.
 
 OPENROAD   ?= openroad
-CHECKS_OUT  = build/checks
+CHECKS_OUT ?= build/checks
 
 # The whole sign-off run whose extracted parasitics the checks read
 SIGNOFF_FULL ?= build/signoff/release
@@ -30,7 +30,7 @@ LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
 define insertion_session
 CORNER=$(1) LIB_FILES="$(LIBS_$(1))" SPEF_FILE=$(PARASITICS)/$(1).spef \
 SINK_FILE=$(INSERTION_OUT)/$(1).tsv LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
-DEF_FILE=$(FLOW_RESULTS)/6_final.def SDC_FILE=constraints/pcp_func.sdc \
+DEF_FILE=$(FLOW_RESULTS)/6_final.def SDC_FILE=$(FUNC_SDC) \
 INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) \
 $(OPENROAD) -exit -no_splash -threads 1 scripts/insertion_delay.tcl > $(INSERTION_OUT)/$(1).log 2>&1 & \
 sessions="$$sessions $$!";
@@ -56,8 +56,8 @@ insertion-delay:
 
 POWER_CONFIG ?= signoff/pcp.toml
 POWER_JOBS   ?= 2
-POWER_LOAD    = build/signoff/power-load
-POWER_IDLE    = build/signoff/power-idle
+POWER_LOAD   ?= build/signoff/power-load
+POWER_IDLE   ?= build/signoff/power-idle
 IDLE_WINDOW   = -D window_from=idle_start_ns -D window_to=idle_end_ns
 POWER_VARS   ?=
 
@@ -77,3 +77,20 @@ idle-power:
 	$(PYTHON) scripts/idle_power.py --load $(POWER_LOAD)/report.json --idle $(POWER_IDLE)/report.json \
 		|| status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Port wires
+# ------------------------------------------------------------------------------
+
+# Every signal port's routed wire on the final layout against the rule of the
+# 120 MHz revision's round 1 (eco/round1.tcl), which the compact derivative
+# meets with port buffers of its own (flow/port_buffers.tcl)
+PORT_WIRES_OUT = $(CHECKS_OUT)/port_wires
+
+.PHONY: port-wires
+
+port-wires: $(FLOW_RESULTS)/6_final.odb
+	@test -n "$(ECO_PORT_RULE)" || { echo "PORT WIRES FAILED: no port_wire_max_um in eco/round1.tcl"; exit 1; }
+	@mkdir -p $(PORT_WIRES_OUT)
+	$(call port_wire_listing,$<,$(PORT_WIRES_OUT)/final.tsv)
+	$(PYTHON) scripts/port_wires.py limit --wires $(PORT_WIRES_OUT)/final.tsv --max-um $(ECO_PORT_RULE)

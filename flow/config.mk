@@ -14,6 +14,7 @@ export WORK_HOME      ?= build/pcp
 export VERILOG_FILES  ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_SDC_FILE  = constraints/pcp_synth.sdc
 export SDC_FILE        = constraints/pcp_flow.sdc
+FUNC_SDC               = constraints/pcp_func.sdc
 
 # ------------------------------------------------------------------------------
 # Libraries and corners
@@ -51,7 +52,6 @@ FLOORPLAN_UTILIZATION = 52
 FLOORPLAN_ASPECT      = 1.5
 FLOORPLAN_MARGIN      = 20
 FLOORPLAN_FROZEN_CORE = 2400.00 1602.72
--include $(WORK_HOME)/floorplan.mk
 
 export MAKE_TRACKS       = flow/tracks.tcl
 export FASTROUTE_TCL     = flow/fastroute.tcl
@@ -137,3 +137,18 @@ export PRE_DETAIL_ROUTE_TCL = flow/fill.tcl
 # ------------------------------------------------------------------------------
 
 include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Layouts
+# ------------------------------------------------------------------------------
+
+# LAYOUT=compact builds the compact derivative in its own WORK_HOME, with the
+# settings of flow/compact.mk over these; the base is the default.
+export LAYOUT ?= base
+ifeq ($(LAYOUT),compact)
+include flow/compact.mk
+else ifneq ($(LAYOUT),base)
+$(error No layout $(LAYOUT); the layouts are base and compact)
+endif
+
+-include $(WORK_HOME)/floorplan.mk

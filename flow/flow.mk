@@ -50,7 +50,7 @@ FLOORPLAN_SETTINGS = PLATFORM DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES ADDITION
 PLACE_SETTINGS     = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GLOBAL_PLACEMENT_ARGS SCAN_CHAIN_CLOCKS
 REPAIR_SETTINGS    = SETUP_SLACK_MARGIN
 CTS_SETTINGS       = CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_SLACK_MARGIN \
-                     HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING
+                     HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING PORT_BUFFER_SPAN
 GRT_SETTINGS       = GLOBAL_ROUTE_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_REPAIR_ANTENNAS_ITER_GRT \
                      SKIP_INCREMENTAL_REPAIR
 ROUTE_SETTINGS     = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_ARGS
@@ -76,14 +76,29 @@ FINISH_HOOKS    = $(STAMPS)/FINISH.mk
 # Synthesis
 # ------------------------------------------------------------------------------
 
+ifeq ($(LAYOUT),compact)
+# The derivative takes the base's netlist and pin order, which the base's own
+# make brings up to date without the derivative's period
+$(SYNTH_NETLIST_FILES) $(PIN_ORDER_DEF): FORCE
+	env -u PCP_CLOCK_PERIOD -u PCP_FUNC_SDC $(MAKE) --no-print-directory LAYOUT=base $@
+
+# The 120 MHz revision's functional constraints in a copy
+$(PCP_FUNC_SDC): constraints/pcp_func.sdc $(COMPACT_SDC_PATCH)
+	@rm -rf $(WORK_HOME)/patched && mkdir -p $(WORK_HOME)/patched/constraints $(@D)
+	cp constraints/pcp_func.sdc $(WORK_HOME)/patched/constraints/
+	cd $(WORK_HOME)/patched && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(COMPACT_SDC_PATCH)
+	mv $(WORK_HOME)/patched/constraints/pcp_func.sdc $@
+	@rm -rf $(WORK_HOME)/patched
+else
 $(SYNTH_NETLIST_FILES): $(SYNTH_INPUTS)
 	$(SYNTHESIZE)
+endif
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST_FILES)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILE) $(wildcard constraints/*.sdc)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILE) $(FUNC_SDC) $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
 	cp $(SDC_FILE) $@
 
@@ -95,7 +110,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yos
 # ------------------------------------------------------------------------------
 
 # The outline follows the synthesized area until the RTL is frozen
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS) $(PIN_ORDER_DEF)
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST_FILES) \
 		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --macros $(SRAM_MACROS) \
 		--utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) --margin $(FLOORPLAN_MARGIN) \
@@ -164,7 +179,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 # The flow stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply, with the constraints of
 # both modes as well as its own.
-CHECKED_SDC = $(SDC_FILE) constraints/pcp_func.sdc constraints/pcp_shift.sdc
+CHECKED_SDC = $(SDC_FILE) $(FUNC_SDC) constraints/pcp_shift.sdc
 
 check-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 	for sdc in $(CHECKED_SDC); do \
@@ -177,7 +192,7 @@ check-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 # The placed design and the flow's settings against the floorplan and scan
 # targets
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.def
-	$(PYTHON) scripts/check_floorplan.py $(WORK_HOME)
+	$(PYTHON) scripts/check_floorplan.py $(WORK_HOME) $(FLOORPLAN_CHECK_ARGS)
 
 # Picture of the placed design; IMAGE_RESOLUTION=3 (um a pixel) gives a small one
 place-image: $(FLOW_RESULTS)/3_3_place_gp.def

@@ -15,6 +15,10 @@ RELEASE_CHECKS     = check-floorplan scan-shift-final xcheck-final insertion-del
 # ECO_RELEASE_OUT of eco/eco.mk (build/signoff/release-REVISION)
 ECO_RELEASE_CHECKS = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
                      eco-equivalence-step eco-port-wires
+# The compact derivative's layout, whole run and own checks (LAYOUT=compact)
+COMPACT_RELEASE_CONFIG = signoff/pcp_compact.toml
+COMPACT_RELEASE_OUT    = build/signoff/release-compact
+COMPACT_RELEASE_CHECKS = check-floorplan scan-shift-final xcheck-final insertion-delay idle-power port-wires
 
 .PHONY: signoff signoff-full signoff-eco
 
@@ -51,7 +55,9 @@ signoff-eco: eco-final eco-constraints
 # ------------------------------------------------------------------------------
 
 # Every step runs in a make of its own, with its log in RELEASE_LOGS. A
-# revision's sign-off and checks run only once its layout is built. The ECO
+# revision's sign-off and checks run only once its layout is built, and the
+# compact derivative's once the base's layout is built too, since its
+# sign-off compares its pin order with the base's. The ECO
 # revisions follow in the order of ECO_REVISIONS, each made from the one
 # before it: its rounds run only once that one has passed its whole sign-off
 # run, whose parasitics its first round reads (the base's for eco120, the 120
@@ -100,6 +106,17 @@ signoff:
 		esac; \
 		before=signoff-$$revision; \
 	done; \
+	step layout-compact $(MAKE) --no-print-directory LAYOUT=compact gds final-def; \
+	case " $$passed " in \
+	*" layout "*" layout-compact "*) \
+		step signoff-compact $(MAKE) --no-print-directory LAYOUT=compact signoff-full \
+			RELEASE_CONFIG=$(COMPACT_RELEASE_CONFIG) RELEASE_OUT=$(COMPACT_RELEASE_OUT); \
+		for check in $(COMPACT_RELEASE_CHECKS); do \
+			step $$check-compact $(MAKE) --no-print-directory LAYOUT=compact $$check \
+				SIGNOFF_FULL=$(COMPACT_RELEASE_OUT); \
+		done ;; \
+	*) skipped="$$skipped signoff-compact $(addsuffix -compact,$(COMPACT_RELEASE_CHECKS))" ;; \
+	esac; \
 	echo; \
 	echo "Passed:$${passed:- none}"; \
 	echo "Failed:$${failed:- none}"; \

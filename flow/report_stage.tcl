@@ -23,7 +23,12 @@ read_db $::env(ODB_FILE)
 if {$behind_tree} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/pcp_func.sdc
+# The compact derivative's settings name its own functional constraints
+if {[info exists ::env(PCP_FUNC_SDC)]} {
+    read_sdc $::env(PCP_FUNC_SDC)
+} else {
+    read_sdc constraints/pcp_func.sdc
+}
 if {$behind_tree} {
     set_propagated_clock [all_clocks]
 }

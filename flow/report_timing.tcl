@@ -7,7 +7,12 @@ foreach library $::env(SLOW_LIB_FILES) {
     read_liberty $library
 }
 read_db $::env(ODB_FILE)
-read_sdc constraints/pcp_func.sdc
+# The compact derivative's settings name its own functional constraints
+if {[info exists ::env(PCP_FUNC_SDC)]} {
+    read_sdc $::env(PCP_FUNC_SDC)
+} else {
+    read_sdc constraints/pcp_func.sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

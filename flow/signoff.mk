@@ -4,9 +4,9 @@
 
 # Follows flow/flow.mk, whose paths it takes.
 
-SIGNOFF_CONFIG = signoff/pcp.toml
+SIGNOFF_CONFIG ?= signoff/pcp.toml
 EARLY_DEF      = $(FLOW_RESULTS)/3_3_place_gp.def
-EARLY_OUT      = build/signoff/early
+EARLY_OUT      ?= build/signoff/early
 
 .PHONY: early
 

@@ -298,6 +298,35 @@ def check_pins(faults, design):
         faults.check(edge == side, f"pins: {name} is on the {edge} edge, not the {side}")
 
 
+def edge_order(design):
+    """Signal ports by die edge, in order along it (south to north, west to east)."""
+    x_low, y_low, x_high, y_high = design["die"]
+    edges = {}
+    for name, pin in design["pins"].items():
+        if pin["special"] or pin["x"] is None:
+            continue
+        distances = {"west": pin["x"] - x_low, "east": x_high - pin["x"],
+                     "south": pin["y"] - y_low, "north": y_high - pin["y"]}
+        edge = min(distances, key=distances.get)
+        along = pin["y"] if edge in ("west", "east") else pin["x"]
+        edges.setdefault(edge, []).append((along, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+def check_pin_order(faults, design, reference):
+    mine, theirs = edge_order(design), edge_order(reference)
+    for edge in sorted(set(mine) | set(theirs)):
+        ours, base = mine.get(edge, []), theirs.get(edge, [])
+        if not faults.check(sorted(ours) == sorted(base),
+                            f"pins: the {edge} edge holds {len(ours)} ports, the reference's {len(base)}, "
+                            f"not the same ports"):
+            continue
+        first = next((index for index, (a, b) in enumerate(zip(ours, base)) if a != b), None)
+        faults.check(first is None, f"pins: the {edge} edge leaves the reference's order at position {first}: "
+                                    f"{ours[first] if first is not None else ''}, not "
+                                    f"{base[first] if first is not None else ''}")
+
+
 def check_layers(faults, design, settings, limits):
     top = limits["routing"]["top_layer"]
     supply = limits["routing"]["top_supply_layer"]
@@ -441,12 +470,16 @@ def main():
     parser.add_argument("build", nargs="?", default="build/pcp", help="the flow's build folder")
     parser.add_argument("--def", dest="def_file", help="placed design; default the flow's global placement")
     parser.add_argument("--floorplan", help="outline written by flow/floorplan.py; default in the build folder")
-    parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
+    parser.add_argument("--config", nargs="+", default=["flow/config.mk"],
+                        help="the flow's settings; a later file's values stand over an earlier one's")
+    parser.add_argument("--pin-order-from", help="placed DEF whose edge and order of ports this one keeps")
     parser.add_argument("--limits", default="signoff/pcp.limits.toml", help="the specification's limits")
     parser.add_argument("--lef", nargs="+", help="LEF files; default those of the floorplan")
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = {}
+    for config in args.config:
+        settings.update(read_settings(config))
     results = Path(args.build) / "results" / settings["PLATFORM"] / settings["DESIGN_NICKNAME"] / "base"
     def_file = args.def_file or str(results / "3_3_place_gp.def")
     floorplan = json.loads(Path(args.floorplan or Path(args.build) / "floorplan.json").read_text())
@@ -457,7 +490,7 @@ def main():
     faults = Faults()
     for name in ("FLOORPLAN_UTILIZATION", "FLOORPLAN_ASPECT", "MACRO_PLACE_HALO", "MACRO_BANK_CHANNEL",
                  "MACRO_WINDOW_CHANNEL", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAIN_CLOCKS"):
-        faults.check(name in settings, f"settings: {name} is not set in {args.config}")
+        faults.check(name in settings, f"settings: {name} is not set in {' '.join(args.config)}")
     if faults:
         for fault in faults:
             print(f"CHECK FLOORPLAN: {fault}")
@@ -469,6 +502,8 @@ def main():
     check_macros(faults, design, settings, floorplan, macros)
     check_keepouts(faults, design, settings, macros, sizes)
     check_pins(faults, design)
+    if args.pin_order_from:
+        check_pin_order(faults, design, read_def(args.pin_order_from))
     check_layers(faults, design, settings, limits)
     check_chains(faults, design, settings)
 

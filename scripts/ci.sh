@@ -43,6 +43,13 @@ step scan_shift make -s scan-shift
 step xcheck make -s xcheck
 step signoff_early make -s early
 
+# The compact derivative through global placement, with the same checks
+step place_compact make -s LAYOUT=compact place
+step place_checks_compact make -s LAYOUT=compact check-place
+step floorplan_compact make -s LAYOUT=compact check-floorplan
+step equivalence_compact make -s LAYOUT=compact equivalence
+step signoff_early_compact make -s LAYOUT=compact early
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"

@@ -16,6 +16,9 @@ rule   Derives the longest port wire that a hand-off timing view may lump
 table  Lists each port whose wire before the round exceeds the rule, with
        its wire before and after, and fails if any port's wire after the
        round exceeds the rule, or if a port is in one listing only.
+
+limit  Lists the longest port wires of one layout, and fails if any
+       exceeds the rule.
 """
 
 import argparse
@@ -167,6 +170,18 @@ def table(args):
     print(f"PORT WIRES PASSED: no port wire over {args.max_um:g} um")
 
 
+def limit(args):
+    wires = read_wires(args.wires)
+    longest = sorted(wires, key=lambda name: -wires[name]["wire_um"])
+    print(f"{len(wires)} ports; the longest wires:")
+    for port in longest[:args.show]:
+        print(f"  {port:18s} {wires[port]['direction']:6s} {wires[port]['wire_um']:8.1f} um")
+    over = [port for port in longest if wires[port]["wire_um"] > args.max_um]
+    if over:
+        fail(f"{len(over)} ports over {args.max_um:g} um: {', '.join(over[:5])}")
+    print(f"PORT WIRES PASSED: no port wire over {args.max_um:g} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -181,8 +196,12 @@ def main():
     listing.add_argument("--before", required=True)
     listing.add_argument("--after", required=True)
     listing.add_argument("--max-um", type=float, required=True)
+    single = commands.add_parser("limit")
+    single.add_argument("--wires", required=True)
+    single.add_argument("--max-um", type=float, required=True)
+    single.add_argument("--show", type=int, default=10)
     args = parser.parse_args()
-    rule(args) if args.command == "rule" else table(args)
+    {"rule": rule, "table": table, "limit": limit}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,70 @@
+# ==============================================================================
+# compact.mk: layout settings of the compact derivative (LAYOUT=compact)
+# ==============================================================================
+
+# flow/config.mk includes this after the base's settings, which stand unless
+# they are set again here. The derivative takes the base's synthesized netlist
+# and constraints, and is timed at 120 MHz from the first placement.
+
+export WORK_HOME = build/pcp-compact
+
+# The base's netlist, unchanged
+export SYNTH_NETLIST_FILES = build/pcp/synth/$(DESIGN_NAME).v
+BASE_RESULTS = build/pcp/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The 120 MHz revision's functional constraints: the base's with its patch,
+# made in a copy by flow/flow.mk, and read by constraints/pcp_flow.sdc
+export PCP_CLOCK_PERIOD = 8.333
+export PCP_FUNC_SDC     = $(WORK_HOME)/constraints/pcp_func.sdc
+FUNC_SDC                = $(PCP_FUNC_SDC)
+COMPACT_SDC_PATCH       = eco/pcp_func_120mhz.patch
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# 65 % starting utilization at 1.5:1 with the base's margins; the bank
+# channels are 80 um and the line-buffer stack sits 25 um below the band's
+# middle (specification, section 10).
+FLOORPLAN_UTILIZATION = 65
+FLOORPLAN_FROZEN_CORE =
+export MACRO_BANK_CHANNEL = 80
+export MACRO_STACK_DROP   = 25
+
+# The ports take the base's edges and order, read from the base's floorplan
+export POST_MACRO_PLACE_TCL = flow/pins_ordered.tcl
+export PIN_ORDER_DEF        = $(BASE_RESULTS)/2_floorplan.def
+
+# The floorplan check holds the derivative to these settings and limits, and
+# to the base's pin order
+FLOORPLAN_CHECK_ARGS = --config flow/config.mk flow/compact.mk --limits signoff/pcp_compact.limits.toml \
+                       --pin-order-from $(PIN_ORDER_DEF)
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# The flow times the derivative at its own period, so setup keeps only a
+# margin for the router's estimate against sign-off's extraction.
+export SETUP_SLACK_MARGIN = 0.1
+
+# Port buffers after the tree (flow/port_buffers.tcl)
+export POST_CTS_TCL     = flow/cts_post_compact.tcl
+export PORT_BUFFER_SPAN = 100
+
+# ------------------------------------------------------------------------------
+# Checks and sign-off
+# ------------------------------------------------------------------------------
+
+# The derivative's own checks and runs keep to folders of their own
+SIGNOFF_CONFIG = signoff/pcp_compact.toml
+EARLY_OUT      = build/signoff/early-compact
+CHECKS_OUT     = build/checks/compact
+SIGNOFF_FULL   = build/signoff/release-compact
+POWER_CONFIG   = signoff/pcp_compact.toml
+POWER_LOAD     = build/signoff/power-load-compact
+POWER_IDLE     = build/signoff/power-idle-compact
