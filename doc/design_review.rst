@@ -147,3 +147,150 @@ the placed and routed timing runs, the sign-off and ``+test=workload``.
 ``s_axi_aresetn`` alone is covered by ``+test=rst_axi``, and zero-count pixels
 and saturations by ``+test=extremes``. Hold into the SRAM inputs, 0.85 to
 1.0 ns at the slow corner, was added to the budgets.
+
+4 Compact derivative
+====================
+
+The derivative's plan (specification, section 10) was reviewed before its
+first layout against the requirements, the specification and the plan
+alone, with the kit's LEF and Liberty files for pin counts and delays.
+Cases D1 to D15 came from that review, and the plan was fixed before the
+first layout. The findings are listed below with the run or check that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The stack, centred, reached 103.2 um under a bank column at each end.
+       The base's cut counts miss the nets that passed its 23 um gaps to the
+       openings, so they are a lower bound there. The lanes and output unit
+       (about 0.38 mm2) do not fit the band's east end (0.239 mm2 at the
+       placement density) and spill into an opening, which loads a pinch
+       with the window's 184 or more wires to the lanes: 466 of 336 derated
+       tracks below the stack (139 %) or 650 of 527 above it (123 %).
+     - Serious
+     - The stack's east end stands 23.04 um inside the openings, as in the
+       base, and the whole overhang (229.44 um) lies at the west end, where
+       the input and pile-up traffic passes. The band's east end takes no
+       density cap.
+     - Global-route overflow of the first layout, read pinch by pinch on the
+       congestion map (run c1)
+   * - D2
+     - The bank channel's 24 % left out the halos, the BIST tie cells and the
+       hold cells into the macros, whose data and mask hold is 1.05 to
+       1.09 ns at the slow corner (section 8.3 gave 0.85 to 1.0 ns). With two
+       delay cells a pin the channel could reach 49 to 59 %, over its 50 % cap.
+     - Moderate
+     - Measured on the base's layout (rel4): 18,100 um2 a channel, of which
+       105 to 194 um2 are delay cells, which is 41 % of the rows between the
+       halos of an 80 um channel. Section 8.3's hold range is corrected.
+     - Channel cell area of the derivative's routed layout; hold at the slow
+       and fast corners in sign-off
+   * - D3
+     - The die is 2,126 um2 under the goal of 3,235,000 um2. Three more sites
+       (3,235,003 um2) or one more row (3,241,143 um2) break it, and sizing
+       the core again from a netlist with 0.12 % more area would add them.
+     - Moderate
+     - The core is fixed at 2,147.04 x 1,432.62 um, and the floorplan check
+       holds the die area to the goal of the limits.
+     - ``scripts/check_floorplan.py`` in CI; the ``die_area_um2`` goal in
+       sign-off
+   * - D4
+     - The edge and order of the ports rested on a frozen check that the
+       derivative's limits do not hold, and a frozen check of the base's
+       macros or grid would fail by construction.
+     - Moderate
+     - The floorplan check compares every port's edge and order with the
+       base's placed DEF (seen to fail with two pins swapped). The sign-off
+       configuration's frozen check keeps only ports and pin order.
+     - ``scripts/check_floorplan.py`` in CI; the frozen check of the
+       derivative's whole sign-off run
+   * - D5
+     - The idle-power limit (15 % of full load) had no figure or check for
+       the derivative.
+     - Moderate
+     - Expected near the 120 MHz revision's 12.3 %; ``make idle-power`` runs
+       on the derivative's routed layout in ``make signoff``.
+     - ``make idle-power LAYOUT=compact``
+   * - D6
+     - The farthest clock sink is about 2.48 mm from the clock pin, round the
+       stack and along a south bank channel, not 1.8 mm, and the base's
+       about 2.56 mm. The 2.0 ns budget lay under the base's 2.014 ns.
+     - Minor
+     - Budget 2.1 ns at the slow corner; the channel-end capture registers
+       keep one gate level.
+     - ``make insertion-delay LAYOUT=compact`` at all corners
+   * - D7
+     - The stage budget left out the derates on clock paths that two units
+       behind different gates do not share: 0.05 x 1.5 ns x 2 = 0.15 ns, so a
+       6.9 ns stage misses by 0.046 ns.
+     - Minor
+     - Stated in section 10.7; the repair on the built tree times it.
+     - Sign-off setup at 120 MHz, slow corner, 5 % OCV
+   * - D8
+     - The 512x64 clock-to-output is 6.48 to 6.50 ns at the clock slews and
+       loads seen here, not 6.4 ns, so the wire has 0.87 ns, not 0.97 ns.
+     - Minor
+     - Sections 8.2, 9 and 10.7 give 6.5 and 0.87 ns.
+     - Sign-off setup on the capture paths
+   * - D9
+     - A port buffer adds 0.11 to 0.29 ns at the slow corner, not about
+       0.1 ns. No port budget fails (line integrals +1.42 ns).
+     - Minor
+     - Section 10.7 states up to 0.3 ns.
+     - Sign-off port budgets
+   * - D10
+     - The IR estimate stated no supply and left out the macros' 13.4 mW at
+       120 MHz. Scaled, the drop is 1.36 mV, 0.11 % at 1.2 V.
+     - Minor
+     - Section 10.5 gives the supply and the macro current.
+     - Static IR drop in sign-off
+   * - D11
+     - The stack's drop did not split the passages in the ratio of their
+       traffic (466 : 282 against 138.31 : 88.31).
+     - Minor
+     - With the overhang at the west end, the drop is 30 um (143.31 and
+       83.31 um against the west end's 466 and 248 nets).
+     - Global-route overflow of the first layout (run c1)
+   * - D12
+     - A 512x64 macro has 348 signal pins, not 351 (three are supply pins),
+       and 142 of them are BIST inputs tied off, so a channel faces 696
+       signal pins.
+     - Minor
+     - Corrected in section 10.3.
+     - None needed
+   * - D13
+     - The plan's short statement gives a core of 1,431 um (378.6 rows) and a
+       die of 3,230,000 um2, which are off the row grid.
+     - Minor
+     - The specification gives 2,147.04 x 1,432.62 um and 3,232,874 um2.
+     - ``scripts/check_floorplan.py`` (outline)
+   * - D14
+     - Section 10.7 said the margins were as in the base, which repaired
+       setup to 0.36 ns, and left open whether a post-route repair runs.
+     - Minor
+     - Section 10.7 states 0.1 ns and the post-route stage.
+     - Sign-off setup at 120 MHz
+   * - D15
+     - The plan named no hand-off views and no east-edge pin region.
+     - Minor
+     - Sections 10.4 and 10.8 state both.
+     - ``make handoff`` with the derivative's views
+
+The review also worked these cases and found them sound: the core and die
+from 65 % at 1.5:1 (2,147.04 x 1,432.62 um, 64.92 %, 3,232,874 um2), the
+vertical stack of banks, band and passages, the rows between the halos, the
+derated capacities and shares of each cut, the macros' pins (all on Metal2
+at the south edge, 1,531 timed inputs), the escapes of 696 pins from a bank
+channel, the pin pitches on each edge, the port shares of the interface
+periods and the port slacks, the stage arithmetic, both SRAM read paths, the
+crossings between ``clk`` and ``clk_axi``, static IR drop (at most 0.13 %),
+insertion delay with one gate level, the pile-up pass and the free area
+after the macros (1.57 mm2, 51 % filled by the base's cells).

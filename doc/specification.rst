@@ -514,8 +514,10 @@ stage.
 8.2 SRAM reads
 --------------
 
-The 512x64 macro's clock-to-output is 6.4 ns at the slow corner and the 64x64
-macro's is 5.2 ns. With the 7.374 ns of section 8.1, 0.97 ns is left for the
+The 512x64 macro's clock-to-output is 6.5 ns at the slow corner with the
+clock slew and load that it sees here (6.42 ns at the table's smallest entry),
+and the 64x64 macro's is 5.2 ns. With the 7.374 ns of section 8.1, 0.87 ns is
+left for the
 wire from a 512x64 macro to its capture register and 2.17 ns for a 64x64
 macro. The read data are therefore captured at the pins, by registers whose
 clock is not earlier than the macro's, and the bank multiplexers follow the
@@ -524,7 +526,8 @@ capture registers.
 8.3 SRAM hold
 -------------
 
-Hold into the macros' inputs is 0.85 to 1.0 ns at the slow corner. The launch
+Hold into the macros' inputs is 0.85 to 1.0 ns on the address and 1.05 to
+1.09 ns on data and bit mask at the slow corner. The launch
 registers of the address, data, bit-mask and control pins sit on a clock
 branch no earlier than the macro's, and the remaining hold is repaired with
 delay cells. A 512x64 macro has 140 timed inputs (9 address, 64 data, 64 bit
@@ -625,7 +628,7 @@ round gives its WNS, TNS and idle power.
 Register paths already hold at 120 MHz through the base's repair margin
 (section 8.1). The rounds therefore deal with the port paths, whose budgets
 shrink with the period, the SRAM capture paths, whose margin falls from
-1.31 ns to 0.97 ns, and hold at the fast corner after resizing.
+1.21 ns to 0.87 ns, and hold at the fast corner after resizing.
 
 Round 0 is the base's routed database, unchanged, timed and signed off at
 120 MHz. A further round runs the post-route repair stage on the database of
@@ -673,7 +676,11 @@ Openings between the banks      831.04 wide              578.08 wide
 The core is sqrt(1.996974 / 0.65 x 1.5) = 2,146.7 um wide, rounded up to the
 0.48 um site, and 2,147.04 / 1.5 = 1,431.36 um high, rounded up to 379 rows of
 3.78 um. The utilization is then 64.92 %. The margins of 20.16 um (west and
-east) and 22.68 um (south and north) hold the power ring.
+east) and 22.68 um (south and north) hold the power ring. The die is only
+2,126 um2 under the specification's goal, and three more sites or one more
+row would break it, so the core is fixed at these figures rather than sized
+again from a netlist, and the floorplan check holds the die area to the
+goal.
 
 10.2 Macro arrangement
 ----------------------
@@ -685,19 +692,29 @@ on the east from ``u_output``. AXI4-Lite comes from the north into the north
 opening, which holds the register bank, the AXI front end and the loading of
 the banks. The banks stand in the corners with the CAL macro flush with the
 north or south core edge and the AIR macro facing it across the bank channel,
-in the base's orientations. The line-buffer stack stands in the band,
-centred between west and east, with lines 0 and 1 facing each other across
-the 80 um window channel and line 2 back to back with line 1, two rows apart.
+in the base's orientations. The line-buffer stack stands in the band, with
+lines 0 and 1 facing each other across the 80 um window channel and line 2
+back to back with line 1, two rows apart.
 
-The stack is 784.48 um wide and the openings only 578.08 um, so each end of
-the stack reaches 103.2 um under a bank column. There the band is pinched
-between the stack and an AIR macro, and these four pinches carry all
-traffic between the band's ends and its middle outside the window channel.
+The stack is 784.48 um wide and the openings only 578.08 um, so the stack
+must reach under a bank column. Where it does, the band is pinched between
+the stack and an AIR macro, and the pinches carry all traffic past that end
+of the stack outside the window channel. The stack therefore stands with its
+east end 23.04 um inside the openings, as the base's stack does, and the
+whole overhang of 229.44 um lies at the west end. The window's outputs, the
+lanes and the output unit then meet the openings and the band's east end
+with no macro between them, and the lanes can take room in the openings. The
+west pinches carry the traffic between the input unit and the pile-up engine
+in the band's west end and the bank multiplexers and register bank in the
+openings. The window channel's west mouth opens into the band's west end,
+where the pile-up engine feeds it.
+
 The stack's 280.64 um leave 226.62 um of the band's height for the two
 passages. Above the stack run the window's logic that spreads towards the
-north opening and the register bank's coefficients, so the stack sits 25 um
-below the band's middle: the passage above is 138.31 um high and the one
-below 88.31 um, in the ratio of their traffic in the base (section 10.3).
+north opening and the register bank's coefficients, so the stack sits 30 um
+below the band's middle: the passage above is 143.31 um high and the one
+below 83.31 um, near the ratio of their traffic at the base's west end
+(section 10.3).
 
 10.3 Channels and tracks
 ------------------------
@@ -726,17 +743,28 @@ Cut                                Base (um)   Derivative   Demand in  Share
 =================================  ==========  ===========  =========  =====
 Bank channel mouth                 100.0       80.0         223        73 %
 Window channel mouth               80.0        80.0         184        60 %
-Passage above the stack, pinch     245.94      138.31       466        88 %
-Passage below the stack, pinch     110.78      88.31        282        84 %
-All three at one end of the stack  436.72      306.62       898        77 %
+Passage above the stack, west      245.94      143.31       466        85 %
+Passage below the stack, west      110.78      83.31        248        78 %
+All three at the west end          436.72      306.62       898        77 %
 North opening into the band        831.04      578.08       1,312      81 %
 =================================  ==========  ===========  =========  =====
 
+The counts are a lower bound where the base's stack left gaps of 23 um to the
+openings at both ends, since nets that passed a gap crossed no counted cut.
+At the derivative's west end such nets now cross a pinch. The east end has
+no pinch, and the lanes, which do not fit the band's east end alone (about
+0.38 mm2 of cells with the output unit), reach the openings past no macro.
+The first layout's global route is judged pinch by pinch.
+
 A bank channel holds each bank's address, write-data, mask and read-capture
-registers (about 15,000 um2 of cells, 24 % of an 80 um channel) and the
-escapes of the 351 pins of each macro. 80 um give 305 derated tracks at the
-mouth for at most 223 nets. The passages at the stack's ends are the
-tightest cuts, and they decide the stack's drop. The cells stay at a
+registers, the tie cells of the BIST inputs (142 of the 348 signal pins of
+each macro) and the escapes of 696 signal pins. In the base's layout of run
+rel4 each channel held about 18,100 um2 of cells, of which 105 to 194 um2
+were delay cells, so hold into the macros needs few cells in the channel.
+That is 41 % of the 15 rows between the halos of an 80 um channel, under the
+channel's density cap of 50 %. 80 um give 305 derated tracks at the mouth
+for at most 223 nets. The passages at the stack's west end are the tightest
+cuts, and they decide the stack's drop. The cells stay at a
 placement density of 0.72, which kept the window's logic round the stack in
 the base, and the channels keep their density caps (50 % in the bank and
 window channels). Global routing must end with no overflow before detailed
@@ -748,10 +776,12 @@ routing.
 The ports keep the base's edges and order along each edge. The order is read
 from the base's floorplan, and the pins are spread evenly over the same
 regions as in the base: the counts over the band on the west edge (51 pins
-over 487 um), the line integrals over the band on the east edge (67 pins),
+over 487.26 um), the line integrals over the band on the east edge (67 pins
+over 487.26 um),
 and AXI4-Lite, the interrupt, the clocks, the resets and the scan ports over
-the north opening (137 pins over 558 um). Sign-off's frozen check compares
-the edge and order of every port with the base's DEF.
+the north opening (137 pins over 558.08 um). The floorplan check compares the
+edge and order of every port with the base's placed DEF, and sign-off's
+frozen check with the base's final DEF, on the ports and their order alone.
 
 No port wire may be longer than 210 um as laid out (the rule of the 120 MHz
 revision's round 1). After the clock tree, every signal port whose net
@@ -764,11 +794,13 @@ buffer. The buffers are kept from later repair.
 
 The grid is the base's (section 7.3) on the new outline: Metal1 followpins,
 TopMetal1 straps every 37.8 um of each net, TopMetal2 straps every 75.6 um, a
-ring on both top metals, and Metal5 straps over each macro. The base dropped
-1.00 mV (0.08 %) at 42.2 mW of standard-cell power (run full4). The
-derivative draws about 44 mW at 120 MHz through the same strap pitch over
-shorter rails, so its drop is estimated near 1.1 mV, under 0.1 % against the
-limit of 3 %.
+ring on both top metals, and Metal5 straps over each macro. Sign-off judges
+the drop at the typical corner, 1.2 V. The base dropped 1.00 mV (0.08 %) at
+42.2 mW of standard-cell power (run full4). The derivative draws about
+44 mW of standard-cell power at 120 MHz, and the eleven macros add about
+13.4 mW (three 512x64 reads, one 64x64 write and two 64x64 reads a slot at
+the typical corner's energies). Scaled by that current, the drop is about
+1.4 mV (0.11 %) through the same strap pitch, against the limit of 3 %.
 
 10.6 Clock tree and insertion delay
 -----------------------------------
@@ -776,19 +808,39 @@ limit of 3 %.
 The clock gates are the RTL's (section 5), the tree is built as in the base
 with clusters of at most eight sinks, and ``clk_axi`` is balanced to ``clk``
 at its root. The farthest sinks are again the capture registers at the ends
-of the bank channels. The base reached 2.014 ns at the slow corner over up
-to about 2.0 mm of wire from the clock pin. The derivative's farthest sink
-is about 1.8 mm away, so its insertion delay is budgeted at 2.0 ns at the
-slow corner against the limit of 3.0 ns.
+of the bank channels, which pass one gate level only. The base reached
+2.014 ns at the slow corner over about 2.56 mm of wire from the clock pin.
+The derivative's farthest sink is about 2.48 mm away, round the stack and
+along a south bank channel, so its insertion delay is budgeted at 2.1 ns at
+the slow corner against the limit of 3.0 ns.
+
+The gates are the same, so idle power is expected near the 120 MHz
+revision's 12.3 % of full load, against the limit of 15 %. The derivative's
+own idle-power check measures it on its routed layout.
 
 10.7 Timing at 120 MHz
 ----------------------
 
 The flow times the derivative at 8.333 ns from the first placement, with the
 120 MHz revision's constraints (the base's, with its uncertainty rounding).
-Setup is repaired with 0.1 ns in hand before the tree and after it, and hold
-with 0.1 ns, as in the base. The stage budget of section 8.1 holds at this
-period. A 512x64 read leaves 0.97 ns for the wire to its capture register
-(section 8.2), which the capture registers at the pins meet with the channel
-80 um high. The port budgets are the 120 MHz figures (counts 3.3 ns, line
-integrals 3.75 ns, AXI4-Lite 8.3 ns), and a port buffer adds about 0.1 ns.
+The base repaired setup to 0.36 ns so that 120 MHz held on its layout; the
+derivative is repaired at its own period, with 0.1 ns in hand before the
+tree and after it for the router's estimate against sign-off's extraction.
+Hold is repaired with 0.1 ns, as in the base. The stage budget of section
+8.1 holds at this period for registers on one gated branch. Between units
+behind different gates the 5 % derates on up to 1.5 ns of clock path that
+the two do not share cost up to 0.15 ns, which the repair on the built tree
+sees and meets. A 512x64 read leaves 0.87 ns for the wire to its capture
+register (section 8.2), which the capture registers at the pins meet with
+the channel 80 um high. The port budgets are the 120 MHz figures (counts
+3.3 ns, line integrals 3.75 ns, AXI4-Lite 8.3 ns), and a port buffer adds
+up to 0.3 ns at the slow corner, which every port budget has in hand.
+Misses that remain on the routed layout are mended by the post-route stage
+(``make post-route``), whose output is then the derivative's layout.
+
+10.8 Hand-off
+-------------
+
+``make handoff`` writes the derivative's views as it does the other
+revisions': GDS, LEF, Liberty at three corners, netlist, SPEF and SDC. The
+supply pins are on TopMetal2, where the grid's straps meet the ring.

@@ -27,13 +27,18 @@ COMPACT_SDC_PATCH       = eco/pcp_func_120mhz.patch
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# 65 % starting utilization at 1.5:1 with the base's margins; the bank
-# channels are 80 um and the line-buffer stack sits 25 um below the band's
-# middle (specification, section 10).
+# 65 % starting utilization at 1.5:1 with the base's margins, the core
+# fixed as sized, since three more sites would break the die-area goal. The
+# bank channels are 80 um, and the line-buffer stack sits 30 um below the
+# band's middle with its east end 23.04 um inside the openings, so that the
+# whole overhang lies at the west end. The east end of the band holds the
+# lanes and takes no density cap (specification, section 10).
 FLOORPLAN_UTILIZATION = 65
-FLOORPLAN_FROZEN_CORE =
-export MACRO_BANK_CHANNEL = 80
-export MACRO_STACK_DROP   = 25
+FLOORPLAN_FROZEN_CORE = 2147.04 1432.62
+export MACRO_BANK_CHANNEL     = 80
+export MACRO_STACK_DROP       = 30
+export MACRO_STACK_EAST_INSET = 23.04
+export MACRO_EAST_END_DENSITY =
 
 # The ports take the base's edges and order, read from the base's floorplan
 export POST_MACRO_PLACE_TCL = flow/pins_ordered.tcl

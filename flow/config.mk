@@ -66,6 +66,8 @@ export MACRO_PLACE_HALO     = 10 10
 export MACRO_BANK_CHANNEL   = 100
 export MACRO_WINDOW_CHANNEL = 80
 export MACRO_STACK_DROP     = 65
+export MACRO_STACK_EAST_INSET =
+export MACRO_EAST_END_DENSITY = 30
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 
 # The macro placer only adds soft blockages round placed macros, which would

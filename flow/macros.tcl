@@ -102,6 +102,15 @@ set line_gap     [expr {2 * $row_height}]
 set stack_height [expr {3 * $line_height + $window_channel + $line_gap}]
 set stack_drop   [ord::microns_to_dbu $::env(MACRO_STACK_DROP)]
 set stack_x [expr {$core_left + (($core_right - $core_left - $line_width) / 2 / $site_width) * $site_width}]
+
+# Where the stack is wider than the openings, it may stand with its east end
+# MACRO_STACK_EAST_INSET inside the east banks' inner edge, so that the
+# window's outputs reach the lanes past no macro and the whole overhang lies
+# at the west end.
+if {[info exists ::env(MACRO_STACK_EAST_INSET)] && $::env(MACRO_STACK_EAST_INSET) ne ""} {
+    set inset [ord::microns_to_dbu $::env(MACRO_STACK_EAST_INSET)]
+    set stack_x [expr {$core_left + (($east - $inset - $line_width - $core_left) / $site_width) * $site_width}]
+}
 set stack_y [expr {$core_bottom + (($band_bottom + $band_top - $stack_height) / 2 - $stack_drop - $core_bottom) / $row_height * $row_height}]
 
 #           line  y                                                     orient.
@@ -146,7 +155,10 @@ foreach channel $channels {
 set margin   [ord::microns_to_dbu 100]
 set east_end [list [expr {$stack_x + $line_width - $margin}] [expr {$band_bottom - $margin}] \
                    [expr {$east + $margin}]                  [expr {$band_top + $margin}]]
-create_blockage -region [lmap value $east_end {ord::dbu_to_microns $value}] -max_density 30
+if {$::env(MACRO_EAST_END_DENSITY) ne ""} {
+    create_blockage -region [lmap value $east_end {ord::dbu_to_microns $value}] \
+        -max_density $::env(MACRO_EAST_END_DENSITY)
+}
 
 # ------------------------------------------------------------------------------
 # Regions for global placement

@@ -161,7 +161,7 @@ def covers(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
-def check_outline(faults, design, settings, floorplan, sizes):
+def check_outline(faults, design, settings, floorplan, sizes, limits):
     dbu = design["dbu"]
     target = float(settings["FLOORPLAN_UTILIZATION"])
     aspect = float(settings["FLOORPLAN_ASPECT"])
@@ -174,6 +174,10 @@ def check_outline(faults, design, settings, floorplan, sizes):
     die = [value / dbu for value in design["die"]]
     faults.check(all(abs(a - b) < 0.001 for a, b in zip(die, floorplan["die_um"])),
                  f"outline: die {die} is not the floorplan's {floorplan['die_um']}")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            faults.check(die_area <= goal["max"], f"outline: die area {die_area:,.0f} um2 over {goal['max']:,} um2")
 
     placed_area = 0.0
     for component in design["components"].values():
@@ -248,8 +252,16 @@ def check_macros(faults, design, settings, floorplan, macros):
     faults.check(band_bottom < stack[1] and stack[3] < band_top, "macro: the line-buffer stack leaves the band")
     site = 0.48 * dbu
     row = 3.78 * dbu
-    faults.check(abs((stack[0] + stack[2]) - (core[0] + core[2])) / 2 <= site,
-                 "macro: the line-buffer stack is not centred between west and east")
+    inset = settings.get("MACRO_STACK_EAST_INSET", "")
+    if inset:
+        east_edge = min(banks[(bank, "air")]["box"][0] for bank in (1, 3))
+        offset = east_edge - stack[2]
+        faults.check(abs(offset - round(float(inset) * dbu)) <= site,
+                     f"macro: the line-buffer stack ends {offset / dbu:.2f} um inside the east banks, "
+                     f"not {float(inset):.2f} um")
+    else:
+        faults.check(abs((stack[0] + stack[2]) - (core[0] + core[2])) / 2 <= site,
+                     "macro: the line-buffer stack is not centred between west and east")
     drop = round(float(settings["MACRO_STACK_DROP"]) * dbu)
     offset = (band_bottom + band_top - stack[1] - stack[3]) / 2
     faults.check(abs(offset - drop) <= row,
@@ -498,7 +510,7 @@ def main():
         sys.exit(1)
 
     macros = macro_boxes(design, sizes, design["dbu"])
-    check_outline(faults, design, settings, floorplan, sizes)
+    check_outline(faults, design, settings, floorplan, sizes, limits)
     check_macros(faults, design, settings, floorplan, macros)
     check_keepouts(faults, design, settings, macros, sizes)
     check_pins(faults, design)
