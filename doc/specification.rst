@@ -692,29 +692,34 @@ on the east from ``u_output``. AXI4-Lite comes from the north into the north
 opening, which holds the register bank, the AXI front end and the loading of
 the banks. The banks stand in the corners with the CAL macro flush with the
 north or south core edge and the AIR macro facing it across the bank channel,
-in the base's orientations. The line-buffer stack stands in the band, with
-lines 0 and 1 facing each other across the 80 um window channel and line 2
-back to back with line 1, two rows apart.
+in the base's orientations.
 
-The stack is 784.48 um wide and the openings only 578.08 um, so the stack
-must reach under a bank column. Where it does, the band is pinched between
-the stack and an AIR macro, and the pinches carry all traffic past that end
-of the stack outside the window channel. The stack therefore stands with its
-east end 23.04 um inside the openings, as the base's stack does, and the
-whole overhang of 229.44 um lies at the west end. The window's outputs, the
-lanes and the output unit then meet the openings and the band's east end
-with no macro between them, and the lanes can take room in the openings. The
-west pinches carry the traffic between the input unit and the pile-up engine
-in the band's west end and the bank multiplexers and register bank in the
-openings. The window channel's west mouth opens into the band's west end,
-where the pile-up engine feeds it.
+The line-buffer stack stands in the band against the east core edge, under
+the east bank column. Lines 0 and 1 face each other across the 80 um window
+channel, which opens to the west, and line 2 stands back to back with line 1,
+two rows apart, and faces the passage below the stack. The band west of the
+stack, 1,362 um long, and both openings then form one region. It holds the
+input unit and the pile-up engine at its west end, and the window's logic,
+the lanes, the bank multiplexers and the register bank in the middle, with no
+macro between the window channel's mouth, the lanes and the multiplexers. The
+passages above and below the stack end at the east edge. They hold the output
+unit and line 2's registers, and the line integrals leave through them.
 
-The stack's 280.64 um leave 226.62 um of the band's height for the two
-passages. Above the stack run the window's logic that spreads towards the
-north opening and the register bank's coefficients, so the stack sits 30 um
-below the band's middle: the passage above is 143.31 um high and the one
-below 83.31 um, near the ratio of their traffic at the base's west end
-(section 10.3).
+The stack is 784.48 um wide and the openings only 578.08 um, so it must
+stand under a bank column. In the middle of the band, centred or with its
+east end inside the openings (runs c1 to c3), the window's logic and the
+lanes filled both openings and both ends of the band, and their own nets
+crossed the pinches between the stack's ends and the AIR macros. Global
+routing then overflowed by 8,700 to 12,700 tracks whatever the stack's
+orientation, drop or density caps. Against the east edge (run c4) the same
+netlist routed with 20 tracks over and 12 % less wire.
+
+The stack is placed 30 um below the band's middle and then moves by whole
+rows, at most four, until the window channel's lower edge lies nearest an
+edge of the global router's 7.2 um gcells (section 10.3). With the row grid
+and that move it stands 43.01 um below the middle, so the passage above is
+156.32 um high and holds the output unit, and the one below is 70.30 um high
+and holds line 2's registers.
 
 10.3 Channels and tracks
 ------------------------
@@ -728,33 +733,27 @@ derating (Metal1 0.90, Metal3 0.35, Metal5 0.15), a horizontal cut offers
 cut (Metal2 0.50, Metal4 0.15) (0.50 + 0.85) / 0.48 = 2.81 tracks per um of
 width.
 
-The demand is taken from the base's routed layout (run rel4): the nets whose
-wires cross each cut, counted by ``scripts/cut_demand.py``. In the base the
-cuts lie at the stack's ends (x = 827.52 and 1,612.00 um), at the bank
-channels' mouths (x = 804.64 and 1,635.68 um) and along the band's top edge
-in the north opening (y = 1,142.72 um), and the larger of each pair is
-listed. It is an upper
-bound for the derivative, whose wires are shorter, but the derivative has the
-same logic in each channel. The capacities and demands are listed below.
+The first plan sized the passages from the base's routed layout (run rel4),
+counting with ``scripts/cut_demand.py`` the nets that cross the base's stack
+ends, bank channel mouths and the north opening's lower edge: 466 nets above
+and 248 below the stack at its west end, 223 at a bank channel's mouth, 184 at
+the window channel's mouth and 1,312 across the north opening's edge. Those
+counts held for no arrangement with the stack in the middle of the band
+(runs c1 to c3), because the window's logic and the lanes spread into every
+region round the stack and their own nets made most of the overflow.
 
-=================================  ==========  ===========  =========  =====
-Cut                                Base (um)   Derivative   Demand in  Share
-                                               (um)         the base
-=================================  ==========  ===========  =========  =====
-Bank channel mouth                 100.0       80.0         223        73 %
-Window channel mouth               80.0        80.0         184        60 %
-Passage above the stack, west      245.94      143.31       466        85 %
-Passage below the stack, west      110.78      83.31        248        78 %
-All three at the west end          436.72      306.62       898        77 %
-North opening into the band        831.04      578.08       1,312      81 %
-=================================  ==========  ===========  =========  =====
+With the stack against the east edge, the derivative's own placement (run
+c11a) gives the cuts listed below, counting each net whose cells lie on both
+sides of a cut.
 
-The counts are a lower bound where the base's stack left gaps of 23 um to the
-openings at both ends, since nets that passed a gap crossed no counted cut.
-At the derivative's west end such nets now cross a pinch. The east end has
-no pinch, and the lanes, which do not fit the band's east end alone (about
-0.38 mm2 of cells with the output unit), reach the openings past no macro.
-The first layout's global route is judged pinch by pinch.
+================================================  =========  =======  =====  =====
+Cut                                               Length     Derated  Nets   Share
+                                                  (um)       tracks
+================================================  =========  =======  =====  =====
+Stack's west face and the east banks' channels    466.62     1,778    820    46 %
+North opening's lower edge                        578.08     1,624    954    59 %
+South opening's upper edge                        578.08     1,624    909    56 %
+================================================  =========  =======  =====  =====
 
 A bank channel holds each bank's address, write-data, mask and read-capture
 registers, the tie cells of the BIST inputs (142 of the 348 signal pins of
@@ -763,12 +762,21 @@ rel4 each channel held about 18,100 um2 of cells, of which 105 to 194 um2
 were delay cells, so hold into the macros needs few cells in the channel.
 That is 41 % of the 15 rows between the halos of an 80 um channel, under the
 channel's density cap of 50 %. 80 um give 305 derated tracks at the mouth
-for at most 223 nets. The passages at the stack's west end are the tightest
-cuts, and they decide the stack's drop. The cells stay at a
-placement density of 0.72, which kept the window's logic round the stack in
-the base, and the channels keep their density caps (50 % in the bank and
-window channels). Global routing must end with no overflow before detailed
-routing.
+for at most 223 nets.
+
+The cuts have room on average, and what overflowed in the runs with the stack
+against the east edge was one track at a time, where wires turn round a
+macro corner or out of the window channel's mouth. The cell density is
+therefore capped at 20 % in a box of 100 um before the mouth and 50 um beyond
+its sides, and at 50 % in 60 um squares at every macro corner that stands
+free of the core's edge. The window channel's lower edge lies on a gcell
+edge, so that no gcell there is left a few tracks. The placer makes room for
+wires from 0.85 of the capacity on, and the global routes are drawn without
+timing weights, since setup keeps 0.7 ns at that stage. Global routing must
+end with no overflow before detailed routing. The best layout (run c11a) ends
+4 tracks over on four gcell edges, each with a free track, at the window
+channel's lower corner and at the corner of bank 0's AIR macro towards the
+north opening; the router stops once every such edge has a free track.
 
 10.4 Pins and port wires
 ------------------------
@@ -776,8 +784,9 @@ routing.
 The ports keep the base's edges and order along each edge. The order is read
 from the base's floorplan, and the pins are spread evenly over the same
 regions as in the base: the counts over the band on the west edge (51 pins
-over 487.26 um), the line integrals over the band on the east edge (67 pins
-over 487.26 um),
+over 487.26 um), the line integrals over the passages on the east edge, where
+the stack takes the band's middle (67 pins over 186.62 um between the
+halos),
 and AXI4-Lite, the interrupt, the clocks, the resets and the scan ports over
 the north opening (137 pins over 558.08 um). The floorplan check compares the
 edge and order of every port with the base's placed DEF, and sign-off's
@@ -810,9 +819,9 @@ with clusters of at most eight sinks, and ``clk_axi`` is balanced to ``clk``
 at its root. The farthest sinks are again the capture registers at the ends
 of the bank channels, which pass one gate level only. The base reached
 2.014 ns at the slow corner over about 2.56 mm of wire from the clock pin.
-The derivative's farthest sink is about 2.48 mm away, round the stack and
-along a south bank channel, so its insertion delay is budgeted at 2.1 ns at
-the slow corner against the limit of 3.0 ns.
+The derivative's farthest sink is about 2.3 mm away, at the far end of a
+south bank channel, so its insertion delay is budgeted at 2.1 ns at the slow
+corner against the limit of 3.0 ns.
 
 The gates are the same, so idle power is expected near the 120 MHz
 revision's 12.3 % of full load, against the limit of 15 %. The derivative's

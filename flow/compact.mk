@@ -29,16 +29,26 @@ COMPACT_SDC_PATCH       = eco/pcp_func_120mhz.patch
 
 # 65 % starting utilization at 1.5:1 with the base's margins, the core
 # fixed as sized, since three more sites would break the die-area goal. The
-# bank channels are 80 um, and the line-buffer stack sits 30 um below the
-# band's middle with its east end 23.04 um inside the openings, so that the
-# whole overhang lies at the west end. The east end of the band holds the
-# lanes and takes no density cap (specification, section 10).
+# bank channels are 80 um. The line-buffer stack stands against the east core
+# edge, under the east banks, so that the band west of it and both openings
+# are one region for the window's logic and the lanes; it sits 30 um below
+# the band's middle and then moves to bring the window channel's lower edge
+# onto the global router's 7.2 um gcells (specification, section 10).
 FLOORPLAN_UTILIZATION = 65
 FLOORPLAN_FROZEN_CORE = 2147.04 1432.62
 export MACRO_BANK_CHANNEL     = 80
 export MACRO_STACK_DROP       = 30
-export MACRO_STACK_EAST_INSET = 23.04
+export MACRO_STACK_EAST_INSET = -784.48
+export MACRO_STACK_GRID       = 7.2
 export MACRO_EAST_END_DENSITY =
+
+# Wires turn where they leave the window channel's mouth and at the macros'
+# free corners, which global routing left a track short: the cell density is
+# capped at 20 % in 100 um before the mouth and at 50 % in 60 um squares at
+# the corners.
+export MACRO_MOUTH_DENSITY  = 20
+export MACRO_CORNER_DENSITY = 50
+export MACRO_CORNER_SIZE    = 60
 
 # The ports take the base's edges and order, read from the base's floorplan
 export POST_MACRO_PLACE_TCL = flow/pins_ordered.tcl
@@ -56,6 +66,13 @@ FLOORPLAN_CHECK_ARGS = --config flow/config.mk flow/compact.mk --limits signoff/
 # The flow times the derivative at its own period, so setup keeps only a
 # margin for the router's estimate against sign-off's extraction.
 export SETUP_SLACK_MARGIN = 0.1
+
+# The placer makes room for wires from 0.85 of the capacity on, and global
+# routes are drawn without timing weights, which left fewer tracks over where
+# the wires turn; setup keeps 0.7 ns at global route.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+export GLOBAL_ROUTE_ARGS     = -critical_nets_percentage 0 -congestion_iterations 30 \
+                               -congestion_report_iter_step 5 -verbose
 
 # Port buffers after the tree (flow/port_buffers.tcl)
 export POST_CTS_TCL     = flow/cts_post_compact.tcl

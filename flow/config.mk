@@ -67,6 +67,11 @@ export MACRO_BANK_CHANNEL   = 100
 export MACRO_WINDOW_CHANNEL = 80
 export MACRO_STACK_DROP     = 65
 export MACRO_STACK_EAST_INSET =
+export MACRO_STACK_FLIP       =
+export MACRO_STACK_GRID       =
+export MACRO_MOUTH_DENSITY    =
+export MACRO_CORNER_DENSITY   =
+export MACRO_CORNER_SIZE      =
 export MACRO_EAST_END_DENSITY = 30
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 

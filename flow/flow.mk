@@ -46,7 +46,8 @@ endef
 FLOORPLAN_SETTINGS = PLATFORM DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS DONT_USE_CELLS \
                      FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_MARGIN MIN_ROUTING_LAYER \
                      MAX_ROUTING_LAYER MACRO_PLACE_HALO MACRO_BANK_CHANNEL MACRO_WINDOW_CHANNEL MACRO_STACK_DROP \
-                     MACRO_STACK_EAST_INSET MACRO_EAST_END_DENSITY RTLMP_ARGS
+                     MACRO_STACK_EAST_INSET MACRO_STACK_FLIP MACRO_STACK_GRID MACRO_EAST_END_DENSITY \
+                     MACRO_MOUTH_DENSITY MACRO_CORNER_DENSITY MACRO_CORNER_SIZE RTLMP_ARGS
 PLACE_SETTINGS     = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GLOBAL_PLACEMENT_ARGS SCAN_CHAIN_CLOCKS
 REPAIR_SETTINGS    = SETUP_SLACK_MARGIN
 CTS_SETTINGS       = CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_SLACK_MARGIN \
@@ -205,11 +206,14 @@ route-image: $(FLOW_RESULTS)/6_final.def
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/save_image.tcl > $(WORK_HOME)/pcp_routed.log 2>&1
 
 # Picture of the global-route overflow over the placed units, with the
-# overflow by tile and the units whose nets cross the overflowing edges
+# overflow by tile and the units whose nets cross the overflowing edges.
+# CONGESTION_REPORT=congestion_post_recover_power.rpt takes the last
+# incremental route of the stage in place of the first full one.
 PYTHON_EXE ?= python3
+CONGESTION_REPORT ?= congestion.rpt
 congestion-map: $(FLOW_RESULTS)/5_1_grt.def
 	$(PYTHON_EXE) scripts/congestion_map.py --def $< --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
-		--congestion $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/congestion.rpt \
+		--congestion $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/$(CONGESTION_REPORT) \
 		--image $(WORK_HOME)/congestion.png
 
 # Worst slack at placement in functional mode at the slow corner;

@@ -113,11 +113,46 @@ if {[info exists ::env(MACRO_STACK_EAST_INSET)] && $::env(MACRO_STACK_EAST_INSET
 }
 set stack_y [expr {$core_bottom + (($band_bottom + $band_top - $stack_height) / 2 - $stack_drop - $core_bottom) / $row_height * $row_height}]
 
+# The global router's gcells are MACRO_STACK_GRID um square from the die's
+# origin. A window channel whose edges cut gcells leaves those gcells a few
+# tracks, so where the grid is given, the stack moves by up to four rows to
+# the place where the channel's lower edge comes nearest a gcell edge.
+if {[info exists ::env(MACRO_STACK_GRID)] && $::env(MACRO_STACK_GRID) ne ""} {
+    set grid [ord::microns_to_dbu $::env(MACRO_STACK_GRID)]
+    set channel_offset [expr {2 * $line_height + $line_gap}]
+    if {[info exists ::env(MACRO_STACK_FLIP)] && $::env(MACRO_STACK_FLIP) eq "1"} {
+        set channel_offset $line_height
+    }
+    set best_y $stack_y
+    set best_miss $grid
+    foreach rows {0 -1 1 -2 2 -3 3 -4 4} {
+        set y [expr {$stack_y + $rows * $row_height}]
+        set edge [expr {($y + $channel_offset) % $grid}]
+        set miss [expr {min($edge, $grid - $edge)}]
+        if {$miss < $best_miss} {
+            set best_y $y
+            set best_miss $miss
+        }
+    }
+    utl::info FLW 906 [format "Stack moved by %.2f um; the window channel's lower edge lies %.2f um from a gcell edge." \
+        [ord::dbu_to_microns [expr {$best_y - $stack_y}]] [ord::dbu_to_microns $best_miss]]
+    set stack_y $best_y
+}
+
 #           line  y                                                     orient.
 set stack [list \
               2   $stack_y                                              R0 \
               1   [expr {$stack_y + $line_height + $line_gap}]          MX \
               0   [expr {$stack_y + 2 * $line_height + $line_gap + $window_channel}] R0]
+
+# MACRO_STACK_FLIP = 1 mirrors the stack about its middle, so that line 2
+# stands on top and faces the passage above it.
+if {[info exists ::env(MACRO_STACK_FLIP)] && $::env(MACRO_STACK_FLIP) eq "1"} {
+    set stack [list \
+                  0   $stack_y                                              MX \
+                  1   [expr {$stack_y + $line_height + $window_channel}]    R0 \
+                  2   [expr {$stack_y + 2 * $line_height + $window_channel + $line_gap}] MX]
+}
 
 foreach {line y orient} $stack {
     place_macro -macro_name [[dict get $lines $line] getName] -orientation $orient -exact \
@@ -141,6 +176,10 @@ set channels [list \
     [list $east  [expr {$cal_south + $bank_height}] [expr {$east + $bank_width}] $air_south] \
     [list $stack_x [expr {$stack_y + 2 * $line_height + $line_gap}] [expr {$stack_x + $line_width}] \
                    [expr {$stack_y + 2 * $line_height + $line_gap + $window_channel}]]]
+if {[info exists ::env(MACRO_STACK_FLIP)] && $::env(MACRO_STACK_FLIP) eq "1"} {
+    lset channels 4 [list $stack_x [expr {$stack_y + $line_height}] [expr {$stack_x + $line_width}] \
+                         [expr {$stack_y + $line_height + $window_channel}]]
+}
 foreach channel $channels {
     create_blockage -region [lmap value $channel {ord::dbu_to_microns $value}] -max_density 50
 }
@@ -155,6 +194,43 @@ foreach channel $channels {
 set margin   [ord::microns_to_dbu 100]
 set east_end [list [expr {$stack_x + $line_width - $margin}] [expr {$band_bottom - $margin}] \
                    [expr {$east + $margin}]                  [expr {$band_top + $margin}]]
+# Where the stack stands against the east core edge, the window channel opens
+# to the west only, and the wires out of its mouth turn north and south at
+# once. MACRO_MOUTH_DENSITY caps the cells in a box of 100 um west of the
+# mouth and 50 um beyond its sides, so that the turning wires find tracks.
+if {[info exists ::env(MACRO_MOUTH_DENSITY)] && $::env(MACRO_MOUTH_DENSITY) ne ""} {
+    set channel [lindex $channels 4]
+    set mouth [list [expr {[lindex $channel 0] - $margin}] [expr {[lindex $channel 1] - $margin / 2}] \
+                    [lindex $channel 0]                   [expr {[lindex $channel 3] + $margin / 2}]]
+    create_blockage -region [lmap value $mouth {ord::dbu_to_microns $value}] \
+        -max_density $::env(MACRO_MOUTH_DENSITY)
+}
+
+# Wires that leave a channel's mouth or a macro's pin edge turn at the
+# macro's corners, where one gcell edge was left a track or two short. Where
+# MACRO_CORNER_DENSITY is set, a box of MACRO_CORNER_SIZE at each macro corner
+# that stands free of the core's edge takes that density cap.
+if {[info exists ::env(MACRO_CORNER_DENSITY)] && $::env(MACRO_CORNER_DENSITY) ne ""} {
+    set size [ord::microns_to_dbu $::env(MACRO_CORNER_SIZE)]
+    set corners_capped 0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        foreach x [list [$box xMin] [$box xMax]] dx [list -1 1] {
+            foreach y [list [$box yMin] [$box yMax]] dy [list -1 1] {
+                if {$x <= $core_left || $x >= $core_right || $y <= $core_bottom || $y >= $core_top} continue
+                set corner [list [expr {min($x, $x + $dx * $size)}] [expr {min($y, $y + $dy * $size)}] \
+                                 [expr {max($x, $x + $dx * $size)}] [expr {max($y, $y + $dy * $size)}]]
+                set corner [list [expr {max([lindex $corner 0], $core_left)}] [expr {max([lindex $corner 1], $core_bottom)}] \
+                                 [expr {min([lindex $corner 2], $core_right)}] [expr {min([lindex $corner 3], $core_top)}]]
+                create_blockage -region [lmap value $corner {ord::dbu_to_microns $value}] \
+                    -max_density $::env(MACRO_CORNER_DENSITY)
+                incr corners_capped
+            }
+        }
+    }
+    utl::info FLW 905 "Capped the cell density at $corners_capped macro corners."
+}
+
 if {$::env(MACRO_EAST_END_DENSITY) ne ""} {
     create_blockage -region [lmap value $east_end {ord::dbu_to_microns $value}] \
         -max_density $::env(MACRO_EAST_END_DENSITY)

@@ -66,23 +66,58 @@ foreach inst [$block getInsts] {
 set band    [list [expr {$band_bottom + $halo_y * $dbu}] [expr {$band_top - $halo_y * $dbu}]]
 set opening [list [expr {$opening_left + $halo_x * $dbu}] [expr {$opening_right - $halo_x * $dbu}]]
 
+# A macro that stands against the west or east core edge inside the band
+# takes its height and halos out of that edge's region, which is then the
+# band's intervals above and below it.
+proc edge_intervals {block core band edge halo_x halo_y dbu} {
+    set intervals [list $band]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set touches [expr {$edge eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+        if {$touches > $halo_x * $dbu} continue
+        set low  [expr {[$box yMin] - $halo_y * $dbu}]
+        set high [expr {[$box yMax] + $halo_y * $dbu}]
+        set kept {}
+        foreach interval $intervals {
+            lassign $interval from to
+            if {$high <= $from || $low >= $to} {
+                lappend kept $interval
+                continue
+            }
+            if {$low > $from} {
+                lappend kept [list $from $low]
+            }
+            if {$high < $to} {
+                lappend kept [list $high $to]
+            }
+        }
+        set intervals $kept
+    }
+    return $intervals
+}
+
 # ------------------------------------------------------------------------------
 # Pins, evenly spread in the reference order
 # ------------------------------------------------------------------------------
 
 # Horizontal pins on Metal3 (0.42 um tracks), vertical ones on Metal2 (0.48 um)
-#          edge   layer   pitch  size        region
+#          edge   layer   pitch  size        intervals
 set edges [list \
-            west  Metal3  0.42   {0.72 0.2}  $band \
-            east  Metal3  0.42   {0.72 0.2}  $band \
-            north Metal2  0.48   {0.2 0.72}  $opening]
+            west  Metal3  0.42   {0.72 0.2}  [edge_intervals $block $core $band west $halo_x $halo_y $dbu] \
+            east  Metal3  0.42   {0.72 0.2}  [edge_intervals $block $core $band east $halo_x $halo_y $dbu] \
+            north Metal2  0.48   {0.2 0.72}  [list $opening]]
 
 set placed {}
 foreach {edge layer pitch size region} $edges {
     if {![dict exists $reference $edge]} continue
     set names [lmap entry [lsort -index 1 -integer [dict get $reference $edge]] {lindex $entry 0}]
-    lassign $region low high
-    set step [expr {double($high - $low) / [llength $names]}]
+    set length 0
+    foreach interval $region {
+        lassign $interval low high
+        set length [expr {$length + $high - $low}]
+    }
+    set step [expr {double($length) / [llength $names]}]
     if {$step < 2 * $pitch * $dbu} {
         utl::error FLW 942 "[llength $names] pins do not fit the $edge region at two tracks apart."
     }
@@ -91,7 +126,14 @@ foreach {edge layer pitch size region} $edges {
         if {[$block findBTerm $name] eq "NULL"} {
             utl::error FLW 943 "Port $name of the reference is not a port of this design."
         }
-        set along [expr {round(($low + ($index + 0.5) * $step) / ($pitch * $dbu)) * $pitch}]
+        # The pin's place along the joined intervals, in order
+        set offset [expr {($index + 0.5) * $step}]
+        foreach interval [lsort -index 0 -integer $region] {
+            lassign $interval low high
+            if {$offset <= $high - $low} break
+            set offset [expr {$offset - ($high - $low)}]
+        }
+        set along [expr {round(($low + $offset) / ($pitch * $dbu)) * $pitch}]
         switch $edge {
             west  { set location [list [ord::dbu_to_microns [$die xMin]] $along] }
             east  { set location [list [ord::dbu_to_microns [$die xMax]] $along] }

@@ -237,18 +237,25 @@ def check_macros(faults, design, settings, floorplan, macros):
     # window channel, 2 back to back with 1
     band_bottom = max(banks[(bank, "air")]["box"][3] for bank in (2, 3))
     band_top = min(banks[(bank, "air")]["box"][1] for bank in (0, 1))
-    faults.check([lines[line]["orient"] for line in range(3)] == ["N", "FS", "N"],
-                 f"macro: line buffers are {[lines[line]['orient'] for line in range(3)]}, not R0, MX, R0")
+    # Line 2 stands below the others, or on top of them where the stack is
+    # mirrored (MACRO_STACK_FLIP)
+    flipped = settings.get("MACRO_STACK_FLIP", "") == "1"
+    orients = ["FS", "N", "FS"] if flipped else ["N", "FS", "N"]
+    faults.check([lines[line]["orient"] for line in range(3)] == orients,
+                 f"macro: line buffers are {[lines[line]['orient'] for line in range(3)]}, not {orients}")
+    upper, lower = (2, 1) if flipped else (1, 2)
     # Back to back, with the well spacing of the kit (NW.b1, 1.8 um) and at
     # most two rows between them
-    back_gap = lines[1]["box"][1] - lines[2]["box"][3]
+    back_gap = lines[upper]["box"][1] - lines[lower]["box"][3]
     faults.check(1.8 * dbu <= back_gap <= 7.56 * dbu,
                  f"macro: line buffers 1 and 2 are {back_gap / dbu:.2f} um apart, not 1.8 to 7.56 um back to back")
-    gap = lines[0]["box"][1] - lines[1]["box"][3]
+    upper, lower = (1, 0) if flipped else (0, 1)
+    gap = lines[upper]["box"][1] - lines[lower]["box"][3]
     faults.check(gap == window_channel,
                  f"macro: window channel is {gap / dbu:.2f} um, not {window_channel / dbu:.2f} um")
     faults.check(len({lines[line]["box"][0] for line in range(3)}) == 1, "macro: line buffers are not one stack")
-    stack = [lines[0]["box"][0], lines[2]["box"][1], lines[0]["box"][2], lines[0]["box"][3]]
+    top, bottom = (2, 0) if flipped else (0, 2)
+    stack = [lines[0]["box"][0], lines[bottom]["box"][1], lines[0]["box"][2], lines[top]["box"][3]]
     faults.check(band_bottom < stack[1] and stack[3] < band_top, "macro: the line-buffer stack leaves the band")
     site = 0.48 * dbu
     row = 3.78 * dbu
@@ -264,7 +271,10 @@ def check_macros(faults, design, settings, floorplan, macros):
                      "macro: the line-buffer stack is not centred between west and east")
     drop = round(float(settings["MACRO_STACK_DROP"]) * dbu)
     offset = (band_bottom + band_top - stack[1] - stack[3]) / 2
-    faults.check(abs(offset - drop) <= row,
+    # The stack may move by up to four rows to meet the router's gcells
+    # (MACRO_STACK_GRID)
+    tolerance = 5 * row if settings.get("MACRO_STACK_GRID", "") else row
+    faults.check(abs(offset - drop) <= tolerance + 1,
                  f"macro: the line-buffer stack is {offset / dbu:.2f} um below the band's middle, "
                  f"not {drop / dbu:.2f} um")
 
