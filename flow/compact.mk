@@ -67,9 +67,11 @@ FLOORPLAN_CHECK_ARGS = --config flow/config.mk flow/compact.mk --limits signoff/
 # margin for the router's estimate against sign-off's extraction.
 export SETUP_SLACK_MARGIN = 0.1
 
-# The placer makes room for wires from 0.85 of the capacity on, and global
-# routes are drawn without timing weights, which left fewer tracks over where
-# the wires turn; setup keeps 0.7 ns at global route.
+# The placer spreads the cells to 0.68 and makes room for wires from 0.85
+# of the capacity on, and global routes are drawn without timing weights,
+# which left fewer tracks over where the wires turn; setup keeps 0.7 ns at
+# global route.
+export PLACE_DENSITY         = 0.68
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export GLOBAL_ROUTE_ARGS     = -critical_nets_percentage 0 -congestion_iterations 30 \
                                -congestion_report_iter_step 5 -verbose

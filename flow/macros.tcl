@@ -120,9 +120,6 @@ set stack_y [expr {$core_bottom + (($band_bottom + $band_top - $stack_height) / 
 if {[info exists ::env(MACRO_STACK_GRID)] && $::env(MACRO_STACK_GRID) ne ""} {
     set grid [ord::microns_to_dbu $::env(MACRO_STACK_GRID)]
     set channel_offset [expr {2 * $line_height + $line_gap}]
-    if {[info exists ::env(MACRO_STACK_FLIP)] && $::env(MACRO_STACK_FLIP) eq "1"} {
-        set channel_offset $line_height
-    }
     set best_y $stack_y
     set best_miss $grid
     foreach rows {0 -1 1 -2 2 -3 3 -4 4} {
@@ -144,15 +141,6 @@ set stack [list \
               2   $stack_y                                              R0 \
               1   [expr {$stack_y + $line_height + $line_gap}]          MX \
               0   [expr {$stack_y + 2 * $line_height + $line_gap + $window_channel}] R0]
-
-# MACRO_STACK_FLIP = 1 mirrors the stack about its middle, so that line 2
-# stands on top and faces the passage above it.
-if {[info exists ::env(MACRO_STACK_FLIP)] && $::env(MACRO_STACK_FLIP) eq "1"} {
-    set stack [list \
-                  0   $stack_y                                              MX \
-                  1   [expr {$stack_y + $line_height + $window_channel}]    R0 \
-                  2   [expr {$stack_y + 2 * $line_height + $window_channel + $line_gap}] MX]
-}
 
 foreach {line y orient} $stack {
     place_macro -macro_name [[dict get $lines $line] getName] -orientation $orient -exact \
@@ -176,10 +164,7 @@ set channels [list \
     [list $east  [expr {$cal_south + $bank_height}] [expr {$east + $bank_width}] $air_south] \
     [list $stack_x [expr {$stack_y + 2 * $line_height + $line_gap}] [expr {$stack_x + $line_width}] \
                    [expr {$stack_y + 2 * $line_height + $line_gap + $window_channel}]]]
-if {[info exists ::env(MACRO_STACK_FLIP)] && $::env(MACRO_STACK_FLIP) eq "1"} {
-    lset channels 4 [list $stack_x [expr {$stack_y + $line_height}] [expr {$stack_x + $line_width}] \
-                         [expr {$stack_y + $line_height + $window_channel}]]
-}
+
 foreach channel $channels {
     create_blockage -region [lmap value $channel {ord::dbu_to_microns $value}] -max_density 50
 }

@@ -237,25 +237,18 @@ def check_macros(faults, design, settings, floorplan, macros):
     # window channel, 2 back to back with 1
     band_bottom = max(banks[(bank, "air")]["box"][3] for bank in (2, 3))
     band_top = min(banks[(bank, "air")]["box"][1] for bank in (0, 1))
-    # Line 2 stands below the others, or on top of them where the stack is
-    # mirrored (MACRO_STACK_FLIP)
-    flipped = settings.get("MACRO_STACK_FLIP", "") == "1"
-    orients = ["FS", "N", "FS"] if flipped else ["N", "FS", "N"]
-    faults.check([lines[line]["orient"] for line in range(3)] == orients,
-                 f"macro: line buffers are {[lines[line]['orient'] for line in range(3)]}, not {orients}")
-    upper, lower = (2, 1) if flipped else (1, 2)
+    faults.check([lines[line]["orient"] for line in range(3)] == ["N", "FS", "N"],
+                 f"macro: line buffers are {[lines[line]['orient'] for line in range(3)]}, not R0, MX, R0")
     # Back to back, with the well spacing of the kit (NW.b1, 1.8 um) and at
     # most two rows between them
-    back_gap = lines[upper]["box"][1] - lines[lower]["box"][3]
+    back_gap = lines[1]["box"][1] - lines[2]["box"][3]
     faults.check(1.8 * dbu <= back_gap <= 7.56 * dbu,
                  f"macro: line buffers 1 and 2 are {back_gap / dbu:.2f} um apart, not 1.8 to 7.56 um back to back")
-    upper, lower = (1, 0) if flipped else (0, 1)
-    gap = lines[upper]["box"][1] - lines[lower]["box"][3]
+    gap = lines[0]["box"][1] - lines[1]["box"][3]
     faults.check(gap == window_channel,
                  f"macro: window channel is {gap / dbu:.2f} um, not {window_channel / dbu:.2f} um")
     faults.check(len({lines[line]["box"][0] for line in range(3)}) == 1, "macro: line buffers are not one stack")
-    top, bottom = (2, 0) if flipped else (0, 2)
-    stack = [lines[0]["box"][0], lines[bottom]["box"][1], lines[0]["box"][2], lines[top]["box"][3]]
+    stack = [lines[0]["box"][0], lines[2]["box"][1], lines[0]["box"][2], lines[0]["box"][3]]
     faults.check(band_bottom < stack[1] and stack[3] < band_top, "macro: the line-buffer stack leaves the band")
     site = 0.48 * dbu
     row = 3.78 * dbu

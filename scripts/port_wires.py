@@ -45,8 +45,11 @@ def read_wires(path):
     for row in rows[1:]:
         if len(row) != 5:
             fail(f"{path}: cannot read the line {row}")
-        wires[row[0]] = {"direction": row[1], "wire_um": float(row[2]), "cells": row[3],
-                         "buffered_um": None if row[4] == "-" else float(row[4])}
+        try:
+            wires[row[0]] = {"direction": row[1], "wire_um": float(row[2]), "cells": row[3],
+                             "buffered_um": None if row[4] == "-" else float(row[4])}
+        except ValueError:
+            fail(f"{path}: cannot read the line {row}")
     if not wires:
         fail(f"{path} lists no port")
     return wires
