@@ -284,6 +284,78 @@ covers each.
      - Sections 10.4 and 10.8 state both.
      - ``make handoff`` with the derivative's views
 
+After runs c1 to c3 the stack moved against the east core edge, which
+changes the floorplan's architecture, so the revised plan (specification,
+section 10, as it then stood) was reviewed again in the same way by a
+reviewer who had no part in it. Cases D16 to D22 came from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D16
+     - The cut table lumped the window channel's mouth (80 um, 305 derated
+       tracks) into the stack's west face. With the channel open to the west
+       only and the whole 3 x 3 window in it (section 7.2), the mouth carries
+       about 306 nets (100 %), and the window's 504 flip-flops alone fill the
+       channel's rows at the placement density.
+     - Moderate
+     - The mouth is stated on its own in section 10.3, and the channel's cap
+       of 50 % keeps most window registers west of the mouth, behind the 20 %
+       box. The remaining overflow of the layout sits at the mouth's lower
+       corner.
+     - Global-route overflow at the mouth (runs c11a and c14)
+   * - D17
+     - 18 of the 67 line-integral pins stand over the lower passage, while the
+       output unit sits in the upper one, so their wires go round the stack's
+       west face (1.16 to 1.93 mm, 0.42 to 1.35 ns), in the worst case all
+       of the port's budget.
+     - Moderate
+     - Tried in run c15, all 67 pins over the upper passage: global routing
+       ended 287 tracks over, against 2, so the pins stay over both passages
+       and section 10.7 names the detour; sign-off times the ports.
+     - Port budgets in the derivative's sign-off; run c15
+   * - D18
+     - Section 10.3 asks for no global-route overflow, and its best run ended
+       4 tracks over.
+     - Moderate
+     - Not met: the best layout (run c14) ends 2 tracks over on two edges
+       that each have a free track; ``signoff/pending`` lists it with its
+       cause, and detailed routing closes with no violation.
+     - Global route of the derivative's flow; ``signoff/pending``
+   * - D19
+     - The output unit is mostly flip-flops (755 or more), so it fills 84 to
+       91 % of the upper pocket at the placement density, not the 0.046 mm2
+       that its cell count gives.
+     - Minor
+     - None needed: the unit fits, and a spill into the band costs only wire.
+     - Placement of the derivative (runs c4 to c14)
+   * - D20
+     - The stage budget keeps 0.1 ns for wire, about 0.2 mm, while the stack's
+       move lengthens some register paths to about 1.9 mm (0.7 to 1.4 ns).
+     - Minor
+     - Section 10.7 names these paths; the repair on the placed and routed
+       design measures them.
+     - Sign-off setup at 120 MHz
+   * - D21
+     - The port buffer's "up to 0.3 ns" holds only below about 0.12 pF; no
+       load was stated.
+     - Minor
+     - Section 10.7 gives 0.27 to 0.31 ns at 0.094 pF.
+     - Sign-off port budgets
+   * - D22
+     - The 20 % box before the mouth and the 50 % corner squares overlap, and
+       the plan did not say which holds.
+     - Minor
+     - Section 10.3 states the squares' quarters, and that where they overlap
+       both caps go to the placer; which it applies was not checked.
+     - Placement of the derivative
+
 The review also worked these cases and found them sound: the core and die
 from 65 % at 1.5:1 (2,147.04 x 1,432.62 um, 64.92 %, 3,232,874 um2), the
 vertical stack of banks, band and passages, the rows between the halos, the
@@ -294,3 +366,10 @@ periods and the port slacks, the stage arithmetic, both SRAM read paths, the
 crossings between ``clk`` and ``clk_axi``, static IR drop (at most 0.13 %),
 insertion delay with one gate level, the pile-up pass and the free area
 after the macros (1.57 mm2, 51 % filled by the base's cells).
+The second review found these sound: the passages' heights (156.32 and
+70.30 um) and rows, the gcell alignment of the window channel's lower edge,
+line 2's registers in the lower pocket (35 to 39 %), the area west of the
+stack and in the openings (76 % at the placement density), the outline, the
+pin pitches, the port shares, the cut table's arithmetic, both SRAM read
+paths, the passages' mouths, insertion delay at 2.27 to 2.54 mm, the power
+grid over the moved stack (1.36 mV, 0.11 %) and the macros' blockages.

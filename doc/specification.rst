@@ -743,17 +743,25 @@ counts held for no arrangement with the stack in the middle of the band
 region round the stack and their own nets made most of the overflow.
 
 With the stack against the east edge, the derivative's own placement (run
-c11a) gives the cuts listed below, counting each net whose cells lie on both
+c14) gives the cuts listed below, counting each net whose cells lie on both
 sides of a cut.
 
 ================================================  =========  =======  =====  =====
 Cut                                               Length     Derated  Nets   Share
                                                   (um)       tracks
 ================================================  =========  =======  =====  =====
-Stack's west face and the east banks' channels    466.62     1,778    820    46 %
-North opening's lower edge                        578.08     1,624    954    59 %
-South opening's upper edge                        578.08     1,624    909    56 %
+Stack's west face and the east banks' channels    466.62     1,778    839    47 %
+North opening's lower edge                        578.08     1,624    932    57 %
+South opening's upper edge                        578.08     1,624    865    53 %
 ================================================  =========  =======  =====  =====
+
+The window channel's mouth alone (80 um, 305 derated tracks) carries all
+traffic of the window's registers now that the channel opens west only:
+about 306 nets if the channel held the whole 3 x 3 window (section 7.2), and
+about 186 with only the line buffers' launch and capture registers in it.
+The window's 504 flip-flops alone would fill the channel's rows at the
+placement density, so its cap of 50 % leaves most of the window's registers
+west of the mouth, which the placement shows.
 
 A bank channel holds each bank's address, write-data, mask and read-capture
 registers, the tie cells of the BIST inputs (142 of the 348 signal pins of
@@ -768,15 +776,22 @@ The cuts have room on average, and what overflowed in the runs with the stack
 against the east edge was one track at a time, where wires turn round a
 macro corner or out of the window channel's mouth. The cell density is
 therefore capped at 20 % in a box of 100 um before the mouth and 50 um beyond
-its sides, and at 50 % in 60 um squares at every macro corner that stands
-free of the core's edge. The window channel's lower edge lies on a gcell
-edge, so that no gcell there is left a few tracks. The placer makes room for
-wires from 0.85 of the capacity on, and the global routes are drawn without
-timing weights, since setup keeps 0.7 ns at that stage. Global routing must
-end with no overflow before detailed routing. The best layout (run c11a) ends
-4 tracks over on four gcell edges, each with a free track, at the window
-channel's lower corner and at the corner of bank 0's AIR macro towards the
-north opening; the router stops once every such edge has a free track.
+its sides, and at 50 % in 60 um squares that reach out from every macro
+corner standing free of the core's edge, into each of the four quarters
+round it. Where boxes overlap, at the mouth's corners, both caps are given
+to the placer; which of them it applies there was not checked. The window
+channel's lower edge lies on a gcell edge, so that no gcell there is left a
+few tracks. The placer spreads the cells to a density of 0.68 and makes room
+for wires from 0.85 of the capacity on, and the global routes are drawn
+without timing weights, since setup keeps 0.7 ns at that stage.
+
+Global routing must end with no overflow before detailed routing. The best
+layout (run c14) ends 2 tracks over the derated capacity on two gcell edges
+beside the stack's west face, at the lower corner of line 2 and under the
+window channel's lower edge, where the stack's edges cut the gcells; each
+edge has a free track, and the router stops once every overflowing edge has
+one. Detailed routing then closes with no violation. The target is not met,
+and ``signoff/pending`` lists it.
 
 10.4 Pins and port wires
 ------------------------
@@ -839,11 +854,21 @@ Hold is repaired with 0.1 ns, as in the base. The stage budget of section
 8.1 holds at this period for registers on one gated branch. Between units
 behind different gates the 5 % derates on up to 1.5 ns of clock path that
 the two do not share cost up to 0.15 ns, which the repair on the built tree
-sees and meets. A 512x64 read leaves 0.87 ns for the wire to its capture
-register (section 8.2), which the capture registers at the pins meet with
-the channel 80 um high. The port budgets are the 120 MHz figures (counts
-3.3 ns, line integrals 3.75 ns, AXI4-Lite 8.3 ns), and a port buffer adds
-up to 0.3 ns at the slow corner, which every port budget has in hand.
+sees and meets. The stack's place lengthens some register paths: from the
+pile-up engine at the band's west end to the line buffers' write registers
+at the east end, from line 2's registers round the stack's west face to the
+window's, and from the lanes to the output unit, each up to about 1.9 mm,
+which costs 0.7 to 1.4 ns of buffered wire at the slow corner. The 0.1 ns
+that section 8.1 keeps for wire does not cover that, so these paths rest on
+the logic they hold being shorter than a full stage, which the repair on
+the placed and routed design measures. A 512x64 read leaves 0.87 ns for the
+wire to its capture register (section 8.2), which the capture registers at
+the pins meet with the channel 80 um high. The port budgets are the 120 MHz
+figures (counts 3.3 ns, line integrals 3.75 ns, AXI4-Lite 8.3 ns), and a
+port buffer adds 0.27 to 0.31 ns at the slow corner with the 0.094 pF that
+a port net of 100 to 200 um and its loads present, which every port budget
+has in hand. The line integrals' pins stand over both passages beside the
+stack, so 18 of them reach the output unit round the stack's west face.
 Misses that remain on the routed layout are mended by the post-route stage
 (``make post-route``), whose output is then the derivative's layout.
 
