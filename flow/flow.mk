@@ -81,7 +81,7 @@ ifeq ($(LAYOUT),compact)
 # The derivative takes the base's netlist and pin order, which the base's own
 # make brings up to date without the derivative's period
 $(SYNTH_NETLIST_FILES) $(PIN_ORDER_DEF): FORCE
-	env -u PCP_CLOCK_PERIOD -u PCP_FUNC_SDC $(MAKE) --no-print-directory LAYOUT=base $@
+	env -u PCP_CLOCK_PERIOD -u PCP_FUNC_SDC $(MAKE) --no-print-directory LAYOUT=base REVISION=base $@
 
 # The 120 MHz revision's functional constraints in a copy
 $(PCP_FUNC_SDC): constraints/pcp_func.sdc $(COMPACT_SDC_PATCH)
