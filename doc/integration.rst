@@ -16,11 +16,13 @@ and the design is described in "Langeland-PCP specification".
 ===========
 
 The block is delivered in three revisions with the same RTL, pins, outline,
-macros, power grid and clock tree. The 120 MHz revision is made by timing ECO
-rounds on the base's routed database, and the 130 MHz speed grade by further
-rounds on the 120 MHz revision's layout. In each ECO revision at most 5 % of
-the base's placed standard cells are added, resized or moved, counted
-against the base. The revisions are listed below.
+macros, power grid and clock tree, and in a compact derivative with the same
+RTL, netlist and pins in a smaller outline. The 120 MHz revision is made by
+timing ECO rounds on the base's routed database, and the 130 MHz speed grade
+by further rounds on the 120 MHz revision's layout. In each ECO revision at
+most 5 % of the base's placed standard cells are added, resized or moved,
+counted against the base. The derivative is laid out afresh and signed off
+directly at 120 MHz. The revisions are listed below.
 
 ==========  ================  ================  ==========================  ===========================
 Revision    ``clk``           ``s_axi_aclk``    Database                    Sign-off configuration
@@ -34,6 +36,9 @@ eco120      8.333 ns          16.666 ns         last ECO round, round 1:    ``si
 eco130      7.692 ns          15.384 ns         last round of the grade,    ``signoff/pcp_eco130.toml``
             (130 MHz)         (65 MHz)          round 1: eco120's layout
                                                 with 98 cells sized
+compact     8.333 ns          16.667 ns         the derivative's own        ``signoff/pcp_compact.toml``
+            (120 MHz)         (60 MHz)          layout (``LAYOUT=compact``,
+                                                run c14)
 ==========  ================  ================  ==========================  ===========================
 
 The base layout is that of run r18, with the line-buffer stack 65 um below
@@ -61,6 +66,20 @@ buffers, sign-off's frozen check counts 211 changes against the base
 -0.289 ns on eco120's layout (runs eco130-1-full and eco130-0-full, SIGNOFF
 PASS and FAIL).
 
+The compact derivative's die is 2,187.36 x 1,477.98 um (3,232,874 um2, 20 %
+below the base's), with the same pins on the same edges in the same order as
+the base, spread over the derivative's regions: the counts over the band on
+the west edge, the line integrals over the two passages beside the
+line-buffer stack on the east edge, and the north ports over the north
+opening. Its sign-off configuration's frozen check holds the ports and
+their order on each edge to the base's DEF. The supply pins are on
+TopMetal2. Its whole sign-off run compact-full2 gave SIGNOFF PASS with 30
+checks passed: setup +0.336 ns at 120 MHz at the slow corner, hold +0.214,
++0.120 and +0.039 ns at the slow, typical and fast corners. Its views come
+from its own layout and parasitics, so a chip that moves from the 120 MHz
+revision to the derivative takes the derivative's views and pin positions,
+with the same constraints.
+
 3 Clocks
 ========
 
@@ -81,6 +100,8 @@ therefore rounds each setup uncertainty up to the picosecond, which gives
 0.250 ns for ``clk`` and 0.500 ns for ``clk_axi``. The crossings add the
 150 ps pin skew to these (0.400 ns into ``clk``, 0.650 ns into ``clk_axi``).
 The sdc check passes on them in the runs eco0-full and eco1-full. The
+compact derivative takes the same constraints, and its sdc check passes in
+the run compact-full2. The
 eco130 grade's constraints take ``eco/pcp_func_130mhz.patch`` instead, which
 sets each setup uncertainty to 3 % of its period but not below the
 specification's floors of 0.250 ns and 0.500 ns. At 7.692 ns both floors
@@ -102,6 +123,9 @@ eco130      2.015 ns     1.284 ns     0.880 ns     1.501 ns            ``make ec
                                                                        ECO_REVISION=eco130`` on the
                                                                        parasitics of eco130-1-timing
                                                                        (round 1)
+compact     2.008 ns     1.257 ns     0.842 ns     1.570 ns            ``make insertion-delay
+                                                                       LAYOUT=compact`` on the
+                                                                       parasitics of compact-full2
 ==========  ===========  ===========  ===========  ==================  ===================================
 
 Round 1 of eco120 adds port buffers only and touches no clock cell, and its
@@ -279,6 +303,9 @@ eco120      idle         5.41 mW    0.00 mW   5.40 mW (12.3 %)                  
 eco130      full load    50.49 mW   2.74 mW   47.75 mW          1.136 mV (0.095 %)   eco130-1-power-load,
                                                                                      eco130-1-full
 eco130      idle         5.86 mW    0.00 mW   5.85 mW (12.3 %)                       eco130-1-power-idle
+compact     full load    47.45 mW   2.53 mW   44.92 mW          1.084 mV (0.090 %)   compact-power-load,
+                                                                                     compact-full2
+compact     idle         5.19 mW    0.00 mW   5.19 mW (11.6 %)                       compact-power-idle
 ==========  ===========  =========  ========  ================  ===================  ==========================
 
 The base's power windows were measured by ``make idle-power`` on the layout
@@ -286,18 +313,25 @@ of r18, and its IR drop by the whole run full4, whose power check gives the
 same full-load total. The eco120 power windows were measured by ``make
 eco-idle-power`` on round 1, and its IR drop by the whole run eco1-full on the
 same layout, and the eco130 figures likewise on the grade's round 1. The
-drop is the worse of the two rails (VDD in each). The energy of the
-full-load window is the same in every revision (4.77 uJ), so power rises
-with the clock.
+compact derivative's were measured by ``make idle-power LAYOUT=compact`` on
+its layout of run c14, and its IR drop by the whole run compact-full2. The
+drop is the worse of the two rails (VDD in the revisions, VSS in the
+derivative). In the three revisions the energy of the full-load window is
+the same (4.77 uJ), so power rises with the clock. The derivative draws
+0.86 mW (2.0 %) more standard-cell power at full load than the 120 MHz
+revision with the same workload, and 0.21 mW less when idle.
 
 11 Hand-off views
 =================
 
 ``make handoff`` builds the views of every revision, each in
-``build/pcp/handoff/REVISION/`` (``base``, ``eco120``, ``eco130``), and
-``make handoff-views REVISION=NAME`` builds one of them. An ECO revision's
-views come from the database of its last round, with its functional
-constraints at its period (8.333 or 7.692 ns). The views are listed below.
+``build/pcp/handoff/REVISION/`` (``base``, ``eco120``, ``eco130``), and the
+compact derivative's in ``build/pcp-compact/handoff/compact/``; ``make
+handoff-views REVISION=NAME`` builds one of them (with ``LAYOUT=compact``
+for the derivative). An ECO revision's views come from the database of its
+last round, with its functional constraints at its period (8.333 or
+7.692 ns), and the derivative's from its own layout at 8.333 ns. The views
+are listed below.
 
 ===========  ===============================================================
 View         Content
@@ -382,6 +416,10 @@ and its hold time 18.7 ps low at the slow corner and 11.8 ps at the fast one
 (optimistic). A chip that times ``cnt_sof`` with the base's views should add
 19 ps to that port's hold requirement; the block itself has 0.62 ns of hold
 slack on it at the slow corner and 0.20 ns at the fast one (rel4).
+
+The compact derivative's 40 compared figures agree within 8.9 ps, the
+largest being the late clock-to-output of ``li_data`` at the slow corner
+(8.2 to 8.9 ps high), on the views built from the whole run compact-full2.
 
 12 Estimates
 ============
