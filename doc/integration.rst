@@ -37,8 +37,8 @@ eco130      7.692 ns          15.384 ns         last round of the grade,    ``si
             (130 MHz)         (65 MHz)          round 1: eco120's layout
                                                 with 98 cells sized
 compact     8.333 ns          16.667 ns         the derivative's own        ``signoff/pcp_compact.toml``
-            (120 MHz)         (60 MHz)          layout (``LAYOUT=compact``,
-                                                run c14)
+            (120 MHz)         (60 MHz)          layout, run c14
+                                                (``LAYOUT=compact``)
 ==========  ================  ================  ==========================  ===========================
 
 The base layout is that of run r18, with the line-buffer stack 65 um below

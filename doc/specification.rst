@@ -878,3 +878,27 @@ Misses that remain on the routed layout are mended by the post-route stage
 ``make handoff`` writes the derivative's views as it does the other
 revisions': GDS, LEF, Liberty at three corners, netlist, SPEF and SDC. The
 supply pins are on TopMetal2, where the grid's straps meet the ring.
+
+10.9 Figures from runs
+----------------------
+
+The derivative's figures are listed below with the runs that made them. The
+layout is that of run c14, which the whole run compact-full2 judged on the
+same DEF.
+
+=========================================  ==================================  ==============================
+Figure                                     Value                               Run
+=========================================  ==================================  ==============================
+Die, core, utilization at the floorplan    2,187.36 x 1,477.98 um, 2,147.04    c14, ``make check-floorplan``
+                                           x 1,432.62 um, 64.92 %
+Placed utilization, cells, cell area       70.10 %, 56,820, 803,863 um2        compact-full2
+Passages above and below the stack         156.32 um and 70.30 um              c14
+Global-route overflow                      2 tracks on two gcell edges         c14
+Wire length                                3,535,836 um                        compact-full2
+Setup slack at 120 MHz, slow corner        +0.336 ns                           compact-full2
+Hold slack, slow, typical and fast         +0.214, +0.120 and +0.039 ns        compact-full2
+Standard-cell power, full load and idle    44.92 mW and 5.19 mW (11.55 %)      ``make idle-power``, typical
+Largest insertion delay                    2.008 ns (slow), SRAM 1.570 ns      ``make insertion-delay``
+Static IR drop                             1.08 mV (0.090 %)                   compact-full2
+Port buffers, longest port wire            105, 96.0 um                        c14, ``make port-wires``
+=========================================  ==================================  ==============================

@@ -65,3 +65,49 @@ the whole sign-off runs full2 and full3 (full3 passed). The first whole run,
 full1, was made on the layout of r14 and is recorded in
 ``signoff_full1.rst``. Runs r0 to r14 were made with the flow's settings as
 they stood before commit 9aa5962, which holds the settings of r11 and r14.
+
+The compact derivative (``LAYOUT=compact``) has runs of its own, listed
+below. WNS and hold are at 120 MHz, the derivative's own period; area is
+the standard-cell area after the clock tree, or sign-off's for the signed
+layout; overflow is the flow's count at the end of its global-route stage.
+Runs c2a to c12b were made from the working tree of commit 8dafbd7, whose
+options they set on make's command line, and c14 and c15 from the working
+tree that became commit abef1cc, which holds c14's settings. Their record is
+``compact_floorplan.rst``.
+
+=============  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
+Run            Commit    Stage reached     WNS (ns)     TNS (ns)   Hold WNS (ns)   Overflow    DRC    Area (um2)  Record
+=============  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
+c1             28974f0   global route      not read     --         not read        12,697 (1)  --     804,316     compact_floorplan.rst
+c2a            8dafbd7   global route      not read     --         not read        11,090 (1)  --     800,388     compact_floorplan.rst
+c2b            8dafbd7   global route      not read     --         not read        9,378 (1)   --     803,730     compact_floorplan.rst
+c3a            8dafbd7   global route      not read     --         not read        8,803       --     801,983     compact_floorplan.rst
+c3b            8dafbd7   global route      not read     --         not read        8,686 (1)   --     802,997     compact_floorplan.rst
+c4             8dafbd7   global route      +0.763 (2)   0          +0.090 (2)      9           --     795,661     compact_floorplan.rst
+c5             8dafbd7   global route      not read     --         not read        12          --     798,377     compact_floorplan.rst
+c6a            8dafbd7   global route      not read     --         not read        8           --     796,131     compact_floorplan.rst
+c6b            8dafbd7   global route      not read     --         not read        17          --     799,559     compact_floorplan.rst
+c7a            8dafbd7   global route      not read     --         not read        9           --     795,012     compact_floorplan.rst
+c7c            8dafbd7   global route      not read     --         not read        2           --     794,534     compact_floorplan.rst
+c8a            8dafbd7   global route      not read     --         not read        4           --     798,074     compact_floorplan.rst
+c8b            8dafbd7   global route      not read     --         not read        27          --     796,844     compact_floorplan.rst
+c9a            8dafbd7   global route      not read     --         not read        6           --     794,957     compact_floorplan.rst
+c9b            8dafbd7   global route      not read     --         not read        6           --     793,916     compact_floorplan.rst
+c10a           8dafbd7   global route      not read     --         not read        63          --     794,901     compact_floorplan.rst
+c10b           8dafbd7   global route      not read     --         not read        5           --     794,163     compact_floorplan.rst
+c11a           8dafbd7   GDS               +0.87 (3)    0          not read        4           0      794,163     compact_floorplan.rst
+c11b           8dafbd7   global route      not read     --         not read        5           --     794,163     compact_floorplan.rst
+c12b           8dafbd7   global route      not read     --         not read        9           --     801,006     compact_floorplan.rst
+c13            8dafbd7   global route      not read     --         not read        10,663 (4)  --     798,604     compact_floorplan.rst
+c14            abef1cc   sign-off          +0.336 (5)   0          +0.039 (5)      2           0      803,863     compact_floorplan.rst
+c15            abef1cc   global route      not read     --         not read        287         --     796,343     compact_floorplan.rst
+=============  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
+
+(1) Global routing stopped with GRT-0116; its last count. (2) The flow's
+estimate on global routes (``make stage-timing STAGE=5_1_grt``), hold at the
+fast corner with the flow's 0.1 ns margin in hand. (3) The final report's
+estimate. (4) With a region for the register bank, which was not
+committed. (5) Sign-off extraction, whole run
+compact-full2 (SIGNOFF PASS, 30 passed), with c14's layout rebuilt in the
+project's ``WORK_HOME``; hold at the fast corner.
+
