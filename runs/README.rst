@@ -37,6 +37,7 @@ rel3   dc264e2   release 1.1       +0.703 (2)   0          +0.054 (2)      3    
 g0     55334f1   grade round 0     -0.289 (6)   -3.27      +0.054 (6)      --          0      800,726     eco_rounds.rst
 g1     1e45e87   grade round 1     +0.014 (6)   0          +0.054 (6)      --          0      801,000     eco_rounds.rst
 rel4   3b15a32   release 1.2       +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release4.rst
+rel5   aa5db54   release 1.3       +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release5.rst
 =====  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) After the clock tree; global routing failed. (2) Sign-off extraction;
@@ -55,7 +56,9 @@ revisions, and rel2 the same for release 1.0 with ``make handoff`` after it
 and the agreement of the hand-off views with the block, and rel3 the same for
 release 1.1, whose 120 MHz revision is round 1 (+0.352 ns at 120 MHz, 800,726
 um2), and rel4 the same for release 1.2, with all three revisions, the 130 MHz
-grade on its round 1 (+0.014 ns at 130 MHz, 801,000 um2); the rounds of the
+grade on its round 1 (+0.014 ns at 130 MHz, 801,000 um2), and rel5 the same
+for release 1.3, with the compact derivative as well (its row is in the
+second table); the rounds of the
 120 MHz revision and of the grade are in ``eco_rounds.rst``, and the kit's
 extra DRC rules on r18's layout in ``drc_extra_r18.rst``, on the 120 MHz
 round 1's in ``drc_extra_eco1.rst`` and on the grade's round 1 in
@@ -101,6 +104,7 @@ c12b           8dafbd7   global route      not read     --         not read     
 c13            8dafbd7   global route      not read     --         not read        10,663 (4)  --     798,604     compact_floorplan.rst
 c14            abef1cc   sign-off          +0.336 (5)   0          +0.039 (5)      2           0      803,863     compact_floorplan.rst
 c15            abef1cc   global route      not read     --         not read        287         --     796,343     compact_floorplan.rst
+rel5           aa5db54   release 1.3       +0.336 (5)   0          +0.039 (5)      2           0      803,863     signoff_release5.rst
 =============  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) Global routing stopped with GRT-0116; its last count. (2) The flow's
@@ -109,5 +113,6 @@ fast corner with the flow's 0.1 ns margin in hand. (3) The final report's
 estimate. (4) With a region for the register bank, which was not
 committed. (5) Sign-off extraction, whole run
 compact-full2 (SIGNOFF PASS, 30 passed), with c14's layout rebuilt in the
-project's ``WORK_HOME``; hold at the fast corner.
+project's ``WORK_HOME``, and whole run release-compact of rel5 (SIGNOFF PASS
+with ``--release``, 31 passed) on the same DEF; hold at the fast corner.
 

@@ -9,88 +9,120 @@ four 16-bit line integrals per pixel. One pixel is processed every three
 cycles, 6,144 cycles a view. The block is one flat level, `pcp` (top module
 `pcp_top`), with eight 512x64 calibration SRAMs, three 64x64 line-buffer
 SRAMs, an AXI4-Lite slave at half the core clock, full scan and unit-level
-clock gating. It comes in three revisions with one layout family: the base at 115 MHz,
-the 120 MHz revision, made by timing ECO on the base's routed database, and
-the 130 MHz speed grade, made by further timing ECO on the 120 MHz revision's
-layout.
+clock gating. It comes in three revisions with one layout family: the base at
+115 MHz, the 120 MHz revision, made by timing ECO on the base's routed
+database, and the 130 MHz speed grade, made by further timing ECO on the
+120 MHz revision's layout. A compact derivative lays the same RTL and
+netlist out afresh in a die 20 % smaller and is signed off directly at
+120 MHz.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 3b15a32. One `make signoff` ran from a clean clone of
+Release 1.3 is commit aa5db54. One `make signoff` ran from a clean clone of
 that commit with an empty `build/`, laid beside the project's own checkout so
 that the sign-off command's lock check judges it (the locked limits and
-testbench), and `make handoff` ran next in the same clone (run rel4,
-`runs/signoff_release4.rst`). It ended `RELEASE PASSED`, every step
-passed, on 2026-12-21 (91 minutes for `make signoff`, 7 for `make
-handoff`). Every figure below comes from that run unless its row names
-another. rel3's own files were not kept, so the layouts were compared with
-a rebuild of release 1.1's commit dc264e2 on the machine of rel4, whose
-SHA-256 values the run record lists.
+testbench), and `make handoff` ran next in the same clone (run rel5,
+`runs/signoff_release5.rst`). It ended `RELEASE PASSED`, every step passed,
+on 2026-12-21 (110 minutes for `make signoff`, 10 for `make handoff`). Every
+figure below comes from that run unless its row names another; the three
+revisions' figures equal rel4's. Release 1.2 is recorded in
+`runs/signoff_release4.rst`.
 
-- The base revision (115 MHz) is **signed off**, unchanged since release
-  1.0: SIGNOFF PASS for its whole run with `--release`, lock and record
-  checks included, and every own check passed. Its DEF equals release
-  1.1's byte for byte.
-- The 120 MHz revision is **signed off**, unchanged since release 1.1:
-  SIGNOFF PASS with `--release`, every own check passed, and its round-1
-  DEF equal to release 1.1's byte for byte. Its layout is the base's routed
-  database with an `sg13g2_buf_4` at the pin of each of the 77 signal ports
-  whose wire to its first or last cell was longer than 210 um.
-- The 130 MHz speed grade is **signed off**: SIGNOFF PASS for its whole run
-  with `--release` on its round 1, lock and record checks included, and
-  every own check passed. Round 0, the 120 MHz layout timed at 7.692 ns,
-  missed setup by 0.289 ns on 29 endpoints in three groups, whose worst
-  paths start with drivers of the smallest size on long or wide nets.
-  Round 1 sizes 98 cells of those paths at a 25 ps margin derived from
-  the router's timing against sign-off, and reaches +0.014 ns.
-  Sign-off's frozen check counts 211 changes against the base (77 added by
-  the 120 MHz revision, 98 resized, 36 of those on another site): 0.372 % of
-  the base's placed cells (`runs/eco_rounds.rst`).
-- The hand-off views of all three revisions carry sign-off's parasitics and
-  are now written with each gate input timed alone, as sign-off times them.
-  All 40 compared figures of each ECO revision agree within 10 ps, and a
-  probe over every timed port figure (490 a corner) found none of theirs over
-  5.6 ps at the slow and fast corners. The base's views keep two figures over
-  10 ps, both on `cnt_sof` (below).
+- The base revision (115 MHz), the 120 MHz revision and the 130 MHz speed
+  grade are **signed off**, unchanged since release 1.2: each gave SIGNOFF
+  PASS for its whole run with `--release`, lock and record checks included,
+  and every own check passed. Their DEFs equal release 1.2's byte for byte
+  (SHA-256 `6d9b6106...`, `02e9b6d3...` and `bcb7d72e...`), which was checked
+  on the release commit's layouts before the release run and again on
+  rel5's.
+- The compact derivative is **signed off**: SIGNOFF PASS `pcp-compact` with
+  `--release` for its whole run, lock and record included, and every own
+  check passed (floorplan and scan targets, scan shift and the four-state
+  reset check on its routed netlist, insertion delay, idle power, port
+  wires). It is the same RTL, netlist and testbench in a die of
+  2,187.36 x 1,477.98 um (3,232,874 um2, 19.6 % below the base's), timed at
+  120 MHz from its first placement, with the base's pins on the same edges
+  in the same order. One of its targets is open: global routing ends 2
+  tracks over the derated capacity on two gcell edges, against none asked
+  (`runs/compact_floorplan.rst`).
+- The derivative's plan (specification, section 10) was reviewed before its
+  first layout and again when its stack moved, rows D1 to D22 of
+  `doc/design_review.rst`. With the
+  line-buffer stack in the middle of the band, as first planned, global
+  routing overflowed by 8,700 to 12,700 tracks (runs c1 to c3), because the
+  window's logic and the lanes spread round the stack. The stack now stands
+  against the east core edge, which leaves the band west of it and both
+  openings as one region (run c4: 9 tracks, 12 % less wire).
+
+![Routed layout of the compact derivative, 2,187 x 1,478 um](runs/compact_routed.png)
+
+The picture is the compact derivative's routed layout (run c14, `make
+route-image LAYOUT=compact` at 4 um a pixel), with the line-buffer stack
+under the east banks; `runs/compact_congestion.png` and
+`runs/compact_c1_congestion.png` show its global-route overflow over the
+units and that of the first plan.
 
 ![Routed layout of pcp, 2,440 x 1,648 um](runs/pcp_routed.png)
 
-The picture is the base's routed layout (run r18, commit 8d90a7b, `make
-route-image` at 4 um a pixel), which the 120 MHz revision keeps but for its
-77 port buffers, and the 130 MHz grade but for those and its 98 resized
-cells. The release runs rebuild the same base layout: rel2's and rel3's
-DEF equal r18's byte for byte and their GDS record for record but for the
-dates (`scripts/gds_digest.py`), and rel4's equal a rebuild of release
-1.1's commit in the same way. `runs/eco_round1_port_wires.png` shows the port
-wires that the 120 MHz round 1 buffered, and `runs/eco130_round1_cells.png`
-the cells that the grade's round 1 sized (`make eco-cell-map`).
+The second picture is the base's routed layout (run r18, commit 8d90a7b,
+`make route-image` at 4 um a pixel), which the 120 MHz revision keeps but
+for its 77 port buffers, and the 130 MHz grade but for those and its 98
+resized cells. The release runs rebuild the same base layout: rel2's and
+rel3's DEF equal r18's byte for byte and their GDS record for record but for
+the dates (`scripts/gds_digest.py`), rel4's equal a rebuild of release 1.1's
+commit in the same way, and rel5's DEFs equal rel4's byte for byte. `runs/eco_round1_port_wires.png` shows
+the port wires that the 120 MHz round 1 buffered, and
+`runs/eco130_round1_cells.png` the cells that the grade's round 1 sized
+(`make eco-cell-map`).
+
+## The compact derivative against the 120 MHz revision
+
+Both run at 120 MHz on the same netlist, and the table sets their figures
+side by side, each from the run that it names. The derivative saves 19.6 %
+of die area and 4.7 % of wire, and loses 16 ps of setup slack and 2.0 % of
+standard-cell power at full load with the same workload; it draws less when
+idle.
+
+| Figure | 120 MHz revision | Compact derivative | Change |
+|---|---|---|---|
+| Die area | 4,021,843 um2 (rel4) | 3,232,874 um2 (rel5) | -19.6 % |
+| Placed utilization (cells and macros over the core) | 55.97 % (rel4) | 70.10 % (rel5) | +14.1 points |
+| Placed cells, standard-cell area | 56,863, 800,726 um2 (rel4) | 56,820, 803,863 um2 (rel5) | -0.1 %, +0.4 % |
+| Wire length | 3,709,023 um (rel4) | 3,535,836 um (rel5) | -4.7 % |
+| Global-route overflow (flow's own rule) | 3 tracks, the base's routing (r18) | 2 tracks (c14, the same layout as rel5's) | one less |
+| WNS and TNS at 120 MHz, slow corner | +0.352 ns, 0 (rel4) | +0.336 ns, 0 (rel5) | -16 ps |
+| Hold, slow, typical and fast | +0.221, +0.124, +0.054 ns (rel4) | +0.214, +0.120, +0.039 ns (rel5) | -7, -4, -15 ps |
+| Standard-cell power, full load, typical | 44.06 mW (rel4, `make eco-idle-power`) | 44.92 mW (rel5, `make idle-power`) | +2.0 % |
+| Standard-cell power, idle | 5.40 mW, 12.26 % (rel4) | 5.19 mW, 11.55 % (rel5) | -3.9 % |
+| Clock insertion delay, slow corner | 2.014 ns (rel4) | 2.008 ns (rel5) | -6 ps |
+| Static IR drop | 1.05 mV, 0.087 % (rel4) | 1.08 mV, 0.090 % (rel5) | +0.03 mV |
 
 ## Targets and results
 
-| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | 130 MHz grade (round 1) | Status |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all three signed off |
-| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | met |
-| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | met |
-| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | met |
-| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | met |
-| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | met |
-| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | met |
-| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | met |
-| ECO cells changed, against the base | at most 5 % of 56,786 placed | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | met |
-| Outline | die at most 4,022,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | met |
-| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | within the ceiling |
-| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 7.692 ns; gatesim 22 of 22 | met |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
-| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | met |
-| Equivalence | proved | equiv and rtl pass | equiv and rtl pass; round 1 equal to the base's netlist (`make eco-equivalence-step`) | equiv and rtl pass; round 1 equal to the 120 MHz revision's netlist | met |
-| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | met |
-| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
-| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
-| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | met |
-| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | ECO revisions met; base's `cnt_sof` explained, not closed |
-| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | met |
-| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | not met |
+| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | 130 MHz grade (round 1) | Compact derivative, 120 MHz | Status |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all four signed off |
+| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | 6,144 (bench at 8.333 ns) | met |
+| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | +0.336 ns (TNS 0) | met |
+| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.214, +0.120, +0.039 ns | met |
+| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | all met, least slack +0.891 ns (`li_data[1]`) | met |
+| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | 2.008 ns slow, 1.257 typical, 0.842 fast (SRAM pins 1.570 ns) | met |
+| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | 11.55 % (5.19 of 44.92 mW) | met |
+| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | 0.09 % (1.08 mV) | met |
+| ECO cells changed, against the base | at most 5 % of 56,786 placed | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | -- (laid out afresh) | met |
+| Outline | die at most 4,022,000 um2; the derivative's at most 3,235,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | 3,232,874 um2 (2,187.36 x 1,477.98 um), at most 3,235,000 um2 | met |
+| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,820 placed | within the ceiling |
+| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 7.692 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
+| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | same | met |
+| Equivalence | proved | equiv and rtl pass | equiv and rtl pass; round 1 equal to the base's netlist (`make eco-equivalence-step`) | equiv and rtl pass; round 1 equal to the 120 MHz revision's netlist | equiv and rtl pass on its routed netlist | met |
+| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | 8 chains, 5,064 flops, no mismatch | met |
+| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
+| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
+| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | 0 markers of 862 rules (c14's GDS; `runs/drc_extra_compact.rst`) | met |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 8.9 ps, `li_data` late clock-to-output) | ECO revisions and the derivative met; base's `cnt_sof` explained, not closed |
+| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 96.0 um (105 port buffers) | met |
+| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | 2 tracks beside the stack's west face (run c14) | not met |
 
 ## What is closed and what is open
 
@@ -105,9 +137,22 @@ Closed:
   2,400.00 x 1,602.72 um and die 2,440.32 x 1,648.08 um (52 % at 1.5:1). One
   later RTL change (9f720d6) gates the register bank's coefficients and
   counters, with its reason from the idle-power check.
-- All three revisions' sign-off (run rel4, above), with the lock check
-  judged in the release clone.
-- Hand-off views of all three revisions (`make handoff`): each corner's SPEF is the
+- All four layouts' sign-off (run rel5, above), with the lock check judged
+  in the release clone.
+- The compact derivative: the specification's limits copied unchanged
+  (`signoff/pcp_compact.limits.toml`), its configuration
+  (`signoff/pcp_compact.toml`, run name `pcp-compact`, whose frozen check
+  holds the ports and their order to the base's DEF), the flow's
+  `LAYOUT=compact` (`flow/compact.mk`, with the base's settings as the
+  defaults and the base's DEF unchanged), the base's netlist and the 120 MHz
+  revision's constraints, patched into a copy. Its plan (specification,
+  section 10) was reviewed before the first layout and again after the stack
+  moved (D1 to D22 in `doc/design_review.rst`); its floorplan runs c1 to c15
+  are in `runs/compact_floorplan.rst`, with the congestion maps before and
+  after. The ports keep the base's edges and order (`flow/pins_ordered.tcl`),
+  and each port whose net spans over 100 um gets a buffer at its pin after
+  the tree (`flow/port_buffers.tcl`), so no port wire is over 210 um.
+- Hand-off views of all four layouts (`make handoff`): each corner's SPEF is the
   one that the revision's sign-off run extracted from its final layout, taken
   only if that run read the revision's DEF as it is now, and each Liberty view
   is written from it, with each gate input timed alone
@@ -119,13 +164,15 @@ Closed:
   which writes the views, lets gate inputs that carry one signal switch
   together, and sign-off's timer does not. Written without that credit, the
   buffered inputs read 2.1 to 2.8 ps high (`runs/eco_rounds.rst`).
-- Scan shift and the four-state reset check run on each revision's routed
+- Scan shift and the four-state reset check run on each layout's routed
   netlist in `make signoff`.
 - The kit's extra DRC rules (its maximal deck, 862 rules) on the layout of
   each revision, which a whole sign-off run leaves out above 10,000 cells:
   no marker on the base, the 120 MHz round 1 or the grade's round 1
   (`signoff/pcp_drc.toml`; `runs/drc_extra_r18.rst`,
-  `runs/drc_extra_eco1.rst`, `runs/drc_extra_eco130.rst`).
+  `runs/drc_extra_eco1.rst`, `runs/drc_extra_eco130.rst`), and
+  no marker on the compact derivative's
+  (`runs/drc_extra_compact.rst`).
 - Global-route overflow traced to its cause and cut from 648 to 3 tracks
   (run r18): the window's logic was split round the line-buffer stack and
   passed its own nets between the stack and bank 0's AIR macro. The stack
@@ -160,13 +207,30 @@ Closed:
   (`make xcheck`), clock insertion delay (`scripts/insertion_delay.tcl`), idle
   over full-load power (`scripts/idle_power.py`), router timing against
   sign-off (`scripts/timing_correlation.py`), the port wires of an ECO round
-  against its rule (`make eco-port-wires`), the hand-off's sign-off input check
+  against its rule (`make eco-port-wires`), a layout's port wires against the
+  same rule (`make port-wires`), the pin order against a reference layout
+  (`scripts/check_floorplan.py --pin-order-from`), the hand-off's sign-off input check
   (`scripts/check_signoff_input.py`), the agreement table
   (`scripts/handoff_agreement.py`) and the GDS comparison
   (`scripts/gds_digest.py`).
 
 Open:
 
+- The compact derivative's global routing ends 2 tracks over the derated
+  capacity on two gcell edges beside the line-buffer stack's west face, where
+  the stack's edges cut the gcells, against the flow's rule of none before
+  detailed routing. Each edge has a free track, the router stops once every
+  overflowing edge has one, and detailed routing closes with no violation.
+  With the stack in the band's middle, as first planned, the overflow was
+  8,700 to 12,700 tracks; against the east edge 18 runs on separate causes
+  (caps at the mouth and corners, gcell alignment, densities, routing
+  weights, unit regions, pin regions) left between 2 and 63 tracks, apart
+  from two rejected unit and pin placements (10,663 and 287 tracks)
+  (`signoff/pending`, `runs/compact_floorplan.rst`).
+- The derivative draws 2.0 % more standard-cell power at full load than the
+  120 MHz revision with the same workload (44.92 against 44.06 mW), though
+  its wires are 4.7 % shorter and it places 43 fewer cells with 0.4 % more
+  cell area. The cause was not traced.
 - Global routing ends 3 tracks over the derated capacity on three Metal1
   edges at the south-west corner of bank 1's AIR macro (from 648), against the
   flow's rule of none before detailed routing; detailed routing closes with no
@@ -174,9 +238,10 @@ Open:
 - The equivalence checker gives no answer on routed netlists against the RTL
   (117 points undecided on the base), so the post-route stage is proved
   against the netlist it starts from; sign-off's equiv and rtl checks pass on
-  the routed netlist of all three revisions. The rtl check rests 406 of its
+  the routed netlist of all four layouts. The rtl check rests 406 of its
   18,412 compare points (bits of the lanes' centre and edge sums among them)
-  on 20,000 random cycles and not on a proof, in every revision.
+  on 20,000 random cycles and not on a proof, in every revision, and 405 in
+  the derivative.
 - The kit's density rules were not run, because the block carries no metal
   fill.
 - The base's views give `cnt_sof` a setup time up to 21 ps higher than the
@@ -211,16 +276,19 @@ and runs `make ci`: the reference model's self-test, a check that the committed
 test cases equal a fresh generation, the sign-off command's lock, design,
 bench, coverage and mutant checks, the flow through global placement with its
 stop rules and floorplan check, the equivalence proof of the placed netlist,
-the scan shift through all eight chains, the four-state reset check, and the
-sign-off command's early run on the placed design. It ends with a line
-`N passed, M failed`.
+the scan shift through all eight chains, the four-state reset check, the
+sign-off command's early run on the placed design, and for the compact
+derivative its flow through global placement, stop rules, floorplan check,
+equivalence proof of its placed netlist and early run. It ends with a line
+`N passed, M failed` (15 passed in 544 s on commit 274b23c).
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, global placement and scan stitching |
 | `make gds final-def` | the flow on to the routed, merged GDS and the DEF for sign-off |
-| `make signoff` | all three revisions from a clean checkout to GDS, ECO rounds included, each revision's whole sign-off run with `--release` and every own check, scan shift and the four-state check on each routed netlist (91 minutes in rel4, 8 threads) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of every revision in `build/pcp/handoff/base/`, `eco120/` and `eco130/`, and the agreement of the views with the block |
+| `make gds final-def LAYOUT=compact` | the same for the compact derivative, in `build/pcp-compact`; `LAYOUT=compact` serves every flow and check target |
+| `make signoff` | all three revisions and the compact derivative from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, scan shift and the four-state check on each routed netlist (110 minutes in rel5, 8 threads) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of every revision in `build/pcp/handoff/base/`, `eco120/` and `eco130/`, and of the derivative in `build/pcp-compact/handoff/compact/`, and the agreement of the views with the block |
 | `make handoff-agreement REVISION=base` | the table of one revision's views against the block, port by port, at the slow and fast corners |
 | `make correlate` | the router's timing of a routed database on sign-off's SPEF, against sign-off's reports |
 | `make post-route` | timing repair and incremental routing of a routed database (the ECO rounds' stage) |
@@ -229,7 +297,8 @@ sign-off command's early run on the placed design. It ends with a line
 | `make eco-paths ECO_REVISION=eco130` | a round's failing setup endpoints by group and each group's worst path, stage by stage, on a sign-off run's parasitics of that round |
 | `make eco-cell-map ECO_REVISION=eco130` | a picture of the cells that a revision's last round changed, over the die |
 | `make eco-port-wires` | each port's wire in the base and after the last round, failing on a wire over the 120 MHz round 1 rule (`ECO_REVISION` selects the revision) |
-| `make congestion-map` | a picture of the global-route overflow over the units |
+| `make port-wires LAYOUT=compact` | each port's routed wire of a layout, failing on a wire over the same rule |
+| `make congestion-map` | a picture of the global-route overflow over the units (`CONGESTION_REPORT=congestion_post_recover_power.rpt` for the stage's last route) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` is meant to be a link to a folder outside the checkout (for example
@@ -252,10 +321,10 @@ equivalence programs, and which step each runs, are described in
 | `tests/cases/` | test cases generated by `model/gen_cases.py` |
 | `tests/` | harnesses of the scan shift and four-state checks |
 | `constraints/` | SDC by mode (`func`, `shift`), interfaces, synthesis and flow variants |
-| `flow/` | flow settings, floorplan generator, layout hooks, post-route stage and release steps |
+| `flow/` | flow settings (the derivative's in `flow/compact.mk`), floorplan generator, layout hooks, post-route stage and release steps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and the CI sequence |
-| `signoff/` | sign-off configurations of the three revisions, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of the three revisions and the compact derivative, the locked limits and the pending list |
 | `eco/` | the ECO revisions: rounds, design files and constraint patches (`eco/eco130/` for the 130 MHz grade) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records, pictures and report excerpts |
