@@ -20,7 +20,9 @@ takes 6,144 cycles. The 18,000 views/s protocol therefore needs
 corner (1.08 V, 125 C), a margin of 4.0 %. The second revision reaches
 120 MHz by timing ECO for the 4,800-view protocol, whose 19,200 views/s need
 118.0 MHz (1.7 % margin). A third revision, a 130 MHz speed grade, is made by
-further timing ECO from the second's layout, for 21,160 views/s.
+further timing ECO from the second's layout, for 21,160 views/s. A compact
+derivative lays the same design out afresh in a die 20 % smaller and is
+signed off directly at 120 MHz (section 10).
 
 The block is one level, ``pcp``, with top module ``pcp_top``. It is
 implemented flat, because 48,222 synthesized cells (``LANES`` = 2, the
