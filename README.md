@@ -280,7 +280,7 @@ the scan shift through all eight chains, the four-state reset check, the
 sign-off command's early run on the placed design, and for the compact
 derivative its flow through global placement, stop rules, floorplan check,
 equivalence proof of its placed netlist and early run. It ends with a line
-`N passed, M failed` (15 passed in 544 s on commit 274b23c).
+`N passed, M failed` (15 passed in 494 s on a clean clone of commit 7370efc).
 
 | Command | What it does |
 |---|---|
