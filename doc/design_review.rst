@@ -286,8 +286,8 @@ covers each.
 
 After runs c1 to c3 the stack moved against the east core edge, which
 changes the floorplan's architecture, so the revised plan (specification,
-section 10, as it then stood) was reviewed again in the same way by a
-reviewer who had no part in it. Cases D16 to D22 came from that review.
+section 10, as it then stood) was reviewed again in the same way, apart
+from its writing. Cases D16 to D22 came from that review.
 
 .. list-table::
    :header-rows: 1
