@@ -1,5 +1,5 @@
 # ==============================================================================
-# equivalence.mk: eqcheck proof of the placed netlist
+# equivalence.mk: eqcheck proofs of the placed and routed netlists
 # ==============================================================================
 
 # Follows flow/flow.mk, whose paths it takes.
@@ -90,37 +90,91 @@ equivalence: $(EQUIVALENCE_HOME)/job.yaml $(EQUIVALENCE_INPUTS)/reference.v $(EQ
 	echo "EQUIVALENCE PASSED: netlist of $(EQUIVALENCE_DATABASE) against the RTL of $(DESIGN_NAME)"
 
 # ------------------------------------------------------------------------------
-# Repaired netlist against the one it was repaired from
+# Netlist against the one it was made from
 # ------------------------------------------------------------------------------
 
-# A post-route round adds and resizes cells, and its netlist is proved against
-# the netlist of the database that it read, register by register and with the
-# scan inputs free. The routed netlists hold the restructuring of the layout's
-# timing repair, on which the proof against the RTL runs out of its budget.
+# A later database adds, resizes and restructures cells, and its netlist is
+# proved against the netlist of the database that it was made from, register
+# by register and with the scan inputs free. The routed netlists hold the
+# restructuring of the layout's timing repair, on which the proof against the
+# RTL runs out of its budget.
+#
+# Arguments: database before, database after, folder of the proof. Both
+# netlists are written afresh, so that no earlier one is compared. Only exit 0
+# passes: a difference ends as 1, and a proof that the budget cut short as 2.
+EQUIVALENCE_WALL = 600
+
+define step_proof
+	mkdir -p $(3)/inputs && rm -f $(3)/inputs/before.v $(3)/inputs/after.v || exit 1; \
+	ODB_FILE=$(1) NETLIST_FILE=$(3)/inputs/before.v $(RUN_LAYOUT) flow/write_netlist.tcl > $(3)/before.log 2>&1 \
+		|| { tail -n 20 $(3)/before.log; exit 1; }; \
+	ODB_FILE=$(2) NETLIST_FILE=$(3)/inputs/after.v $(RUN_LAYOUT) flow/write_netlist.tcl > $(3)/after.log 2>&1 \
+		|| { tail -n 20 $(3)/after.log; exit 1; }; \
+	libraries=$$(realpath $(SLOW_LIB_FILES) | sed 's/^/--lib /'); \
+	cd "$$(realpath $(3))" || exit 1; \
+	rm -f eqcheck.out eqcheck.log report.json; \
+	status=0; \
+	$(EQCHECK_EXE) inputs/before.v inputs/after.v --top $(DESIGN_NAME) $$libraries --paired \
+		--clock clk --clock s_axi_aclk --threads $(NUM_CORES) --wall $(EQUIVALENCE_WALL) \
+		--report report.json --log eqcheck.log > eqcheck.out 2>&1 || status=$$?; \
+	sed -n 's/.*\[eqcheck\] Verdict: //p' eqcheck.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.log; then \
+		echo "EQUIVALENCE FAILED: eqcheck exit $$status on $(2); last lines of $$PWD/eqcheck.out:"; \
+		tail -n 25 eqcheck.out | sed 's/^/    /'; \
+		exit 1; \
+	fi; \
+	echo "EQUIVALENCE PASSED: netlist of $(2) against that of $(1)"
+endef
+
+# A post-route round against the database that it read
 EQUIVALENCE_BEFORE ?= $(FLOW_RESULTS)/6_final.odb
 EQUIVALENCE_AFTER  ?= $(WORK_HOME)/post_route/6_final.odb
 EQUIVALENCE_STEP    = $(dir $(EQUIVALENCE_AFTER))equivalence_step
 
-.PHONY: equivalence-step
+# A layout's routed netlist against its placed netlist, which the proof above
+# links to the RTL. Between the two lie the clock tree, hold and port buffers,
+# antenna diodes, fill and the timing repair of every stage. Each layout
+# proves in a folder of its own.
+EQUIVALENCE_ROUTED = $(WORK_HOME)/equivalence_routed
+
+.PHONY: equivalence-step equivalence-routed
 
 equivalence-step: $(EQUIVALENCE_BEFORE) $(EQUIVALENCE_AFTER) flow/write_netlist.tcl
-	@mkdir -p $(EQUIVALENCE_STEP)/inputs
-	ODB_FILE=$(EQUIVALENCE_BEFORE) NETLIST_FILE=$(EQUIVALENCE_STEP)/inputs/before.v \
-		$(RUN_LAYOUT) flow/write_netlist.tcl > $(EQUIVALENCE_STEP)/before.log 2>&1 \
-		|| { tail -n 20 $(EQUIVALENCE_STEP)/before.log; exit 1; }
-	ODB_FILE=$(EQUIVALENCE_AFTER) NETLIST_FILE=$(EQUIVALENCE_STEP)/inputs/after.v \
-		$(RUN_LAYOUT) flow/write_netlist.tcl > $(EQUIVALENCE_STEP)/after.log 2>&1 \
-		|| { tail -n 20 $(EQUIVALENCE_STEP)/after.log; exit 1; }
-	@libraries=$$(realpath $(SLOW_LIB_FILES) | sed 's/^/--lib /'); \
-	cd "$$(realpath $(EQUIVALENCE_STEP))" || exit 1; \
-	rm -f eqcheck.out eqcheck.log report.json; \
-	status=0; \
-	$(EQCHECK_EXE) inputs/before.v inputs/after.v --top $(DESIGN_NAME) $$libraries --paired \
-		--clock clk --clock s_axi_aclk --threads $(NUM_CORES) --wall 600 \
-		--report report.json --log eqcheck.log > eqcheck.out 2>&1 || status=$$?; \
-	if [ $$status -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.log; then \
-		echo "EQUIVALENCE FAILED: eqcheck exit $$status on $(EQUIVALENCE_AFTER); last lines of $$PWD/eqcheck.out:"; \
-		tail -n 25 eqcheck.out | sed 's/^/    /'; \
+	@$(call step_proof,$(EQUIVALENCE_BEFORE),$(EQUIVALENCE_AFTER),$(EQUIVALENCE_STEP))
+
+equivalence-routed: $(PLACED_DATABASE) $(FLOW_RESULTS)/6_final.odb flow/write_netlist.tcl
+	@$(call step_proof,$(PLACED_DATABASE),$(FLOW_RESULTS)/6_final.odb,$(EQUIVALENCE_ROUTED))
+
+# ------------------------------------------------------------------------------
+# Routed proof on a faulty copy
+# ------------------------------------------------------------------------------
+
+# The routed proof must fail on a copy of the routed database in which one
+# cell has another function, and fail with a difference rather than a missing
+# file or a time-out. This target passes only then. The cell is the first
+# FAULT_FROM by name among those that match FAULT_NAMES (FAULT_NAMES='remap*'
+# takes one that the timing repair made).
+EQUIVALENCE_FAULT = $(WORK_HOME)/equivalence_fault
+FAULT_FROM       ?= sg13g2_nand2_1
+FAULT_TO         ?= sg13g2_nor2_1
+FAULT_NAMES      ?= *
+
+.PHONY: equivalence-routed-fault
+
+equivalence-routed-fault: $(PLACED_DATABASE) $(FLOW_RESULTS)/6_final.odb flow/write_netlist.tcl flow/change_cell.tcl
+	@mkdir -p $(EQUIVALENCE_FAULT)
+	@rm -f $(EQUIVALENCE_FAULT)/6_final.odb
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb CHANGED_ODB_FILE=$(EQUIVALENCE_FAULT)/6_final.odb \
+		FROM_MASTER=$(FAULT_FROM) TO_MASTER=$(FAULT_TO) INSTANCE_PATTERN='$(FAULT_NAMES)' \
+		$(RUN_LAYOUT) flow/change_cell.tcl > $(EQUIVALENCE_FAULT)/change_cell.log 2>&1 \
+		|| { tail -n 20 $(EQUIVALENCE_FAULT)/change_cell.log; exit 1; }
+	@grep -h "Changed " $(EQUIVALENCE_FAULT)/change_cell.log
+	@status=0; \
+	( $(call step_proof,$(PLACED_DATABASE),$(EQUIVALENCE_FAULT)/6_final.odb,$(EQUIVALENCE_FAULT)/proof) ) \
+		|| status=$$?; \
+	log=$(EQUIVALENCE_FAULT)/proof/eqcheck.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $$log; then \
+		echo "FAULT NOT FOUND: the routed proof of the faulty copy ended with exit $$status"; \
 		exit 1; \
 	fi; \
-	echo "EQUIVALENCE PASSED: netlist of $(EQUIVALENCE_AFTER) against that of $(EQUIVALENCE_BEFORE)"
+	echo "FAULT FOUND: the routed proof failed on the faulty copy, as it must"
