@@ -267,14 +267,18 @@ eco-xcheck: eco-final
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/6_final.v \
 		XCHECK_HOME=$(ECO_CHECKS)/xcheck
 
-# The last round's netlist against that of the round before it, register by
-# register (make equivalence-step, tools/equivalence.mk)
+# The round before the last
 ECO_PREVIOUS = $(lastword $(filter-out $(ECO_ROUND),0 $(ECO_ROUNDS)))
 
-eco-equivalence-step: eco-final
+# Every round's netlist against that of the round before it, register by
+# register, in the round's folder (step_proof of tools/equivalence.mk). Round
+# 0 is the revision's start as it stands, which the proofs of the layout that
+# it comes from cover. Arguments: round before, round.
+eco_step_proof = ( $(call step_proof,$(call eco_layout,$(1)).odb,$(call eco_layout,$(2)).odb,$(ECO_HOME)/round$(2)/equivalence_step) ) || exit 1;
+
+eco-equivalence-step: eco-final $(foreach round,0 $(ECO_ROUNDS),$(call eco_layout,$(round)).odb) flow/write_netlist.tcl
 	@test "$(ECO_ROUND)" != 0 || { echo "EQUIVALENCE FAILED: round 0 has no round before it"; exit 1; }
-	$(MAKE) --no-print-directory equivalence-step EQUIVALENCE_BEFORE=$(call eco_layout,$(ECO_PREVIOUS)).odb \
-		EQUIVALENCE_AFTER=$(ECO_LAYOUT).odb
+	@$(foreach pair,$(ECO_PAIRS),$(call eco_step_proof,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))
 
 eco-checks: eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck eco-equivalence-step eco-port-wires
 
