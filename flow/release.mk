@@ -8,9 +8,12 @@
 RELEASE_CONFIG     = signoff/pcp.toml
 RELEASE_OUT        = build/signoff/release
 RELEASE_LOGS       = build/signoff/release-logs
-# Scan shift and the four-state reset check run on each revision's routed
-# netlist, the one that the hand-off carries
-RELEASE_CHECKS     = check-floorplan scan-shift-final xcheck-final insertion-delay idle-power
+# The placed netlist is proved against the RTL and the routed netlist against
+# the placed one, so that the hand-off's netlist is linked to the RTL by
+# proofs alone. Scan shift and the four-state reset check run on each
+# revision's routed netlist, the one that the hand-off carries.
+RELEASE_CHECKS     = check-floorplan equivalence equivalence-routed scan-shift-final xcheck-final \
+                     insertion-delay idle-power
 # Each ECO revision's own checks run on its last round; its whole run is
 # ECO_RELEASE_OUT of eco/eco.mk (build/signoff/release-REVISION)
 ECO_RELEASE_CHECKS = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
@@ -18,7 +21,8 @@ ECO_RELEASE_CHECKS = eco-idle-power eco-insertion-delay eco-scan-shift eco-xchec
 # The compact derivative's layout, whole run and own checks (LAYOUT=compact)
 COMPACT_RELEASE_CONFIG = signoff/pcp_compact.toml
 COMPACT_RELEASE_OUT    = build/signoff/release-compact
-COMPACT_RELEASE_CHECKS = check-floorplan scan-shift-final xcheck-final insertion-delay idle-power port-wires
+COMPACT_RELEASE_CHECKS = check-floorplan equivalence equivalence-routed scan-shift-final xcheck-final \
+                         insertion-delay idle-power port-wires
 
 .PHONY: signoff signoff-full signoff-eco
 
