@@ -38,6 +38,7 @@ g0     55334f1   grade round 0     -0.289 (6)   -3.27      +0.054 (6)      --   
 g1     1e45e87   grade round 1     +0.014 (6)   0          +0.054 (6)      --          0      801,000     eco_rounds.rst
 rel4   3b15a32   release 1.2       +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release4.rst
 rel5   aa5db54   release 1.3       +0.703 (2)   0          +0.054 (2)      3           0      799,608     signoff_release5.rst
+eq1    160dd71   equivalence (7)   --           --         --              --          --     --          equivalence_chain.rst
 =====  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) After the clock tree; global routing failed. (2) Sign-off extraction;
@@ -48,7 +49,9 @@ Sign-off extraction at 120 MHz, whole run eco1-full on round 1 of the 120 MHz
 revision, made by the post-route stage on rel2's base database. (6) Sign-off
 extraction at 130 MHz, whole runs eco130-0-full (the 120 MHz revision's
 round 1, unchanged) and eco130-1-full (round 1 of the 130 MHz grade, 98
-cells sized). The
+cells sized). (7) No layout was built: the routed netlists of rel5's four
+layouts were proved against their placed netlists and each ECO round against
+the layout that it was made from, on copies of rel5's databases. The
 trials r18.1 to r18.17, which reached global route only, are listed in their
 record; the whole run full4 on r18's layout is recorded in
 ``signoff_full4.rst``. rel1 is ``make signoff`` from a clean checkout, both

@@ -1,0 +1,140 @@
+==================================================================
+Equivalence proofs from the RTL to every routed netlist (eq1)
+==================================================================
+
+Run eq1 proved the routed netlist of each of the four layouts of release 1.3
+equal to the netlist that it was made from. With the proof of each placed
+netlist against the RTL, the RTL, the placed netlist, the routed netlist and
+every ECO round are now linked by proofs alone. The sign-off command's rtl
+check, which rests 406 of its 18,412 compare points (405 in the derivative)
+on 20,000 random cycles, is unchanged and stands beside these proofs.
+
+The proofs ran on 2026-12-21 in a worktree of the code of commit 160dd71, on
+copies of the placed and routed databases that the release run rel5 built
+from commit aa5db54 (``signoff_release5.rst``, whose routed DEFs came from
+the same folders). No file of the RTL, constraints or flow has changed since
+aa5db54. Each proof ran alone, on 8 threads, through its make target, with
+the copied databases given to make as up to date (``make -o``), so that no
+layout was rebuilt.
+
+Proofs
+======
+
+The table gives each link of the chain, the target that proves it, the
+equivalence checker's own time and the time of the whole target, which also
+writes both netlists from their databases. Every proof passed with exit 0.
+
+==================================  ==========================================  =============================  =======  ======
+Link                                Make target                                 Claim                          Checker  Whole
+==================================  ==========================================  =============================  =======  ======
+RTL to base, placed                 ``make equivalence``                        registers free, scan held off  15.3 s   16 s
+Base, placed to routed              ``make equivalence-routed``                 5,076 registers paired         1.6 s    2.1 s
+Base, routed to 120 MHz round 1     ``make eco-equivalence-step``               5,076 registers paired         1.4 s    2.1 s
+120 MHz round 1 to 130 MHz round 1  ``make eco-equivalence-step``               5,076 registers paired         1.6 s    2.3 s
+                                    ``ECO_REVISION=eco130``
+RTL to derivative, placed           ``make equivalence LAYOUT=compact``         registers free, scan held off  15.5 s   16 s
+Derivative, placed to routed        ``make equivalence-routed LAYOUT=compact``  5,076 registers paired         1.9 s    2.4 s
+==================================  ==========================================  =============================  =======  ======
+
+A first run of each routed proof gave the same verdict in 1.8 s (base) and
+2.0 s (derivative). Each placed-to-routed proof compared 28,579 points
+(117 outputs, 25,356 register inputs and 3,106 pins of the 11 SRAM macros)
+and paired every register by name, with no clone, rename or complement. It
+needed no setting beyond the post-route step's. The derivative's proof reads
+the derivative's own placed database, so it holds when the derivative gets a
+synthesis of its own.
+
+Between placement and routing
+=============================
+
+The table counts what the flow changed between the placed netlist and the
+routed one, from the two netlists that each proof wrote, by the names that
+the flow gives the cells it adds.
+
+==================================================  ========  ==========
+Change                                              Base      Derivative
+==================================================  ========  ==========
+Clock-tree buffers and inverters                    1,024     918
+Repair buffers (rebuffering, fanout, slew, load)    1,950     2,038
+Gates remapped by timing repair                     986       796
+Hold buffers                                        459       470
+Port buffers                                        0         87
+Delay cells on ``clk_axi``                          15        13
+Antenna diodes                                      2         2
+Fill and decap cells                                127,685   74,693
+Placed cells resized                                1,473     1,586
+Placed cells removed, not counting tie cells        2,585     2,390
+==================================================  ========  ==========
+
+The derivative's routed netlist holds 87 cells named as port buffers, while
+the port-wire row of the README's targets gives 105. The difference was not
+traced, and the count by name may miss buffers that later repair renamed or
+removed.
+
+The proofs went through all of these. They left out only the fill and decap
+cells, which have no signal pin, and the two antenna diodes, which only load
+a net (``cnt_data[23]`` and ``li_ready`` in the base), and they compare the
+SRAM macros at their pins.
+
+Seen to fail
+============
+
+``make equivalence-routed-fault`` copies the routed database with one cell
+changed (``flow/change_cell.tcl``) and passes only when the routed proof then
+fails with a difference. Each row below was run once.
+
+===================================================  ===========================================================
+Run                                                  Result
+===================================================  ===========================================================
+Base, ``_044060_`` changed from nand2 to nor2        proof failed with a difference at 145 points, first at
+                                                     ``u_regs.ack_rdata_o[11]``, and named ``_044060_`` as the cause
+Derivative, the same cell                            the same
+Base, ``FAULT_NAMES='remap*'``: ``remap16538``,      proof failed, first at ``u_window.centre_c_q[0]``, and
+a gate that timing repair made                       named ``remap16538``
+Derivative, ``FAULT_NAMES='remap*'``:                proof failed, first at ``g_lane[0].u_lane.edge_sum[1]``,
+``remap15840``                                       and named ``remap15840``
+Base, good netlist, ``EQUIVALENCE_WALL=1``           no answer within 1 s, target failed
+Placed database missing                              target failed before the proof
+120 MHz revision with a second round, a copy of      round 1 passed, round 2 failed, target failed
+round 1 with ``remap16538`` changed
+120 MHz revision with that copy as round 1 and       target failed at round 1
+again as round 2
+===================================================  ===========================================================
+
+The last row shows what the change to ``eco-equivalence-step`` in commit
+ad93ffe gained. Before it, the target proved only the last round against the
+one before it, so a faulty round followed by an equal one would have passed.
+That was read from the old recipe and not run, because its nested make would
+have rebuilt the rounds.
+
+ECO rounds
+==========
+
+Round 0 of a revision is its start as it stands: the base's routed database
+for the 120 MHz revision, and that revision's last round for the 130 MHz
+grade. Round 1 of each was proved against its round 0, so the chain runs
+RTL, base placed, base routed, 120 MHz round 1, 130 MHz round 1. The grade's
+round 0, which only re-timed the 120 MHz revision's round 1 at 130 MHz (run
+g0 of ``eco_rounds.rst``), changed no cell, and the 120 MHz revision's proof
+covers it. Each revision has one round now, and later rounds are proved in
+turn.
+
+Not run and open
+================
+
+- ``make signoff`` was not run with the new steps. The release's step lists
+  were checked with ``make -n signoff``, and the next release run is the
+  first to run the proofs as release steps.
+- The first link is weaker than the others. The proof against the RTL pairs
+  no registers, holds ``scan_en`` and ``scan_mode`` at 0, takes library clock
+  gates as enables and judges neither pulses on clocks and clears nor the
+  ``clk`` to ``clk_axi`` crossings, and it leaves the scan outputs out, which
+  the scan shift simulation covers. The
+  placed-to-routed and ECO proofs pair every register with the scan inputs
+  free and compare the scan outputs.
+- A routed netlist proved directly against the RTL still gives no answer
+  within its budget (117 points undecided on the base, as recorded in the
+  tools' notes). That proof was not run again, and the chain goes round it.
+- The insides of the SRAM macros are not proved, and that the DEF and GDS
+  hold the proved netlists is left to the sign-off command's LVS.
+- No proof of eq1 was undecided.
