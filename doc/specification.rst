@@ -904,3 +904,141 @@ Largest insertion delay                    2.008 ns (slow), SRAM 1.570 ns      `
 Static IR drop                             1.08 mV (0.090 %)                   compact-full2
 Port buffers, longest port wire            105, 96.0 um                        c14, ``make port-wires``
 =========================================  ==================================  ==============================
+
+11 Power recovery of the compact derivative
+===========================================
+
+Release 1.3's derivative draws 44.92 mW of standard-cell power at full load
+(run rel5), 2.0 % more than the 120 MHz revision's 44.06 mW with the same
+workload, corner and check. The target of release 1.4 is at most 40.4 mW at
+120 MHz, 10 % below 44.92 mW, with idle power at most 15 % of the new full
+load and not above 5.19 mW. The base, the 120 MHz revision and the 130 MHz
+grade keep their layouts. The derivative keeps its RTL, outline, macro
+arrangement, pins and their order. Every figure in this section comes from
+the power runs of rel5 (``power-load-compact``, ``power-idle-compact``,
+``eco1-power-load`` and ``eco1-power-idle``), broken down by
+``scripts/power_breakdown.py``.
+
+11.1 Where the power goes
+-------------------------
+
+The table gives each group of standard cells at full load and idle, typical
+corner, in mW. The clock network runs from the clock pins to the registers'
+clock pins, and its figure equals the sign-off report's clock power.
+
+=================================  ===============  =============  =============  ============
+Group                              Cells 120 / cmp  120 MHz load   Derivative     Derivative
+                                                                   load           idle
+=================================  ===============  =============  =============  ============
+Clock root and tree buffers        1,039 / 931      8.419          9.125          2.014
+Clock gates                        12 / 12          0.044          0.045          0.021
+Registers                          5,064 / 5,064    22.368         22.405         3.132
+Combinational logic                39,629 / 39,819  9.921          9.853          0.012
+Timing-repair cells                7,918 / 7,771    3.148          3.274          0.007
+Hold buffers                       459 / 470        0.021          0.056          0.001
+Port buffers and port cells        326 / 336        0.137          0.165          0.000
+Total                                               44.059         44.923         5.188
+=================================  ===============  =============  =============  ============
+
+Registers take half of the power, and 19.4 of their 20.8 mW of internal
+power is clock edges: the power table charges a clocked register whose
+inputs and output are still 43.0 fJ a cycle, 5.16 uW at 120 MHz. At full
+load 1,296 registers have an output that never toggles (834 of them clocked
+every cycle) and 537 more toggle in under 1 % of cycles. 3,280 registers
+load through an enable, and their clock runs in every cycle in which their
+unit's gate is open. The units' figures at full load are u_window 8.97,
+the lanes 6.20 and 5.81, u_pileup 5.06, u_output 3.95, u_input 1.47,
+u_cal 1.44 and its banks 0.41 to 0.44 each, u_regs 0.66, u_axi 0.25 and
+the clock network 9.17.
+
+Section 5 plans register-level gates from the slot-phase enables, but the
+base's synthesis inferred one gate for four bits. Its log names 1,629 bits
+whose enable is late or untimed, and synthesis runs with single units
+enabled show the cause: the reset ports' path exceptions (a bound of one
+period and no hold check, section 3.2) reach every register with a clear
+through its clear-to-output arc, and an enable that lies on a path under an
+exception keeps its multiplexer. Synthesis of the same RTL and constraints
+without these two exceptions gates 3,134 bits behind 441 gates and keeps 51
+bits with their multiplexers, with 6,240 fewer cells and 2.3 % less area.
+
+11.2 Cause of the derivative's 2.0 %
+------------------------------------
+
+The derivative's extra 0.865 mW at full load is 0.707 mW in its clock tree,
+0.126 mW in timing repair, 0.035 mW in hold buffers and 0.028 mW in port
+buffers, against 0.031 mW less in registers and logic. Its wires are 13.5 pF
+shorter, which lowers switching power by 0.45 mW.
+
+The tree builder kept the derivative's tree to buffers (931 buffers, no
+inverter), while the 120 MHz revision's tree has 540 buffers and 499
+inverters. The derivative's tree holds 225 buf_8 and 40 buf_16 against 56
+and 26, so its internal power is 1.255 mW higher and its switching power
+0.511 mW lower. A buf_16 draws about 18 uW of internal power at the clock
+rate, an inv_16 about 5.5 uW. Timing repair in the derivative sized up more
+buffers (80 at drive 8 and 19 at drive 16, against 30 and 3). Its 87 port
+buffers (sg13g2_buf_4) and 11 more hold buffers are small figures.
+
+11.3 Levers and estimates
+-------------------------
+
+Each lever is judged on its own causes, and each change's saving is measured
+with ``make idle-power LAYOUT=compact``.
+
+1. Register-level gates in the derivative's own synthesis, its first and
+   largest lever. The derivative is synthesized from the same RTL in its own
+   build folder, at 8.333 ns, with the reset ports timed as ordinary inputs
+   and the same gate settings as the base (sg13g2_slgcp_1, 4 to 8 bits
+   behind a gate, so no tree is built behind one). The base's netlist stays
+   as it is. Of the 3,134 gated bits, the output unit's result FIFO (726
+   bits) loads one entry in 33 cycles at full load, and most of the window's,
+   pile-up engine's, input unit's and calibration store's enables are open
+   one slot in three. The 3,280 registers with an enable draw 11.9 mW at
+   full load, of which about 7.5 mW is clock edges in cycles without a
+   load. The 441 gates add
+   1.0 to 1.6 mW (1.8 uW closed, 3.7 uW open), and the tree's sinks fall
+   from 14.9 pF of clock pins to 7.9 pF, which saves about 1.5 mW of tree
+   power. The estimate is 6 to 9 mW, the range for enable duties from one
+   in three to one in six.
+2. The clock tree's cells. With inverters allowed in the tree, as in the
+   120 MHz revision's, tree internal power would fall by up to 1.2 mW at the
+   release 1.3 tree's size, and by about half of that on the tree that
+   remains after lever 1. It is tried only if lever 1 leaves the target
+   short, since it changes the tree's polarity and the insertion delay.
+3. The repair margin. The derivative repairs setup to 0.1 ns over its
+   estimate and ends +0.336 ns at sign-off. A margin taken from the router's
+   correlation with sign-off (run r17, within 5 ps on a routed database)
+   lowers the up-sized repair cells; their share above drive 2 is about
+   0.3 mW, so the estimate is 0.1 to 0.3 mW.
+4. A post-route recovery stage that sizes cells down where their slack
+   stays above a margin from correlation, and routes the touched nets again.
+   Drive-2 and larger repair and logic cells draw about 1.2 mW, so about
+   0.3 mW is in reach. It runs only if levers 1 to 3 leave the target short.
+5. Port buffers (0.063 mW) and hold buffers (0.056 mW) are left as they are.
+
+11.4 Checks on each change
+--------------------------
+
+The gates move the enable logic's endpoints from register inputs to gate
+inputs, which the tree clocks earlier than the registers behind them by the
+gate's own delay, about 0.2 ns at the slow corner. Setup is repaired at the
+placement and after the tree on those endpoints too, and hold at every
+corner. The gated registers gain one cell level of clock path, which the
+tree builder balances, so the insertion delay stays near release 1.3's
+2.008 ns against 3.0 ns. Every gate's test enable is tied to ``scan_en`` by
+the flow, so the scan chains shift through gated registers. Idle power falls
+with lever 1, because the input unit's and the calibration store's enabled
+registers (2.1 mW idle) are then gated too. The floorplan's utilization
+falls with the cell area, and the floorplan check is set to the new figure,
+with the outline unchanged. The equivalence proof of the placed netlist
+reads the derivative's own synthesis hints. Global-route overflow must not
+end above 2 tracks.
+
+11.5 Later RTL work
+-------------------
+
+The lanes' pipeline registers (597 bits, 4.55 mW at full load) load in every
+cycle, also in slots without a pixel, because their RTL has no enable. An
+enable from each stage's valid bit would let synthesis gate them. With two
+of three slots busy this is estimated at 1.5 mW, and more with operand
+isolation of the multipliers in empty slots. It is listed for a later RTL
+change, not made here.
