@@ -902,7 +902,7 @@ Hold slack, slow, typical and fast         +0.214, +0.120 and +0.039 ns        c
 Standard-cell power, full load and idle    44.92 mW and 5.19 mW (11.55 %)      ``make idle-power``, typical
 Largest insertion delay                    2.008 ns (slow), SRAM 1.570 ns      ``make insertion-delay``
 Static IR drop                             1.08 mV (0.090 %)                   compact-full2
-Port buffers, longest port wire            105, 96.0 um                        c14, ``make port-wires``
+Port buffers, longest port wire            87, 96.0 um                         c14, ``make port-wires``
 =========================================  ==================================  ==============================
 
 11 Power recovery of the compact derivative

@@ -121,7 +121,7 @@ idle.
 | Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
 | The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | 0 markers of 862 rules (c14's GDS; `runs/drc_extra_compact.rst`) | met |
 | Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 8.9 ps, `li_data` late clock-to-output) | ECO revisions and the derivative met; base's `cnt_sof` explained, not closed |
-| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 96.0 um (105 port buffers) | met |
+| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 96.0 um (87 port buffers) | met |
 | Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | 2 tracks beside the stack's west face (run c14) | not met |
 
 ## What is closed and what is open
