@@ -41,8 +41,17 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Register-level gates from the enables, at most the kit's fan-out of 8 behind
-# each gate so that no tree is needed below it
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+# each gate so that no tree is needed below it. SYNTH_GATING_EXCEPT names
+# registers that keep their multiplexers.
+set gating_except {}
+if {[info exists ::env(SYNTH_GATING_EXCEPT)]} {
+    set gating_except $::env(SYNTH_GATING_EXCEPT)
+}
+if {$gating_except eq ""} {
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+} else {
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 -except $gating_except
+}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC_FILE)
 
