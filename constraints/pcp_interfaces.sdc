@@ -89,9 +89,18 @@ foreach chain {1 2 3 4 5 6 7} {
 # mode it drives the domain's clears directly. Each is bounded to one period of
 # its clock from the pin, where the zero input delay only starts the path, and
 # its hold check is dropped.
+#
+# The compact derivative's synthesis sets resets_as_inputs and times both as
+# ordinary inputs of one period, because synthesis keeps the multiplexer of
+# every enable that a path under an exception reaches, and these two reach
+# every register with a clear through its clear-to-output arc.
 set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {![info exists resets_as_inputs]} {
+    set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}
 set_input_delay {*}$axi_edge 0.0 [get_ports s_axi_aresetn]
-set_max_delay -ignore_clock_latency $axi_period -from [get_ports s_axi_aresetn]
-set_false_path -hold -from [get_ports s_axi_aresetn]
+if {![info exists resets_as_inputs]} {
+    set_max_delay -ignore_clock_latency $axi_period -from [get_ports s_axi_aresetn]
+    set_false_path -hold -from [get_ports s_axi_aresetn]
+}

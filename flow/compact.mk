@@ -3,14 +3,27 @@
 # ==============================================================================
 
 # flow/config.mk includes this after the base's settings, which stand unless
-# they are set again here. The derivative takes the base's synthesized netlist
-# and constraints, and is timed at 120 MHz from the first placement.
+# they are set again here. The derivative takes the base's constraints, and is
+# timed at 120 MHz from the first placement.
 
 export WORK_HOME = build/pcp-compact
-
-# The base's netlist, unchanged
-export SYNTH_NETLIST_FILES = build/pcp/synth/$(DESIGN_NAME).v
 BASE_RESULTS = build/pcp/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The derivative's own synthesis of the same RTL, in its WORK_HOME, at its
+# period and with the base's gate settings. The reset ports are timed as
+# inputs there, which lets the enables get register-level clock gates
+# (specification, section 11).
+export SYNTH_SDC_FILE = constraints/pcp_synth_compact.sdc
+
+# The calibration banks' registers stay behind their bank's gate alone, so
+# that the bank channels keep one gate level (specification, section 5). The
+# coefficient and counter registers sit behind gates of their own that the
+# workload never opens, so gates behind those would save nothing.
+export SYNTH_GATING_EXCEPT = u_cal.g_bank* u_regs.coef_q* u_regs.counter_q*
 
 # ------------------------------------------------------------------------------
 # Constraints

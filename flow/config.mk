@@ -14,6 +14,7 @@ export WORK_HOME      ?= build/pcp
 export VERILOG_FILES  ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_SDC_FILE  = constraints/pcp_synth.sdc
 export SDC_FILE        = constraints/pcp_flow.sdc
+export SYNTH_GATING_EXCEPT =
 FUNC_SDC               = constraints/pcp_func.sdc
 
 # ------------------------------------------------------------------------------

@@ -49,6 +49,7 @@ FLOORPLAN_SETTINGS = PLATFORM DESIGN_NAME SLOW_LIB_FILES FAST_LIB_FILES ADDITION
                      MACRO_STACK_EAST_INSET MACRO_STACK_GRID MACRO_EAST_END_DENSITY \
                      MACRO_MOUTH_DENSITY MACRO_CORNER_DENSITY MACRO_CORNER_SIZE RTLMP_ARGS
 PLACE_SETTINGS     = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GLOBAL_PLACEMENT_ARGS SCAN_CHAIN_CLOCKS
+SYNTH_SETTINGS     = SYNTH_SDC_FILE SYNTH_GATING_EXCEPT
 REPAIR_SETTINGS    = SETUP_SLACK_MARGIN
 CTS_SETTINGS       = CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_SLACK_MARGIN \
                      HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING PORT_BUFFER_SPAN
@@ -57,7 +58,7 @@ GRT_SETTINGS       = GLOBAL_ROUTE_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MAX_
 ROUTE_SETTINGS     = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_ARGS
 FINISH_SETTINGS    = USE_FILL ADDITIONAL_GDS
 
-$(foreach stage,FLOORPLAN PLACE REPAIR CTS GRT ROUTE FINISH, \
+$(foreach stage,SYNTH FLOORPLAN PLACE REPAIR CTS GRT ROUTE FINISH, \
     $(eval $(call stage_settings,$(stage),$($(stage)_SETTINGS))))
 
 .PHONY: FORCE
@@ -78,9 +79,9 @@ FINISH_HOOKS    = $(STAMPS)/FINISH.mk
 # ------------------------------------------------------------------------------
 
 ifeq ($(LAYOUT),compact)
-# The derivative takes the base's netlist and pin order, which the base's own
-# make brings up to date without the derivative's period
-$(SYNTH_NETLIST_FILES) $(PIN_ORDER_DEF): FORCE
+# The derivative takes the base's pin order, which the base's own make brings
+# up to date without the derivative's period
+$(PIN_ORDER_DEF): FORCE
 	env -u PCP_CLOCK_PERIOD -u PCP_FUNC_SDC $(MAKE) --no-print-directory LAYOUT=base REVISION=base $@
 
 # The 120 MHz revision's functional constraints in a copy
@@ -90,10 +91,10 @@ $(PCP_FUNC_SDC): constraints/pcp_func.sdc $(COMPACT_SDC_PATCH)
 	cd $(WORK_HOME)/patched && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(COMPACT_SDC_PATCH)
 	mv $(WORK_HOME)/patched/constraints/pcp_func.sdc $@
 	@rm -rf $(WORK_HOME)/patched
-else
-$(SYNTH_NETLIST_FILES): $(SYNTH_INPUTS)
-	$(SYNTHESIZE)
 endif
+
+$(SYNTH_NETLIST_FILES): $(SYNTH_INPUTS) $(STAMPS)/SYNTH.mk
+	$(SYNTHESIZE)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST_FILES)
 	@mkdir -p $(@D)

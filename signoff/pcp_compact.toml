@@ -6,11 +6,11 @@ include = "signoff/pcp_compact.limits.toml"
 name    = "pcp-compact"
 design  = "eco/design.json"
 
-# The derivative is the base's netlist laid out afresh in LAYOUT=compact's
-# WORK_HOME, timed at 120 MHz with the 120 MHz revision's constraints, which
-# the flow patches into a copy there. The power windows are the workload's
-# full load unless the idle check names its own; the workload runs at the
-# 120 MHz period of eco/design.json.
+# The derivative is the base's RTL, synthesized and laid out afresh in
+# LAYOUT=compact's WORK_HOME, timed at 120 MHz with the 120 MHz revision's
+# constraints, which the flow patches into a copy there. The power windows
+# are the workload's full load unless the idle check names its own; the
+# workload runs at the 120 MHz period of eco/design.json.
 [vars]
 window_from  = "load_start_ns"
 window_to    = "load_end_ns"
@@ -19,7 +19,7 @@ work         = "build/pcp-compact"
 base_def     = "build/pcp/results/ihp-sg13g2/pcp/base/6_final.def"
 
 [files]
-synth = "build/pcp/synth/pcp_top.v"
+synth = "$work/synth/pcp_top.v"
 def   = "$work/results/ihp-sg13g2/pcp/base/6_final.def"
 gds   = "$work/results/ihp-sg13g2/pcp/base/6_final.gds"
 
