@@ -373,3 +373,254 @@ stack and in the openings (76 % at the placement density), the outline, the
 pin pitches, the port shares, the cut table's arithmetic, both SRAM read
 paths, the passages' mouths, insertion delay at 2.27 to 2.54 mm, the power
 grid over the moved stack (1.36 mV, 0.11 %) and the macros' blockages.
+
+5 Power recovery of the compact derivative
+==========================================
+
+The plan for the derivative's power recovery (specification, section 11) was
+reviewed before its first layout against the requirements, the
+specification, the power and timing runs of release 1.3 (rel5) and the
+synthesis without the reset exceptions that section 11.1 cites. Enable
+duties were taken from the per-pin activity of the full-load and idle power
+runs, gate and buffer delays from the kit's Liberty, and slacks from the
+derivative's sign-off timing. No layout, synthesis or sign-off run was made
+for the review. Cases P1 to P12 came from it, and the findings are listed
+below with the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The figures of section 11.1 (441 gates, 3,134 bits, 6,240 fewer
+       cells) come from a synthesis at the base's 8.70 ns, as its log
+       states, not at the 8.333 ns of section 11.3. In that synthesis the
+       path from ``u_output.read_ptr_q[3]`` to ``li_data[14]`` kept only
+       0.040 ns by the synthesis's own estimate, and at 8.333 ns the
+       internal share of an output path falls by 0.199 ns (55 % of
+       0.363 ns). A build that misses its clock while enables are late is
+       rebuilt without gates and the better netlist stands, so lever 1 can
+       shrink to a part of its estimate, and levers 2 to 4 give at most
+       1.8 mW against the 4.52 mW needed. The log also reads otherwise
+       than section 11.1. In it, 36 bits keep a multiplexer beside a gate,
+       35 bits in small sets and 51 late or untimed bits get none, and the 2.3 %
+       counts the macros, while the standard cells (buffers aside) fall by
+       6.0 %, from 644,482 to 605,998 um2.
+     - Serious
+     - The derivative is synthesized at 8.333 ns, and its log was read
+       before the first layout. The clock is met with the reset ports
+       timed as inputs and the same gate count (441 gates for 3,134 bits).
+       Section 11.1 gives the log's figures as they stand, with the
+       standard cells' 6.0 %.
+     - The derivative's synthesis log (gates, gated bits, clock met) in CI,
+       ``make idle-power LAYOUT=compact``
+   * - P2
+     - Section 11.4 takes one cell level of about 0.2 ns behind each
+       inferred gate, and section 11.3 no tree behind it. In release 1.3
+       the one inferred gate (``clockgate$_1``, four registers) got a
+       buffer from the tree builder (``clkbuf_0__000724_``,
+       ``sg13g2_buf_2``), so a gated register gains a gate and a buffer,
+       about 0.32 ns at the slow corner. Of the 441 gates, 375 are clocked
+       by a gate of the RTL (``u_output`` 106, ``u_regs`` 116,
+       ``u_window`` 87, ``u_pileup`` 38, each bank 7), so their registers
+       pass two gate levels. The farthest sinks are now bank 0's channel
+       registers at 1.912 ns, and its ``byte_en_q``, ``din_q`` and
+       ``addr_q`` (49 bits a bank) are gated, so these launch registers
+       reach about 2.2 ns, over the 2.1 ns of section 10.6 and against the
+       one gate level that sections 5 and 8.4 give the bank channel. A
+       drive-1 gate that drives eight registers itself has 0.105 to
+       0.167 ns of clock slew at the typical corner for 23 to 39 fF,
+       against sign-off's 150 ps.
+     - Moderate
+     - Section 11.4 counts a gate and a buffer (about 0.32 ns at the slow
+       corner). The banks' registers (196 bits, about 0.27 mW of the
+       saving) are left out of register-level gating, so every register
+       of a bank channel keeps one gate level and the budget of section
+       10.6 holds.
+     - ``make insertion-delay LAYOUT=compact`` at all corners, sign-off's
+       clock slew and port skew (0.105 ns of 0.5 ns today, on
+       ``u_cal.g_bank[0].din_q[28]``)
+   * - P3
+     - Placement repairs setup on ideal clocks, where a gate's lead over
+       its registers does not show, so only the repair after the tree sees
+       the enable endpoints and the later launch of gated registers. In
+       release 1.3's sign-off timing, 1,846 setup endpoints are launched
+       by registers that the new synthesis gates and captured by ungated
+       ones, the least at +0.578 ns (``u_window.centre_e_q[57]`` to
+       ``g_lane[0].u_lane.edge_sum[28]``), and they lose about 0.34 ns with
+       the late derate. At the fast corner 553 hold endpoints are captured
+       by such registers from ungated launch points, 86 of them under
+       0.15 ns (46 scan shift paths and 37 from ``s_axi_wdata`` into
+       ``u_axi.req_wdata_o``, the least +0.097 ns), which a capture about
+       0.13 ns later turns into hold repairs, at AXI4-Lite inputs too.
+     - Minor
+     - None needed beyond the repair after the tree. Section 11.4 gives
+       0.32 ns, names these paths and counts the added up-sizing and hold
+       cells against lever 3.
+     - Sign-off setup and hold at the slow, typical and fast corners, port
+       budgets, repair cell counts in the run record
+   * - P4
+     - Each synthesis with inferred gates among those that section 11.1
+       cites, the one without the reset exceptions included, warns that
+       from power-up the cells give an unknown value where the RTL has
+       one. The base's synthesis gives no such warning. The four-state
+       reset check on the routed netlist (no control output unknown in
+       400 cycles) and sign-off's netlist runs have passed only netlists
+       without it, and section 11.4 names neither.
+     - Moderate
+     - The four-state reset check ran on the derivative's synthesized
+       netlist before the first layout and found no unknown control
+       output in 400 cycles, so no register was left out for it. The
+       testbench's netlist runs are sign-off's, on the synthesized
+       netlist, and the four-state check runs again on the routed one.
+     - Four-state reset check and sign-off's netlist runs, on the
+       synthesized and the routed netlist
+   * - P5
+     - The derivative's synthesis needs the reset ports timed as plain
+       inputs. A switch for that in the shared interface constraints, or a
+       new file beside them, changes an input of the base's synthesis and
+       of the base's clock tree, which depend on every constraint file.
+       The next ``make signoff`` then synthesizes the base again and
+       rebuilds the base, the 120 MHz revision and the 130 MHz grade from
+       the tree on. Their release rests on DEFs equal byte for byte to
+       release 1.2's, and the frozen design's scripts must stay as they
+       are.
+     - Moderate
+     - Not taken as proposed, since the synthesis constraints source
+       the interface constraints by a fixed path. The exceptions stand
+       behind a variable that only the derivative's synthesis
+       constraints set, with every command in its old order. The base's
+       synthesis rebuilt with the changed file gave a netlist equal byte
+       for byte to release 1.3's (SHA-256 ``87e32c04...``), and the
+       release run compares the three revisions' DEFs with release 1.3's
+       by SHA-256.
+     - SHA-256 of the three revisions' DEFs after ``make signoff``, as in
+       release 1.3
+   * - P6
+     - With the synthesis without the reset exceptions, the cells (buffers
+       aside) take 605,998 um2 and the macros 1,352,287 um2 of the
+       3,075,882 um2 core, 63.67 % at the floorplan, so the floorplan
+       check (65 % within 0.5) fails in CI. Set to the new figure, the
+       check no longer holds the figure that the outline was sized from,
+       and sections 10 and 10.1 and the README, which give the derivative
+       the same synthesized netlist as the base, no longer hold.
+     - Moderate
+     - Section 10.1 keeps 65 % of the release 1.3 netlist (644,482 um2) as
+       the figure the outline was sized from and adds the derivative's own
+       netlist and its utilization. The check holds the frozen core and
+       the die-area goal as now, and the utilization to the figure of the
+       derivative's own netlist. Sections 10 and 10.1 and the README state
+       that the netlist is the derivative's own synthesis of the same RTL.
+     - ``make check-floorplan LAYOUT=compact`` in CI
+   * - P7
+     - The 2 tracks of run c14 were reached on release 1.3's netlist over
+       runs c1 to c15, where single changes moved the result between 2 and
+       63 tracks (c6b 17, c8b 27, c10a 63) with no seed varied. The
+       derivative's own netlist, 6,240 cells fewer and with about 441 gates
+       and buffers more beside their registers, is placed afresh, and the
+       plan has no step for a global route that ends above 2 tracks.
+     - Moderate
+     - The first layout stops at global route. Above 2 tracks, the
+       settings that c7c and c14 moved (placement density 0.66 to 0.70,
+       the routability target) are tried again before detailed routing,
+       and the cuts of section 10.3 are read from the new placement.
+     - Global route of the derivative's flow, ``signoff/pending``
+   * - P8
+     - Section 11.3's 7.5 mW and its gate and tree figures do not follow
+       release 1.3's activity. The enables are open one cycle in three in
+       ``u_window`` (``a_valid_q`` to ``d_valid_q``, probability 0.333),
+       one in nine for the pile-up engine's 159 context bits, one in six
+       for the input queue's 110 bits and one in 33 for the 726 result
+       entries, and the banks' registers are clocked in 28.5 % of cycles
+       already. By these duties the gated bits save 9.4 mW of clock edges
+       at full load (``u_output`` 3.78, ``u_window`` 2.35, ``u_pileup``
+       1.16, ``u_input`` 0.97, ``u_cal`` 0.90, ``u_regs`` 0.19, ``u_axi``
+       0.09). Of the gates, 116 (576 coefficient and 160 counter bits) sit behind
+       the gates of ``u_regs``, which are closed at full load and idle, so
+       they save and cost nothing there, and 1.59 pF of the tree's 7.0 pF
+       lies behind them. The 324 gates clocked at full load draw about
+       0.64 mW and their output nets about 0.30 mW. The data pin of a
+       gated register sees every change of its next value, at about
+       20 fJ a change in the power table.
+     - Minor
+     - Section 11.3 gives the estimate by unit from these duties. The
+       coefficient and counter registers are left out of register-level
+       gating, which saves 116 gates (3,578 um2) and their buffers.
+     - ``make idle-power LAYOUT=compact``, ``scripts/power_breakdown.py``
+       against rel5
+   * - P9
+     - A release run holds pcp-compact's figures within 2 % of
+       ``runs/signoff.csv``. Power 47.45 mW, 48,215 synthesized cells,
+       2,982 endpoints under exceptions, 25,106 timed endpoints and
+       803,863 um2 of cells are recorded there, and setup slack +0.336 ns
+       within 0.167 ns. The change moves power by about 10 % and the cells
+       by about 13 %, and the reset ports' exceptions then reach the gates'
+       enable pins, so the release run fails on the record.
+     - Minor
+     - The derivative's rows are written again from its whole sign-off
+       run, with what the exceptions now cover in the run record, and the
+       other three revisions' rows stay.
+     - Record check of the derivative's release run
+   * - P10
+     - Lever 2 takes it that inverters can be allowed in the tree. The
+       derivative's clock-tree log notes that the tree keeps to the buffer
+       family because sign-off wants the paths from a clock to its
+       registers alike, unless the cells are named, and the base's log has
+       no such note. The 1.255 mW comes mostly from the drive mix
+       (225 ``buf_8`` and 40 ``buf_16`` against 56 and 26, 4.42 mW against
+       1.72 mW in total), which polarity alone does not change.
+     - Minor
+     - Lever 2 names the cells given to the tree builder, splits its
+       estimate into drive and polarity, and is judged by sign-off's clock
+       checks and the insertion-delay script.
+     - Sign-off clock checks, ``make insertion-delay LAYOUT=compact``
+   * - P11
+     - The correlation of run r17 (within 5 ps) is that of the base's
+       routed database with sign-off, while the 0.1 ns margins act at
+       placement and after the tree, on estimates before routing. After
+       lever 1 the 1,846 endpoints of P3 lose about 0.34 ns, so the repair
+       up-sizes more cells, and the 0.1 to 0.3 mW of lever 3 may not be
+       there.
+     - Minor
+     - Lever 3 is judged only on lever 1's layout, from the derivative's
+       own correlation and its repair cells by drive.
+     - Run record of lever 1's layout, sign-off setup
+   * - P12
+     - The 43.0 fJ a cycle of a held register is the power table's figure.
+       Over release 1.3's 4,776 ``sg13g2_sdfrbpq_1`` the table charges
+       19.1 fJ a clock transition, and a register with a stopped clock
+       draws 0.09 uW, so in the check a gate saves the 38 to 43 fJ that
+       the plan takes. The kit's clock-pin energy with data equal to the
+       output is 21.8 fJ a cycle, and the clock pin carries power tables
+       without a condition beside the conditioned ones, which the table
+       adds. The physical saving, for which the idle limit stands, may be
+       about half of what the check shows.
+     - Minor
+     - Section 11 states that its figures are the power table's, as the
+       check judges them.
+     - None needed
+
+The review also worked these cases and found them sound. At idle the gated
+registers of ``u_input`` (1.21 mW), ``u_cal`` (0.84 mW), ``u_regs``
+(0.19 mW), ``u_axi`` (0.09 mW) and ``u_slot`` (0.02 mW) stop, 2.34 mW
+against 0.11 mW for the 66 closed gates on the clock roots, so idle falls to
+about 2.9 mW, under 5.19 mW and near 8 % of a full load of about 36 mW. The
+idle limit of 15 % tightens as full load falls (5.1 mW at 34 mW), and only
+lever 1 lowers idle. The size of lever 1 meets the target with the costs of
+P8 counted. The inferred gates come with their test enable tied low, and the
+swap after the floorplan ties every gate's test enable to ``scan_en``, as it
+did for release 1.3's one inferred gate. The chains follow the clock through
+gates, stay eight and do not cross domains, and the scan shift simulation
+covers shift through gated registers. The equivalence proofs take clock
+gates as enables with ``scan_en`` held at 0 and read the hints of the
+derivative's own synthesis. Timing the reset ports as inputs in synthesis
+changes no function, which the proofs cover, and the layout and sign-off
+keep the exceptions of the 120 MHz constraints, apart from P4, P5 and P9. The
+capture registers at the channel ends (``cal_data_q``, ``air_data_q``) and
+the line buffers' capture registers have no enable and keep one gate level.
+The die, pins, port wires and static IR drop are unchanged or lower.

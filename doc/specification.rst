@@ -958,8 +958,15 @@ enabled show the cause: the reset ports' path exceptions (a bound of one
 period and no hold check, section 3.2) reach every register with a clear
 through its clear-to-output arc, and an enable that lies on a path under an
 exception keeps its multiplexer. Synthesis of the same RTL and constraints
-without these two exceptions gates 3,134 bits behind 441 gates and keeps 51
-bits with their multiplexers, with 6,240 fewer cells and 2.3 % less area.
+at 8.333 ns without these two exceptions meets its clock and gates 3,134
+bits behind 441 gates, 36 of them keeping a multiplexer beside the gate. It
+leaves 35 bits in small sets and 51 late bits without a gate, and has 6,240
+fewer cells, with the standard cells' area 6.0 % lower (644,482 against
+605,998 um2, buffers aside). The figures of this section are the power
+table's, as the power check judges them. The table charges a held register
+43.0 fJ a cycle, about twice the kit's clock-pin energy with data equal to
+the output (21.8 fJ), so the physical saving of a gate may be about half of
+what the check shows.
 
 11.2 Cause of the derivative's 2.0 %
 ------------------------------------
@@ -988,27 +995,37 @@ with ``make idle-power LAYOUT=compact``.
    largest lever. The derivative is synthesized from the same RTL in its own
    build folder, at 8.333 ns, with the reset ports timed as ordinary inputs
    and the same gate settings as the base (sg13g2_slgcp_1, 4 to 8 bits
-   behind a gate, so no tree is built behind one). The base's netlist stays
-   as it is. Of the 3,134 gated bits, the output unit's result FIFO (726
-   bits) loads one entry in 33 cycles at full load, and most of the window's,
-   pile-up engine's, input unit's and calibration store's enables are open
-   one slot in three. The 3,280 registers with an enable draw 11.9 mW at
-   full load, of which about 7.5 mW is clock edges in cycles without a
-   load. The 441 gates add
-   1.0 to 1.6 mW (1.8 uW closed, 3.7 uW open), and the tree's sinks fall
-   from 14.9 pF of clock pins to 7.9 pF, which saves about 1.5 mW of tree
-   power. The estimate is 6 to 9 mW, the range for enable duties from one
-   in three to one in six.
-2. The clock tree's cells. With inverters allowed in the tree, as in the
-   120 MHz revision's, tree internal power would fall by up to 1.2 mW at the
-   release 1.3 tree's size, and by about half of that on the tree that
-   remains after lever 1. It is tried only if lever 1 leaves the target
-   short, since it changes the tree's polarity and the insertion delay.
+   behind a gate). The base's netlist stays as it is. The calibration
+   banks' registers keep their multiplexers, so that each bank channel
+   keeps one gate level (section 5), and so do the coefficient and counter
+   registers, whose own gates the workload never opens. The enable duties
+   of release 1.3's full-load activity are one cycle in three in the
+   window, one in nine for the pile-up engine's context registers, one in
+   six for the input queue and one in 33 for the output unit's 726 result
+   bits. By these duties the gated registers save 9.1 mW of clock edges
+   (u_output 3.78, u_window 2.35, u_pileup 1.16, u_input 0.97, u_cal
+   without its banks about 0.6, u_regs and u_axi about 0.2). The gates
+   clocked at full load draw about 0.64 mW and their output nets about
+   0.30 mW, a gated register's data pin now sees every change of its next
+   value, and the tree's sinks fall from 14.9 pF of clock pins to about
+   8 pF, which saves about 1.5 mW of tree power. The estimate is 6 to
+   9 mW.
+2. The clock tree's cells. The tree builder keeps to one buffer family
+   unless the cells are named. Most of the derivative's 1.255 mW of extra
+   tree internal power comes from its drive mix (its buf_8 and buf_16 draw
+   4.42 mW against 1.72 mW in the 120 MHz revision), not from polarity. A
+   named list of smaller drives would recover up to 1.2 mW at the release
+   1.3 tree's size and about half of that after lever 1. It is tried only if
+   lever 1 leaves the target short, and is judged by sign-off's clock
+   checks and the insertion-delay script.
 3. The repair margin. The derivative repairs setup to 0.1 ns over its
    estimate and ends +0.336 ns at sign-off. A margin taken from the router's
    correlation with sign-off (run r17, within 5 ps on a routed database)
    lowers the up-sized repair cells; their share above drive 2 is about
-   0.3 mW, so the estimate is 0.1 to 0.3 mW.
+   0.3 mW, so the estimate is 0.1 to 0.3 mW. The correlation of run r17 is
+   on a routed database, while the margins act on estimates before routing,
+   and lever 1 adds repair on the endpoints of section 11.4, so this lever
+   is judged only on lever 1's layout, from its own correlation.
 4. A post-route recovery stage that sizes cells down where their slack
    stays above a margin from correlation, and routes the touched nets again.
    Drive-2 and larger repair and logic cells draw about 1.2 mW, so about
@@ -1019,19 +1036,29 @@ with ``make idle-power LAYOUT=compact``.
 --------------------------
 
 The gates move the enable logic's endpoints from register inputs to gate
-inputs, which the tree clocks earlier than the registers behind them by the
-gate's own delay, about 0.2 ns at the slow corner. Setup is repaired at the
-placement and after the tree on those endpoints too, and hold at every
-corner. The gated registers gain one cell level of clock path, which the
-tree builder balances, so the insertion delay stays near release 1.3's
-2.008 ns against 3.0 ns. Every gate's test enable is tied to ``scan_en`` by
+inputs. The tree clocks a gate earlier than its registers by the gate and
+the buffer that the tree builder puts behind it, about 0.32 ns at the slow
+corner. Placement repairs on ideal clocks, where that lead does not show,
+so the repair after the tree takes these endpoints. In release 1.3's
+timing, 1,846 setup endpoints are launched by registers that the new
+netlist gates and captured by ungated ones (least +0.578 ns), and they lose
+about 0.34 ns. At the fast corner 86 hold endpoints captured by gated
+registers are under 0.15 ns, 37 of them from ``s_axi_wdata``, and gain hold
+repair. The insertion delay rises by the gate and its buffer on gated
+branches, against 3.0 ns, and the bank channels keep one gate level. Every gate's test enable is tied to ``scan_en`` by
 the flow, so the scan chains shift through gated registers. Idle power falls
 with lever 1, because the input unit's and the calibration store's enabled
-registers (2.1 mW idle) are then gated too. The floorplan's utilization
-falls with the cell area, and the floorplan check is set to the new figure,
-with the outline unchanged. The equivalence proof of the placed netlist
-reads the derivative's own synthesis hints. Global-route overflow must not
-end above 2 tracks.
+registers (2.1 mW idle) are then gated too, to about 2.9 mW. The
+floorplan's utilization falls with the cell area, to about 63.7 %, and the
+floorplan check holds the derivative's own netlist to that figure, with the
+outline of section 10.1 unchanged. The equivalence proof of the placed
+netlist reads the derivative's own synthesis hints. The four-state reset
+check runs on the synthesized netlist before the first layout. The first
+layout stops at global route, whose overflow must not end above 2 tracks;
+above that, the placement density and routability settings of section 10.3
+are set again from the new placement's congestion map before detailed
+routing. The derivative's rows of the sign-off record are written again
+from its whole run.
 
 11.5 Later RTL work
 -------------------
