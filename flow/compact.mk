@@ -40,14 +40,16 @@ COMPACT_SDC_PATCH       = eco/pcp_func_120mhz.patch
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# 65 % starting utilization at 1.5:1 with the base's margins, the core
-# fixed as sized, since three more sites would break the die-area goal. The
+# The core was sized from 65 % starting utilization at 1.5:1 with the base's
+# margins and release 1.3's netlist, and is fixed as sized, since three more
+# sites would break the die-area goal. The derivative's own netlist fills
+# 64.0 % of it. The
 # bank channels are 80 um. The line-buffer stack stands against the east core
 # edge, under the east banks, so that the band west of it and both openings
 # are one region for the window's logic and the lanes; it sits 30 um below
 # the band's middle and then moves to bring the window channel's lower edge
 # onto the global router's 7.2 um gcells (specification, section 10).
-FLOORPLAN_UTILIZATION = 65
+FLOORPLAN_UTILIZATION = 64
 FLOORPLAN_FROZEN_CORE = 2147.04 1432.62
 export MACRO_BANK_CHANNEL     = 80
 export MACRO_STACK_DROP       = 30
@@ -62,6 +64,12 @@ export MACRO_EAST_END_DENSITY =
 export MACRO_MOUTH_DENSITY  = 20
 export MACRO_CORNER_DENSITY = 50
 export MACRO_CORNER_SIZE    = 60
+
+# With the derivative's own netlist, line 2's capture registers stood along
+# the macro's pins in the passage below the stack, and their wires to the
+# window's logic overflowed its west mouth by 308 tracks. A 30 % cap in the
+# passage keeps them west of it.
+export MACRO_PASSAGE_DENSITY = 30
 
 # The ports take the base's edges and order, read from the base's floorplan
 export POST_MACRO_PLACE_TCL = flow/pins_ordered.tcl

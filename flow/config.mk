@@ -72,6 +72,7 @@ export MACRO_STACK_GRID       =
 export MACRO_MOUTH_DENSITY    =
 export MACRO_CORNER_DENSITY   =
 export MACRO_CORNER_SIZE      =
+export MACRO_PASSAGE_DENSITY  =
 export MACRO_EAST_END_DENSITY = 30
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 

@@ -216,6 +216,16 @@ if {[info exists ::env(MACRO_CORNER_DENSITY)] && $::env(MACRO_CORNER_DENSITY) ne
     utl::info FLW 905 "Capped the cell density at $corners_capped macro corners."
 }
 
+# The passage below the stack carries the wires from the band to the lower
+# bank channels and the output unit. Where MACRO_PASSAGE_DENSITY is set, its
+# cell density takes that cap, so that line 2's capture registers stand west
+# of the passage beside the window's logic instead of along the macro's pins.
+if {[info exists ::env(MACRO_PASSAGE_DENSITY)] && $::env(MACRO_PASSAGE_DENSITY) ne ""} {
+    set passage [list $stack_x $band_bottom [expr {$stack_x + $line_width}] $stack_y]
+    create_blockage -region [lmap value $passage {ord::dbu_to_microns $value}] \
+        -max_density $::env(MACRO_PASSAGE_DENSITY)
+}
+
 if {$::env(MACRO_EAST_END_DENSITY) ne ""} {
     create_blockage -region [lmap value $east_end {ord::dbu_to_microns $value}] \
         -max_density $::env(MACRO_EAST_END_DENSITY)
