@@ -19,6 +19,26 @@ estimate_parasitics -placement
 set delay_cell  sg13g2_buf_2
 set root_net    [get_nets -of_objects [get_ports s_axi_aclk]]
 set buffers     0
+
+# The tree builder can hang clock gates of the AXI4-Lite front end on the
+# port's net beside the tree's first buffers. The port may drive more than
+# the kit's fan-out of 8, a delay buffer may not, so such loads are first
+# split between two buffers, which delay every branch alike.
+set root_loads {}
+foreach pin [get_pins -of_objects $root_net] {
+    if {[get_property $pin direction] eq "input"} {
+        lappend root_loads $pin
+    }
+}
+if {[llength $root_loads] > 8} {
+    set half [expr {[llength $root_loads] / 2}]
+    foreach part [list [lrange $root_loads 0 [expr {$half - 1}]] [lrange $root_loads $half end]] {
+        set_dont_touch [insert_buffer -buffer_cell $delay_cell -load_pins $part \
+                            -buffer_name clk_axi_split -net_name clk_axi_split]
+    }
+    estimate_parasitics -placement
+    utl::info FLW 933 "Split the [llength $root_loads] loads of s_axi_aclk between two buffers."
+}
 set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow]}]
 set first_gap $gap
 while {$gap > 0.06} {
