@@ -645,9 +645,11 @@ kept as a patch of the base's constraints.
 =====================
 
 The compact derivative is the same design in a smaller outline: the same RTL
-with ``LANES`` = 2, the same synthesized netlist and the same testbench, laid
-out afresh and signed off directly at 120 MHz (``clk`` 8.333 ns, ``clk_axi``
-16.667 ns) with no ECO. Its limits are the specification's for the
+with ``LANES`` = 2 and the same testbench, laid out afresh and signed off
+directly at 120 MHz (``clk`` 8.333 ns, ``clk_axi`` 16.667 ns) with no ECO.
+Release 1.3 laid out the base's synthesized netlist. From release 1.4 the
+derivative has a synthesis of its own at 8.333 ns, with register-level
+clock gates (section 11). Its limits are the specification's for the
 derivative, its sign-off configuration is ``signoff/pcp_compact.toml`` (run
 name ``pcp-compact``), and the flow builds it with ``LAYOUT=compact``. The
 three released revisions keep their layouts. The base outline left wide
@@ -664,7 +666,7 @@ figures are listed below.
 ==============================  =======================  ============================
 Item                            Base                     Derivative
 ==============================  =======================  ============================
-Standard cells, buffers aside   0.644687 mm2             same netlist
+Standard cells, buffers aside   0.644687 mm2             0.644687 mm2 (own: 0.615893)
 Macros                          1.352287 mm2             same
 Starting utilization            52 %                     65 %
 Core (um)                       2,400.00 x 1,602.72      2,147.04 x 1,432.62
@@ -677,7 +679,10 @@ Openings between the banks      831.04 wide              578.08 wide
 
 The core is sqrt(1.996974 / 0.65 x 1.5) = 2,146.7 um wide, rounded up to the
 0.48 um site, and 2,147.04 / 1.5 = 1,431.36 um high, rounded up to 379 rows of
-3.78 um. The utilization is then 64.92 %. The margins of 20.16 um (west and
+3.78 um. The utilization is then 64.92 % with the base's netlist, which the
+outline was sized from, and 63.99 % with the derivative's own netlist
+(0.615893 mm2 of standard cells, buffers aside), to which the floorplan check
+holds it. The margins of 20.16 um (west and
 east) and 22.68 um (south and north) hold the power ring. The die is only
 2,126 um2 under the specification's goal, and three more sites or one more
 row would break it, so the core is fixed at these figures rather than sized
@@ -840,9 +845,11 @@ The derivative's farthest sink is about 2.3 mm away, at the far end of a
 south bank channel, so its insertion delay is budgeted at 2.1 ns at the slow
 corner against the limit of 3.0 ns.
 
-The gates are the same, so idle power is expected near the 120 MHz
-revision's 12.3 % of full load, against the limit of 15 %. The derivative's
-own idle-power check measures it on its routed layout.
+With the RTL's gates alone, release 1.3's derivative idled at 11.55 % of
+full load. The derivative's own synthesis adds register-level gates
+(section 11), which lower idle power to 5.97 % of full load, against the
+limit of 15 %. The derivative's own idle-power check measures it on its
+routed layout.
 
 10.7 Timing at 120 MHz
 ----------------------
@@ -885,24 +892,25 @@ supply pins are on TopMetal2, where the grid's straps meet the ring.
 ----------------------
 
 The derivative's figures are listed below with the runs that made them. The
-layout is that of run c14, which the whole run compact-full2 judged on the
-same DEF.
+layout is that of run pw10 (section 11.6), which the whole run
+compact-full3 judged. Release 1.3's layout, laid out from the base's
+netlist, was that of run c14.
 
 =========================================  ==================================  ==============================
 Figure                                     Value                               Run
 =========================================  ==================================  ==============================
-Die, core, utilization at the floorplan    2,187.36 x 1,477.98 um, 2,147.04    c14, ``make check-floorplan``
-                                           x 1,432.62 um, 64.92 %
-Placed utilization, cells, cell area       70.10 %, 56,820, 803,863 um2        compact-full2
-Passages above and below the stack         156.32 um and 70.30 um              c14
-Global-route overflow                      2 tracks on two gcell edges         c14
-Wire length                                3,535,836 um                        compact-full2
-Setup slack at 120 MHz, slow corner        +0.336 ns                           compact-full2
-Hold slack, slow, typical and fast         +0.214, +0.120 and +0.039 ns        compact-full2
-Standard-cell power, full load and idle    44.92 mW and 5.19 mW (11.55 %)      ``make idle-power``, typical
-Largest insertion delay                    2.008 ns (slow), SRAM 1.570 ns      ``make insertion-delay``
-Static IR drop                             1.08 mV (0.090 %)                   compact-full2
-Port buffers, longest port wire            87, 96.0 um                         c14, ``make port-wires``
+Die, core, utilization at the floorplan    2,187.36 x 1,477.98 um, 2,147.04    pw10, ``make check-floorplan``
+                                           x 1,432.62 um, 63.99 %
+Placed utilization, cells, cell area       69.22 %, 52,901, 776,922 um2        compact-full3
+Passages above and below the stack         156.32 um and 70.30 um              pw10
+Global-route overflow                      2 tracks on two gcell edges         pw10
+Wire length                                3,416,529 um                        compact-full3
+Setup slack at 120 MHz, slow corner        +0.610 ns                           compact-full3
+Hold slack, slow, typical and fast         +0.159, +0.091 and +0.044 ns        compact-full3
+Standard-cell power, full load and idle    35.25 mW and 2.11 mW (5.97 %)       ``make idle-power``, typical
+Largest insertion delay                    1.835 ns (slow), SRAM 1.378 ns      ``make insertion-delay``
+Static IR drop                             1.12 mV (0.094 %)                   compact-full3
+Port buffers, longest port wire            93, 90.0 um                         pw10, ``make port-wires``
 =========================================  ==================================  ==============================
 
 11 Power recovery of the compact derivative
@@ -1069,3 +1077,34 @@ enable from each stage's valid bit would let synthesis gate them. With two
 of three slots busy this is estimated at 1.5 mW, and more with operand
 isolation of the multipliers in empty slots. It is listed for a later RTL
 change, not made here.
+
+11.6 Results
+------------
+
+Lever 1 met the target alone, so levers 2 to 4 were not tried. The
+derivative's synthesis at 8.333 ns gates 2,202 bits behind 297 gates, with
+the banks' and the coefficient and counter registers left out (43,646
+cells). The first layout with it overflowed global routing by 308 tracks at
+the west mouth of the passage below the stack, where line 2's capture
+registers stood along the macro's pins; a 30 % cap on the passage's cells
+keeps them west of it. The tree builder hung the AXI4-Lite front end's
+five gates on the port's net beside its four first buffers, which the flow
+now splits between two buffers ahead of the delay buffers. The figures
+below come from run pw10 and its whole run compact-full3 (SIGNOFF PASS).
+
+=========================================  ==================  ==================
+Figure                                     Release 1.3 (rel5)  pw10
+=========================================  ==================  ==================
+Standard-cell power, full load             44.92 mW            35.25 mW (-21.5 %)
+Standard-cell power, idle                  5.19 mW, 11.55 %    2.11 mW, 5.97 %
+Registers, clock tree, clock gates (mW)    22.41, 9.13, 0.05   15.75, 6.30, 1.15
+Setup and hold (fast) slack                +0.336, +0.039 ns   +0.610, +0.044 ns
+Insertion delay, slow corner               2.008 ns            1.835 ns
+Cells placed, cell area                    56,820, 803,863     52,901, 776,922
+Global-route overflow                      2 tracks            2 tracks
+=========================================  ==================  ==================
+
+The saving is 9.68 mW, of which registers give 6.65 mW, the clock tree
+2.82 mW, timing repair 0.96 mW and logic 0.33 mW, against 1.10 mW for the
+gates. The lanes, whose registers have no enable, are unchanged, so the RTL
+change of section 11.5 is the next lever.

@@ -108,6 +108,16 @@ c13            8dafbd7   global route      not read     --         not read     
 c14            abef1cc   sign-off          +0.336 (5)   0          +0.039 (5)      2           0      803,863     compact_floorplan.rst
 c15            abef1cc   global route      not read     --         not read        287         --     796,343     compact_floorplan.rst
 rel5           aa5db54   release 1.3       +0.336 (5)   0          +0.039 (5)      2           0      803,863     signoff_release5.rst
+pw1            9cc4d69   global route      not read     --         not read        308         --     not read    compact_power.rst
+pw2            9cc4d69   global route      not read     --         not read        347         --     not read    compact_power.rst
+pw3            9cc4d69   global route      not read     --         not read        105         --     not read    compact_power.rst
+pw4            9cc4d69   GDS               +0.447 (6)   0          +0.065 (6)      4           0      not read    compact_power.rst
+pw5            9cc4d69   global route      not read     --         not read        7           --     not read    compact_power.rst
+pw6            9cc4d69   global route      not read     --         not read        174         --     not read    compact_power.rst
+pw7            9cc4d69   global route      not read     --         not read        25          --     not read    compact_power.rst
+pw8            640ae10   GDS               not read     --         not read        1           0      not read    compact_power.rst
+pw9            640ae10   global route      not read     --         not read        4           --     not read    compact_power.rst
+pw10           7b77271   sign-off          +0.610 (7)   0          +0.044 (7)      2           0      776,922     compact_power.rst
 =============  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) Global routing stopped with GRT-0116; its last count. (2) The flow's
@@ -118,4 +128,10 @@ committed. (5) Sign-off extraction, whole run
 compact-full2 (SIGNOFF PASS, 30 passed), with c14's layout rebuilt in the
 project's ``WORK_HOME``, and whole run release-compact of rel5 (SIGNOFF PASS
 with ``--release``, 31 passed) on the same DEF; hold at the fast corner.
+(6) Sign-off extraction, ``--only slack,electrical,clocks`` on the routed
+layout; hold at the fast corner. (7) Whole run compact-full3 (SIGNOFF PASS,
+30 passed), written to ``signoff.csv``; hold at the fast corner. Runs pw1
+to pw9 were made from the working trees of the commits named, with their
+settings on make's command line and their own ``WORK_HOME``, and pw10 is
+the derivative's layout of commit 7b77271.
 

@@ -24,19 +24,19 @@ pcp-compact,bench_latency_cycles,33
 pcp-compact,bench_load_end_ns,1.11476e+06
 pcp-compact,bench_load_start_ns,1.01235e+06
 pcp-compact,bench_view_cycles,6144
-pcp-compact,cell_area_um2,803863
+pcp-compact,cell_area_um2,776922
 pcp-compact,core_area_um2,3.07589e+06
 pcp-compact,die_area_um2,3.23287e+06
-pcp-compact,excepted_endpoints,2982
+pcp-compact,excepted_endpoints,2856
 pcp-compact,exceptions,8
-pcp-compact,hold_slack_ns,0.039002
+pcp-compact,hold_slack_ns,0.044467
 pcp-compact,max_delays_ns,64.999
 pcp-compact,period_ns,8.333
-pcp-compact,power_mw,47.4503
-pcp-compact,setup_slack_ns,0.335721
-pcp-compact,synth_cells,48215
-pcp-compact,timed_endpoints,25106
-pcp-compact,wire_length_um,3.53584e+06
+pcp-compact,power_mw,37.7745
+pcp-compact,setup_slack_ns,0.609627
+pcp-compact,synth_cells,43635
+pcp-compact,timed_endpoints,25697
+pcp-compact,wire_length_um,3.41653e+06
 pcp-eco120,bench_idle_end_ns,1.19268e+06
 pcp-eco120,bench_idle_start_ns,1.16768e+06
 pcp-eco120,bench_latency_cycles,33
