@@ -908,9 +908,9 @@ Wire length                                3,416,529 um                        c
 Setup slack at 120 MHz, slow corner        +0.610 ns                           compact-full3
 Hold slack, slow, typical and fast         +0.159, +0.091 and +0.044 ns        compact-full3
 Standard-cell power, full load and idle    35.25 mW and 2.11 mW (5.97 %)       ``make idle-power``, typical
-Largest insertion delay                    1.835 ns (slow), SRAM 1.378 ns      ``make insertion-delay``
+Largest insertion delay                    1.825 ns (slow), SRAM 1.372 ns      ``make insertion-delay``
 Static IR drop                             1.12 mV (0.094 %)                   compact-full3
-Port buffers, longest port wire            93, 90.0 um                         pw10, ``make port-wires``
+Port buffers, longest port wire            93, 99.0 um                         pw10, ``make port-wires``
 =========================================  ==================================  ==============================
 
 11 Power recovery of the compact derivative
@@ -1099,7 +1099,7 @@ Standard-cell power, full load             44.92 mW            35.25 mW (-21.5 %
 Standard-cell power, idle                  5.19 mW, 11.55 %    2.11 mW, 5.97 %
 Registers, clock tree, clock gates (mW)    22.41, 9.13, 0.05   15.75, 6.30, 1.15
 Setup and hold (fast) slack                +0.336, +0.039 ns   +0.610, +0.044 ns
-Insertion delay, slow corner               2.008 ns            1.835 ns
+Insertion delay, slow corner               2.008 ns            1.825 ns
 Cells placed, cell area                    56,820, 803,863     52,901, 776,922
 Global-route overflow                      2 tracks            2 tracks
 =========================================  ==================  ==================
