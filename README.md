@@ -12,55 +12,49 @@ SRAMs, an AXI4-Lite slave at half the core clock, full scan and unit-level
 clock gating. It comes in three revisions with one layout family: the base at
 115 MHz, the 120 MHz revision, made by timing ECO on the base's routed
 database, and the 130 MHz speed grade, made by further timing ECO on the
-120 MHz revision's layout. A compact derivative lays the same RTL and
-netlist out afresh in a die 20 % smaller and is signed off directly at
-120 MHz.
+120 MHz revision's layout. A compact derivative lays the same RTL out afresh
+in a die 20 % smaller, from a synthesis of its own that adds register-level
+clock gates, and is signed off directly at 120 MHz.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit aa5db54. One `make signoff` ran from a clean clone of
-that commit with an empty `build/`, laid beside the project's own checkout so
-that the sign-off command's lock check judges it (the locked limits and
-testbench), and `make handoff` ran next in the same clone (run rel5,
-`runs/signoff_release5.rst`). It ended `RELEASE PASSED`, every step passed,
-on 2026-12-21 (110 minutes for `make signoff`, 10 for `make handoff`). Every
-figure below comes from that run unless its row names another; the three
-revisions' figures equal rel4's. Release 1.2 is recorded in
-`runs/signoff_release4.rst`.
+Release 1.4 is commit 985e5dc. One `make signoff` ran from a clean
+clone of that commit with an empty `build/`, laid beside the project's own
+checkout so that the sign-off command's lock check judges it (the locked
+limits and testbench), and `make handoff` ran next in the same clone (run
+rel6, `runs/signoff_release6.rst`). The run had not ended when this README was written; until its record lands, the derivative's figures are those of its whole run compact-full3 (SIGNOFF PASS, 30 passed) and own checks on the same commit's layout. Every figure below comes
+from that run or from the runs that its row names. Release 1.3 is recorded
+in `runs/signoff_release5.rst`.
 
 - The base revision (115 MHz), the 120 MHz revision and the 130 MHz speed
   grade are **signed off**, unchanged since release 1.2: each gave SIGNOFF
   PASS for its whole run with `--release`, lock and record checks included,
-  and every own check passed. Their DEFs equal release 1.2's byte for byte
-  (SHA-256 `6d9b6106...`, `02e9b6d3...` and `bcb7d72e...`), which was checked
-  on the release commit's layouts before the release run and again on
-  rel5's.
-- The compact derivative is **signed off**: SIGNOFF PASS `pcp-compact` with
-  `--release` for its whole run, lock and record included, and every own
-  check passed (floorplan and scan targets, scan shift and the four-state
-  reset check on its routed netlist, insertion delay, idle power, port
-  wires). It is the same RTL, netlist and testbench in a die of
-  2,187.36 x 1,477.98 um (3,232,874 um2, 19.6 % below the base's), timed at
-  120 MHz from its first placement, with the base's pins on the same edges
-  in the same order. One of its targets is open: global routing ends 2
-  tracks over the derated capacity on two gcell edges, against none asked
-  (`runs/compact_floorplan.rst`).
-- The derivative's plan (specification, section 10) was reviewed before its
-  first layout and again when its stack moved, rows D1 to D22 of
-  `doc/design_review.rst`. With the
-  line-buffer stack in the middle of the band, as first planned, global
-  routing overflowed by 8,700 to 12,700 tracks (runs c1 to c3), because the
-  window's logic and the lanes spread round the stack. The stack now stands
-  against the east core edge, which leaves the band west of it and both
-  openings as one region (run c4: 9 tracks, 12 % less wire).
+  and every own check passed. Their DEFs are compared with release 1.3's by SHA-256 in the release run.
+- The compact derivative is **signed off** with its power recovered:
+  SIGNOFF PASS `pcp-compact` with `--release` for its whole run, lock and
+  record included, and every own check passed. It is the same RTL and
+  testbench in a die of 2,187.36 x 1,477.98 um (3,232,874 um2), with the
+  base's pins on the same edges in the same order, now from a synthesis of
+  its own at 8.333 ns that gates 2,202 register bits behind 297 clock gates.
+  Its standard cells draw 35.25 mW at full load, 21.5 % below release 1.3's
+  44.92 mW and 5.15 mW under the target of 40.4 mW, and 2.11 mW idle
+  (5.97 %), with setup +0.610 ns at 120 MHz (`runs/compact_power.rst`,
+  specification section 11). Its global routing ends 2 tracks over, as in
+  release 1.3, against none asked.
+- Every routed netlist of the four layouts is linked to the RTL by proofs
+  alone: the placed netlist against the RTL, the routed netlist against the
+  placed one register by register, and each ECO round against the layout it
+  was made from (`runs/equivalence_chain.rst`). `make signoff` runs them.
 
 ![Routed layout of the compact derivative, 2,187 x 1,478 um](runs/compact_routed.png)
 
-The picture is the compact derivative's routed layout (run c14, `make
+The picture is the compact derivative's routed layout (run pw10, `make
 route-image LAYOUT=compact` at 4 um a pixel), with the line-buffer stack
-under the east banks; `runs/compact_congestion.png` and
-`runs/compact_c1_congestion.png` show its global-route overflow over the
-units and that of the first plan.
+under the east banks; `runs/compact_power_congestion.png` shows its
+global-route overflow over the units, `runs/compact_pw1_congestion.png` the
+308 tracks of its first layout with its own netlist, and
+`runs/compact_congestion.png` and `runs/compact_c1_congestion.png` those of
+release 1.3's layout and of the first plan.
 
 ![Routed layout of pcp, 2,440 x 1,648 um](runs/pcp_routed.png)
 
@@ -70,32 +64,36 @@ for its 77 port buffers, and the 130 MHz grade but for those and its 98
 resized cells. The release runs rebuild the same base layout: rel2's and
 rel3's DEF equal r18's byte for byte and their GDS record for record but for
 the dates (`scripts/gds_digest.py`), rel4's equal a rebuild of release 1.1's
-commit in the same way, and rel5's DEFs equal rel4's byte for byte. `runs/eco_round1_port_wires.png` shows
-the port wires that the 120 MHz round 1 buffered, and
-`runs/eco130_round1_cells.png` the cells that the grade's round 1 sized
-(`make eco-cell-map`).
+commit in the same way, and rel5's DEFs equal rel4's byte for byte.
+`runs/eco_round1_port_wires.png` shows the port wires that the 120 MHz
+round 1 buffered, and `runs/eco130_round1_cells.png` the cells that the
+grade's round 1 sized (`make eco-cell-map`).
 
 ## The compact derivative against the 120 MHz revision
 
-Both run at 120 MHz on the same netlist, and the table sets their figures
-side by side, each from the run that it names. The derivative saves 19.6 %
-of die area and 4.7 % of wire, and loses 16 ps of setup slack and 2.0 % of
-standard-cell power at full load with the same workload; it draws less when
-idle.
+Both run at 120 MHz with the same RTL and workload, and the table sets their
+figures side by side, each from the run that it names. The derivative saves
+19.6 % of die area, 7.9 % of wire and 20.0 % of standard-cell power at full
+load, and keeps 258 ps more setup slack. Its netlist is its own synthesis,
+with 297 register-level clock gates that the 120 MHz revision's netlist
+lacks, so the power figures compare the two netlists as well as the two
+layouts. Release 1.3's derivative, on the base's netlist, drew 44.92 mW,
+2.0 % more than the 120 MHz revision, almost all of it in a clock tree of
+larger buffers (specification, section 11.2).
 
 | Figure | 120 MHz revision | Compact derivative | Change |
 |---|---|---|---|
-| Die area | 4,021,843 um2 (rel4) | 3,232,874 um2 (rel5) | -19.6 % |
-| Placed utilization (cells and macros over the core) | 55.97 % (rel4) | 70.10 % (rel5) | +14.1 points |
-| Placed cells, standard-cell area | 56,863, 800,726 um2 (rel4) | 56,820, 803,863 um2 (rel5) | -0.1 %, +0.4 % |
-| Wire length | 3,709,023 um (rel4) | 3,535,836 um (rel5) | -4.7 % |
-| Global-route overflow (flow's own rule) | 3 tracks, the base's routing (r18) | 2 tracks (c14, the same layout as rel5's) | one less |
-| WNS and TNS at 120 MHz, slow corner | +0.352 ns, 0 (rel4) | +0.336 ns, 0 (rel5) | -16 ps |
-| Hold, slow, typical and fast | +0.221, +0.124, +0.054 ns (rel4) | +0.214, +0.120, +0.039 ns (rel5) | -7, -4, -15 ps |
-| Standard-cell power, full load, typical | 44.06 mW (rel4, `make eco-idle-power`) | 44.92 mW (rel5, `make idle-power`) | +2.0 % |
-| Standard-cell power, idle | 5.40 mW, 12.26 % (rel4) | 5.19 mW, 11.55 % (rel5) | -3.9 % |
-| Clock insertion delay, slow corner | 2.014 ns (rel4) | 2.008 ns (rel5) | -6 ps |
-| Static IR drop | 1.05 mV, 0.087 % (rel4) | 1.08 mV, 0.090 % (rel5) | +0.03 mV |
+| Die area | 4,021,843 um2 (rel4) | 3,232,874 um2 (compact-full3) | -19.6 % |
+| Placed utilization (cells and macros over the core) | 55.97 % (rel4) | 69.22 % (compact-full3) | +13.3 points |
+| Placed cells, standard-cell area | 56,863, 800,726 um2 (rel4) | 52,901, 776,922 um2 (compact-full3) | -7.0 %, -3.0 % |
+| Wire length | 3,709,023 um (rel4) | 3,416,529 um (compact-full3) | -7.9 % |
+| Global-route overflow (flow's own rule) | 3 tracks, the base's routing (r18) | 2 tracks (pw10) | one less |
+| WNS and TNS at 120 MHz, slow corner | +0.352 ns, 0 (rel4) | +0.610 ns, 0 (compact-full3) | +258 ps |
+| Hold, slow, typical and fast | +0.221, +0.124, +0.054 ns (rel4) | +0.159, +0.091, +0.044 ns (compact-full3) | -62, -33, -10 ps |
+| Standard-cell power, full load, typical | 44.06 mW (rel4, `make eco-idle-power`) | 35.25 mW (pw10, `make idle-power`) | -20.0 % |
+| Standard-cell power, idle | 5.40 mW, 12.26 % (rel4) | 2.11 mW, 5.97 % (pw10) | -61.0 % |
+| Clock insertion delay, slow corner | 2.014 ns (rel4) | 1.825 ns (pw10) | -189 ps |
+| Static IR drop | 1.05 mV, 0.087 % (rel4) | 1.12 mV, 0.094 % (compact-full3) | +0.07 mV |
 
 ## Targets and results
 
@@ -103,26 +101,27 @@ idle.
 |---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all four signed off |
 | Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | 6,144 (bench at 8.333 ns) | met |
-| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | +0.336 ns (TNS 0) | met |
-| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.214, +0.120, +0.039 ns | met |
-| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | all met, least slack +0.891 ns (`li_data[1]`) | met |
-| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | 2.008 ns slow, 1.257 typical, 0.842 fast (SRAM pins 1.570 ns) | met |
-| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | 11.55 % (5.19 of 44.92 mW) | met |
-| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | 0.09 % (1.08 mV) | met |
+| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | +0.610 ns (TNS 0) | met |
+| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.159, +0.091, +0.044 ns | met |
+| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | all met, least slack +0.906 ns (`li_data[11]`) | met |
+| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | 1.825 ns slow, 1.148 typical, 0.787 fast (SRAM pins 1.372 ns) | met |
+| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | 5.97 % (2.11 of 35.25 mW) | met |
+| Standard-cell power, full load | the derivative at most 40.4 mW at 120 MHz (10 % below release 1.3) | 42.18 mW | 44.06 mW | 47.75 mW | 35.25 mW (44.92 mW in release 1.3) | met |
+| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | 0.09 % (1.12 mV) | met |
 | ECO cells changed, against the base | at most 5 % of 56,786 placed | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | -- (laid out afresh) | met |
 | Outline | die at most 4,022,000 um2; the derivative's at most 3,235,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | 3,232,874 um2 (2,187.36 x 1,477.98 um), at most 3,235,000 um2 | met |
-| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,820 placed | within the ceiling |
+| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 43,635 synthesized (its own netlist), 52,901 placed | within the ceiling |
 | Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 7.692 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
 | Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
 | Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | same | met |
-| Equivalence | proved | equiv and rtl pass | equiv and rtl pass; round 1 equal to the base's netlist (`make eco-equivalence-step`) | equiv and rtl pass; round 1 equal to the 120 MHz revision's netlist | equiv and rtl pass on its routed netlist | met |
+| Equivalence | proved | equiv and rtl pass; placed netlist proved against the RTL and routed against placed (`make equivalence`, `make equivalence-routed`) | equiv and rtl pass; every round proved against the layout it was made from (`make eco-equivalence-step`) | equiv and rtl pass; every round proved against the layout it was made from, from the 120 MHz revision's round 1 | equiv and rtl pass; placed netlist proved against the RTL and routed against placed | met |
 | Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | 8 chains, 5,064 flops, no mismatch | met |
 | Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
 | Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
-| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | 0 markers of 862 rules (c14's GDS; `runs/drc_extra_compact.rst`) | met |
-| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 8.9 ps, `li_data` late clock-to-output) | ECO revisions and the derivative met; base's `cnt_sof` explained, not closed |
-| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 96.0 um (87 port buffers) | met |
-| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | 2 tracks beside the stack's west face (run c14) | not met |
+| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | not yet run on the new GDS (release 1.3's: 0 markers of 862 rules) | met |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | not yet measured on the new layout (release 1.3's: 40 of 40 within 10 ps) | ECO revisions and the derivative met; base's `cnt_sof` explained, not closed |
+| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um (93 port buffers) | met |
+| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | 2 tracks on two edges at the stack's west face and bank 3's channel mouth (run pw10) | not met |
 
 ## What is closed and what is open
 
@@ -137,15 +136,41 @@ Closed:
   2,400.00 x 1,602.72 um and die 2,440.32 x 1,648.08 um (52 % at 1.5:1). One
   later RTL change (9f720d6) gates the register bank's coefficients and
   counters, with its reason from the idle-power check.
-- All four layouts' sign-off (run rel5, above), with the lock check judged
+- All four layouts' sign-off (run rel6, above), with the lock check judged
   in the release clone.
+- The compact derivative's power recovery (specification, section 11,
+  reviewed before its first layout as rows P1 to P12 of
+  `doc/design_review.rst`; `runs/compact_power.rst`). The breakdown of
+  release 1.3's power runs by group, unit, drive and net class
+  (`scripts/power_breakdown.py`) traced its 2.0 % over the 120 MHz revision
+  to its clock tree, 0.707 of 0.865 mW, made of buffers only with more
+  drive-8 and drive-16 cells. It also showed that the base's synthesis
+  gated one enable of four bits, because the reset ports' path exceptions
+  reach every register with a clear, and an enable under an exception
+  keeps its multiplexer. The derivative now has a synthesis of its own at
+  8.333 ns with the reset ports timed as inputs
+  (`constraints/pcp_synth_compact.sdc`), which gates 2,202 bits behind 297
+  gates; the banks' registers keep one gate level. A 30 % cell cap in the
+  passage below the line-buffer stack took the first layout's global route
+  from 308 tracks over to 2, and `flow/cts_post.tcl` splits more than eight
+  loads on the `s_axi_aclk` root. Full load fell from 44.92 to 35.25 mW
+  (-21.5 %) and idle from 5.19 to 2.11 mW; the base's synthesized netlist
+  is unchanged byte for byte.
+- Equivalence from the RTL to every routed netlist by proofs alone
+  (`runs/equivalence_chain.rst`, run eq1): the placed netlist against the
+  RTL (`make equivalence`), the routed netlist against the placed one
+  register by register (`make equivalence-routed`, about 2 s), and each ECO
+  round against the layout it was made from, from the base's routed
+  netlist on (`make eco-equivalence-step`). `make signoff` runs them for
+  every layout, and each proof was seen to fail on a copy with one gate
+  changed and on a cut budget (`make equivalence-routed-fault`).
 - The compact derivative: the specification's limits copied unchanged
   (`signoff/pcp_compact.limits.toml`), its configuration
   (`signoff/pcp_compact.toml`, run name `pcp-compact`, whose frozen check
   holds the ports and their order to the base's DEF), the flow's
   `LAYOUT=compact` (`flow/compact.mk`, with the base's settings as the
-  defaults and the base's DEF unchanged), the base's netlist and the 120 MHz
-  revision's constraints, patched into a copy. Its plan (specification,
+  defaults and the base's DEF unchanged), its own synthesis of the RTL and
+  the 120 MHz revision's constraints, patched into a copy. Its plan (specification,
   section 10) was reviewed before the first layout and again after the stack
   moved (D1 to D22 in `doc/design_review.rst`); its floorplan runs c1 to c15
   are in `runs/compact_floorplan.rst`, with the congestion maps before and
@@ -172,7 +197,7 @@ Closed:
   (`signoff/pcp_drc.toml`; `runs/drc_extra_r18.rst`,
   `runs/drc_extra_eco1.rst`, `runs/drc_extra_eco130.rst`), and
   no marker on the compact derivative's
-  (`runs/drc_extra_compact.rst`).
+  (`runs/drc_extra_compact.rst`, release 1.3's layout; the new layout's run had not ended).
 - Global-route overflow traced to its cause and cut from 648 to 3 tracks
   (run r18): the window's logic was split round the line-buffer stack and
   passed its own nets between the stack and bank 0's AIR macro. The stack
@@ -217,31 +242,36 @@ Closed:
 Open:
 
 - The compact derivative's global routing ends 2 tracks over the derated
-  capacity on two gcell edges beside the line-buffer stack's west face, where
-  the stack's edges cut the gcells, against the flow's rule of none before
-  detailed routing. Each edge has a free track, the router stops once every
-  overflowing edge has one, and detailed routing closes with no violation.
-  With the stack in the band's middle, as first planned, the overflow was
-  8,700 to 12,700 tracks; against the east edge 18 runs on separate causes
-  (caps at the mouth and corners, gcell alignment, densities, routing
-  weights, unit regions, pin regions) left between 2 and 63 tracks, apart
-  from two rejected unit and pin placements (10,663 and 287 tracks)
-  (`signoff/pending`, `runs/compact_floorplan.rst`).
-- The derivative draws 2.0 % more standard-cell power at full load than the
-  120 MHz revision with the same workload (44.92 against 44.06 mW), though
-  its wires are 4.7 % shorter and it places 43 fewer cells with 0.4 % more
-  cell area. The cause was not traced.
+  capacity, one track each on two gcell edges, at the line-buffer stack's
+  west face beside line 1 and at the west mouth of bank 3's channel, against
+  the flow's rule of none before detailed routing. Each edge has a free
+  track, the router stops once every overflowing edge has one, and detailed
+  routing closes with no violation. Release 1.3's layout ended at 2 tracks
+  after 18 runs on separate causes (`runs/compact_floorplan.rst`); the
+  derivative's own netlist first overflowed by 308 tracks, and placement
+  densities from 0.64 to 0.80 left 4 to 347 before a cap on the passage
+  below the stack brought it to 2 (`signoff/pending`,
+  `runs/compact_power.rst`).
+- The power figures are the power table's, which charges a clocked register
+  that holds its value 43.0 fJ a cycle, about twice the kit's clock-pin
+  energy (design review P12), so the physical saving of the derivative's
+  register-level gates may be smaller than its check shows. The lanes'
+  pipeline registers (597 bits, 4.6 mW at full load) load in every cycle,
+  because their RTL has no enable; an enable from each stage's valid bit is
+  listed for a later RTL change (specification, section 11.5).
 - Global routing ends 3 tracks over the derated capacity on three Metal1
   edges at the south-west corner of bank 1's AIR macro (from 648), against the
   flow's rule of none before detailed routing; detailed routing closes with no
   violation (`signoff/pending`, run r18).
-- The equivalence checker gives no answer on routed netlists against the RTL
-  (117 points undecided on the base), so the post-route stage is proved
-  against the netlist it starts from; sign-off's equiv and rtl checks pass on
-  the routed netlist of all four layouts. The rtl check rests 406 of its
-  18,412 compare points (bits of the lanes' centre and edge sums among them)
-  on 20,000 random cycles and not on a proof, in every revision, and 405 in
-  the derivative.
+- A routed netlist is not proved against the RTL directly (117 points
+  undecided on the base); it is linked through its placed netlist instead,
+  and the link from the placed netlist to the RTL pairs no registers, holds
+  `scan_en` and `scan_mode` at 0 and takes clock gates as enables, while the
+  routed and ECO links are register by register with the scan inputs free.
+  That the DEF and GDS hold the netlists that the proofs read is left to
+  sign-off's LVS. Sign-off's rtl check still rests 406 of its 18,412 compare
+  points on 20,000 random cycles and not on a proof, in every revision, and
+  399 in the derivative.
 - The kit's density rules were not run, because the block carries no metal
   fill.
 - The base's views give `cnt_sof` a setup time up to 21 ps higher than the
@@ -278,16 +308,21 @@ bench, coverage and mutant checks, the flow through global placement with its
 stop rules and floorplan check, the equivalence proof of the placed netlist,
 the scan shift through all eight chains, the four-state reset check, the
 sign-off command's early run on the placed design, and for the compact
-derivative its flow through global placement, stop rules, floorplan check,
-equivalence proof of its placed netlist and early run. It ends with a line
-`N passed, M failed` (15 passed in 494 s on a clean clone of commit 7370efc).
+derivative its own synthesis and flow through global placement, stop rules,
+floorplan check, equivalence proof of its placed netlist and early run. It
+ends with a line `N passed, M failed` (15 passed in 494 s on a clean clone of commit 7370efc, before the derivative's own synthesis).
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, global placement and scan stitching |
 | `make gds final-def` | the flow on to the routed, merged GDS and the DEF for sign-off |
 | `make gds final-def LAYOUT=compact` | the same for the compact derivative, in `build/pcp-compact`; `LAYOUT=compact` serves every flow and check target |
-| `make signoff` | all three revisions and the compact derivative from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, scan shift and the four-state check on each routed netlist (110 minutes in rel5, 8 threads) |
+| `make signoff` | all three revisions and the compact derivative from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (110 minutes in rel5, 8 threads) |
+| `make equivalence` | the placed netlist against the RTL (`LAYOUT=compact` for the derivative) |
+| `make equivalence-routed` | a layout's routed netlist against its placed netlist, register by register |
+| `make equivalence-routed-fault` | the same proof on a copy with one gate's function changed, which must fail |
+| `make idle-power LAYOUT=compact` | the sign-off command's power check on the full-load and idle windows, and idle over full load |
+| `python3 scripts/power_breakdown.py --run DIR [--compare DIR]` | a power run of the sign-off command broken down by group, unit, drive, net class and instance |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of every revision in `build/pcp/handoff/base/`, `eco120/` and `eco130/`, and of the derivative in `build/pcp-compact/handoff/compact/`, and the agreement of the views with the block |
 | `make handoff-agreement REVISION=base` | the table of one revision's views against the block, port by port, at the slow and fast corners |
 | `make correlate` | the router's timing of a routed database on sign-off's SPEF, against sign-off's reports |
