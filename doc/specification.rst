@@ -369,6 +369,9 @@ Three levels of gating reach the target:
    its address, data and capture registers, placed in the middle of the bank's
    channel and open for the bank's pipeline reads and host accesses.
 2. Register-level gating from the slot-phase enables, which synthesis infers.
+   The base's synthesis infers one such gate only, because the reset
+   ports' path exceptions reach the enables (section 11.1). The compact
+   derivative's own synthesis gates 2,202 bits behind 297 gates.
 3. ``A_MEN`` low except in the cycle of an access, and only for the addressed
    macro.
 
