@@ -17,7 +17,8 @@ and the design is described in "Langeland-PCP specification".
 
 The block is delivered in three revisions with the same RTL, pins, outline,
 macros, power grid and clock tree, and in a compact derivative with the same
-RTL, netlist and pins in a smaller outline. The 120 MHz revision is made by
+RTL and pins in a smaller outline, synthesized on its own with register-level
+clock gates. The 120 MHz revision is made by
 timing ECO rounds on the base's routed database, and the 130 MHz speed grade
 by further rounds on the 120 MHz revision's layout. In each ECO revision at
 most 5 % of the base's placed standard cells are added, resized or moved,
@@ -37,8 +38,8 @@ eco130      7.692 ns          15.384 ns         last round of the grade,    ``si
             (130 MHz)         (65 MHz)          round 1: eco120's layout
                                                 with 98 cells sized
 compact     8.333 ns          16.667 ns         the derivative's own        ``signoff/pcp_compact.toml``
-            (120 MHz)         (60 MHz)          layout, run c14
-                                                (``LAYOUT=compact``)
+            (120 MHz)         (60 MHz)          netlist and layout, run
+                                                pw10 (``LAYOUT=compact``)
 ==========  ================  ================  ==========================  ===========================
 
 The base layout is that of run r18, with the line-buffer stack 65 um below
@@ -73,9 +74,9 @@ the west edge, the line integrals over the two passages beside the
 line-buffer stack on the east edge, and the north ports over the north
 opening. Its sign-off configuration's frozen check holds the ports and
 their order on each edge to the base's DEF. The supply pins are on
-TopMetal2. Its whole sign-off run compact-full2 gave SIGNOFF PASS with 30
-checks passed: setup +0.336 ns at 120 MHz at the slow corner, hold +0.214,
-+0.120 and +0.039 ns at the slow, typical and fast corners. Its views come
+TopMetal2. Its whole sign-off run compact-full3 gave SIGNOFF PASS with 30
+checks passed: setup +0.610 ns at 120 MHz at the slow corner, hold +0.159,
++0.091 and +0.044 ns at the slow, typical and fast corners. Its views come
 from its own layout and parasitics, so a chip that moves from the 120 MHz
 revision to the derivative takes the derivative's views and pin positions,
 with the same constraints.
@@ -101,7 +102,7 @@ therefore rounds each setup uncertainty up to the picosecond, which gives
 150 ps pin skew to these (0.400 ns into ``clk``, 0.650 ns into ``clk_axi``).
 The sdc check passes on them in the runs eco0-full and eco1-full. The
 compact derivative takes the same constraints, and its sdc check passes in
-the run compact-full2. The
+the run compact-full3. The
 eco130 grade's constraints take ``eco/pcp_func_130mhz.patch`` instead, which
 sets each setup uncertainty to 3 % of its period but not below the
 specification's floors of 0.250 ns and 0.500 ns. At 7.692 ns both floors
@@ -123,9 +124,9 @@ eco130      2.015 ns     1.284 ns     0.880 ns     1.501 ns            ``make ec
                                                                        ECO_REVISION=eco130`` on the
                                                                        parasitics of eco130-1-timing
                                                                        (round 1)
-compact     2.008 ns     1.257 ns     0.842 ns     1.570 ns            ``make insertion-delay
+compact     1.825 ns     1.148 ns     0.787 ns     1.372 ns            ``make insertion-delay
                                                                        LAYOUT=compact`` on the
-                                                                       parasitics of compact-full2
+                                                                       parasitics of compact-full3
 ==========  ===========  ===========  ===========  ==================  ===================================
 
 Round 1 of eco120 adds port buffers only and touches no clock cell, and its
@@ -303,9 +304,9 @@ eco120      idle         5.41 mW    0.00 mW   5.40 mW (12.3 %)                  
 eco130      full load    50.49 mW   2.74 mW   47.75 mW          1.136 mV (0.095 %)   eco130-1-power-load,
                                                                                      eco130-1-full
 eco130      idle         5.86 mW    0.00 mW   5.85 mW (12.3 %)                       eco130-1-power-idle
-compact     full load    47.45 mW   2.53 mW   44.92 mW          1.084 mV (0.090 %)   compact-power-load,
-                                                                                     compact-full2
-compact     idle         5.19 mW    0.00 mW   5.19 mW (11.6 %)                       compact-power-idle
+compact     full load    37.77 mW   2.53 mW   35.25 mW          1.124 mV (0.094 %)   compact-power-load,
+                                                                                     compact-full3
+compact     idle         2.11 mW    0.00 mW   2.11 mW (6.0 %)                        compact-power-idle
 ==========  ===========  =========  ========  ================  ===================  ==========================
 
 The base's power windows were measured by ``make idle-power`` on the layout
@@ -314,12 +315,13 @@ same full-load total. The eco120 power windows were measured by ``make
 eco-idle-power`` on round 1, and its IR drop by the whole run eco1-full on the
 same layout, and the eco130 figures likewise on the grade's round 1. The
 compact derivative's were measured by ``make idle-power LAYOUT=compact`` on
-its layout of run c14, and its IR drop by the whole run compact-full2. The
+its layout of run pw10, and its IR drop by the whole run compact-full3. The
 drop is the worse of the two rails (VDD in the revisions, VSS in the
 derivative). In the three revisions the energy of the full-load window is
-the same (4.77 uJ), so power rises with the clock. The derivative draws
-0.86 mW (2.0 %) more standard-cell power at full load than the 120 MHz
-revision with the same workload, and 0.21 mW less when idle.
+the same (4.77 uJ), so power rises with the clock. The derivative, whose
+own synthesis gates 2,202 register bits, draws 8.81 mW (20.0 %) less
+standard-cell power at full load than the 120 MHz revision with the same
+workload, and 3.29 mW less when idle.
 
 11 Hand-off views
 =================
