@@ -419,9 +419,10 @@ and its hold time 18.7 ps low at the slow corner and 11.8 ps at the fast one
 19 ps to that port's hold requirement; the block itself has 0.62 ns of hold
 slack on it at the slow corner and 0.20 ns at the fast one (rel4).
 
-The compact derivative's 40 compared figures agree within 8.9 ps, the
+The compact derivative's 40 compared figures agree within 5.2 ps, the
 largest being the late clock-to-output of ``li_data`` at the slow corner
-(8.2 to 8.9 ps high), on the views built from the whole run compact-full2.
+(4.4 to 5.2 ps high), on the views built from the release run rel6, whose
+figures equal those of the whole run compact-full3.
 
 12 Estimates
 ============

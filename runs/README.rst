@@ -118,6 +118,7 @@ pw7            9cc4d69   global route      not read     --         not read     
 pw8            640ae10   GDS               not read     --         not read        1           0      not read    compact_power.rst
 pw9            640ae10   global route      not read     --         not read        4           --     not read    compact_power.rst
 pw10           7b77271   sign-off          +0.610 (7)   0          +0.044 (7)      2           0      776,922     compact_power.rst
+rel6           985e5dc   release 1.4       +0.610 (7)   0          +0.044 (7)      2           0      776,922     signoff_release6.rst
 =============  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) Global routing stopped with GRT-0116; its last count. (2) The flow's
@@ -133,5 +134,7 @@ layout; hold at the fast corner. (7) Whole run compact-full3 (SIGNOFF PASS,
 30 passed), written to ``signoff.csv``; hold at the fast corner. Runs pw1
 to pw9 were made from the working trees of the commits named, with their
 settings on make's command line and their own ``WORK_HOME``, and pw10 is
-the derivative's layout of commit 7b77271.
+the derivative's layout of commit 7b77271. rel6 is ``make signoff`` and
+``make handoff`` from a clean clone of release 1.4's commit, all four layouts,
+whose derivative equals pw10 byte for byte (``signoff_release6.rst``).
 

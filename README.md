@@ -18,18 +18,23 @@ clock gates, and is signed off directly at 120 MHz.
 
 ## Release 1.4
 
-Release 1.4 is commit 985e5dc. One `make signoff` ran from a clean
-clone of that commit with an empty `build/`, laid beside the project's own
-checkout so that the sign-off command's lock check judges it (the locked
-limits and testbench), and `make handoff` ran next in the same clone (run
-rel6, `runs/signoff_release6.rst`). The run had not ended when this README was written; until its record lands, the derivative's figures are those of its whole run compact-full3 (SIGNOFF PASS, 30 passed) and own checks on the same commit's layout. Every figure below comes
-from that run or from the runs that its row names. Release 1.3 is recorded
-in `runs/signoff_release5.rst`.
+Release 1.4 is commit 985e5dc. One `make signoff` ran from a clean clone of
+that commit with an empty `build/`, laid beside the project's own checkout so
+that the sign-off command's lock check judges it (the locked limits and
+testbench), and `make handoff` ran next in the same clone (run rel6,
+`runs/signoff_release6.rst`). It ended `RELEASE PASSED`, every one of its 35
+steps passed, on 2026-12-21 (83 minutes for `make signoff`, 6 for `make
+handoff`); the derivative's figures equal those of its whole run compact-full3
+on the same layout. Every figure below comes from that run or from the runs
+that its row names. Release 1.3 is recorded in `runs/signoff_release5.rst`.
 
 - The base revision (115 MHz), the 120 MHz revision and the 130 MHz speed
   grade are **signed off**, unchanged since release 1.2: each gave SIGNOFF
   PASS for its whole run with `--release`, lock and record checks included,
-  and every own check passed. Their DEFs are compared with release 1.3's by SHA-256 in the release run.
+  and every own check passed. Their DEFs equal releases 1.2's and 1.3's byte
+  for byte (SHA-256 `6d9b6106...`, `02e9b6d3...` and `bcb7d72e...`), and the
+  base's synthesized netlist equals release 1.3's, though the interface
+  constraints, the macro script and the tree hook changed for the derivative.
 - The compact derivative is **signed off** with its power recovered:
   SIGNOFF PASS `pcp-compact` with `--release` for its whole run, lock and
   record included, and every own check passed. It is the same RTL and
@@ -64,7 +69,7 @@ for its 77 port buffers, and the 130 MHz grade but for those and its 98
 resized cells. The release runs rebuild the same base layout: rel2's and
 rel3's DEF equal r18's byte for byte and their GDS record for record but for
 the dates (`scripts/gds_digest.py`), rel4's equal a rebuild of release 1.1's
-commit in the same way, and rel5's DEFs equal rel4's byte for byte.
+commit in the same way, and rel5's and rel6's DEFs equal rel4's byte for byte.
 `runs/eco_round1_port_wires.png` shows the port wires that the 120 MHz
 round 1 buffered, and `runs/eco130_round1_cells.png` the cells that the
 grade's round 1 sized (`make eco-cell-map`).
@@ -118,8 +123,8 @@ larger buffers (specification, section 11.2).
 | Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | 8 chains, 5,064 flops, no mismatch | met |
 | Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
 | Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
-| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | not yet run on the new GDS (release 1.3's: 0 markers of 862 rules) | met |
-| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | not yet measured on the new layout (release 1.3's: 40 of 40 within 10 ps) | ECO revisions and the derivative met; base's `cnt_sof` explained, not closed |
+| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | 0 markers of 862 rules (pw10's GDS, equal to rel6's; `runs/drc_extra_compact2.rst`) | met |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 5.2 ps, `li_data` late clock-to-output) | ECO revisions and the derivative met; base's `cnt_sof` explained, not closed |
 | Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um (93 port buffers) | met |
 | Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | 2 tracks on two edges at the stack's west face and bank 3's channel mouth (run pw10) | not met |
 
@@ -197,7 +202,7 @@ Closed:
   (`signoff/pcp_drc.toml`; `runs/drc_extra_r18.rst`,
   `runs/drc_extra_eco1.rst`, `runs/drc_extra_eco130.rst`), and
   no marker on the compact derivative's
-  (`runs/drc_extra_compact.rst`, release 1.3's layout; the new layout's run had not ended).
+  (`runs/drc_extra_compact.rst` for release 1.3's layout, `runs/drc_extra_compact2.rst` for release 1.4's).
 - Global-route overflow traced to its cause and cut from 648 to 3 tracks
   (run r18): the window's logic was split round the line-buffer stack and
   passed its own nets between the stack and bank 0's AIR macro. The stack
@@ -317,7 +322,7 @@ ends with a line `N passed, M failed` (15 passed in 444 s on a clean clone of co
 | `make place` | synthesis, floorplan, global placement and scan stitching |
 | `make gds final-def` | the flow on to the routed, merged GDS and the DEF for sign-off |
 | `make gds final-def LAYOUT=compact` | the same for the compact derivative, in `build/pcp-compact`; `LAYOUT=compact` serves every flow and check target |
-| `make signoff` | all three revisions and the compact derivative from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (110 minutes in rel5, 8 threads) |
+| `make signoff` | all three revisions and the compact derivative from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (83 minutes in rel6, 8 threads) |
 | `make equivalence` | the placed netlist against the RTL (`LAYOUT=compact` for the derivative) |
 | `make equivalence-routed` | a layout's routed netlist against its placed netlist, register by register |
 | `make equivalence-routed-fault` | the same proof on a copy with one gate's function changed, which must fail |
