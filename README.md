@@ -26,7 +26,8 @@ testbench), and `make handoff` ran next in the same clone (run rel6,
 steps passed, on 2026-12-21 (83 minutes for `make signoff`, 6 for `make
 handoff`); the derivative's figures equal those of its whole run compact-full3
 on the same layout. Every figure below comes from that run or from the runs
-that its row names. Release 1.3 is recorded in `runs/signoff_release5.rst`.
+that its row names. Commits after 985e5dc change only documents and run
+records. Release 1.3 is recorded in `runs/signoff_release5.rst`.
 
 - The base revision (115 MHz), the 120 MHz revision and the 130 MHz speed
   grade are **signed off**, unchanged since release 1.2: each gave SIGNOFF
