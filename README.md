@@ -316,7 +316,7 @@ the scan shift through all eight chains, the four-state reset check, the
 sign-off command's early run on the placed design, and for the compact
 derivative its own synthesis and flow through global placement, stop rules,
 floorplan check, equivalence proof of its placed netlist and early run. It
-ends with a line `N passed, M failed` (15 passed in 444 s on a clean clone of commit 2488110, with an empty HOME).
+ends with a line `N passed, M failed` (15 passed in 440 s on a clean clone of commit 1949e29, with an empty HOME).
 
 | Command | What it does |
 |---|---|
