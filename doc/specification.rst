@@ -1086,11 +1086,11 @@ change, not made here.
 
 Lever 1 met the target alone, so levers 2 to 4 were not tried. The
 derivative's synthesis at 8.333 ns gates 2,202 bits behind 297 gates, with
-the banks' and the coefficient and counter registers left out (43,646
-cells). The first layout with it overflowed global routing by 308 tracks at
-the west mouth of the passage below the stack, where line 2's capture
-registers stood along the macro's pins; a 30 % cap on the passage's cells
-keeps them west of it. The tree builder hung the AXI4-Lite front end's
+the banks' and the coefficient and counter registers left out (43,646 cells
+with the 11 macros). The first layout with it overflowed global routing by
+308 tracks at the west mouth of the passage below the stack, where line 2's
+capture registers stood along the macro's pins; a 30 % cap on the passage's
+cells keeps them west of it. The tree builder hung the AXI4-Lite front end's
 five gates on the port's net beside its four first buffers, which the flow
 now splits between two buffers ahead of the delay buffers. The figures
 below come from run pw10 and its whole run compact-full3 (SIGNOFF PASS).

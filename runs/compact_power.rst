@@ -32,10 +32,16 @@ Figure                              Base (rel5)           Derivative (pw8)
 Period                              8.696 ns              8.333 ns
 Clock gates (RTL and inferred)      11 and 1              11 and 297
 Bits behind inferred gates          4                     2,202
-Cells, synthesis                    48,226                43,646
+Cells, synthesis, macros included   48,226                43,646
 Standard cells, buffers aside       644,687 um2           615,893 um2
 Four-state reset check              passed                passed (400 cycles)
 ==================================  ====================  ======================
+
+Both cell counts include the 11 SRAM macros, as the synthesis log counts
+them. Sign-off's size check counts the same netlists without the macros,
+which gives the 48,215 and 43,635 cells of the sign-off record and the
+README (the derivative's from rel6, whose synthesized netlist equals pw10's
+by SHA-256).
 
 Placement
 =========

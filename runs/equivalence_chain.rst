@@ -66,10 +66,11 @@ Placed cells resized                                1,473     1,586
 Placed cells removed, not counting tie cells        2,585     2,390
 ==================================================  ========  ==========
 
-The derivative's routed netlist holds 87 cells named as port buffers, while
-the port-wire row of the README's targets gives 105. The difference was not
-traced, and the count by name may miss buffers that later repair renamed or
-removed.
+The derivative's routed netlist holds 87 cells named as port buffers, as
+many as the clock-tree stage's log of rel5 reports buffered, so later repair
+renamed or removed none. The 105 that the README gave when this record was
+written came from the log of an earlier layout at placement density 0.72,
+not c14's 0.68. Release 1.4's layout (pw10, rebuilt by rel6) holds 93.
 
 The proofs went through all of these. They left out only the fill and decap
 cells, which have no signal pin, and the two antenna diodes, which only load

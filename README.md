@@ -116,7 +116,7 @@ larger buffers (specification, section 11.2).
 | Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | 0.09 % (1.12 mV) | met |
 | ECO cells changed, against the base | at most 5 % of 56,786 placed | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | -- (laid out afresh) | met |
 | Outline | die at most 4,022,000 um2; the derivative's at most 3,235,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | 3,232,874 um2 (2,187.36 x 1,477.98 um), at most 3,235,000 um2 | met |
-| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 43,635 synthesized (its own netlist), 52,901 placed | within the ceiling |
+| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 43,635 synthesized (its own netlist, rel6's sign-off count without the 11 macros, which the synthesis log's 43,646 includes), 52,901 placed | within the ceiling |
 | Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 7.692 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
 | Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
 | Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | same | met |
@@ -126,7 +126,7 @@ larger buffers (specification, section 11.2).
 | Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
 | The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | 0 markers of 862 rules (pw10's GDS, equal to rel6's; `runs/drc_extra_compact2.rst`) | met |
 | Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 5.2 ps, `li_data` late clock-to-output) | ECO revisions and the derivative met; base's `cnt_sof` explained, not closed |
-| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um (93 port buffers) | met |
+| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um with 93 port buffers (pw10, whose DEF rel6 rebuilt byte for byte; the equivalence record's 87 are release 1.3's layout, rel5) | met |
 | Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | 2 tracks on two edges at the stack's west face and bank 3's channel mouth (run pw10) | not met |
 
 ## What is closed and what is open
