@@ -624,3 +624,266 @@ keep the exceptions of the 120 MHz constraints, apart from P4, P5 and P9. The
 capture registers at the channel ends (``cal_data_q``, ``air_data_q``) and
 the line buffers' capture registers have no enable and keep one gate level.
 The die, pins, port wires and static IR drop are unchanged or lower.
+
+6 Cal1k derivative
+==================
+
+The plan of the cal1k derivative (specification, section 12) was reviewed
+before its RTL landed, against the requirements, the base's data path, clock
+gating, floorplan and budgets (sections 4, 5, 7, 8.2 to 8.4 and 10), the new
+store's RTL beside the base's, the slot grid, input unit, window and register
+bank, the derivative's floorplan and pin scripts, and the kit's LEF and
+Liberty files of the 1024x64 macro and the scan flip-flop. The layout trials
+cal1k-2 to cal1k-9 were read from their logs, reports and global-route DEFs,
+and the read capture also from the slow corner's sign-off timing of the whole
+run cal1k-full1 on the layout of cal1k-9. The one run made for the review was
+the testbench on the derivative's RTL (design and bench checks, 15 of 15
+items passed, ``bench_view_cycles`` 6,144). No layout, synthesis, power or
+formal run was made for it, and of cal1k-full1's power check only the
+macros' figures were read. Cases C1 to C12 came from the review, and the
+findings are listed below with the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Section 12.7 keeps +0.27 ns on the read capture with the macro and its
+       capture registers clocked together, taking about 0.15 ns of setup.
+       The capture register (``sg13g2_sdfrbpq_1`` or ``_2``) needs 0.33 to
+       0.35 ns at the slow corner at the slews seen, and the read takes
+       7.67 ns with the late derate, so the margin at equal clocks is about
+       +0.08 ns before the buffer of C2 and -0.08 ns with it. At placement,
+       where clocks are ideal, every trial from cal1k-2 to cal1k-9 ends the
+       repair with 251 to 255 failing endpoints, the worst a capture register
+       at -0.136 to -0.259 ns (``u_cal.g_bank[3].data_q[60]`` in cal1k-6).
+       Sign-off reads +0.528 ns in cal1k-full1 (bank 2, ``A_DOUT[28]``) only
+       because the tree builder put one buffer between the bank gate and the
+       macro's ``A_CLK`` and five before the capture register, which is
+       clocked 0.51 ns later. No setting asks for that skew, so the next tree
+       need not repeat it.
+     - Serious
+     - Section 12.7 gives the corrected arithmetic and plans the skew as the
+       tree builds it: the macro's ``A_CLK`` one buffer behind the bank gate,
+       the gate's other 82 sinks three to five levels behind it under the
+       fan-out limit. After the tree, ``flow/read_capture_skew.tcl`` times
+       each bank's read capture at the slow corner and adds a buffer level
+       on the capture registers' leaf nets while it keeps less than 0.3 ns
+       (up to four, else the flow stops). From run cal1k-10 on it found 0.59
+       to 0.78 ns and added none. The placement stage keeps ideal clocks, so
+       its repair still counts the capture endpoints as failing; with C2's
+       fix it can only size their registers. A fixed delay of 0.4 ns was
+       not built.
+     - Sign-off setup on the 256 capture endpoints at the slow corner with
+       5 % OCV and hold at every corner; the tree stage's log (FLW-0963);
+       ``make insertion-delay LAYOUT=cal1k``
+   * - C2
+     - Each of the 256 ``A_DOUT`` nets of the bank macros drives one
+       ``sg13g2_buf_1``, which alone drives the capture register
+       (``rebuffer5832`` on bank 0's ``A_DOUT[0]`` in cal1k-5), 0.15 to
+       0.19 ns at the slow corner. The placement repair inserts them for the
+       kit's capacitance limit on ``A_DOUT`` (6.4e-14 pF), which no load
+       meets, and its log says the limit is still not met at 424 drivers.
+       The released layouts carry the same buffers on all 512 CAL and AIR
+       outputs, where 0.87 ns of read margin hid them. Here the buffer turns
+       the margin at equal clocks negative (C1), and the read data no longer
+       reach a register with no logic in between.
+     - Serious
+     - The derivative's flow marks the 256 ``A_DOUT`` nets don't-touch at
+       the floorplan (``flow/macros_cal1k.tcl``), so that each pin stays
+       wired to its capture register. Sign-off's capacitance report gives
+       the ``A_DOUT`` limit as 64 fF, which the pins meet (5.6 fF at most in
+       cal1k-full1), so no limit is broken by the unbuffered nets.
+     - ``make read-capture LAYOUT=cal1k`` on the routed netlist (each
+       ``A_DOUT`` pin drives the D input of its capture register alone),
+       seen to fail on copies with two bits swapped and with an extra load;
+       a release step; sign-off setup on those endpoints
+   * - C3
+     - Section 12.5 holds the ports to the base's final DEF through
+       sign-off's frozen check, as for the compact derivative. That DEF
+       places the base's eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros,
+       whose LEF the derivative's configuration does not read, so the check
+       cannot load its start. In cal1k-full1 it ended in error (unknown
+       library cell for ``u_cal.g_bank[0].u_air_mem.u_macro``), and since a
+       check that cannot run fails, the derivative cannot pass with
+       ``--release`` as planned.
+     - Serious
+     - The derivative's sign-off configuration names the 512x64 macro as
+       well, with the reason, so that the frozen check reads the base's
+       final DEF as it stands; sign-off's macro check notes that the
+       derivative places none. A reduced copy of the base's DEF was not
+       made, and sign-off's own check is not tested by the project.
+     - The frozen check of the derivative's whole sign-off run (2 of 2
+       items in a run with only it and the macro check); the floorplan
+       check's comparison with the base's placed DEF
+   * - C4
+     - Section 12.8 scales the compact derivative's power-check figure for
+       the eight 512x64 macros (0.44 mW) by the read energies (91.8 against
+       68.9 pJ) and estimates 2.7 mW for all macros. At full load the store
+       makes three reads a slot, 120 million a second at 120 MHz, which is
+       8.27 mW at 68.9 pJ and 11.02 mW at 91.8 pJ, 2.75 mW more, and the line
+       buffers' write and two reads a slot are 5.14 mW. The power check gives
+       the calibration macros 5 % and the line buffers 41 % of these figures,
+       so its macro figure does not follow the read energy. In cal1k-full1
+       it gives the four 1024x64 macros 0.816 mW (0.204 mW each), 1.85 times
+       the 0.44 mW where the read energy gives 1.33 times, and 2.90 mW with
+       the line buffers against the estimate of 2.7 mW. Section 10.5 uses
+       13.4 mW for the compact derivative's eleven macros.
+     - Moderate
+     - Section 12.8 gives the macros' power from the reads (16.2 mW against
+       13.4 mW, the rise coming from the read energy) beside the check's
+       figure. The README's comparison names the source of each macro figure,
+       and the check's rise is reported with a cause read from the activity
+       on the macro pins in that check, not from the read energy alone.
+     - The derivative's power check at full load (macro figure by instance),
+       read beside the access count of the workload window
+   * - C5
+     - Section 12.5 and the layout settings keep the line-integral pins off
+       the stack's side since run cal1k-3, whose gap beside the stack
+       overflowed by 37 tracks. With the stack now about 80 um from the east
+       core edge and the pin script's reach at 50 um, the script no longer takes
+       the stack as standing against the edge, and in cal1k-9 28 of the 67
+       line-integral pins stand beside it (from ``li_data[59]`` at y
+       554.4 um), with a congested gcell in the gap at (1980.0, 676.8) um.
+       Section 12.5 still places the stack against the edge.
+     - Moderate
+     - The pin script's reach is 100 um from run cal1k-10 on, beyond the
+       stack's 82 um, so no line-integral pin stands beside the stack. The
+       floorplan check fails an east-edge pin within the stack's span.
+     - ``make check-floorplan LAYOUT=cal1k``; global route of cal1k-10 to
+       cal1k-13
+   * - C6
+     - Global routing ends over capacity in every trial read, 1 track in
+       cal1k-5, cal1k-7 and cal1k-9 and 3 in cal1k-8 after the repairs (3 to
+       5 at the first route). The final congestion report places it at a
+       west corner of the stack, below line 2 in cal1k-5 (from (1195.2, 540.0) to
+       (1202.4, 547.2) um) and above line 0 in cal1k-9 (from (1188.0, 828.0)
+       to (1202.4, 835.2) um), on the line buffers' capture nets
+       (``u_window.capture_q``) that leave line 2's pin edge and turn round
+       the stack. Line 2's lower edge and line 0's upper edge lie 0.90 and
+       0.74 um past gcell edges, so those gcells keep a sliver of their
+       tracks, and in cal1k-5 the stack's west edge (x 1197.6 um) also cut
+       its gcell column 2.4 um in. The plan aligns only the window channel's
+       lower edge. The first route of cal1k-7 to cal1k-9 is tightest in the
+       north opening at the height of the north banks' strips (x 1094 to
+       1166 um), where in cal1k-9 bank 1's address and capture nets meet the
+       register bank's write data.
+     - Moderate
+     - The stack's west face stands on a gcell edge (cal1k-7), and its row
+       is chosen so that its outer edges and the channel's lie at most
+       1.18 um from gcell edges (cal1k-10); 1 track remained at its upper
+       west corner. A cap of 30 % on the squares at the stack's two west
+       corners (cal1k-12) ended global routing with no overflow. The figure
+       of every trial is in ``runs/cal1k_layout.rst``.
+     - Global-route logs of cal1k-12 and cal1k-13 (final congestion report
+       with no overflow); ``runs/cal1k_layout.rst``
+   * - C7
+     - The window requests the gains read in the first cycle after its step
+       that is not the dead-time phase, so in phase 0 or 2. In the base
+       either keeps clear of the dead-time read, but here the air read
+       follows one cycle later, and a request in phase 0 puts it in phase 1
+       with the dead-time read. Only the pile-up engine's fixed output at
+       S + 18 keeps the request in phase 2. An engine two cycles longer
+       (step at S + 20, request at S + 21) meets the dead-time read of slot
+       S + 21 at S + 22 in the same bank. Section 12.2 does not state this
+       dependence.
+     - Minor
+     - Section 12.2 states that the phases rest on the engine's output in
+       phase 0. No RTL change, since the engine's depth is fixed.
+     - ``air_phase_free`` and ``bank_one_access`` in every testbench run,
+       with every slot filled in ``+test=workload``
+   * - C8
+     - Section 12.3 names ``host_alone`` as the cover of a dead-time read in
+       a slot that holds no credit. In the RTL ``BUSY`` covers that read
+       itself, since the input unit's busy flag includes the request
+       register and the queue until ``dt_valid``. In the testbench runs no
+       accepted host access comes near a pipeline read, because calibration
+       accesses while ``BUSY`` is 1 end in SLVERR before the store and
+       accepted ones follow a STATUS poll, so ``host_alone`` is never
+       exercised near its edge. The nearest legal host request comes more
+       than ten cycles after the last air read.
+     - Minor
+     - Section 12.3 names the busy flag as the cover. A bounded proof on
+       ``pcp_top`` (no dead-time, gains or air request in the cycle of a host
+       request or the three after it) would hold the rule, since the
+       testbench is locked. The proof was not written, and the item is
+       listed open.
+     - ``host_alone`` in every run; the store's unit testbench
+       (``make store-test``) drives host accesses only between pipeline
+       reads, so it does not cover the rule either
+   * - C9
+     - Section 12.7 plans the hold repair into the macro inputs at the fast
+       corner. The kit's hold requirement is larger at the slow corner,
+       1.05 to 1.22 ns on ``A_DIN`` and ``A_BM`` and 0.85 to 1.38 ns on
+       ``A_ADDR`` against 0.34 to 0.64 ns at fast, so the delay cells are
+       sized there, as section 8.3 says for the base. The trials' reports
+       show only the fast corner's hold (+0.10 ns into bank 3's macro in
+       cal1k-5).
+     - Minor
+     - Section 12.7 names the slow corner. The later clock of the launch
+       registers in C1 lowers the delay cells needed.
+     - Sign-off hold at slow, typical and fast on the 564 timed inputs of the
+       bank macros
+   * - C10
+     - Section 12.5 sizes the strip for the escapes of 203 signal pins. The
+       macro has 350 signal pins on its pin edge, 207 in use and 143 BIST
+       inputs, each held by a tie cell in the strip. In cal1k-9 the strips
+       hold 520 to 567 cells, 22 to 24 % of their area.
+     - Minor
+     - Section 12.5 gives 350 pins. The strip keeps its 60 um and its cap.
+     - None needed
+   * - C11
+     - Section 12.8 takes the standard cells' power from 178 fewer registers
+       in the store. The derivative's synthesized netlist has 4,819
+       flip-flops against the compact derivative's 5,064, and the store 673
+       against 918, so 245 fewer.
+     - Minor
+     - Section 12.8 gives 245.
+     - None needed
+   * - C12
+     - Section 12.4 gives a die of 2,935,855 um2, 24,145 um2 under the goal.
+       The outline it states (2,082.24 x 1,409.94 um) is 2,935,833 um2,
+       24,167 um2 under. The outline follows the netlist, and it stays under
+       the goal only up to 3.2 % more standard-cell area (19,190 um2), beyond
+       which the core widens to 2,052.96 x 1,372.14 um and the die to
+       2,967,224 um2. The plan does not state this headroom.
+     - Minor
+     - Section 12.4 gives the area and the headroom. The floorplan check
+       holds the die to the goal as planned.
+     - ``make check-floorplan LAYOUT=cal1k``; the ``die_area_um2`` goal in
+       sign-off
+
+The review also worked these cases and found them sound. The three reads of
+a slot open a bank's macro in three different phases (dead time in phase 2,
+gains in phase 0, air in phase 1) for the first and last pixels of a view,
+the drain of a full view in the slots of the next view's row 0, the phantom
+steps of a short view (a dead-time read of pixel 0 in bank 0), back-to-back
+views, the bank change at pixel 512 (dead time in bank 1 while the gains and
+air reads are in bank 0) and the first slot after ``rst_n`` alone. The grid,
+``air_req_q`` and the launch registers clear together, and a launch register
+set at the edge before the reset still makes one whole access. The shared
+capture register holds each word for one cycle, and each reader takes it in
+that cycle, the air word going to the lanes at S + 24 and to its holding
+register at S + 25, before the next read's word arrives. At the edge of
+``RUN`` no host access can meet a pipeline read, because ``RUN`` changes only
+by a CTRL write through the same request sequence, no beat can start with
+``RUN`` and ``BUSY`` at 0, and a held beat waits for ``RUN``. ``FLUSH``,
+``rst_n`` alone and ``s_axi_aresetn`` alone in mid-access behave as in the
+base, and ``+test=run_clear``, ``+test=cal_readback``, ``+test=core_reset``
+and ``+test=axi_reset`` passed on the derivative's RTL. Hold at the fast
+corner is met into the macros (the kit's requirement is that of the 512x64
+macro, +0.10 ns after repair in cal1k-5) and at the capture registers (the
+macro's fastest read is 2.54 ns with the early derate). The outline
+arithmetic holds apart from C12: 1.806309 mm2 at 65 % and 1.5:1 give 4,254
+sites and 361 rows, 64.83 %, a band of 691.66 um and openings of 472.96 um.
+The mouths of the passages at the east banks' inner edge carry 289 nets over
+720 derated tracks below the stack and 386 over 846 above it (nets with cells
+on both sides of the cut, cal1k-9). The routed wire of cal1k-2 and cal1k-9
+(2.98 m each) is under the estimate of 3.2 m, the largest register clock
+latency at sign-off is 1.87 ns (cal1k-full1, slow corner), and static IR drop
+with 2.75 mW more in the macros stays near 1.2 mV.

@@ -1111,3 +1111,262 @@ The saving is 9.68 mW, of which registers give 6.65 mW, the clock tree
 2.82 mW, timing repair 0.96 mW and logic 0.33 mW, against 1.10 mW for the
 gates. The lanes, whose registers have no enable, are unchanged, so the RTL
 change of section 11.5 is the next lever.
+
+12 Cal1k derivative
+===================
+
+The cal1k derivative is the same function, ports, interface timing, model
+and testbench as the base, with the calibration store in four
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, one for each bank, in place of
+the eight 512x64 macros. The eight macros' strips block Metal1 to Metal4 and
+both open global-route overflow rows of the earlier layouts lie at them. One
+1024x64 macro (784.48 x 336.46 um) holds a bank's CAL and AIR words where
+two 512x64 macros stood 2 x 191.34 um tall with a channel between them, so
+the block needs seven macros and a smaller die. The derivative is laid out
+afresh and signed off directly at 120 MHz (``clk`` 8.333 ns, ``clk_axi``
+16.667 ns) with the compact derivative's recipe: its own synthesis with
+register-level clock gates, the reset ports timed as inputs in synthesis
+only, the 120 MHz revision's constraints, the base's pin order and port
+buffers after the tree. Its limits are the specification's for the
+derivative, its sign-off configuration is ``signoff/pcp_cal1k.toml`` (run
+name ``pcp-cal1k``) and the flow builds it with ``LAYOUT=cal1k``.
+
+The store is selected by the file list. The derivative's design file
+``rtl/cal1k/design.json`` lists the base's sources with ``rtl/cal1k/pcp_cal.sv``
+and ``rtl/cal1k/pcp_sram_1024x64.sv`` in place of ``rtl/pcp_cal.sv`` and
+``rtl/pcp_sram_512x64.sv``. The new ``pcp_cal`` has the base's ports, so
+``pcp_top`` and every other source are unchanged and the base's netlist and
+the four released layouts are not touched.
+
+12.1 Calibration store
+----------------------
+
+Each bank's macro holds the bank's CAL words in its lower half and its AIR
+words in its upper half. The word formats are those of "Langeland-PCP
+interface", and the host map is unchanged.
+
+==================  ===========================  ==============================
+Macro address bit   Pipeline read                Host access
+==================  ===========================  ==============================
+A[9]                0 for CAL, 1 for AIR         address bit 14 (AIR window)
+A[8:0]              pixel p[8:0]                 address bits 11:3 (p[8:0])
+Bank                pixel p[10:9]                address bits 13:12 (p[10:9])
+==================  ===========================  ==============================
+
+A bank has one set of launch registers (``A_MEN``, ``A_WEN``, ``A_REN``,
+10 address bits, 32 data bits written to both halves of the word and
+8 byte enables that form the 64-bit mask) behind the bank's clock gate, as
+in the base, and 64 capture registers at the macro's ``A_DOUT`` pins, 256
+in all. ``A_MEN`` is high only in the cycle of an access and only for the
+addressed macro. Host writes honour the byte strobes through the bit mask.
+
+12.2 Access phases
+------------------
+
+A bank's macro takes at most one access a cycle and at most three a slot.
+The pipeline's reads take fixed phases of the slot, listed below in cycles
+from the start S of the slot that fills the incoming pixel (section 4.1). The
+gains read is the base's, and the air read follows it one cycle later, since
+the same single-port macro now holds both words.
+
+===============  ============  ============  ================  =====================
+Read             Request       ``A_MEN``     Capture register  Result
+===============  ============  ============  ================  =====================
+Dead time        S + 1, ph. 1  S + 2, ph. 2  S + 4             ``dt_tau`` S + 5
+Gains (CAL)      S + 20, ph. 2 S + 21, ph. 0 S + 23            ``ga_gain`` S + 24
+Air (AIR)        S + 21, ph. 0 S + 22, ph. 1 S + 24            ``ga_air`` S + 24
+===============  ============  ============  ================  =====================
+
+A request in phase p drives ``A_MEN`` in phase p + 1, so the three reads of a
+slot open the macro in three different phases, whatever banks they address,
+and never meet. The dead-time read belongs to the pixel entering in this
+slot and the gains and air reads to the centre 65 pixels behind, mostly in
+the same bank. The gains read is requested in phase 2 because the pile-up
+engine's latency is fixed at 13 cycles (S + 18 is phase 0) and the window
+waits for the first phase after the step that is not the dead-time read's
+(section 4.5). All units act in fixed phases of the grid, so these phases
+hold for every slot: the first and last pixels of a view, the drain steps of
+a short view or of a view followed at once by the next, which share slots of
+the next view's row 0, and the first slot after a reset, when the phase
+counter restarts at 0 with the grid. The window's rule alone would also
+allow a gains request in phase 0, whose air read would then meet the
+dead-time read in phase 1, so the plan rests on the engine's fixed depth,
+which puts its step in phase 0.
+
+The results keep the base's latencies (4 cycles from the request), which the
+window's centre register needs: with the air word one cycle later, the
+lanes' second issue cycle would meet the next centre. The gains word passes
+to ``ga_gain_o`` on the edge before ``ga_valid``, as in the base. The air
+word is captured one cycle after the gains word, so in the cycle of
+``ga_valid`` it passes from its capture register straight to ``ga_air_o``,
+and a 64-bit register holds it from the next edge until the next gains read.
+The lanes take the air words in the two issue cycles that start with
+``ga_valid`` (group 0 from the capture register, group 1 from the holding
+register). The dead-time read of the next slot reaches the same capture
+register at S + 25 at the earliest, after the air word has been taken.
+
+Three assertions in the store check the plan in every testbench run: one
+access per macro per cycle, no dead-time or gains request in the cycle
+after a gains request, and no host request while a pipeline read is
+requested or its air read is due.
+
+12.3 Host port
+--------------
+
+Host accesses keep the base's rule: ``u_regs`` starts one only while
+``RUN`` = 0 and ``BUSY`` = 0, with the same AXI4-Lite map and byte strobes.
+A gains or air read belongs to a pixel whose result holds a credit until it
+is taken on the line-integral interface, so ``BUSY`` is high from the slot's
+fill until after both reads. A dead-time read of a slot that yields no result
+holds no credit, and the input unit's busy flag covers it from the request
+to ``dt_valid``. ``RUN`` changes only by a CTRL write through the same
+request sequence as the host's accesses, so no host access can meet a
+pipeline read at its edge. The assertion ``host_alone`` checks the rule in
+every testbench run.
+
+12.4 Outline
+------------
+
+The outline is sized from 65 % starting utilization at 1.5:1 from the
+derivative's own synthesized netlist (run cal1k-s1) with the base's
+core-to-die margins.
+
+==============================  =====================================
+Item                            Value
+==============================  =====================================
+Standard cells, buffers aside   0.599057 mm2
+Macros                          1.207252 mm2 (4 x 263,946 + 3 x 50,489 um2)
+Core (um)                       2,041.92 x 1,364.58
+Die (um)                        2,082.24 x 1,409.94
+Die area                        2,935,833 um2 (at most 2,960,000)
+Band between the bank rows      691.66 um
+Openings between the banks      472.96 um wide
+==============================  =====================================
+
+The core is sqrt(1.806309 / 0.65 x 1.5) = 2,041.7 um wide, rounded up to the
+0.48 um site, and 2,041.92 / 1.5 = 1,361.28 um high, rounded up to 361 rows
+of 3.78 um, which gives 64.83 % utilization at the floorplan. The margins of
+20.16 um (west and east) and 22.68 um (south and north) hold the power ring.
+The die is 24,167 um2 under the specification's goal. The outline follows
+the netlist, and stays under the goal for up to 3.2 % more standard-cell
+area (19,190 um2), beyond which the core would grow to 2,052.96 x
+1,372.14 um and the die to 2,967,224 um2. The floorplan check holds the die
+area to the goal.
+
+12.5 Macro arrangement and pins
+-------------------------------
+
+Each bank's macro stands in a corner of the core, flush with two core edges,
+with its pins facing the band between the two rows of banks: R0 in the north
+row (banks 0 and 1), MX in the south row (banks 2 and 3), in the base's
+order. A strip 60 um deep in front of each macro's pins holds the bank's
+launch and capture registers, the tie cells of its 143 BIST inputs and the
+escapes of its 350 signal pins, with its cell density capped at 50 %. The bank's cells are held in it during
+global placement. The line-buffer stack is the compact derivative's
+(section 10.2) and stands in the band under the east bank column, so that
+the band west of it and both openings form one region for the input unit,
+the pile-up engine, the window's logic, the lanes and the register bank. The
+window channel opens to the west. The channel's mouth, the macro corners
+that stand free of the core edges, and the channel carry the compact
+derivative's density caps.
+
+The stack does not stand against the east core edge, as in the compact
+derivative, but 80 um from it, and its west face lies on an edge of the
+global router's 7.2 um gcells. The output unit's cells stand above and below
+the stack, next to their pins, and the nets between the two groups pass the
+stack's east end. Against the edge they had only the core margin, and global
+routing overflowed there by 519 tracks (run cal1k-2). The window channel's
+lower edge lies on a gcell edge as in the compact derivative.
+
+The ports keep the base's edges and order, read from the base's floorplan.
+The line integrals take the east edge above and below the stack, and none
+stand beside it or at the window channel's end, where their wires crowded
+the gap and the channel (runs cal1k-1 and cal1k-3). A macro within 50 um of
+an edge therefore cuts that edge's pin intervals, and an interval under
+100 um takes no pins. The frozen check holds the ports' names, edges and
+order to the base's final DEF, as for the compact derivative. Port buffers
+and the 210 um port-wire rule are as in section 10.4.
+
+12.6 Power grid
+---------------
+
+The grid is the base's on the new outline (section 7.3), with Metal5 straps
+over each macro that join its Metal4 supply pins to the TopMetal1 straps.
+The macro grid takes the layout's macros from its LEF files. The 1024x64
+macros draw more per read, but the standard cells draw about the same as
+the compact derivative's, so the drop is expected near its 1.12 mV
+(0.09 %), against the limit of 3 %.
+
+12.7 Read capture and hold
+--------------------------
+
+The read capture is this layout's critical path. The 1024x64 macro's
+clock-to-output is 7.27 ns at the slow corner at the table's smallest entry
+(6.42 ns for the 512x64), 7.31 ns with the slew and load of a capture
+register at the pin, and 7.67 ns with the 5 % late derate. The capture
+register (``sg13g2_sdfrbpq_1`` or ``_2``) needs 0.33 to 0.35 ns of setup at
+the slews seen, and the clock's setup uncertainty is 0.25 ns, so with the
+macro and its capture registers clocked together the read keeps only about
++0.08 ns. The read data reach the capture registers with no cell between:
+the flow keeps the 256 ``A_DOUT`` nets from repair, which had put a buffer
+of 0.15 to 0.19 ns on each of them in the first trials, as it did in the
+released layouts.
+
+The capture registers are therefore clocked later than their macro. The
+macro's ``A_CLK`` has a branch of its own, one buffer behind the bank's
+clock gate, while the gate's 82 other sinks (64 capture and 18 launch
+registers) lie three to five buffer levels behind it under the kit's
+fan-out limit of 8, about 0.5 ns later at the slow corner. After the tree,
+``flow/read_capture_skew.tcl`` times each bank's read capture at the slow
+corner and adds a buffer level on the capture registers' leaf nets while it
+keeps less than 0.3 ns, up to four levels, after which the flow stops. The
+skew is timed by sign-off at every corner with OCV. The later clock costs
+the paths from the capture registers to the bank multiplexers and the
+lanes, which have several nanoseconds in hand, and it helps hold at the
+capture registers, whose data change no earlier than the macro's fastest
+read (2.54 ns at the fast corner with the early derate).
+
+The address and control launch from registers on the same gated branch as
+the capture registers, so they launch about 0.5 ns after the macro's clock
+and keep about 6 ns of setup into the macro. Hold into the macro's inputs
+is largest at the slow corner (1.05 to 1.22 ns on ``A_DIN`` and ``A_BM``,
+0.85 to 1.38 ns on ``A_ADDR``, against 0.34 to 0.64 ns at the fast corner),
+so the delay cells are sized there, and the later launch lowers their
+count. Four 1024x64 macros have 141 timed inputs each and the line buffers
+137, 975 in all against the compact derivative's 1,531.
+
+12.8 Estimates
+--------------
+
+The plan's estimates are listed below with the figures that they are taken
+from. The standard cells' power follows from the compact derivative's,
+with 178 fewer registers in the store and fewer capture registers clocked
+at each bank access. The macros' power is scaled from the compact
+derivative's power check, in which the eight 512x64 macros draw 0.44 mW and
+the line buffers 2.09 mW, by the read energies of the kit's typical Liberty
+(91.8 against 68.9 pJ a read).
+
+=========================================  =======================  ==================================
+Figure                                     Estimate                 From
+=========================================  =======================  ==================================
+Synthesized cells (without macros)         43,391                   run cal1k-s1
+Placed cells                               about 52,000             compact-full3's 52,901 less repairs
+Standard-cell area, placed                 about 760,000 um2        compact-full3's 776,922 um2
+Read capture slack, slow corner            +0.3 to +0.5 ns          section 12.7
+Wire length                                about 3.2 m              compact-full3's 3.42 m, shorter die
+Standard-cell power, full load             about 35.0 mW            compact-full3's 35.25 mW
+Standard-cell power, idle                  about 2.1 mW (6 %)       compact-full3's 2.11 mW
+Macros' power, full load                   about 2.7 mW             0.44 x 1.33 + 2.09 mW
+=========================================  =======================  ==================================
+
+12.9 Checks
+-----------
+
+The derivative passes the same checks as the compact derivative: the
+locked testbench on its RTL, its synthesized netlist and its routed
+netlist, with the throughput goal of 6,144 cycles a view; coverage and
+mutants of its own sources; the four-state reset check; scan shift through
+eight chains on its routed netlist; its placed netlist proved against its
+RTL and its routed netlist against its placed netlist; the floorplan check,
+the insertion-delay, idle-power and port-wire checks; and sign-off with
+``--release``.
