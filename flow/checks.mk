@@ -83,8 +83,8 @@ idle-power:
 # ------------------------------------------------------------------------------
 
 # Every signal port's routed wire on the final layout against the rule of the
-# 120 MHz revision's round 1 (eco/round1.tcl), which the compact derivative
-# meets with port buffers of its own (flow/port_buffers.tcl)
+# 120 MHz revision's round 1 (eco/round1.tcl), which the derivatives meet
+# with port buffers of their own (flow/port_buffers.tcl)
 PORT_WIRES_OUT = $(CHECKS_OUT)/port_wires
 
 .PHONY: port-wires
@@ -94,3 +94,13 @@ port-wires: $(FLOW_RESULTS)/6_final.odb
 	@mkdir -p $(PORT_WIRES_OUT)
 	$(call port_wire_listing,$<,$(PORT_WIRES_OUT)/final.tsv)
 	$(PYTHON) scripts/port_wires.py limit --wires $(PORT_WIRES_OUT)/final.tsv --max-um $(ECO_PORT_RULE)
+
+# ------------------------------------------------------------------------------
+# Read capture of the cal1k derivative
+# ------------------------------------------------------------------------------
+
+# Each A_DOUT pin of the calibration macros drives the D input of its own
+# capture register and nothing else, on the routed netlist
+.PHONY: read-capture
+read-capture: $(FLOW_RESULTS)/6_final.v
+	$(PYTHON) scripts/check_read_capture.py $<

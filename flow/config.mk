@@ -151,12 +151,15 @@ include tools/tools.mk
 # ------------------------------------------------------------------------------
 
 # LAYOUT=compact builds the compact derivative in its own WORK_HOME, with the
-# settings of flow/compact.mk over these; the base is the default.
+# settings of flow/compact.mk over these, and LAYOUT=cal1k the cal1k
+# derivative with those of flow/cal1k.mk; the base is the default.
 export LAYOUT ?= base
 ifeq ($(LAYOUT),compact)
 include flow/compact.mk
+else ifeq ($(LAYOUT),cal1k)
+include flow/cal1k.mk
 else ifneq ($(LAYOUT),base)
-$(error No layout $(LAYOUT); the layouts are base and compact)
+$(error No layout $(LAYOUT); the layouts are base, compact and cal1k)
 endif
 
 -include $(WORK_HOME)/floorplan.mk

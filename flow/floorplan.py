@@ -87,11 +87,17 @@ def main():
         core_width, core_height = args.frozen_core
 
     # Macros as the floorplan stacks them
-    bank_width, bank_height = sizes["RM_IHPSG13_1P_512x64_c2_bm_bist"]
     line_width, line_height = sizes["RM_IHPSG13_1P_64x64_c2_bm_bist"]
+    if "RM_IHPSG13_1P_1024x64_c2_bm_bist" in args.macros:
+        # cal1k derivative: one macro a bank, its registers in front of its pins
+        bank_width, bank_height = sizes["RM_IHPSG13_1P_1024x64_c2_bm_bist"]
+        least_height = (2 * (bank_height + args.bank_channel) + 3 * line_height
+                        + args.window_channel + 4 * args.halo)
+    else:
+        bank_width, bank_height = sizes["RM_IHPSG13_1P_512x64_c2_bm_bist"]
+        least_height = (2 * (2 * bank_height + args.bank_channel) + 3 * line_height
+                        + args.window_channel + 4 * args.halo)
     least_width = 2 * bank_width + 2 * args.halo
-    least_height = (2 * (2 * bank_height + args.bank_channel) + 3 * line_height
-                    + args.window_channel + 4 * args.halo)
     if core_width < max(least_width, line_width) or core_height < least_height:
         sys.exit(f"floorplan.py: core {core_width:.2f} x {core_height:.2f} um is smaller than "
                  f"the macro stacks ({least_width:.2f} x {least_height:.2f} um)")

@@ -45,9 +45,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # The SRAMs' supply pins run upright on Metal4 over their whole height, and the
 # core grid reaches none of them. Metal5 straps across each macro join the
-# pins to the TopMetal1 straps above.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} \
-    -voltage_domains CORE -grid_over_boundary
+# pins to the TopMetal1 straps above. The macros are those of the layout's
+# LEF files.
+set sram_cells [lmap lef $::env(ADDITIONAL_LEFS) {file rootname [file tail $lef]}]
+define_pdn_grid -name sram -macro -cells $sram_cells -voltage_domains CORE -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -spacing 3.00 -pitch 10.00 -offset 2.00
 

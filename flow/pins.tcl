@@ -19,7 +19,7 @@ set opening_left  [$core xMin]
 set opening_right [$core xMax]
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+    if {[[$inst getMaster] getName] ni {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}} continue
     set box [$inst getBBox]
     if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
         set band_top [expr {min($band_top, [$box yMin])}]

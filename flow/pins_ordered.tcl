@@ -50,7 +50,7 @@ set opening_left  [$core xMin]
 set opening_right [$core xMax]
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+    if {[[$inst getMaster] getName] ni {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}} continue
     set box [$inst getBBox]
     if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
         set band_top [expr {min($band_top, [$box yMin])}]
@@ -68,14 +68,22 @@ set opening [list [expr {$opening_left + $halo_x * $dbu}] [expr {$opening_right 
 
 # A macro that stands against the west or east core edge inside the band
 # takes its height and halos out of that edge's region, which is then the
-# band's intervals above and below it.
+# band's intervals above and below it. Where PIN_MACRO_REACH is set, a macro
+# that far from the edge counts as standing against it, so that the wires
+# of a gap between macro and edge are left to the nets that pass it. Where
+# PIN_MIN_INTERVAL is set, a shorter interval, such as the window channel's
+# end between two line buffers, takes no pins.
 proc edge_intervals {block core band edge halo_x halo_y dbu} {
     set intervals [list $band]
+    set reach $halo_x
+    if {[info exists ::env(PIN_MACRO_REACH)] && $::env(PIN_MACRO_REACH) ne ""} {
+        set reach $::env(PIN_MACRO_REACH)
+    }
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
         set touches [expr {$edge eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
-        if {$touches > $halo_x * $dbu} continue
+        if {$touches > $reach * $dbu} continue
         set low  [expr {[$box yMin] - $halo_y * $dbu}]
         set high [expr {[$box yMax] + $halo_y * $dbu}]
         set kept {}
@@ -93,6 +101,17 @@ proc edge_intervals {block core band edge halo_x halo_y dbu} {
             }
         }
         set intervals $kept
+    }
+    if {[info exists ::env(PIN_MIN_INTERVAL)] && $::env(PIN_MIN_INTERVAL) ne ""} {
+        set least [expr {$::env(PIN_MIN_INTERVAL) * $dbu}]
+        set long {}
+        foreach interval $intervals {
+            lassign $interval from to
+            if {$to - $from >= $least} {
+                lappend long $interval
+            }
+        }
+        set intervals $long
     }
     return $intervals
 }

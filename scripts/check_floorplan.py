@@ -12,6 +12,7 @@ import tomllib
 from pathlib import Path
 
 BANK_MACRO = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+CAL1K_BANK_MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 LINE_MACRO = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
@@ -113,10 +114,12 @@ def read_def(path):
     for entry in section("BLOCKAGES").split(";"):
         layer = re.search(r"-\s+LAYER\s+(\S+)", entry)
         rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        partial = re.search(r"\+\s+PARTIAL\s+([\d.]+)", entry)
         if rect:
             design["blockages"].append({
                 "layer": layer.group(1) if layer else None,
                 "placement": "PLACEMENT" in entry,
+                "density": float(partial.group(1)) if partial else None,
                 "box": [int(value) for value in rect.groups()],
             })
 
@@ -138,7 +141,7 @@ def macro_boxes(design, sizes, dbu):
     """Box in DBU of each macro, with its master and orientation."""
     macros = {}
     for name, component in design["components"].items():
-        if component["master"] in (BANK_MACRO, LINE_MACRO):
+        if component["master"] in (BANK_MACRO, CAL1K_BANK_MACRO, LINE_MACRO):
             width, height = sizes[component["master"]]
             if component["orient"] in ("E", "W", "FE", "FW"):
                 width, height = height, width
@@ -193,7 +196,6 @@ def check_macros(faults, design, settings, floorplan, macros):
     dbu = design["dbu"]
     core = [round(value * dbu) for value in floorplan["core_um"]]
     bank_channel = round(float(settings["MACRO_BANK_CHANNEL"]) * dbu)
-    window_channel = round(float(settings["MACRO_WINDOW_CHANNEL"]) * dbu)
 
     banks = {}
     lines = {}
@@ -233,10 +235,17 @@ def check_macros(faults, design, settings, floorplan, macros):
         faults.check(channel == bank_channel,
                      f"macro: channel of bank {bank} is {channel / dbu:.2f} um, not {bank_channel / dbu:.2f} um")
 
-    # Line buffers stacked in the middle of the band: 0 and 1 facing across the
-    # window channel, 2 back to back with 1
     band_bottom = max(banks[(bank, "air")]["box"][3] for bank in (2, 3))
     band_top = min(banks[(bank, "air")]["box"][1] for bank in (0, 1))
+    east_edge = min(banks[(bank, "air")]["box"][0] for bank in (1, 3))
+    check_stack(faults, design, settings, core, lines, band_bottom, band_top, east_edge)
+    check_overlaps(faults, core, macros)
+
+
+def check_stack(faults, design, settings, core, lines, band_bottom, band_top, east_edge, face_on_grid=False):
+    """Line buffers in the band: 0 and 1 facing across the window channel, 2 back to back with 1."""
+    dbu = design["dbu"]
+    window_channel = round(float(settings["MACRO_WINDOW_CHANNEL"]) * dbu)
     faults.check([lines[line]["orient"] for line in range(3)] == ["N", "FS", "N"],
                  f"macro: line buffers are {[lines[line]['orient'] for line in range(3)]}, not R0, MX, R0")
     # Back to back, with the well spacing of the kit (NW.b1, 1.8 um) and at
@@ -253,8 +262,18 @@ def check_macros(faults, design, settings, floorplan, macros):
     site = 0.48 * dbu
     row = 3.78 * dbu
     inset = settings.get("MACRO_STACK_EAST_INSET", "")
-    if inset:
-        east_edge = min(banks[(bank, "air")]["box"][0] for bank in (1, 3))
+    grid = settings.get("MACRO_STACK_GRID", "")
+    if inset and face_on_grid and grid:
+        # The west face moves west by less than a gcell onto a gcell edge
+        offset = east_edge - stack[2]
+        grid = round(float(grid) * dbu)
+        moved = offset - round(float(inset) * dbu)
+        faults.check(-site <= moved < grid + site,
+                     f"macro: the line-buffer stack ends {offset / dbu:.2f} um inside the east banks, "
+                     f"not {float(inset):.2f} um or up to a gcell more")
+        faults.check(stack[0] % grid == 0,
+                     f"macro: the line-buffer stack's west face at {stack[0] / dbu:.2f} um is not on a gcell edge")
+    elif inset:
         offset = east_edge - stack[2]
         faults.check(abs(offset - round(float(inset) * dbu)) <= site,
                      f"macro: the line-buffer stack ends {offset / dbu:.2f} um inside the east banks, "
@@ -271,11 +290,81 @@ def check_macros(faults, design, settings, floorplan, macros):
                  f"macro: the line-buffer stack is {offset / dbu:.2f} um below the band's middle, "
                  f"not {drop / dbu:.2f} um")
 
+
+def check_overlaps(faults, core, macros):
     names = sorted(macros)
     for index, name in enumerate(names):
         faults.check(covers(core, macros[name]["box"]), f"macro: {name} lies outside the core")
         for other in names[index + 1:]:
             faults.check(not overlap(macros[name]["box"], macros[other]["box"]), f"macro: {name} overlaps {other}")
+
+
+def check_macros_cal1k(faults, design, settings, floorplan, macros):
+    dbu = design["dbu"]
+    core = [round(value * dbu) for value in floorplan["core_um"]]
+    strip_depth = round(float(settings["MACRO_BANK_CHANNEL"]) * dbu)
+
+    banks = {}
+    lines = {}
+    for name, macro in macros.items():
+        bank = re.search(r"g_bank\\?\[(\d)\\?\]\.u_mem\.", name)
+        line = re.search(r"u_line(\d)", name)
+        if macro["master"] == CAL1K_BANK_MACRO and bank:
+            banks[int(bank.group(1))] = macro
+        elif macro["master"] == LINE_MACRO and line:
+            lines[int(line.group(1))] = macro
+        faults.check(macro["status"] == "FIXED", f"macro: {name} is not fixed")
+    others = len(macros) - len(banks) - len(lines)
+    if not faults.check(sorted(banks) == [0, 1, 2, 3] and sorted(lines) == [0, 1, 2] and not others,
+                        f"macro: found {len(banks)} 1024x64 bank, {len(lines)} line and {others} other macros, "
+                        f"not 4, 3 and 0"):
+        return
+
+    # One bank in each corner, flush with both core edges, pins facing the
+    # band, and a strip of MACRO_BANK_CHANNEL in front of the pins
+    strips = {}
+    for bank in range(4):
+        box = banks[bank]["box"]
+        north = bank in (0, 1)
+        west = bank in (0, 2)
+        faults.check(box[0] == core[0] if west else box[2] == core[2],
+                     f"macro: bank {bank} is not flush with the {'west' if west else 'east'} core edge")
+        faults.check(box[3] == core[3] if north else box[1] == core[1],
+                     f"macro: bank {bank} is not flush with the {'north' if north else 'south'} core edge")
+        orient = banks[bank]["orient"]
+        faults.check(orient == ("N" if north else "FS"),
+                     f"macro: bank {bank} is {orient}, not {'R0' if north else 'MX'}")
+        if north:
+            strips[bank] = [box[0], box[1] - strip_depth, box[2], box[1]]
+        else:
+            strips[bank] = [box[0], box[3], box[2], box[3] + strip_depth]
+        capped = any(blockage["placement"] and blockage["density"] is not None
+                     and blockage["box"] == strips[bank] for blockage in design["blockages"])
+        faults.check(capped,
+                     f"macro: no density cap on the {strip_depth / dbu:.2f} um strip in front of bank {bank}")
+
+    band_bottom = max(banks[bank]["box"][3] for bank in (2, 3))
+    band_top = min(banks[bank]["box"][1] for bank in (0, 1))
+    east_edge = min(banks[bank]["box"][0] for bank in (1, 3))
+    check_stack(faults, design, settings, core, lines, band_bottom, band_top, east_edge, face_on_grid=True)
+    check_overlaps(faults, core, macros)
+    for name in sorted(macros):
+        for bank, strip in strips.items():
+            faults.check(not overlap(macros[name]["box"], strip),
+                         f"macro: {name} reaches into the strip of bank {bank}")
+
+    # No port on the east edge beside the stack, whose gap carries the nets
+    # that pass it (specification, section 12.5)
+    halo_y = round(float(settings["MACRO_PLACE_HALO"].split()[1]) * dbu)
+    stack_low = lines[2]["box"][1] - halo_y
+    stack_high = lines[0]["box"][3] + halo_y
+    x_high = design["die"][2]
+    for name, pin in sorted(design["pins"].items()):
+        if pin["special"] or pin["x"] is None or x_high - pin["x"] > dbu:
+            continue
+        faults.check(not stack_low < pin["y"] < stack_high,
+                     f"pins: {name} stands on the east edge beside the line-buffer stack "
+                     f"(y {pin['y'] / dbu:.2f} um)")
 
 
 def check_keepouts(faults, design, settings, macros, sizes):
@@ -514,7 +603,11 @@ def main():
 
     macros = macro_boxes(design, sizes, design["dbu"])
     check_outline(faults, design, settings, floorplan, sizes, limits)
-    check_macros(faults, design, settings, floorplan, macros)
+    if any(macro["master"] == CAL1K_BANK_MACRO for macro in macros.values()):
+        print("check_floorplan: 1024x64 bank macros, held to the cal1k arrangement")
+        check_macros_cal1k(faults, design, settings, floorplan, macros)
+    else:
+        check_macros(faults, design, settings, floorplan, macros)
     check_keepouts(faults, design, settings, macros, sizes)
     check_pins(faults, design)
     if args.pin_order_from:
