@@ -11,8 +11,8 @@
 # REVISION selects one revision's views; make handoff builds every one. An
 # ECO revision's database is that of its last round, which make eco-final
 # links into its ECO_HOME/final (eco/eco.mk).
-HANDOFF_REVISIONS = base $(ECO_REVISIONS) compact
-REVISION         ?= $(if $(filter compact,$(LAYOUT)),compact,base)
+HANDOFF_REVISIONS = base $(ECO_REVISIONS) $(DERIVATIVES)
+REVISION         ?= $(if $(filter $(DERIVATIVES),$(LAYOUT)),$(LAYOUT),base)
 
 HANDOFF_LAYOUT_base    = $(FLOW_RESULTS)/6_final
 HANDOFF_PERIOD_base    = 8.6955
@@ -33,16 +33,22 @@ HANDOFF_SIGNOFF_$(1)   = $(ECO_RELEASE_OUT_$(1))
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call handoff_eco_revision,$(revision))))
 
-# The compact derivative: its own layout (LAYOUT=compact), at 120 MHz with the
-# 120 MHz revision's functional constraints, and its whole run of make signoff
-HANDOFF_LAYOUT_compact    = $(FLOW_RESULTS)/6_final
-HANDOFF_PERIOD_compact    = 8.333
-HANDOFF_SDC_func_compact  = $(FUNC_SDC)
-HANDOFF_SDC_shift_compact = constraints/pcp_shift.sdc
-HANDOFF_SIGNOFF_compact   = $(COMPACT_RELEASE_OUT)
-ifneq ($(filter compact,$(REVISION) $(LAYOUT)),)
-ifneq ($(REVISION)-$(LAYOUT),compact-compact)
-$(error The compact revision's views need LAYOUT=compact, and that layout serves no other revision)
+# Each derivative: its own layout (LAYOUT=NAME, REVISION=NAME), at 120 MHz
+# with the 120 MHz revision's functional constraints, and its whole run of
+# make signoff
+define handoff_derivative
+HANDOFF_LAYOUT_$(1)    = $$(FLOW_RESULTS)/6_final
+HANDOFF_PERIOD_$(1)    = 8.333
+HANDOFF_SDC_func_$(1)  = $$(FUNC_SDC)
+HANDOFF_SDC_shift_$(1) = constraints/pcp_shift.sdc
+HANDOFF_SIGNOFF_$(1)   = $(DERIVATIVE_OUT_$(1))
+endef
+$(foreach derivative,$(DERIVATIVES),$(eval $(call handoff_derivative,$(derivative))))
+
+ifneq ($(filter $(DERIVATIVES),$(REVISION) $(LAYOUT)),)
+ifneq ($(REVISION),$(LAYOUT))
+$(error Revision $(REVISION) on layout $(LAYOUT): a derivative's views need its own layout \
+        (REVISION=NAME with LAYOUT=NAME), and that layout serves no other revision)
 endif
 endif
 
@@ -80,7 +86,8 @@ handoff:
 	$(foreach revision,$(ECO_REVISIONS),\
 		$(MAKE) --no-print-directory eco-final ECO_REVISION=$(revision) && \
 		$(MAKE) --no-print-directory handoff-views handoff-agreement REVISION=$(revision) ECO_REVISION=$(revision) &&) true
-	$(MAKE) --no-print-directory handoff-views handoff-agreement LAYOUT=compact REVISION=compact
+	$(foreach derivative,$(DERIVATIVES),\
+		$(MAKE) --no-print-directory handoff-views handoff-agreement LAYOUT=$(derivative) REVISION=$(derivative) &&) true
 
 handoff-views: $(HANDOFF_VIEWS)
 	@echo "Hand-off views of revision $(REVISION) in $(HANDOFF_DIR):"

@@ -18,11 +18,17 @@ RELEASE_CHECKS     = check-floorplan equivalence equivalence-routed scan-shift-f
 # ECO_RELEASE_OUT of eco/eco.mk (build/signoff/release-REVISION)
 ECO_RELEASE_CHECKS = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
                      eco-equivalence-step eco-port-wires
-# The compact derivative's layout, whole run and own checks (LAYOUT=compact)
-COMPACT_RELEASE_CONFIG = signoff/pcp_compact.toml
-COMPACT_RELEASE_OUT    = build/signoff/release-compact
-COMPACT_RELEASE_CHECKS = check-floorplan equivalence equivalence-routed scan-shift-final xcheck-final \
-                         insertion-delay idle-power port-wires
+# Each derivative's layout (LAYOUT=NAME), whole run and own checks
+DERIVATIVES               = compact cal1k
+DERIVATIVE_CONFIG_compact = signoff/pcp_compact.toml
+DERIVATIVE_CONFIG_cal1k   = signoff/pcp_cal1k.toml
+DERIVATIVE_OUT_compact    = build/signoff/release-compact
+DERIVATIVE_OUT_cal1k      = build/signoff/release-cal1k
+DERIVATIVE_CHECKS         = check-floorplan equivalence equivalence-routed scan-shift-final xcheck-final \
+                            insertion-delay idle-power port-wires
+# The cal1k derivative's store has a unit testbench of its own, and its read
+# data must reach their capture registers straight from the macro pins
+DERIVATIVE_EXTRA_cal1k    = store-test read-capture
 
 .PHONY: signoff signoff-full signoff-eco
 
@@ -58,15 +64,31 @@ signoff-eco: eco-final eco-constraints
 # Release
 # ------------------------------------------------------------------------------
 
+# A derivative's steps in the shell of the release target, after the ECO
+# revisions. Argument: the derivative's layout name.
+define release_derivative
+step layout-$(1) $(MAKE) --no-print-directory LAYOUT=$(1) gds final-def; \
+case " $$passed " in \
+*" layout "*" layout-$(1) "*) \
+	step signoff-$(1) $(MAKE) --no-print-directory LAYOUT=$(1) signoff-full \
+		RELEASE_CONFIG=$(DERIVATIVE_CONFIG_$(1)) RELEASE_OUT=$(DERIVATIVE_OUT_$(1)); \
+	for check in $(DERIVATIVE_CHECKS) $(DERIVATIVE_EXTRA_$(1)); do \
+		step $$check-$(1) $(MAKE) --no-print-directory LAYOUT=$(1) $$check \
+			SIGNOFF_FULL=$(DERIVATIVE_OUT_$(1)); \
+	done ;; \
+*) skipped="$$skipped signoff-$(1) $(addsuffix -$(1),$(DERIVATIVE_CHECKS) $(DERIVATIVE_EXTRA_$(1)))" ;; \
+esac;
+endef
+
 # Every step runs in a make of its own, with its log in RELEASE_LOGS. A
-# revision's sign-off and checks run only once its layout is built, and the
-# compact derivative's once the base's layout is built too, since its
-# sign-off compares its pin order with the base's. The ECO
+# revision's sign-off and checks run only once its layout is built. The ECO
 # revisions follow in the order of ECO_REVISIONS, each made from the one
 # before it: its rounds run only once that one has passed its whole sign-off
 # run, whose parasitics its first round reads (the base's for eco120, the 120
-# MHz revision's for eco130). The summary lists every step, and any failure
-# fails the target.
+# MHz revision's for eco130). The derivatives come last, in the order of
+# DERIVATIVES, and each is signed off only once the base's layout is built
+# too, since its sign-off compares its pin order with the base's. The summary
+# lists every step, and any failure fails the target.
 signoff:
 	@mkdir -p $(RELEASE_LOGS)
 	@passed=""; failed=""; skipped=""; \
@@ -110,17 +132,7 @@ signoff:
 		esac; \
 		before=signoff-$$revision; \
 	done; \
-	step layout-compact $(MAKE) --no-print-directory LAYOUT=compact gds final-def; \
-	case " $$passed " in \
-	*" layout "*" layout-compact "*) \
-		step signoff-compact $(MAKE) --no-print-directory LAYOUT=compact signoff-full \
-			RELEASE_CONFIG=$(COMPACT_RELEASE_CONFIG) RELEASE_OUT=$(COMPACT_RELEASE_OUT); \
-		for check in $(COMPACT_RELEASE_CHECKS); do \
-			step $$check-compact $(MAKE) --no-print-directory LAYOUT=compact $$check \
-				SIGNOFF_FULL=$(COMPACT_RELEASE_OUT); \
-		done ;; \
-	*) skipped="$$skipped signoff-compact $(addsuffix -compact,$(COMPACT_RELEASE_CHECKS))" ;; \
-	esac; \
+	$(foreach derivative,$(DERIVATIVES),$(call release_derivative,$(derivative))) \
 	echo; \
 	echo "Passed:$${passed:- none}"; \
 	echo "Failed:$${failed:- none}"; \

@@ -50,6 +50,19 @@ step floorplan_compact make -s LAYOUT=compact check-floorplan
 step equivalence_compact make -s LAYOUT=compact equivalence
 step signoff_early_compact make -s LAYOUT=compact early
 
+# The cal1k derivative: its function checks on its own RTL, its store's
+# unit testbench, its synthesis, and its flow through global placement with
+# the same checks
+step signoff_function_cal1k signoff run signoff/pcp_cal1k.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci-function-cal1k
+step store_test_cal1k make -s store-test
+step synth_cal1k make -s LAYOUT=cal1k synth
+step place_cal1k make -s LAYOUT=cal1k place
+step place_checks_cal1k make -s LAYOUT=cal1k check-place
+step floorplan_cal1k make -s LAYOUT=cal1k check-floorplan
+step equivalence_cal1k make -s LAYOUT=cal1k equivalence
+step signoff_early_cal1k make -s LAYOUT=cal1k early
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"
