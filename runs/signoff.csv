@@ -18,6 +18,25 @@ pcp,setup_slack_ns,0.703172
 pcp,synth_cells,48215
 pcp,timed_endpoints,25104
 pcp,wire_length_um,3.70813e+06
+pcp-cal1k,bench_idle_end_ns,1.19268e+06
+pcp-cal1k,bench_idle_start_ns,1.16768e+06
+pcp-cal1k,bench_latency_cycles,33
+pcp-cal1k,bench_load_end_ns,1.11476e+06
+pcp-cal1k,bench_load_start_ns,1.01235e+06
+pcp-cal1k,bench_view_cycles,6144
+pcp-cal1k,cell_area_um2,742783
+pcp-cal1k,core_area_um2,2.78636e+06
+pcp-cal1k,die_area_um2,2.93583e+06
+pcp-cal1k,excepted_endpoints,2856
+pcp-cal1k,exceptions,8
+pcp-cal1k,hold_slack_ns,0.038848
+pcp-cal1k,max_delays_ns,64.999
+pcp-cal1k,period_ns,8.333
+pcp-cal1k,power_mw,38.1246
+pcp-cal1k,setup_slack_ns,0.559304
+pcp-cal1k,synth_cells,43391
+pcp-cal1k,timed_endpoints,23606
+pcp-cal1k,wire_length_um,2.93079e+06
 pcp-compact,bench_idle_end_ns,1.19268e+06
 pcp-compact,bench_idle_start_ns,1.16768e+06
 pcp-compact,bench_latency_cycles,33
