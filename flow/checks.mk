@@ -104,3 +104,22 @@ port-wires: $(FLOW_RESULTS)/6_final.odb
 .PHONY: read-capture
 read-capture: $(FLOW_RESULTS)/6_final.v
 	$(PYTHON) scripts/check_read_capture.py $<
+
+# The read captures of each bank and the worst register path on sign-off's
+# parasitics, setup at the slow corner and hold at the fast one, for the
+# run records
+.PHONY: read-capture-timing
+read-capture-timing: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(CHECKS_OUT)
+	@for spec in slow_1p08V_125C:max fast_1p32V_m40C:min; do \
+		corner=$${spec%%:*}; check=$${spec##*:}; \
+		test -s $(PARASITICS)/$$corner.spef || { echo "No $(PARASITICS)/$$corner.spef"; exit 1; }; \
+		LIB_FILES="$(LIBS_slow_1p08V_125C)" ; \
+		[ $$corner = fast_1p32V_m40C ] && LIB_FILES="$(LIBS_fast_1p32V_m40C)"; \
+		LIB_FILES="$$LIB_FILES" ODB_FILE=$< SPEF_FILE=$(PARASITICS)/$$corner.spef SDC_FILE=$(FUNC_SDC) \
+		CHECK=$$check $(RUN_LAYOUT) flow/report_read_capture.tcl > $(CHECKS_OUT)/read_capture_$$corner.txt 2>&1 \
+			|| { tail -n 20 $(CHECKS_OUT)/read_capture_$$corner.txt; exit 1; }; \
+		grep -c "slack (" $(CHECKS_OUT)/read_capture_$$corner.txt | grep -q "^[1-9]" \
+			|| { echo "No path in $(CHECKS_OUT)/read_capture_$$corner.txt"; exit 1; }; \
+		echo "$$corner ($$check): $$(grep 'slack (' $(CHECKS_OUT)/read_capture_$$corner.txt | awk '{print $$1}' | tr '\n' ' ')"; \
+	done

@@ -25,5 +25,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The cal1k derivative's calibration macro
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
 [decks]
 extra_rules = true
