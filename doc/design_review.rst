@@ -735,13 +735,17 @@ findings are listed below with the run or check that covers each.
        the line buffers against the estimate of 2.7 mW. Section 10.5 uses
        13.4 mW for the compact derivative's eleven macros.
      - Moderate
-     - Section 12.8 gives the macros' power from the reads (16.2 mW against
-       13.4 mW, the rise coming from the read energy) beside the check's
-       figure. The README's comparison names the source of each macro figure,
-       and the check's rise is reported with a cause read from the activity
-       on the macro pins in that check, not from the read energy alone.
-     - The derivative's power check at full load (macro figure by instance),
-       read beside the access count of the workload window
+     - Section 12.8 gives the calibration macros' read energy (11.02 mW
+       against 8.27 mW) beside the check's figure. The README's comparison
+       names the source of each macro figure. The check's rise (2.913
+       against 2.527 mW, +87 % a bank) is traced in
+       ``runs/cal1k_layout.rst`` from the activity on the macro pins: the
+       check's figure follows the clock rate times the read energy times
+       the probabilities of ``A_MEN`` and ``A_REN`` together, which one
+       macro holding the enable for all three reads of a bank raises more
+       than the read energy.
+     - cal1k-full4's power check by instance, read beside the activity of
+       ``A_CLK``, ``A_MEN`` and ``A_REN`` in the full-load window
    * - C5
      - Section 12.5 and the layout settings keep the line-integral pins off
        the stack's side since run cal1k-3, whose gap beside the stack

@@ -913,7 +913,7 @@ Hold slack, slow, typical and fast         +0.159, +0.091 and +0.044 ns        c
 Standard-cell power, full load and idle    35.25 mW and 2.11 mW (5.97 %)       ``make idle-power``, typical
 Largest insertion delay                    1.825 ns (slow), SRAM 1.372 ns      ``make insertion-delay``
 Static IR drop                             1.12 mV (0.094 %)                   compact-full3
-Port buffers, longest port wire            93, 99.0 um                         pw10, ``make port-wires``
+Port buffers, longest port wire            93, 99.0 um                         pw10's tree stage, ``make port-wires``
 =========================================  ==================================  ==============================
 
 11 Power recovery of the compact derivative
@@ -1169,13 +1169,13 @@ from the start S of the slot that fills the incoming pixel (section 4.1). The
 gains read is the base's, and the air read follows it one cycle later, since
 the same single-port macro now holds both words.
 
-===============  ============  ============  ================  =====================
-Read             Request       ``A_MEN``     Capture register  Result
-===============  ============  ============  ================  =====================
-Dead time        S + 1, ph. 1  S + 2, ph. 2  S + 4             ``dt_tau`` S + 5
-Gains (CAL)      S + 20, ph. 2 S + 21, ph. 0 S + 23            ``ga_gain`` S + 24
-Air (AIR)        S + 21, ph. 0 S + 22, ph. 1 S + 24            ``ga_air`` S + 24
-===============  ============  ============  ================  =====================
+===============  ==============  ==============  ================  =====================
+Read             Request         ``A_MEN``       Capture register  Result
+===============  ==============  ==============  ================  =====================
+Dead time        S + 1, ph. 1    S + 2, ph. 2    S + 4             ``dt_tau`` S + 5
+Gains (CAL)      S + 20, ph. 2   S + 21, ph. 0   S + 23            ``ga_gain`` S + 24
+Air (AIR)        S + 21, ph. 0   S + 22, ph. 1   S + 24            ``ga_air`` S + 24
+===============  ==============  ==============  ================  =====================
 
 A request in phase p drives ``A_MEN`` in phase p + 1, so the three reads of a
 slot open the macro in three different phases, whatever banks they address,
@@ -1340,11 +1340,14 @@ count. Four 1024x64 macros have 141 timed inputs each and the line buffers
 
 The plan's estimates are listed below with the figures that they are taken
 from. The standard cells' power follows from the compact derivative's,
-with 178 fewer registers in the store and fewer capture registers clocked
-at each bank access. The macros' power is scaled from the compact
-derivative's power check, in which the eight 512x64 macros draw 0.44 mW and
-the line buffers 2.09 mW, by the read energies of the kit's typical Liberty
-(91.8 against 68.9 pJ a read).
+with 245 fewer registers in the store (673 against 918) and fewer capture
+registers clocked at each bank access. The store makes three reads a slot,
+120 million a second at full load, which cost 11.02 mW at 91.8 pJ against
+8.27 mW at 68.9 pJ in the compact derivative. The power check gives the
+macros a figure of its own, 2.53 mW in all for the compact derivative, of
+which 0.44 mW for the eight 512x64 macros, so the check's figure is given
+beside the read energy and is expected to rise more than the read energy
+does, since one macro now carries all three reads of a bank.
 
 =========================================  =======================  ==================================
 Figure                                     Estimate                 From
@@ -1352,11 +1355,12 @@ Figure                                     Estimate                 From
 Synthesized cells (without macros)         43,391                   run cal1k-s1
 Placed cells                               about 52,000             compact-full3's 52,901 less repairs
 Standard-cell area, placed                 about 760,000 um2        compact-full3's 776,922 um2
-Read capture slack, slow corner            +0.3 to +0.5 ns          section 12.7
+Read capture slack, slow corner            +0.3 to +0.6 ns          section 12.7, with the tree's skew
 Wire length                                about 3.2 m              compact-full3's 3.42 m, shorter die
 Standard-cell power, full load             about 35.0 mW            compact-full3's 35.25 mW
 Standard-cell power, idle                  about 2.1 mW (6 %)       compact-full3's 2.11 mW
-Macros' power, full load                   about 2.7 mW             0.44 x 1.33 + 2.09 mW
+Calibration macros, read energy            11.02 mW (+2.75 mW)      reads a slot, typical Liberty
+Macros in the power check                  above 2.53 mW            compact-full3's power check
 =========================================  =======================  ==================================
 
 12.9 Checks
@@ -1370,3 +1374,28 @@ eight chains on its routed netlist; its placed netlist proved against its
 RTL and its routed netlist against its placed netlist; the floorplan check,
 the insertion-delay, idle-power and port-wire checks; and sign-off with
 ``--release``.
+
+12.10 Figures from runs
+-----------------------
+
+The derivative's figures are listed below with the runs that made them. The
+layout is that of run cal1k-13 (``runs/cal1k_layout.rst``), which the whole
+runs cal1k-full3 and cal1k-full4 judged.
+
+=========================================  ==================================  ==============================
+Figure                                     Value                               Run
+=========================================  ==================================  ==============================
+Die, core, utilization at the floorplan    2,082.24 x 1,409.94 um, 2,041.92    cal1k-13, ``make check-floorplan``
+                                           x 1,364.58 um, 64.83 %
+Placed utilization, cells, cell area       69.98 %, 50,819, 742,783 um2        cal1k-full4
+Global-route overflow                      none                                cal1k-13
+Wire length                                2,930,785 um                        cal1k-full4
+Setup slack at 120 MHz, slow corner        +0.559 ns                           cal1k-full4
+Read capture slack, slow corner            +0.634 ns (bank 0)                  ``make read-capture-timing``
+Hold slack, slow, typical and fast         +0.103, +0.077 and +0.039 ns        cal1k-full4
+Standard-cell power, full load and idle    35.21 mW and 2.13 mW (6.05 %)       ``make idle-power``, typical
+Macros' power, full load                   2.91 mW                             cal1k-full4's power check
+Largest insertion delay                    1.876 ns (slow)                     ``make insertion-delay``
+Static IR drop                             1.40 mV (0.116 %)                   cal1k-full4
+Port buffers, longest port wire            76, 99.1 um                         cal1k-13's tree stage, ``make port-wires``
+=========================================  ==================================  ==============================

@@ -138,3 +138,37 @@ the derivative's layout of commit 7b77271. rel6 is ``make signoff`` and
 ``make handoff`` from a clean clone of release 1.4's commit, all four layouts,
 whose derivative equals pw10 byte for byte (``signoff_release6.rst``).
 
+
+The cal1k derivative (``LAYOUT=cal1k``) has runs of its own, listed below,
+with the same columns as the compact derivative's. Runs cal1k-1 to cal1k-12
+were made from the session's working tree ahead of commit 252dd6e, which
+holds cal1k-13's settings (cal1k-12 in a ``WORK_HOME`` of its own), and
+cal1k-s1 is the derivative's synthesis. Overflow is at the end of the
+global-route stage; the first route's count is in the record,
+``cal1k_layout.rst``.
+
+=============  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
+Run            Commit    Stage reached     WNS (ns)     TNS (ns)   Hold WNS (ns)   Overflow    DRC    Area (um2)  Record
+=============  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
+cal1k-s1       252dd6e   synthesis         -0.022 (1)   --         --              --          --     --          cal1k_layout.rst
+cal1k-1        252dd6e   global route      +0.324 (2)   0          +0.100 (2)      1           --     not read    cal1k_layout.rst
+cal1k-2        252dd6e   GDS               not read     --         not read        483         0      not read    cal1k_layout.rst
+cal1k-3        252dd6e   global route      not read     --         not read        37          --     not read    cal1k_layout.rst
+cal1k-4        252dd6e   global route      not read     --         not read        12          --     not read    cal1k_layout.rst
+cal1k-5        252dd6e   global route      not read     --         not read        1           --     not read    cal1k_layout.rst
+cal1k-6        252dd6e   global route      not read     --         not read        1           --     not read    cal1k_layout.rst
+cal1k-7        252dd6e   global route      not read     --         not read        1           --     not read    cal1k_layout.rst
+cal1k-8        252dd6e   global route      not read     --         not read        3           --     not read    cal1k_layout.rst
+cal1k-9        252dd6e   sign-off          +0.528 (3)   0          +0.017 (3)      1           0      743,968     cal1k_layout.rst
+cal1k-10       252dd6e   global route      not read     --         not read        1           --     not read    cal1k_layout.rst
+cal1k-11       252dd6e   GDS               not read     --         not read        1           0      not read    cal1k_layout.rst
+cal1k-12       252dd6e   global route      not read     --         not read        0           --     not read    cal1k_layout.rst
+cal1k-13       252dd6e   sign-off          +0.559 (4)   0          +0.039 (4)      0           0      742,783     cal1k_layout.rst
+=============  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
+
+(1) The synthesis's estimate of the layout, on a read capture. (2) The
+flow's estimate on global routes, hold at the fast corner with the flow's
+0.1 ns margin in hand. (3) Whole run cal1k-full1 (29 passed; the frozen
+check could not read the base's DEF and the record had no rows). (4) Whole
+runs cal1k-full3 (``--record``, SIGNOFF PASS, 30 passed) and cal1k-full4
+(SIGNOFF PASS, 31 passed) on the same DEF; hold at the fast corner.
