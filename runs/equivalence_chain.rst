@@ -120,6 +120,33 @@ g0 of ``eco_rounds.rst``), changed no cell, and the 120 MHz revision's proof
 covers it. Each revision has one round now, and later rounds are proved in
 turn.
 
+The cal1k derivative
+====================
+
+The cal1k derivative's chain has the same two links, run on layout
+cal1k-13 in the project's checkout. ``make equivalence LAYOUT=cal1k``
+proved its placed netlist against its RTL (the design file's sources, with
+the store of ``rtl/cal1k/``) with exit 0, in the mode of the other layouts,
+and ``make equivalence-routed LAYOUT=cal1k`` its routed netlist against the
+placed one register by register with exit 0. Both were seen to fail on bad
+netlists, each row run once:
+
+===================================================  ===========================================================
+Faulty copy                                          Result
+===================================================  ===========================================================
+Routed database, one nand2 changed to nor2           routed proof failed, suspect ``_38970_``, target failed
+(``make equivalence-routed-fault``)
+Routed database, ``FAULT_NAMES='remap*'``            routed proof failed, suspect ``remap13255``, target failed
+Placed netlist of the RTL proof's inputs, one nand2  no answer: INCONCLUSIVE (exit 2) after 466 s of its 600 s
+(``_38976_``) changed to nor2, run by hand in a      budget, no relation between the registers found; the
+copy of the proof's folder                           target counts that as a failure
+===================================================  ===========================================================
+
+The proof against the RTL thus failed on its bad netlist by giving no
+answer, not by finding the difference, which a proof that pairs no
+registers may not do within its budget. An undecided proof fails the
+target, as on the good netlist it would.
+
 Not run and open
 ================
 
