@@ -144,8 +144,8 @@ copy of the proof's folder                           target counts that as a fai
 
 The proof against the RTL thus failed on its bad netlist by giving no
 answer, not by finding the difference, which a proof that pairs no
-registers may not do within its budget. An undecided proof fails the
-target, as on the good netlist it would.
+registers may not do within its budget. The target fails on any exit but 0,
+so an undecided proof counts as a failure.
 
 Not run and open
 ================
