@@ -16,9 +16,10 @@ and the design is described in "Langeland-PCP specification".
 ===========
 
 The block is delivered in three revisions with the same RTL, pins, outline,
-macros, power grid and clock tree, and in a compact derivative with the same
+macros, power grid and clock tree, in a compact derivative with the same
 RTL and pins in a smaller outline, synthesized on its own with register-level
-clock gates. The 120 MHz revision is made by
+clock gates, and in a cal1k derivative with the same function and pins,
+whose calibration store is four 1024x64 macros, in a smaller outline still. The 120 MHz revision is made by
 timing ECO rounds on the base's routed database, and the 130 MHz speed grade
 by further rounds on the 120 MHz revision's layout. In each ECO revision at
 most 5 % of the base's placed standard cells are added, resized or moved,
@@ -40,6 +41,10 @@ eco130      7.692 ns          15.384 ns         last round of the grade,    ``si
 compact     8.333 ns          16.667 ns         the derivative's own        ``signoff/pcp_compact.toml``
             (120 MHz)         (60 MHz)          netlist and layout, run
                                                 pw10 (``LAYOUT=compact``)
+cal1k       8.333 ns          16.667 ns         the derivative's own        ``signoff/pcp_cal1k.toml``
+            (120 MHz)         (60 MHz)          netlist and layout, run
+                                                cal1k-13
+                                                (``LAYOUT=cal1k``)
 ==========  ================  ================  ==========================  ===========================
 
 The base layout is that of run r18, with the line-buffer stack 65 um below
@@ -80,6 +85,16 @@ checks passed: setup +0.610 ns at 120 MHz at the slow corner, hold +0.159,
 from its own layout and parasitics, so a chip that moves from the 120 MHz
 revision to the derivative takes the derivative's views and pin positions,
 with the same constraints.
+
+The cal1k derivative's die is 2,082.24 x 1,409.94 um (2,935,833 um2), with
+seven macros: a 1024x64 calibration macro in each corner and the three
+line buffers in a stack 80 um from the east core edge. Its pins keep the
+base's edges and order, with the line integrals above and below the stack
+and none beside it, and the frozen check holds them to the base's DEF. Its
+function, latencies and registers seen at the ports are the base's. Its
+whole sign-off run cal1k-full4 gave SIGNOFF PASS with 31 checks passed:
+setup +0.559 ns at 120 MHz at the slow corner, hold +0.103, +0.077 and
++0.039 ns at the slow, typical and fast corners.
 
 3 Clocks
 ========
@@ -127,6 +142,9 @@ eco130      2.015 ns     1.284 ns     0.880 ns     1.501 ns            ``make ec
 compact     1.825 ns     1.148 ns     0.787 ns     1.372 ns            ``make insertion-delay
                                                                        LAYOUT=compact`` on the
                                                                        parasitics of compact-full3
+cal1k       1.876 ns     1.205 ns     0.820 ns     1.285 ns            ``make insertion-delay
+                                                                       LAYOUT=cal1k`` on the
+                                                                       parasitics of cal1k-full4
 ==========  ===========  ===========  ===========  ==================  ===================================
 
 Round 1 of eco120 adds port buffers only and touches no clock cell, and its
@@ -307,6 +325,9 @@ eco130      idle         5.86 mW    0.00 mW   5.85 mW (12.3 %)                  
 compact     full load    37.77 mW   2.53 mW   35.25 mW          1.124 mV (0.094 %)   compact-power-load,
                                                                                      compact-full3
 compact     idle         2.11 mW    0.00 mW   2.11 mW (6.0 %)                        compact-power-idle
+cal1k       full load    38.13 mW   2.91 mW   35.21 mW          1.396 mV (0.116 %)   power-load-cal1k,
+                                                                                     cal1k-full4
+cal1k       idle         2.13 mW    0.00 mW   2.13 mW (6.1 %)                        power-idle-cal1k
 ==========  ===========  =========  ========  ================  ===================  ==========================
 
 The base's power windows were measured by ``make idle-power`` on the layout
@@ -321,7 +342,12 @@ derivative). In the three revisions the energy of the full-load window is
 the same (4.77 uJ), so power rises with the clock. The derivative, whose
 own synthesis gates 2,202 register bits, draws 8.81 mW (20.0 %) less
 standard-cell power at full load than the 120 MHz revision with the same
-workload, and 3.29 mW less when idle.
+workload, and 3.29 mW less when idle. The cal1k derivative's were measured
+by ``make idle-power LAYOUT=cal1k`` on its layout of run cal1k-13, and its IR
+drop (VDD) by the whole run cal1k-full4. Its four 1024x64 macros draw
+0.206 mW each in the power check against 0.110 mW for a CAL and AIR pair,
+a figure that stays well under the macros' read energy (11.0 mW for the
+calibration reads at full load, runs/cal1k_layout.rst).
 
 11 Hand-off views
 =================
@@ -436,7 +462,10 @@ the macros, whose own supply grid is not modelled. The worst capture path
 from ``A_DOUT`` runs from bank 1's AIR macro (``A_DOUT[62]``) to
 ``u_cal.g_bank[1].air_data_q[62]`` and has +1.531 ns of setup slack at 115 MHz
 (full4), +1.180 ns at 120 MHz (eco0-full and eco1-full, rounds 0 and 1) and
-+0.539 ns at 130 MHz (eco130-1-full), each at the slow corner. Hold into
++0.539 ns at 130 MHz (eco130-1-full), each at the slow corner. In the
+cal1k derivative the 1024x64 read leaves +0.634 ns at 120 MHz (bank 0,
+cal1k-full4's parasitics), because its capture registers are clocked about
+0.48 ns after the macro. Hold into
 ``A_DIN`` has +0.221 ns at the slow corner in each of these runs. The
 timing models of section 11 carry these estimates into every path that starts
 or ends at a macro.
