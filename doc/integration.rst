@@ -354,9 +354,9 @@ calibration reads at full load, runs/cal1k_layout.rst).
 
 ``make handoff`` builds the views of every revision, each in
 ``build/pcp/handoff/REVISION/`` (``base``, ``eco120``, ``eco130``), and the
-compact derivative's in ``build/pcp-compact/handoff/compact/``; ``make
-handoff-views REVISION=NAME`` builds one of them (with ``LAYOUT=compact``
-for the derivative). An ECO revision's views come from the database of its
+derivatives' in ``build/pcp-compact/handoff/compact/`` and
+``build/pcp-cal1k/handoff/cal1k/``; ``make handoff-views REVISION=NAME``
+builds one of them (with ``LAYOUT=NAME`` for a derivative). An ECO revision's views come from the database of its
 last round, with its functional constraints at its period (8.333 or
 7.692 ns), and the derivative's from its own layout at 8.333 ns. The views
 are listed below.
@@ -448,7 +448,10 @@ slack on it at the slow corner and 0.20 ns at the fast one (rel4).
 The compact derivative's 40 compared figures agree within 5.2 ps, the
 largest being the late clock-to-output of ``li_data`` at the slow corner
 (4.4 to 5.2 ps high), on the views built from the release run rel6, whose
-figures equal those of the whole run compact-full3.
+figures equal those of the whole run compact-full3. The cal1k derivative's
+agree within 3.7 ps (the late clock-to-output of ``li_data[57]`` at the slow
+corner) on the views built from the release run rel7, whose figures equal
+those of the whole run cal1k-full4.
 
 12 Estimates
 ============

@@ -164,6 +164,7 @@ cal1k-10       252dd6e   global route      not read     --         not read     
 cal1k-11       252dd6e   GDS               not read     --         not read        1           0      not read    cal1k_layout.rst
 cal1k-12       252dd6e   global route      not read     --         not read        0           --     not read    cal1k_layout.rst
 cal1k-13       252dd6e   sign-off          +0.559 (4)   0          +0.039 (4)      0           0      742,783     cal1k_layout.rst
+rel7           97096cd   release 1.5       +0.559 (4)   0          +0.039 (4)      0           0      742,783     signoff_release7.rst
 =============  ========  ================  ===========  =========  ==============  ==========  =====  ==========  ===========================
 
 (1) The synthesis's estimate of the layout, on a read capture. (2) The
@@ -171,4 +172,8 @@ flow's estimate on global routes, hold at the fast corner with the flow's
 0.1 ns margin in hand. (3) Whole run cal1k-full1 (29 passed; the frozen
 check could not read the base's DEF and the record had no rows). (4) Whole
 runs cal1k-full3 (``--record``, SIGNOFF PASS, 30 passed) and cal1k-full4
-(SIGNOFF PASS, 31 passed) on the same DEF; hold at the fast corner.
+(SIGNOFF PASS, 31 passed) on the same DEF, and the whole run
+release-cal1k of rel7 (SIGNOFF PASS with ``--release``, 31 passed); hold at
+the fast corner. rel7 is ``make signoff`` and ``make handoff`` from a clean
+clone of release 1.5's commit, all five layouts, whose cal1k derivative
+equals cal1k-13 byte for byte (``signoff_release7.rst``).

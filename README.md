@@ -14,49 +14,61 @@ clock gating. It comes in three revisions with one layout family: the base at
 database, and the 130 MHz speed grade, made by further timing ECO on the
 120 MHz revision's layout. A compact derivative lays the same RTL out afresh
 in a die 20 % smaller, from a synthesis of its own that adds register-level
-clock gates, and is signed off directly at 120 MHz.
+clock gates, and is signed off directly at 120 MHz. A cal1k derivative holds
+each calibration bank in one 1024x64 macro instead of two 512x64 macros, so
+that the block has seven macros, and is laid out in a die 27 % smaller than
+the base's, again signed off directly at 120 MHz.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 985e5dc. One `make signoff` ran from a clean clone of
+Release 1.5 is commit 97096cd. One `make signoff` ran from a clean clone of
 that commit with an empty `build/`, laid beside the project's own checkout so
 that the sign-off command's lock check judges it (the locked limits and
-testbench), and `make handoff` ran next in the same clone (run rel6,
-`runs/signoff_release6.rst`). It ended `RELEASE PASSED`, every one of its 35
-steps passed, on 2026-12-21 (83 minutes for `make signoff`, 6 for `make
-handoff`); the derivative's figures equal those of its whole run compact-full3
-on the same layout. Every figure below comes from that run or from the runs
-that its row names. Commits after 985e5dc change only documents and run
-records. Release 1.3 is recorded in `runs/signoff_release5.rst`.
+testbench), and `make handoff` ran next in the same clone (run rel7,
+`runs/signoff_release7.rst`). It ended `RELEASE PASSED`, every one of its 47
+steps passed, on 2026-12-22 (96 minutes for `make signoff`, 6 for `make
+handoff`); the cal1k derivative's figures equal those of its whole run
+cal1k-full4 on the same layout. Every figure below comes from that run or from
+the runs that its row names. Commits after 97096cd change only documents and
+run records. Release 1.4 is recorded in `runs/signoff_release6.rst`.
 
-- The base revision (115 MHz), the 120 MHz revision and the 130 MHz speed
-  grade are **signed off**, unchanged since release 1.2: each gave SIGNOFF
-  PASS for its whole run with `--release`, lock and record checks included,
-  and every own check passed. Their DEFs equal releases 1.2's and 1.3's byte
-  for byte (SHA-256 `6d9b6106...`, `02e9b6d3...` and `bcb7d72e...`), and the
-  base's synthesized netlist equals release 1.3's, though the interface
-  constraints, the macro script and the tree hook changed for the derivative.
-- The compact derivative is **signed off** with its power recovered:
-  SIGNOFF PASS `pcp-compact` with `--release` for its whole run, lock and
-  record included, and every own check passed. It is the same RTL and
-  testbench in a die of 2,187.36 x 1,477.98 um (3,232,874 um2), with the
-  base's pins on the same edges in the same order, now from a synthesis of
-  its own at 8.333 ns that gates 2,202 register bits behind 297 clock gates.
-  Its standard cells draw 35.25 mW at full load, 21.5 % below release 1.3's
-  44.92 mW and 5.15 mW under the target of 40.4 mW, and 2.11 mW idle
-  (5.97 %), with setup +0.610 ns at 120 MHz (`runs/compact_power.rst`,
-  specification section 11). Its global routing ends 2 tracks over, as in
-  release 1.3, against none asked.
-- Every routed netlist of the four layouts is linked to the RTL by proofs
-  alone: the placed netlist against the RTL, the routed netlist against the
-  placed one register by register, and each ECO round against the layout it
-  was made from (`runs/equivalence_chain.rst`). `make signoff` runs them.
+- The base revision (115 MHz), the 120 MHz revision, the 130 MHz speed
+  grade and the compact derivative are **signed off**, unchanged since
+  release 1.4: each gave SIGNOFF PASS for its whole run with `--release`,
+  lock and record checks included, and every own check passed. Their DEFs
+  keep their SHA-256 (`6d9b6106...`, `02e9b6d3...`, `bcb7d72e...`,
+  `28388416...`), checked on rebuilds with the release commit's flow before
+  rel7 and again in rel7.
+- The cal1k derivative is **signed off**: SIGNOFF PASS `pcp-cal1k` with
+  `--release` for its whole run, lock and record included, and every own
+  check passed. It has the same function, ports, interface timing and
+  testbench, with its calibration store in four 1024x64 macros
+  (`rtl/cal1k/`, selected by its design file), in a die of 2,082.24 x
+  1,409.94 um (2,935,833 um2, at most 2,960,000), signed off directly at
+  120 MHz: setup +0.559 ns, the read capture +0.634 ns, hold +0.103, +0.077
+  and +0.039 ns, standard cells 35.21 mW at full load (not above the compact
+  derivative's 35.25 mW) and 2.13 mW idle, and global routing with no
+  overflow (`runs/cal1k_layout.rst`, specification section 12, review rows
+  C1 to C12 in `doc/design_review.rst`).
+- Two figures of release 1.4's records are corrected: the compact
+  derivative's 43,646 synthesized cells count the 11 macros and sign-off's
+  43,635 do not, and its 93 port buffers are release 1.4's layout (pw10)
+  where the equivalence record's 87 are release 1.3's (rel5).
+
+![Routed layout of the cal1k derivative, 2,082 x 1,410 um](runs/cal1k_routed.png)
+
+The picture is the cal1k derivative's routed layout (run cal1k-13, `make
+route-image LAYOUT=cal1k` at 3.5 um a pixel), with a 1024x64 calibration
+macro in each corner and the line-buffer stack 80 um from the east core
+edge; `runs/cal1k_congestion.png` shows its placement by unit at global
+route, where no edge overflows, and `runs/cal1k_c2_congestion.png` the 519
+tracks of its second trial with the stack against the east edge.
 
 ![Routed layout of the compact derivative, 2,187 x 1,478 um](runs/compact_routed.png)
 
-The picture is the compact derivative's routed layout (run pw10, `make
-route-image LAYOUT=compact` at 4 um a pixel), with the line-buffer stack
-under the east banks; `runs/compact_power_congestion.png` shows its
+The second picture is the compact derivative's routed layout (run pw10,
+`make route-image LAYOUT=compact` at 4 um a pixel), with the line-buffer
+stack under the east banks; `runs/compact_power_congestion.png` shows its
 global-route overflow over the units, `runs/compact_pw1_congestion.png` the
 308 tracks of its first layout with its own netlist, and
 `runs/compact_congestion.png` and `runs/compact_c1_congestion.png` those of
@@ -64,70 +76,74 @@ release 1.3's layout and of the first plan.
 
 ![Routed layout of pcp, 2,440 x 1,648 um](runs/pcp_routed.png)
 
-The second picture is the base's routed layout (run r18, commit 8d90a7b,
+The third picture is the base's routed layout (run r18, commit 8d90a7b,
 `make route-image` at 4 um a pixel), which the 120 MHz revision keeps but
 for its 77 port buffers, and the 130 MHz grade but for those and its 98
 resized cells. The release runs rebuild the same base layout: rel2's and
 rel3's DEF equal r18's byte for byte and their GDS record for record but for
 the dates (`scripts/gds_digest.py`), rel4's equal a rebuild of release 1.1's
-commit in the same way, and rel5's and rel6's DEFs equal rel4's byte for byte.
+commit in the same way, and rel5's to rel7's DEFs equal rel4's byte for byte.
 `runs/eco_round1_port_wires.png` shows the port wires that the 120 MHz
 round 1 buffered, and `runs/eco130_round1_cells.png` the cells that the
 grade's round 1 sized (`make eco-cell-map`).
 
-## The compact derivative against the 120 MHz revision
+## The cal1k derivative against the compact derivative and the 120 MHz revision
 
-Both run at 120 MHz with the same RTL and workload, and the table sets their
-figures side by side, each from the run that it names. The derivative saves
-19.6 % of die area, 7.9 % of wire and 20.0 % of standard-cell power at full
-load, and keeps 258 ps more setup slack. Its netlist is its own synthesis,
-with 297 register-level clock gates that the 120 MHz revision's netlist
-lacks, so the power figures compare the two netlists as well as the two
-layouts. Release 1.3's derivative, on the base's netlist, drew 44.92 mW,
-2.0 % more than the 120 MHz revision, almost all of it in a clock tree of
-larger buffers (specification, section 11.2).
+All three run at 120 MHz with the same function and workload, and the table
+sets their figures side by side, each from the run that it names. The cal1k
+derivative saves 9.2 % of die area and 14.2 % of wire against the compact
+derivative, and its global routing ends with no overflow. It loses 0.05 ns
+of setup slack, 5 ps of hold at the fast corner and 0.64 ns on the read
+capture, which its 1024x64 macros make its critical path. Its standard cells
+draw 0.1 % less at full load and 1.2 % more idle, and its macros 15 % more
+in the power check, from one macro holding the enable for all three reads
+of a bank; by the read energy of the kit's Liberty its calibration reads
+cost 2.75 mW (33 %) more.
 
-| Figure | 120 MHz revision | Compact derivative | Change |
-|---|---|---|---|
-| Die area | 4,021,843 um2 (rel4) | 3,232,874 um2 (compact-full3) | -19.6 % |
-| Placed utilization (cells and macros over the core) | 55.97 % (rel4) | 69.22 % (compact-full3) | +13.3 points |
-| Placed cells, standard-cell area | 56,863, 800,726 um2 (rel4) | 52,901, 776,922 um2 (compact-full3) | -7.0 %, -3.0 % |
-| Wire length | 3,709,023 um (rel4) | 3,416,529 um (compact-full3) | -7.9 % |
-| Global-route overflow (flow's own rule) | 3 tracks, the base's routing (r18) | 2 tracks (pw10) | one less |
-| WNS and TNS at 120 MHz, slow corner | +0.352 ns, 0 (rel4) | +0.610 ns, 0 (compact-full3) | +258 ps |
-| Hold, slow, typical and fast | +0.221, +0.124, +0.054 ns (rel4) | +0.159, +0.091, +0.044 ns (compact-full3) | -62, -33, -10 ps |
-| Standard-cell power, full load, typical | 44.06 mW (rel4, `make eco-idle-power`) | 35.25 mW (pw10, `make idle-power`) | -20.0 % |
-| Standard-cell power, idle | 5.40 mW, 12.26 % (rel4) | 2.11 mW, 5.97 % (pw10) | -61.0 % |
-| Clock insertion delay, slow corner | 2.014 ns (rel4) | 1.825 ns (pw10) | -189 ps |
-| Static IR drop | 1.05 mV, 0.087 % (rel4) | 1.12 mV, 0.094 % (compact-full3) | +0.07 mV |
+| Figure | 120 MHz revision | Compact derivative | Cal1k derivative | Cal1k against compact |
+|---|---|---|---|---|
+| Die area | 4,021,843 um2 (rel6) | 3,232,874 um2 (rel6) | 2,935,833 um2 (cal1k-full4) | -9.2 % |
+| Placed utilization (cells and macros over the core) | 55.97 % (rel6) | 69.22 % (rel6) | 69.98 % (cal1k-full4) | +0.8 points |
+| Synthesized cells, placed cells, standard-cell area | 48,215, 56,863, 800,726 um2 (rel6) | 43,635, 52,901, 776,922 um2 (rel6) | 43,391, 50,819, 742,783 um2 (cal1k-full4) | -0.6 %, -3.9 %, -4.4 % |
+| Macros, macro area | 11: 8 x 512x64, 3 x 64x64; 1,352,287 um2 | same | 7: 4 x 1024x64, 3 x 64x64; 1,207,252 um2 | -4 macros, -10.7 % |
+| Wire length | 3,709,023 um (rel6) | 3,416,529 um (rel6) | 2,930,785 um (cal1k-full4) | -14.2 % |
+| Global-route overflow (flow's own rule) | 3 tracks, the base's routing (r18) | 2 tracks (pw10) | none (cal1k-13) | -2 tracks |
+| WNS and TNS, slow corner | +0.352 ns, 0 (rel6) | +0.610 ns, 0 (rel6) | +0.559 ns, 0 (cal1k-full4) | -51 ps |
+| Hold, slow, typical and fast | +0.221, +0.124, +0.054 ns (rel6) | +0.159, +0.091, +0.044 ns (rel6) | +0.103, +0.077, +0.039 ns (cal1k-full4) | -56, -14, -5 ps |
+| Read capture, slow corner (`make read-capture-timing`) | +1.179 ns (rel6's parasitics) | +1.277 ns (rel6's parasitics) | +0.634 ns (cal1k-full4's parasitics) | -643 ps |
+| Clock insertion delay, slow corner | 2.014 ns (rel6) | 1.825 ns (rel6) | 1.876 ns (cal1k-full4) | +51 ps |
+| Standard-cell power, full load, typical | 44.06 mW (rel6, `make eco-idle-power`) | 35.25 mW (rel6, `make idle-power`) | 35.21 mW (cal1k-full4, `make idle-power`) | -0.04 mW (-0.1 %) |
+| Standard-cell power, idle | 5.40 mW, 12.26 % (rel6) | 2.11 mW, 5.97 % (rel6) | 2.13 mW, 6.05 % (cal1k-full4) | +0.03 mW |
+| Macros' power, full load and idle (the power check) | 2.53 and 0.003 mW (rel6) | 2.53 and 0.003 mW (rel6) | 2.91 and 0.003 mW (cal1k-full4) | +0.39 mW (+15 %) |
+| Static IR drop | 1.05 mV, 0.087 % (rel6) | 1.12 mV, 0.094 % (rel6) | 1.40 mV, 0.116 % (cal1k-full4) | +0.27 mV |
 
 ## Targets and results
 
-| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | 130 MHz grade (round 1) | Compact derivative, 120 MHz | Status |
-|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all four signed off |
-| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | 6,144 (bench at 8.333 ns) | met |
-| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | +0.610 ns (TNS 0) | met |
-| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.159, +0.091, +0.044 ns | met |
-| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | all met, least slack +0.906 ns (`li_data[11]`) | met |
-| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | 1.825 ns slow, 1.148 typical, 0.787 fast (SRAM pins 1.372 ns) | met |
-| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | 5.97 % (2.11 of 35.25 mW) | met |
-| Standard-cell power, full load | the derivative at most 40.4 mW at 120 MHz (10 % below release 1.3) | 42.18 mW | 44.06 mW | 47.75 mW | 35.25 mW (44.92 mW in release 1.3) | met |
-| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | 0.09 % (1.12 mV) | met |
-| ECO cells changed, against the base | at most 5 % of 56,786 placed | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | -- (laid out afresh) | met |
-| Outline | die at most 4,022,000 um2; the derivative's at most 3,235,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | 3,232,874 um2 (2,187.36 x 1,477.98 um), at most 3,235,000 um2 | met |
-| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 43,635 synthesized (its own netlist, rel6's sign-off count without the 11 macros, which the synthesis log's 43,646 includes), 52,901 placed | within the ceiling |
-| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 7.692 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
-| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | same | met |
-| Equivalence | proved | equiv and rtl pass; placed netlist proved against the RTL and routed against placed (`make equivalence`, `make equivalence-routed`) | equiv and rtl pass; every round proved against the layout it was made from (`make eco-equivalence-step`) | equiv and rtl pass; every round proved against the layout it was made from, from the 120 MHz revision's round 1 | equiv and rtl pass; placed netlist proved against the RTL and routed against placed | met |
-| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | 8 chains, 5,064 flops, no mismatch | met |
-| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
-| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
-| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | 0 markers of 862 rules (pw10's GDS, equal to rel6's; `runs/drc_extra_compact2.rst`) | met |
-| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 5.2 ps, `li_data` late clock-to-output) | ECO revisions and the derivative met; base's `cnt_sof` explained, not closed |
-| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um with 93 port buffers (pw10, whose DEF rel6 rebuilt byte for byte; the equivalence record's 87 are release 1.3's layout, rel5) | met |
-| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | 2 tracks on two edges at the stack's west face and bank 3's channel mouth (run pw10) | not met |
+| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | 130 MHz grade (round 1) | Compact derivative, 120 MHz | Cal1k derivative, 120 MHz | Status |
+|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all five signed off |
+| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | 6,144 (bench at 8.333 ns) | 6,144 (bench at 8.333 ns) | met |
+| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | +0.610 ns (TNS 0) | +0.559 ns (TNS 0); read capture +0.634 ns | met |
+| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.159, +0.091, +0.044 ns | +0.103, +0.077, +0.039 ns | met |
+| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | all met, least slack +0.906 ns (`li_data[11]`) | all met, least slack +1.089 ns (`li_data[58]`) | met |
+| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | 1.825 ns slow, 1.148 typical, 0.787 fast (SRAM pins 1.372 ns) | 1.876 ns slow, 1.205 typical, 0.820 fast (SRAM pins 1.285 ns) | met |
+| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | 5.97 % (2.11 of 35.25 mW) | 6.05 % (2.13 of 35.21 mW) | met |
+| Standard-cell power, full load | the compact derivative at most 40.4 mW at 120 MHz (10 % below release 1.3); the cal1k derivative not above the compact derivative's 35.25 mW | 42.18 mW | 44.06 mW | 47.75 mW | 35.25 mW (44.92 mW in release 1.3) | 35.21 mW, not above the compact derivative's 35.25 mW; macros 2.91 mW against 2.53 mW in the power check (cause in `runs/cal1k_layout.rst`) | met |
+| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | 0.09 % (1.12 mV) | 0.12 % (1.40 mV) | met |
+| ECO cells changed, against the base | at most 5 % of 56,786 placed | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | -- (laid out afresh) | -- (laid out afresh) | met |
+| Outline | die at most 4,022,000 um2; the compact derivative's at most 3,235,000 um2, the cal1k derivative's at most 2,960,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | 3,232,874 um2 (2,187.36 x 1,477.98 um), at most 3,235,000 um2 | 2,935,833 um2 (2,082.24 x 1,409.94 um), at most 2,960,000 um2 | met |
+| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 43,635 synthesized (its own netlist, rel6's sign-off count without the 11 macros, which the synthesis log's 43,646 includes), 52,901 placed | 43,391 synthesized (sign-off's count; 43,398 with the 7 macros), 50,819 placed | within the ceiling |
+| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 7.692 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
+| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | same | 100 % (30 of 30); 90 % (18 of 20): survivor 102 killed by `make store-test`, 110 as in the others | met |
+| Equivalence | proved | equiv and rtl pass; placed netlist proved against the RTL and routed against placed (`make equivalence`, `make equivalence-routed`) | equiv and rtl pass; every round proved against the layout it was made from (`make eco-equivalence-step`) | equiv and rtl pass; every round proved against the layout it was made from, from the 120 MHz revision's round 1 | equiv and rtl pass; placed netlist proved against the RTL and routed against placed | equiv and rtl pass; placed netlist proved against the RTL with its own store and routed against placed | met |
+| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | 8 chains, 5,064 flops, no mismatch | 8 chains, 4,819 flops, no mismatch | met |
+| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
+| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
+| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | 0 markers of 862 rules (pw10's GDS, equal to rel6's; `runs/drc_extra_compact2.rst`) | 0 markers of 862 rules (cal1k-13's GDS; `runs/drc_extra_cal1k.rst`) | met |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 5.2 ps, `li_data` late clock-to-output) | 40 of 40 within 10 ps (largest 3.7 ps, `li_data[57]` late clock-to-output) | ECO revisions and both derivatives met; base's `cnt_sof` explained, not closed |
+| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um with 93 port buffers (pw10, whose DEF rel6 rebuilt byte for byte; the equivalence record's 87 are release 1.3's layout, rel5) | none; longest 99.1 um with 76 port buffers (cal1k-13) | met |
+| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | 2 tracks on two edges at the stack's west face and bank 3's channel mouth (run pw10) | none (cal1k-13) | not met |
 
 ## What is closed and what is open
 
@@ -142,8 +158,28 @@ Closed:
   2,400.00 x 1,602.72 um and die 2,440.32 x 1,648.08 um (52 % at 1.5:1). One
   later RTL change (9f720d6) gates the register bank's coefficients and
   counters, with its reason from the idle-power check.
-- All four layouts' sign-off (run rel6, above), with the lock check judged
+- All five layouts' sign-off (run rel7, above), with the lock check judged
   in the release clone.
+- The cal1k derivative (specification, section 12): the specification's
+  limits copied unchanged (`signoff/pcp_cal1k.limits.toml`), its
+  configuration (`signoff/pcp_cal1k.toml`, run name `pcp-cal1k`, whose
+  frozen check holds the ports and their order to the base's DEF), its store
+  (`rtl/cal1k/pcp_cal.sv` with the base store's ports, and
+  `rtl/cal1k/pcp_sram_1024x64.sv`), selected by its design file
+  (`rtl/cal1k/design.json`), so that the base's sources, netlist and the
+  four released DEFs are unchanged. The store reads a bank's macro in three
+  fixed phases of the slot (dead time, gains, air) with the base's
+  latencies, and three assertions check it in every bench run. Its plan was
+  reviewed before the RTL landed (C1 to C12 in `doc/design_review.rst`),
+  and the three serious findings were fixed: the read-data nets are kept
+  from repair and checked on the routed netlist (`make read-capture`), the
+  read capture is planned on the tree's skew and guarded after the tree
+  (`flow/read_capture_skew.tcl`), and the frozen check reads the base's DEF.
+  Its layout (`LAYOUT=cal1k`, `flow/cal1k.mk`, `flow/macros_cal1k.tcl`)
+  went from 24 and 519 tracks of global-route overflow to none in 13 runs
+  (`runs/cal1k_layout.rst`). A unit testbench of the store
+  (`tests/cal1k_store_tb.sv`, `make store-test`) kills the locked bench's
+  surviving mutant 102, and the floorplan check knows the arrangement.
 - The compact derivative's power recovery (specification, section 11,
   reviewed before its first layout as rows P1 to P12 of
   `doc/design_review.rst`; `runs/compact_power.rst`). The breakdown of
@@ -183,7 +219,7 @@ Closed:
   after. The ports keep the base's edges and order (`flow/pins_ordered.tcl`),
   and each port whose net spans over 100 um gets a buffer at its pin after
   the tree (`flow/port_buffers.tcl`), so no port wire is over 210 um.
-- Hand-off views of all four layouts (`make handoff`): each corner's SPEF is the
+- Hand-off views of all five layouts (`make handoff`): each corner's SPEF is the
   one that the revision's sign-off run extracted from its final layout, taken
   only if that run read the revision's DEF as it is now, and each Liberty view
   is written from it, with each gate input timed alone
@@ -203,7 +239,8 @@ Closed:
   (`signoff/pcp_drc.toml`; `runs/drc_extra_r18.rst`,
   `runs/drc_extra_eco1.rst`, `runs/drc_extra_eco130.rst`), and
   no marker on the compact derivative's
-  (`runs/drc_extra_compact.rst` for release 1.3's layout, `runs/drc_extra_compact2.rst` for release 1.4's).
+  (`runs/drc_extra_compact.rst` for release 1.3's layout, `runs/drc_extra_compact2.rst` for release 1.4's),
+  and no marker on the cal1k derivative's (`runs/drc_extra_cal1k.rst`).
 - Global-route overflow traced to its cause and cut from 648 to 3 tracks
   (run r18): the window's logic was split round the line-buffer stack and
   passed its own nets between the stack and bank 0's AIR macro. The stack
@@ -247,6 +284,26 @@ Closed:
 
 Open:
 
+- The cal1k derivative's host rule (no pipeline read in the cycle of a host
+  request or the three after it) rests on the busy flag and the assertion
+  `host_alone` in every bench run; the locked bench never brings an accepted
+  host access near a pipeline read, and the bounded proof that review row C8
+  asks for was not written.
+- The cal1k derivative's proof against its RTL was seen to fail on a faulty
+  netlist only by giving no answer within its budget (exit 2), not by
+  finding the difference (`runs/equivalence_chain.rst`); its routed proof
+  found both faults. Sign-off's rtl check rests 400 of its 16,549 compare
+  points on random cycles in the derivative.
+- The power check's figure for a macro follows its clock rate and the
+  probabilities of its enables, and stays well under the macros' read
+  energy: the cal1k derivative's calibration reads cost 11.02 mW at full
+  load by the kit's read energy (8.27 mW in the compact derivative), where
+  the check gives its four calibration macros 0.82 mW (0.44 mW). The
+  comparison of macro power uses the check's figures, as the specification
+  asks, with both figures in `runs/cal1k_layout.rst`.
+- The cal1k derivative's full-load standard-cell power is 0.036 mW under
+  the compact derivative's, a margin within the spread that a different
+  placement could give.
 - The compact derivative's global routing ends 2 tracks over the derated
   capacity, one track each on two gcell edges, at the line-buffer stack's
   west face beside line 1 and at the west mouth of bank 3's channel, against
@@ -303,7 +360,9 @@ Open:
   isolated.
 - One control mutant survives (`u_input.count_q` without its reset). No test
   can show it: every read of the counter needs a flag that is reset, and every
-  way of opening a view writes it.
+  way of opening a view writes it. In the cal1k derivative a second control
+  mutant survives the locked bench (102, the air read's pixel taken off its
+  request), which the store's unit testbench kills.
 
 ## Building and testing
 
@@ -313,23 +372,29 @@ test cases equal a fresh generation, the sign-off command's lock, design,
 bench, coverage and mutant checks, the flow through global placement with its
 stop rules and floorplan check, the equivalence proof of the placed netlist,
 the scan shift through all eight chains, the four-state reset check, the
-sign-off command's early run on the placed design, and for the compact
+sign-off command's early run on the placed design, for the compact
 derivative its own synthesis and flow through global placement, stop rules,
-floorplan check, equivalence proof of its placed netlist and early run. It
-ends with a line `N passed, M failed` (15 passed in 440 s on a clean clone of commit 1949e29, with an empty HOME).
+floorplan check, equivalence proof of its placed netlist and early run, and
+for the cal1k derivative the sign-off command's function checks on its RTL,
+its store's unit testbench and the same steps as the compact derivative's.
+It ends with a line `N passed, M failed` (CI_LINE_FINAL).
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, global placement and scan stitching |
 | `make gds final-def` | the flow on to the routed, merged GDS and the DEF for sign-off |
 | `make gds final-def LAYOUT=compact` | the same for the compact derivative, in `build/pcp-compact`; `LAYOUT=compact` serves every flow and check target |
-| `make signoff` | all three revisions and the compact derivative from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (83 minutes in rel6, 8 threads) |
-| `make equivalence` | the placed netlist against the RTL (`LAYOUT=compact` for the derivative) |
+| `make gds final-def LAYOUT=cal1k` | the same for the cal1k derivative, in `build/pcp-cal1k`; `LAYOUT=cal1k` serves every flow and check target |
+| `make signoff` | all three revisions and both derivatives from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (96 minutes in rel7, 8 threads) |
+| `make equivalence` | the placed netlist against the RTL (`LAYOUT=compact` or `LAYOUT=cal1k` for a derivative) |
 | `make equivalence-routed` | a layout's routed netlist against its placed netlist, register by register |
 | `make equivalence-routed-fault` | the same proof on a copy with one gate's function changed, which must fail |
 | `make idle-power LAYOUT=compact` | the sign-off command's power check on the full-load and idle windows, and idle over full load |
+| `make store-test` | the cal1k store's unit testbench against its memory model (`STORE_RTL` takes a changed copy) |
+| `make read-capture LAYOUT=cal1k` | each `A_DOUT` pin of the cal1k macros wired to its capture register alone, on the routed netlist |
+| `make read-capture-timing LAYOUT=cal1k` | each bank's read capture and the worst register path on a sign-off run's parasitics, setup at the slow corner and hold at the fast one |
 | `python3 scripts/power_breakdown.py --run DIR [--compare DIR]` | a power run of the sign-off command broken down by group, unit, drive, net class and instance |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of every revision in `build/pcp/handoff/base/`, `eco120/` and `eco130/`, and of the derivative in `build/pcp-compact/handoff/compact/`, and the agreement of the views with the block |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of every revision in `build/pcp/handoff/base/`, `eco120/` and `eco130/`, and of the derivatives in `build/pcp-compact/handoff/compact/` and `build/pcp-cal1k/handoff/cal1k/`, and the agreement of the views with the block |
 | `make handoff-agreement REVISION=base` | the table of one revision's views against the block, port by port, at the slow and fast corners |
 | `make correlate` | the router's timing of a routed database on sign-off's SPEF, against sign-off's reports |
 | `make post-route` | timing repair and incremental routing of a routed database (the ECO rounds' stage) |
@@ -356,16 +421,16 @@ equivalence programs, and which step each runs, are described in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the block, one module per file; `rtl/cal1k/` the cal1k derivative's store and its design file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-accurate reference model and the case generator |
 | `tests/cases/` | test cases generated by `model/gen_cases.py` |
-| `tests/` | harnesses of the scan shift and four-state checks |
+| `tests/` | harnesses of the scan shift and four-state checks, and the cal1k store's unit testbench |
 | `constraints/` | SDC by mode (`func`, `shift`), interfaces, synthesis and flow variants |
-| `flow/` | flow settings (the derivative's in `flow/compact.mk`), floorplan generator, layout hooks, post-route stage and release steps |
+| `flow/` | flow settings (the derivatives' in `flow/compact.mk` and `flow/cal1k.mk`), floorplan generator, layout hooks, post-route stage and release steps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and the CI sequence |
-| `signoff/` | sign-off configurations of the three revisions and the compact derivative, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of the three revisions and the two derivatives, the locked limits and the pending list |
 | `eco/` | the ECO revisions: rounds, design files and constraint patches (`eco/eco130/` for the 130 MHz grade) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records, pictures and report excerpts |
