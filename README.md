@@ -279,8 +279,10 @@ Closed:
   same rule (`make port-wires`), the pin order against a reference layout
   (`scripts/check_floorplan.py --pin-order-from`), the hand-off's sign-off input check
   (`scripts/check_signoff_input.py`), the agreement table
-  (`scripts/handoff_agreement.py`) and the GDS comparison
-  (`scripts/gds_digest.py`).
+  (`scripts/handoff_agreement.py`), the GDS comparison
+  (`scripts/gds_digest.py`), the cal1k derivative's read-data wiring
+  (`scripts/check_read_capture.py`) and its store's unit testbench
+  (`tests/cal1k_store_tb.sv`).
 
 Open:
 
@@ -377,7 +379,7 @@ derivative its own synthesis and flow through global placement, stop rules,
 floorplan check, equivalence proof of its placed netlist and early run, and
 for the cal1k derivative the sign-off command's function checks on its RTL,
 its store's unit testbench and the same steps as the compact derivative's.
-It ends with a line `N passed, M failed` (CI_LINE_FINAL).
+It ends with a line `N passed, M failed` (23 passed in 657 s on a clean clone of commit 12bb057, with an empty HOME).
 
 | Command | What it does |
 |---|---|
