@@ -22,7 +22,7 @@ The ports of ``pcp_top`` are listed below. All names are exactly as given.
 =====================  ====  =====  =========  =========================================================
 Port                   Dir   Width  Clock      Description
 =====================  ====  =====  =========  =========================================================
-``clk``                in    1                 Core clock, 115 MHz (base) or 120 MHz (ECO revision)
+``clk``                in    1                 Core clock, 115 MHz (base) or 120 MHz (ECO revisions)
 ``rst_n``              in    1      async      Resets the ``clk`` domain, active low
 ``cnt_valid``          in    1      clk        Counts beat valid
 ``cnt_ready``          out   1      clk        Counts beat accepted when high with ``cnt_valid``
@@ -133,7 +133,9 @@ The 64-bit CAL word of pixel p holds the fields below.
 Bits     Field        Format       Meaning
 =======  ===========  ===========  ===================================================
 9:0      ``tau``      unsigned     Dead time, LSB 2^-25 of a frame per count
-15:10    reserved                  Stored and read back, ignored by the pipeline
+10       ``bad``      flag         1 marks a dead or noisy pixel (eco120b revision,
+                                   section 5.4). Reserved in the other revisions.
+15:11    reserved                  Stored and read back, ignored by the pipeline
 27:16    ``gain0``    U2.10        Gain of bin 0 (1.0 = 1024)
 39:28    ``gain1``    U2.10        Gain of bin 1
 51:40    ``gain2``    U2.10        Gain of bin 2
@@ -157,7 +159,8 @@ range -2.0 to +1.999).
 -----------------
 
 A line integral is 16 bits, unsigned U5.11 (LSB 2^-11 nat). A pixel whose
-gain-scaled count is zero gives 0xFFFF.
+gain-scaled count is zero gives 0xFFFF, and so does a flagged pixel in the
+eco120b revision (section 5.4).
 
 4.6 Tables
 ----------
@@ -279,6 +282,26 @@ Each ``pileup_saturations`` event increments ``PSAT_COUNT`` and sets
 ``STATUS.PSAT``. Each ``log_saturations`` event increments ``LSAT_COUNT`` and
 sets ``STATUS.LSAT``.
 
+5.4 Bad pixels (eco120b revision)
+---------------------------------
+
+In the eco120b revision, a centre pixel whose CAL word has ``bad`` = 1 gives
+li = 0xFFFF for each of its four output bins, in place of the result of
+section 5.3, and none of its four results is a ``log_saturations`` event.
+
+.. code-block:: python
+
+   if bad:                                      # CAL bit 10 of the centre pixel
+       li = 0xFFFF                              # for every b, no log_saturations
+
+Everything else is unchanged. The pixel's corrected counts still enter the
+windows of its neighbours, its pile-up passes still count in ``PSAT_COUNT``,
+and its CAL word reads back as written. A host writes ``bad`` under the rule
+of every CAL write (section 7.5), so a flag takes effect from the next view.
+In the other revisions bit 10 is reserved, so a flagged pixel gives the
+result of section 5.3, and a pixel with zero gains gives 0xFFFF and four
+``log_saturations`` events.
+
 6 Views and ordering
 ====================
 
@@ -373,9 +396,15 @@ Address             Name                  Access            Reset         Descri
 0x8018              ``SHORT_COUNT``       RO, write clears  0             Views ended with fewer than 2,048 pixels
 0x801C              ``PSAT_COUNT``        RO, write clears  0             Pile-up passes with n * tau >= 2^25
 0x8020              ``LSAT_COUNT``        RO, write clears  0             Line integrals clamped, zero count or
-                                                                          negative
+                                                                          negative (flagged pixels not counted,
+                                                                          section 5.4)
 0x8100 + 4i         ``COEF[i]``           RW                identity      Coefficient i, bits 11:0 (section 7.4)
 ==================  ====================  ================  ============  ================================================
+
+``ID`` reads 0x50435001 in every revision, so no register tells the eco120b
+revision from the others, and the chip must record which revision it holds.
+A view can show it: a pixel flagged with zero gains counts four in
+``LSAT_COUNT`` in the other revisions and none in eco120b.
 
 The SRAM contents are undefined after power-up and are kept through either
 reset. Bits that the tables of this section do not name read 0, and writes to
