@@ -1160,38 +1160,41 @@ in the base, and 64 capture registers at the macro's ``A_DOUT`` pins, 256
 in all. ``A_MEN`` is high only in the cycle of an access and only for the
 addressed macro. Host writes honour the byte strobes through the bit mask.
 
-12.2 Access phases
-------------------
+12.2 Request phases
+-------------------
 
 A bank's macro takes at most one access a cycle and at most three a slot.
-The pipeline's reads take fixed phases of the slot, listed below in cycles
-from the start S of the slot that fills the incoming pixel (section 4.1). The
-gains read is the base's, and the air read follows it one cycle later, since
-the same single-port macro now holds both words.
+The pipeline's reads are requested in fixed phases of the slot, listed below
+in cycles from the start S of the slot that fills the incoming pixel
+(section 4.1). A read's phase is its request phase, the value of the slot's
+phase counter in the cycle of the request (``dt_req``, ``ga_req`` or the
+store's ``air_req_q``), as in the RTL. The gains read is the base's, and the
+air read follows it one cycle later, since the same single-port macro now
+holds both words.
 
 ===============  ==============  ==============  ================  =====================
 Read             Request         ``A_MEN``       Capture register  Result
 ===============  ==============  ==============  ================  =====================
-Dead time        S + 1, ph. 1    S + 2, ph. 2    S + 4             ``dt_tau`` S + 5
-Gains (CAL)      S + 20, ph. 2   S + 21, ph. 0   S + 23            ``ga_gain`` S + 24
-Air (AIR)        S + 21, ph. 0   S + 22, ph. 1   S + 24            ``ga_air`` S + 24
+Dead time        S + 1, ph. 1    S + 2           S + 4             ``dt_tau`` S + 5
+Gains (CAL)      S + 20, ph. 2   S + 21          S + 23            ``ga_gain`` S + 24
+Air (AIR)        S + 21, ph. 0   S + 22          S + 24            ``ga_air`` S + 24
 ===============  ==============  ==============  ================  =====================
 
-A request in phase p drives ``A_MEN`` in phase p + 1, so the three reads of a
-slot open the macro in three different phases, whatever banks they address,
-and never meet. The dead-time read belongs to the pixel entering in this
-slot and the gains and air reads to the centre 65 pixels behind, mostly in
-the same bank. The gains read is requested in phase 2 because the pile-up
-engine's latency is fixed at 13 cycles (S + 18 is phase 0) and the window
-waits for the first phase after the step that is not the dead-time read's
-(section 4.5). All units act in fixed phases of the grid, so these phases
+Every request drives ``A_MEN`` in the next cycle, so the three reads of a
+slot, requested in three different phases, open the macro in three
+different cycles, whatever banks they address, and never meet. The
+dead-time read belongs to the pixel entering in this slot and the gains and
+air reads to the centre 65 pixels behind, mostly in the same bank. The
+gains read is requested in phase 2 because the pile-up engine's latency is
+fixed at 13 cycles (S + 18 is phase 0) and the window waits for the first
+phase after the step that is not the dead-time read's (section 4.5). All units act in fixed phases of the grid, so these phases
 hold for every slot: the first and last pixels of a view, the drain steps of
 a short view or of a view followed at once by the next, which share slots of
 the next view's row 0, and the first slot after a reset, when the phase
 counter restarts at 0 with the grid. The window's rule alone would also
-allow a gains request in phase 0, whose air read would then meet the
-dead-time read in phase 1, so the plan rests on the engine's fixed depth,
-which puts its step in phase 0.
+allow a gains request in phase 0, whose air read would then be requested
+in phase 1 with the dead-time read, so the plan rests on the engine's fixed
+depth, which puts its step in phase 0.
 
 The results keep the base's latencies (4 cycles from the request), which the
 window's centre register needs: with the air word one cycle later, the
@@ -1399,3 +1402,170 @@ Largest insertion delay                    1.876 ns (slow)                     `
 Static IR drop                             1.40 mV (0.116 %)                   cal1k-full4
 Port buffers, longest port wire            76, 99.1 um                         cal1k-13's tree stage, ``make port-wires``
 =========================================  ==================================  ==============================
+
+13 Bad-pixel revision
+=====================
+
+The eco120b revision marks dead and noisy pixels in the results. Bit 10 of
+the CAL word becomes the flag ``bad``, and a flagged centre pixel gives
+0xFFFF in all four bins without counting in ``LSAT_COUNT`` ("Langeland-PCP
+interface", sections 4.2 and 5.4). Reconstruction then interpolates the
+pixel, and the saturation statistic that dose monitoring reads no longer
+mixes masked pixels with saturated ones. The revision is made as a
+functional ECO on the 120 MHz revision's round 1, its released and shipping
+layout, so that everything but the change stays where it was signed off. It
+runs at 120 MHz with the 120 MHz revision's constraints, its sign-off
+configuration is ``signoff/pcp_eco120b.toml`` (run name ``pcp-eco120b``)
+on the specification's limits, and ``make eco ECO_REVISION=eco120b`` builds
+it.
+
+The revision's RTL is selected by its design file ``rtl/eco120b/design.json``,
+which lists ``rtl/eco120b/pcp_cal.sv``, ``pcp_lane.sv`` and ``pcp_top.sv`` in
+place of the base's. The base's sources, their synthesized netlist and the
+five released layouts are not touched. The same RTL through the base's
+synthesis gives the revision's synthesized netlist (48,346 cells, 5,073
+flip-flops, against 48,226 and 5,064), which sign-off's equivalence check
+compares with the changed layout. The layout itself is not synthesized
+again.
+
+13.1 Function
+-------------
+
+The flag is taken where the gains already are. The gains read of the centre
+pixel reads the whole CAL word into the bank's capture registers, and the
+store's gains output register takes bits 63:16 of the addressed bank. One
+more register takes bit 10 with the same bank select and the same enable,
+and the flag then follows the gains through the lane, one register for
+each of the lane's stages. The registers are listed below.
+
+==================================  ===============  ================================  ======================================
+Register                            Unit             Clock                             Next state
+==================================  ===============  ================================  ======================================
+``u_cal.ga_bad_o``                  Store            ``clk``, as ``ga_gain_o``         Bit 10 of the addressed bank's capture
+                                                                                       register in the gains read's result
+                                                                                       cycle, else held
+``g_lane[i].u_lane.sum_bad``        Lane i           Lane's gated clock                ``ga_bad_o``
+``g_lane[i].u_lane.count_bad``      Lane i           Lane's gated clock                ``sum_bad``
+``g_lane[i].u_lane.scaled_bad``     Lane i           Lane's gated clock                ``count_bad``
+``g_lane[i].u_lane.log_bad``        Lane i           Lane's gated clock                ``scaled_bad``
+==================================  ===============  ================================  ======================================
+
+Two existing registers of each lane change their next state.
+``log_zero`` becomes the zero test of the scaled count or ``scaled_bad``,
+so a flagged pixel takes the result 0xFFFF of a zero count, and
+``out_lsat`` is cleared when ``log_bad`` is set, so that result is not a
+saturation. Nothing else changes. The window, the pile-up engine and the
+output unit are untouched, so a flagged pixel's counts still enter its
+neighbours' windows and its pile-up passes still count. The lanes take the
+gains straight from the store's output register, which holds them until
+the next gains read, and the flag is held there in the same way for both
+groups of bins. The CAL word is stored and read back as before.
+
+``ID`` is not changed, so the block cannot tell the revisions apart by a
+register ("Langeland-PCP interface", section 7.1).
+
+13.2 Netlist change
+-------------------
+
+The change is written by hand from the RTL difference, as the smallest edit
+of the routed netlist, and proved against the revision's RTL (section
+13.6). The cells are listed below. Each flip-flop is the kit's scan flop
+``sg13g2_sdfrbpq_1``, named as synthesis names the register.
+
+=========================  =================  =======  ==========================================================
+Function                   Cell               Count    Connections
+=========================  =================  =======  ==========================================================
+Flag registers             sdfrbpq_1          9        ``ga_bad_o`` and four stages in each of two lanes
+Bank select, banks 0, 1    a22oi_1            1        Bit 10 of banks 0 and 1 with the decoded selects of bit
+                                                       16's select
+Bank select, banks 2, 3    a22oi_1            1        The same for banks 2 and 3
+Enable                     a21oi_1, a21o_1    2        Hold or load, as the gains register's bit 16
+``log_zero`` input         or2_1              2        Old next state or ``scaled_bad``
+``out_lsat`` input         nor2b_1            2        Old next state and not ``log_bad``
+=========================  =================  =======  ==========================================================
+
+That is 17 cells, 0.03 % of round 1's 56,863 placed cells, against a budget
+of 1 % (568 cells). The flag registers' reset pins, which the RTL leaves
+unused as it does for the gains pipeline, join tie-high nets of nearby
+registers that drive fewer than eight pins. Each bank's bit 10 is taken from
+the existing net that carries it to the host read multiplexer, near that
+multiplexer, so that no new wire crosses the die from a bank. The two
+``log_zero`` and two ``out_lsat`` input nets are cut at the register and
+joined to the new gate. Timing repair, if it is needed, is the post-route
+stage's, inside the same budget.
+
+13.3 Placement, clock and scan
+------------------------------
+
+Each flag register has a twin in the gains pipeline: ``ga_gain_o[0]``,
+``sum_gain[0]``, ``count_gain[0]``, ``scaled_air[0]`` and ``log_zero`` of
+the same lane. A new flip-flop is placed at its twin and a new gate at the
+centre of the pins that it joins. The post-route stage then legalizes the
+new cells into free sites with every other cell locked, removes the fillers
+that they cover and fills the gaps again. Round 1's placed utilization is
+55.97 % (release 1.5's run of the 120 MHz revision), and every twin has 22
+to 78 um of free row within 10 um, against the 16.8 um of a scan flop.
+
+A new flip-flop's clock pin joins the twin's clock leaf, or the nearest
+leaf of the same clock with fewer than eight sinks, since the kit's fan-out
+limit of 8 binds the tree. The lanes' registers take their lane's gated
+clock and ``ga_bad_o`` the ungated ``clk`` tree, so no clock gate, tree
+buffer or leaf driver changes, and each new sink gets the arrival of a leaf
+that sign-off already times. Its scan-enable pin joins the twin's scan-enable
+net, or the nearest such net with fewer than eight pins. The new flip-flop
+enters the scan chain just ahead of its twin, taking the twin's scan input
+and driving the twin's scan input in turn. The chains' lengths in flip-flops
+before and after the change are listed below.
+
+========  ======  ======  ======  ======  ======  ======  ======  ======  =======
+Chain     0       1       2       3       4       5       6       7       Total
+========  ======  ======  ======  ======  ======  ======  ======  ======  =======
+Round 1   99      709     709     709     710     709     709     710     5,064
+eco120b   99      709     709     709     710     714     713     710     5,073
+========  ======  ======  ======  ======  ======  ======  ======  ======  =======
+
+13.4 Routing
+------------
+
+Only the nets whose pins changed are routed again, with the router's
+incremental global and detailed routes, and the global route's overflow is
+recorded before the detailed route. The power grid, the macros, the pins,
+the clock gates and the clock tree's buffers stay. The router may still
+move wires of untouched nets next to the new ones, and the layer comparison
+of section 13.6 shows how far.
+
+13.5 Timing
+-----------
+
+The new paths copy existing ones. The flag's bank select is bit 16's
+select with the bank's read data taken from the host read multiplexer's
+nets, and the lane stages are flip-flop to flip-flop on one gated clock,
+like ``count_gain``. The gates before ``log_zero`` and ``out_lsat`` add one
+stage each to paths that end in the lane's last two stages. Round 1's worst
+setup slack at 120 MHz is +0.352 ns and its worst hold slack +0.054 ns at
+the fast corner, so the change must stay clear of the lanes' worst paths.
+The stage reports the worst paths through the new cells and overall, and
+any miss is repaired by the post-route stage's timing repair.
+
+13.6 Checks
+-----------
+
+The revision is signed off with ``--release`` at 120 MHz on its own
+configuration, whose frozen check holds round 1's ports, pins, pin order,
+outline, placement (the fillers and new cells aside) and clock tree (the new
+sinks aside), and the power grid above Metal5 wire for wire. Beside it:
+
+- the change list by name (cells added, nets cut and joined) and a
+  comparison of the DEF with round 1's, every component off the list in
+  the same place and orientation and every special net unchanged;
+- the GDS compared with round 1's layer by layer;
+- sign-off's ``equiv`` and ``rtl`` checks against the revision's RTL, the
+  first seen to fail on a copy with the flag taken from bit 11;
+- the changed netlist with the flag registers cut out, their loads tied to
+  0 and their chain links closed, proved equal to round 1's routed netlist
+  register by register, seen to fail on a copy with one existing gate
+  changed;
+- the locked testbench on the revision's RTL and routed netlist with the
+  revision's case sets, a directed test of the flag, coverage and mutants;
+- scan shift with the new chain lengths, the four-state reset check,
+  insertion delay at every sink, idle power and port wires.
