@@ -891,3 +891,246 @@ on both sides of the cut, cal1k-9). The routed wire of cal1k-2 and cal1k-9
 (2.98 m each) is under the estimate of 3.2 m, the largest register clock
 latency at sign-off is 1.87 ns (cal1k-full1, slow corner), and static IR drop
 with 2.75 mW more in the macros stays near 1.2 mV.
+
+7 Bad-pixel revision
+====================
+
+The plan of the bad-pixel revision (specification, section 13, and the
+interface, sections 4.2, 4.5, 5.3, 5.4 and 7.1) was reviewed before the first
+ECO script, against the revision's RTL beside the base's, the window's lane
+issue and the output unit's and register bank's saturation counting, the
+revision's synthesized netlist, the post-route stage (``flow/post_route.tcl``
+and ``eco/eco.mk``) and ``signoff/pcp_eco120b.toml``. The room for the change
+was read from round 1's routed database of the 120 MHz revision by database
+queries: the cells and nets that build ``u_cal.ga_gain_o[0]``, the four banks'
+bit-10 nets to the host read multiplexer, the fan-out of the clock leaves,
+scan-enable and tie nets at each twin, the free rows near them and the scan
+chains of the routed netlist. Timing was read from that layout's sign-off
+reports in release run rel7 (``signoff-eco120``: setup +0.352 ns at the slow
+corner, hold +0.054 ns at the fast one, both with 5 % OCV), per endpoint and
+per clock sink. No ECO edit, routing, extraction, timing run with the new
+cells, simulation, proof or sign-off run was made for the review, so every
+slack given for a new path is an estimate from its twin path in round 1. The
+findings are listed below with the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The flag's store logic takes its selects and its hold input as the
+       gains register's bit 16 does (section 13.2). In round 1 the bank-0
+       select of bit 16, ``net17194`` (``rebuffer17619``, buf_1 at
+       (1753.9, 1115.1) um), already drives 8 pins, and the hold net
+       ``net12122`` (``rebuffer12122``, buf_1 at (1747.2, 945.0) um) drives 8,
+       among them ``_065297_/A1`` and ``_058152_/B1`` of ``ga_gain_o[0]``. The
+       new a22oi_1 makes ``net17194`` drive 9 pins and the new a21oi_1 and
+       a21o_1 make ``net12122`` drive 10, against the kit's fan-out limit of
+       8, which sign-off's electrical check holds (round 1's worst pin is at
+       8 of 8). The nets above them (``net7170``, ``net12119``, ``net12120``,
+       ``net17445``) are full too. The post-route stage only repairs timing,
+       so nothing before sign-off would catch it.
+     - Serious
+     - The hold input is taken from a net of the same polarity with room,
+       ``net12131`` (6 loads, ``rebuffer12131`` at (1755, 958) um) or
+       ``net12121`` (4 loads), both behind the inverter ``rebuffer17952`` and
+       so high for hold. The selects of banks 1, 2 and 3 come from
+       ``net9491`` (7 loads), ``net13678`` (6) and ``net16295`` (7) as
+       planned. For bank 0 a buf_1 is added on ``net17194``, which hands one
+       existing load over to it, and that cut and join goes into the change
+       list. The stage counts the pins of every net it touches and stops
+       above 8 before routing.
+     - Sign-off's fan-out check at every corner; the stage's own pin count,
+       seen to fail once on the plan's connections; sign-off's ``equiv``
+       (polarity of the taps)
+   * - F2
+     - Lane 1's gated clock has one free sink near the twins. Its leaves at
+       the twins are full: ``count_gain[0]`` on ``clknet_leaf_18__000723_``
+       (8 sinks), ``scaled_air[0]`` on ``leaf_29`` (8) and ``log_zero`` on
+       ``leaf_35`` (8). ``sum_gain[0]`` is on ``leaf_17`` (7 sinks, inverter at
+       (1746, 762) um), the only one of the gate's 39 leaves with room within
+       490 um of the twins. Once ``sum_bad`` takes it, the rule of section 13.3
+       sends ``count_bad``, ``scaled_bad`` and ``log_bad`` of lane 1 to
+       ``leaf_12`` (inverter at (1494, 992) um, 526 to 752 um away) or
+       ``leaf_7`` (869 to 1,096 um). Such a branch adds wire delay and slew
+       that no existing sink sees, skews the new stages against each other
+       and their twins (the twins' leaves arrive at 0.789 to 0.797 ns at the
+       fast corner), and is not the arrival "of a leaf that sign-off already
+       times" that the plan counts on. Lane 0 has room (``leaf_15`` and
+       ``leaf_16`` 6 sinks, ``leaf_28``, ``leaf_31`` and ``leaf_38`` 7).
+     - Serious
+     - One leaf inverter of the siblings' kind (sg13g2_inv_4) is added on a
+       lane-1 net of the level above with a free pin (``clknet_5_3__f__000723_``
+       at (1852, 682) um, or ``_5_4_`` or ``_5_5_``, 7 loads each), near the
+       twins, and lane 1's new flip-flops hang on it. Section 13.3 states the
+       added tree cell, and the frozen check's ``except`` names it with its
+       reason. The alternative is an RTL change in which lane 1 takes lane
+       0's flag stages, since with ``LANES`` = 2 both lanes are issued in the
+       same cycles: 5 flip-flops instead of 9, with an assertion that the
+       two lanes' valid bits agree.
+     - The project's insertion-delay script at every sink and corner; sign-off
+       clock skew, slew and hold at the fast corner on the new stages; the
+       frozen check
+   * - F3
+     - New long nets are routed with no antenna check. The banks 2 and 3
+       a22oi_1 stands by bit 16's selects near (1752, 537) um and the a21oi_1
+       by ``ga_bad_o`` near (1750, 975) um, so its output is a new net of
+       about 450 um into one gate input, as round 1's ``_012841_`` (451 um)
+       is. ``ga_bad_o`` reaches lane 1's ``sum_bad`` over about 200 um. The
+       stage ends with the router's DRC check alone, and section 13.6 lists
+       no antenna check of the new nets, so a violation shows only in the
+       round's sign-off.
+     - Moderate
+     - The stage runs ``check_antennas`` after the detailed route and stops
+       on a violation on a rerouted net, or repairs it with a diode that
+       goes into the change list. The round's record gives the new nets'
+       lengths by layer.
+     - Sign-off's antenna check; the stage's antenna check; the kit's antenna
+       deck on the round's GDS
+   * - F4
+     - The second proof of section 13.6 (flag registers cut out, compared
+       with round 1's routed netlist) holds ``scan_en`` at 0, so it says
+       nothing about the relinked chains, although the plan closes the chain
+       links in the copy as if it did. Its failing case must
+       also end in a difference, not in an undecided result: the cal1k
+       derivative's RTL-to-placed proof has so far failed a planted fault
+       only by giving no answer within its budget.
+     - Moderate
+     - Section 13.6 says that the second proof covers the function with
+       ``scan_en`` = 0, and that the links rest on the scan shift of the
+       routed netlist, which is seen to fail on a copy with one new link
+       left open. The copy with one existing gate changed must give a
+       counterexample that names the differing register, and an undecided
+       result fails the check.
+     - The round's step proof and its failing copy; the scan shift on the
+       routed netlist and its failing copy
+   * - F5
+     - Tie nets of the twins are full. ``RESET_B`` of ``ga_gain_o[0]`` and of
+       lane 0's ``count_gain[0]`` is on ``net1876`` (8 loads), of lane 0's
+       ``sum_gain[0]`` on ``net1875`` (8), and lane 1's ``sum_gain[0]``,
+       ``count_gain[0]`` and ``log_zero`` are on ``net2170``, ``net1989`` and
+       ``net2056`` (8 each). The nearest tie nets with room for
+       ``ga_bad_o`` and the four stage-1 and stage-2 flops are 74 to 117 um
+       away (``net3108`` with 4 loads, ``net2159`` with 1).
+     - Minor
+     - One sg13g2_tiehi is added beside each group of new flip-flops (the
+       store's output register with lane 0's first stages, lane 0's last
+       stages, lane 1), in the change list. ``net1742`` and ``net1858``
+       (3 loads each, 11 and 17 um away) may serve the ``scaled_bad``
+       registers.
+     - Sign-off's fan-out check; LVS; the DEF comparison
+   * - F6
+     - Seven of the nine twins sit on scan-enable nets that drive 8 pins
+       (``net11854``, ``net17291``, ``net11828``, ``net13849``, ``net17353``,
+       ``net15945``). Nets with room lie 33 to 72 um away (``net17292``,
+       ``net11481`` and ``net13882`` with 6 loads by the store's output
+       register, ``net10855``, ``net14116`` and ``net17365`` in lane 1), so the
+       rule works, but "fewer than eight pins" counts the driver and so
+       differs from the kit's limit of 8 loads.
+     - Minor
+     - Section 13.3 states the rule in loads (at most 7 before the change).
+     - Sign-off's fan-out check; the scan shift
+   * - F7
+     - The nine new flip-flops go into chains 5 and 6 (the twins
+       ``ga_gain_o[0]``, ``sum_gain[0]`` and ``count_gain[0]`` of both lanes
+       at positions 314 to 582 of chain 5, ``scaled_air[0]`` and
+       ``log_zero`` of both lanes in chain 6), so the ``clk`` chains become
+       709 to 714 flops long. Specification section 6 asks for balanced
+       chains, and the floorplan check holds the chains of one clock within
+       2 flops. The ECO's checks do not run that check, so the spread of 5
+       would pass unnoticed.
+     - Minor
+     - Five of the new flip-flops enter chains 1, 2 and 3 (709 flops each)
+       ahead of a flop of the same clock near the twin, so that the ``clk``
+       chains end at 710 or 711. Where no such flop lies near, section 13.3
+       states the spread and its cost of 5 shift cycles a pattern.
+     - The scan shift on the routed netlist (chain lengths); the chain
+       balance of the floorplan check on the ECO's DEF
+   * - F8
+     - A new gate is placed "at the centre of the pins that it joins". The
+       23 pins of the nets that the banks 0 and 1 a22oi_1 joins (bank 0's
+       bit-10 net from ``rebuffer7343``, bank 1's bit-10 net, the two selects
+       and its load by ``ga_bad_o``) centre at about (1706, 1153) um, inside
+       bank 1's AIR macro (1636 to 2420 by 1143 to 1334 um). Those of the
+       banks 2 and 3 gate centre at about (1697, 510) um, 5 um above bank 3's
+       AIR macro. The legalizer then picks a site at a distance that nobody
+       chose.
+     - Minor
+     - Each gate is placed at the centre of the pins that it connects to
+       itself, with the bit-10 taps at the host multiplexer's inputs
+       (``_051501_`` (1625, 1128), ``_044558_`` (1753, 1128), ``_052744_``
+       (1610, 455) and ``_044559_`` (1768, 524) um), and the stage reports
+       each new cell's displacement after legalization.
+     - The change list with displacements; ``make eco-cell-map``
+   * - F9
+     - Section 13.3 says that the stage removes the fillers under the new
+       cells. ``flow/post_route.tcl`` removes all 127,604 fillers and fills
+       the core again.
+     - Minor
+     - Section 13.3 says so. Fillers stay outside the budget (closing
+       paragraph).
+     - The DEF comparison, which lets fillers change only in free runs
+   * - F10
+     - Section 13.6 does not list the kit's extra DRC rules, which the
+       revision must pass with no marker. ``signoff/pcp_eco120b.toml`` leaves
+       them out (``extra_rules = false``), as every whole run does.
+     - Minor
+     - Section 13.6 lists a run of ``signoff/pcp_drc.toml`` on the
+       revision's final layout, and the release runs it.
+     - That run, ``--only drc``, with no marker
+
+F1 and F2 must be fixed in the plan before the first ECO script is written.
+F3, F5, F6 and F8 are settled in that script and the stage, and F4, F7, F9
+and F10 in sections 13.3 and 13.6 before the round runs.
+
+The review also worked these cases and found them sound. The flag register
+loads in exactly the cycle and with exactly the bank select of ``ga_gain_o``
+(``ga_stage_q[2]`` and ``ga_bank_q[2]``), and round 1 builds bit 16 as
+``a21o(hold, Q, a21oi(a22oi(banks 2, 3), a22oi(banks 0, 1), hold))`` with
+active-high selects (``_053123_`` and ``_055907_``), which the planned cells
+copy. The load at the end of S + 23 holds the flag through both lane groups
+(S + 24 and S + 25) until the next slot's load at the end of S + 26, the same
+for the first and last pixel of a view, for drain centres and for each bank,
+and every lane stage captures the flag on the edge of its gated clock that
+captures the gains. A reset in flight clears the lanes' valid bits and
+``gains_seen_q``, so no lane issues before a new gains read, and the flag's
+unknown state after power-up reaches no control output, because
+``lsat_count`` counts ``out_lsat`` only with the lane's valid bit.
+``LSAT_COUNT``, ``STATUS.LSAT`` and ``irq`` take only that count, so a
+flagged pixel raises none of them. The four bit-10 taps are reachable near
+the host read multiplexer: bank 0 over 753 um to ``rebuffer7343`` (buf_2) and
+1,049 um on, bank 1 over 836 um, bank 2 over 480 um to ``rebuffer7784``
+(buf_2) and 1,200 um on, and bank 3 over 729 um. Each ends 10 to 230 um from
+bit 16's select gates, whose own buffered nets from banks 2 and 0 run 1,080
+and 1,392 um. ``ga_gain_o[0]`` has +2.45 ns of setup at the slow corner
+through that select, ``out_lsat`` +1.56 and +1.71 ns before its new gate and
+``log_zero`` +5.67 and +6.06 ns. The twin stage paths (``sum_gain[0]`` to
+``count_gain[0]``, ``count_air[0]`` to ``scaled_air[0]``, ``scaled_air[0]``
+to ``log_air[0]``) have +0.176 to +0.185 ns of hold at the fast corner, and
+lane 0's leaves arrive within 17 ps of each other, so the new stages on them
+keep about that. ``ga_bad_o`` can take ``clknet_leaf_91_clk`` (5 sinks, 26 um
+from its twin's full ``leaf_93``), which launches 10 ps later than
+``leaf_93`` and 30 ps after lane 0's capture leaves at the fast corner. Round
+1's worst setup path (``u_window.centre_e_q[54]`` to
+``g_lane[1].u_lane.edge_sum[19]``) and worst hold path
+(``u_regs.ack_rdata_o[27]`` to ``u_axi.s_axi_rdata[27]``) lie on no new
+path, no port or port net changes, and the largest clock arrival stays near
+1.92 ns against 3.0 ns. Every twin has a free run of at least 16.8 um within
+4 to 13 um (24.0 um at (1734.7, 982.8) um beside ``ga_gain_o[0]``). The
+twins' scan inputs are plain register outputs with no inverter, buffer or
+delay cell, none of them heads or ends a chain, the chain lengths of section
+13.3 match the routed netlist, and a new link such as lane 0's
+``count_gain[0]`` to ``ga_bad_o`` copies a link with +0.178 ns of hold. The
+revision's synthesized netlist holds round 1's 5,064 register names and the
+9 planned ones. Fillers do not count in the 1 % budget: round 1's 56,863
+placed cells are its 56,861 standard cells and 2 antenna cells, and its run
+reports 77 cells added and none removed after the stage had removed and
+replaced every filler. The frozen check's ``except`` list covers the fillers
+and the new flip-flops, and the new gates are not start cells. The planned
+17 cells with the fixes above come to about 23, 0.04 % of round 1's cells,
+against the budget of 568.

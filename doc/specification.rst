@@ -1484,12 +1484,17 @@ Enable                     a21oi_1, a21o_1    2        Hold or load, as the gain
 ``out_lsat`` input         nor2b_1            2        Old next state and not ``log_bad``
 =========================  =================  =======  ==========================================================
 
-That is 17 cells, 0.03 % of round 1's 56,863 placed cells, against a budget
-of 1 % (568 cells). The flag registers' reset pins, which the RTL leaves
-unused as it does for the gains pipeline, join tie-high nets of nearby
-registers that drive fewer than eight pins. Each bank's bit 10 is taken from
-the existing net that carries it to the host read multiplexer, near that
-multiplexer, so that no new wire crosses the die from a bank. The two
+These are 17 cells. The kit's fan-out limit of 8 loads binds every net
+that the change joins, and many nets at the twins are full, so a few cells
+come on top (section 13.3): a buffer or inverter where a signal has no net
+with room near the new gate, a tie cell where no tie-high net with room lies
+near, and a leaf inverter where a gated clock has no leaf with room. About
+23 cells in all are 0.04 % of round 1's 56,863 placed cells, against a
+budget of 1 % (568 cells). Fillers are not counted. The flag registers'
+reset pins, which the RTL leaves unused as it does for the gains pipeline,
+are tied high. Each bank's bit 10 is taken from the existing net that
+carries it to the host read multiplexer, near that multiplexer, so that no
+new wire crosses the die from a bank. The two
 ``log_zero`` and two ``out_lsat`` input nets are cut at the register and
 joined to the new gate. Timing repair, if it is needed, is the post-route
 stage's, inside the same budget.
@@ -1497,25 +1502,45 @@ stage's, inside the same budget.
 13.3 Placement, clock and scan
 ------------------------------
 
-Each flag register has a twin in the gains pipeline: ``ga_gain_o[0]``,
-``sum_gain[0]``, ``count_gain[0]``, ``scaled_air[0]`` and ``log_zero`` of
-the same lane. A new flip-flop is placed at its twin and a new gate at the
-centre of the pins that it joins. The post-route stage then legalizes the
-new cells into free sites with every other cell locked, removes the fillers
-that they cover and fills the gaps again. Round 1's placed utilization is
+Each new cell has a twin in round 1. The flag registers' twins are
+``ga_gain_o[0]`` and ``sum_gain[0]``, ``count_gain[0]``, ``scaled_air[0]`` and
+``log_zero`` of the same lane. The store's gates have bit 16's gates of the
+gains register as twins, and the gates before ``log_zero`` and ``out_lsat``
+have those registers. A new cell is placed at its twin. The post-route stage
+then legalizes the new cells into free sites with every other cell locked,
+and the stage's report gives each new cell's distance from its twin. The
+stage removes all fillers first and fills the core again after, and the DEF
+comparison shows that fillers changed only in the free runs that new cells
+took. Round 1's placed utilization is
 55.97 % (release 1.5's run of the 120 MHz revision), and every twin has 22
 to 78 um of free row within 10 um, against the 16.8 um of a scan flop.
 
-A new flip-flop's clock pin joins the twin's clock leaf, or the nearest
-leaf of the same clock with fewer than eight sinks, since the kit's fan-out
-limit of 8 binds the tree. The lanes' registers take their lane's gated
-clock and ``ga_bad_o`` the ungated ``clk`` tree, so no clock gate, tree
-buffer or leaf driver changes, and each new sink gets the arrival of a leaf
-that sign-off already times. Its scan-enable pin joins the twin's scan-enable
-net, or the nearest such net with fewer than eight pins. The new flip-flop
-enters the scan chain just ahead of its twin, taking the twin's scan input
-and driving the twin's scan input in turn. The chains' lengths in flip-flops
-before and after the change are listed below.
+Every net that the change joins must keep at most 8 loads, so each
+connection takes the nearest net of the same signal and polarity with at
+most 7 loads. A signal from a buffer tree (the selects, the hold input, a
+bank's bit 10) may take any net of its tree with the same polarity, and
+where none with room lies within 150 um of the new gate, an inverter is
+added on the nearest net of the other polarity with room. The reset pins
+take the nearest tie-high net with room within 30 um, else a new tie cell
+beside the register.
+
+A new flip-flop's clock pin joins the twin's clock leaf, or the nearest leaf
+of the same clock with room within 100 um. The lanes' registers take their
+lane's gated clock and ``ga_bad_o`` the ungated ``clk`` tree. Lane 1's gated
+clock has no leaf with room near the twins, so where a clock has none, one
+leaf inverter of the siblings' kind is added beside the new registers,
+driven from the nearest net of the level above with room. That is the only
+change to the clock tree: no clock gate, tree buffer or leaf driver moves,
+and the frozen check lists the added leaf by name. The scan-enable pin joins
+the nearest scan-enable net with room.
+
+A new flip-flop enters a scan chain just ahead of an existing flip-flop of
+the ``clk`` domain within 60 um, taking that flip-flop's scan input and
+driving it in turn. Among those, the one in the shortest chain is taken, so
+that the change keeps the chains as even as the flip-flops near the twins
+allow. The chains' lengths before and after the change are listed below
+from the change's run (section 13.7), and the scan shift checks them on the
+routed netlist.
 
 ========  ======  ======  ======  ======  ======  ======  ======  ======  =======
 Chain     0       1       2       3       4       5       6       7       Total
@@ -1528,8 +1553,10 @@ eco120b   99      709     709     709     710     714     713     710     5,073
 ------------
 
 Only the nets whose pins changed are routed again, with the router's
-incremental global and detailed routes, and the global route's overflow is
-recorded before the detailed route. The power grid, the macros, the pins,
+incremental global and detailed routes. The overflow of a whole global route
+of the edited layout is recorded before the detailed route, the router's
+antenna check runs after it, and sign-off's antenna check covers the new
+nets. The power grid, the macros, the pins,
 the clock gates and the clock tree's buffers stay. The router may still
 move wires of untouched nets next to the new ones, and the layer comparison
 of section 13.6 shows how far.
@@ -1563,8 +1590,11 @@ sinks aside), and the power grid above Metal5 wire for wire. Beside it:
   first seen to fail on a copy with the flag taken from bit 11;
 - the changed netlist with the flag registers cut out, their loads tied to
   0 and their chain links closed, proved equal to round 1's routed netlist
-  register by register, seen to fail on a copy with one existing gate
-  changed;
+  register by register with the scan inputs free, so that the closed links
+  are compared too, and seen to fail with a difference (not an undecided
+  result) on a copy with one existing gate changed;
+- the kit's extra DRC rules on the revision's GDS (``signoff/pcp_drc.toml``),
+  with no marker;
 - the locked testbench on the revision's RTL and routed netlist with the
   revision's case sets, a directed test of the flag, coverage and mutants;
 - scan shift with the new chain lengths, the four-state reset check,
