@@ -269,13 +269,14 @@ def extreme_counts(rng, invert):
 # -----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, cal, air, coef, beats, flush_at_end):
+    def __init__(self, name, cal, air, coef, beats, flush_at_end, bad_pixels=False):
         self.name = name
         self.cal = cal
         self.air = air
         self.coef = coef
         self.beats = beats
         self.flush_at_end = flush_at_end
+        self.bad_pixels = bad_pixels
 
 
 def build_cases():
@@ -327,6 +328,101 @@ def build_cases():
     return [workload, identity, extremes, framing]
 
 # -----------------------------------------------------------------------------
+# Cases of the eco120b revision
+# -----------------------------------------------------------------------------
+
+BAD_ROW = 20
+BAD_CLUSTER_CENTRE = (30, 12)
+BANK_ENDS = [0, 511, 512, 1023, 1024, 1535, 1536, 2047]
+
+# Pixels 11 and 408 are the first two that the testbench reads back after a
+# reset of the clk domain, so both carry the flag.
+BAD_SINGLES = [(45, 6), (11, 0), (24, 6)]
+
+BAD_ZERO_GAIN = [(9, 27), (40, 2)]
+GOOD_ZERO_GAIN = [(10, 27), (41, 2)]
+
+# Last pixels of the short views and pixels just beyond their ends
+FRAMING_BAD = [99, 100, 101, 699, 700, 701, 2046]
+
+
+def bad_pixel_set():
+    cluster_x, cluster_y = BAD_CLUSTER_CENTRE
+    pixels = set(BANK_ENDS)
+    pixels.update(COLUMNS * BAD_ROW + x for x in range(COLUMNS))
+    pixels.update(COLUMNS * (cluster_y + dy) + cluster_x + dx
+                  for dx in (-1, 0, 1) for dy in (-1, 0, 1))
+    pixels.update(COLUMNS * y + x for x, y in BAD_SINGLES + BAD_ZERO_GAIN)
+    pixels.add(COLUMNS * DEAD_PIXELS[0][1] + DEAD_PIXELS[0][0])
+    pixels.add(COLUMNS * HOT_PIXELS[2][1] + HOT_PIXELS[2][0])
+    return pixels
+
+
+def flag_calibration(cal, bad, rng):
+    flagged = []
+    for p, word in enumerate(cal):
+        tau, gains = model.cal_fields(word)
+        if (p % COLUMNS, p // COLUMNS) in BAD_ZERO_GAIN + GOOD_ZERO_GAIN:
+            gains = [0] * BINS
+        reserved = (int(32 * rng.random()) << 1) | (1 if p in bad else 0)
+        flagged.append(model.cal_word(tau, gains, reserved))
+    return flagged
+
+
+def build_revision_cases():
+    workload_coef = coef_list(WORKLOAD_COEF)
+    cal, air, taus, sensitivity = workload_calibration(workload_coef)
+    bad = bad_pixel_set()
+    bad_cal = flag_calibration(cal, bad, random.Random(6601))
+
+    # flagged_workload
+    rng = random.Random(6602)
+    beats = []
+    for view in WORKLOAD_VIEWS:
+        beats += full_view_beats(scene_view(view, taus, sensitivity, rng))
+    flagged_workload = Case("flagged_workload", bad_cal, air, workload_coef, beats, 0, True)
+
+    # flagged_identity
+    rng = random.Random(6603)
+    beats = full_view_beats(scene_view(IDENTITY_VIEWS[1], taus, sensitivity, rng))
+    flagged_identity = Case("flagged_identity", bad_cal, air, model.identity_coef(), beats, 0, True)
+
+    # flagged_extremes
+    rng = random.Random(4401)
+    extreme_cal, extreme_air = extreme_calibration(rng)
+    beats = full_view_beats(extreme_counts(rng, False)) + full_view_beats(extreme_counts(rng, True))
+    flagged_extremes = Case("flagged_extremes", extreme_cal, extreme_air, coef_list(EXTREME_COEF),
+                            beats, 0, True)
+
+    # flagged_all
+    rng = random.Random(6604)
+    all_cal, all_air = extreme_calibration(rng)
+    all_cal = [word | (1 << model.BAD_BIT) for word in all_cal]
+    beats = full_view_beats(extreme_counts(rng, False))
+    flagged_all = Case("flagged_all", all_cal, all_air, coef_list(EXTREME_COEF), beats, 0, True)
+
+    # flagged_framing
+    framing_cal = flag_calibration(cal, bad | set(FRAMING_BAD), random.Random(6605))
+    rng = random.Random(6606)
+    scenes = [scene_view(view, taus, sensitivity, rng) for view in FRAMING_VIEWS]
+    beats = []
+
+    # no flag after reset, early flag after 2047
+    beats += partial_beats(scenes[0], 2047, 0)
+    beats += full_view_beats(scenes[1])
+
+    # no flag after a full view, early flags after 100, 1 and 1
+    beats += partial_beats(scenes[2], 100, 0)
+    beats += partial_beats(scenes[0][500:], 1, 1)
+    beats += partial_beats(scenes[1][900:], 1, 1)
+
+    # incomplete last view
+    beats += partial_beats(scenes[2], 700, 1)
+    flagged_framing = Case("flagged_framing", framing_cal, air, workload_coef, beats, 1, True)
+
+    return [flagged_workload, flagged_identity, flagged_extremes, flagged_all, flagged_framing]
+
+# -----------------------------------------------------------------------------
 # Files
 # -----------------------------------------------------------------------------
 
@@ -338,7 +434,8 @@ def hex_lines(values, digits):
 
 
 def render(case):
-    results, counters = model.process(case.beats, case.cal, case.air, case.coef, case.flush_at_end)
+    results, counters = model.process(case.beats, case.cal, case.air, case.coef, case.flush_at_end,
+                                      case.bad_pixels)
     info = [len(case.beats), len(results), case.flush_at_end]
     info += [counters[name] for name in model.COUNTER_NAMES]
     info += [counters["views"]]
@@ -355,7 +452,56 @@ def render(case):
     return files, dict(zip(INFO_FIELDS, info)), counters["view_sizes"]
 
 
-def readme(summaries):
+REVISION_INTRO = """\
+The cases below follow the bad-pixel rule of the eco120b revision. A pixel whose CAL
+bit 10 is set gives 0xFFFF in every bin and no LSAT_COUNT event, while its counts still
+enter the windows of its neighbours and its pile-up passes still count in PSAT_COUNT.
+Every CAL word carries random reserved bits 15:11. The other revisions give different
+results and a different LSAT_COUNT for each of these cases."""
+
+REVISION_NOTES = """\
+``flagged_workload`` holds four full views of the workload scene with its
+coefficients. Its calibration is that of ``workload``, with flags on a lone pixel
+(45, 6), the first and last pixel of the view, the first and last pixel of each bank,
+the whole of row 20, a 3 x 3 cluster around (30, 12), the dead pixel (17, 5), the hot
+pixel (52, 9) and pixels 11 and 408. Pixels (9, 27) and (40, 2) are flagged with zero
+gains, and their unflagged neighbours (10, 27) and (41, 2) have zero gains too, so
+each of those counts four in LSAT_COUNT.
+
+``flagged_identity`` keeps the calibration of ``flagged_workload`` and uses the reset
+coefficients in one full view. It is run after a reset of the ``clk`` domain alone.
+
+``flagged_extremes`` holds the calibration, coefficients and beats of ``extremes``,
+whose random bits 15:10 flag about half of the pixels, among them pixels under dead
+time 1023 with all-4095 counts and pixels with zero gains.
+
+``flagged_all`` flags every pixel of one full view drawn as in ``extremes`` from
+another seed, so every result is 0xFFFF, LSAT_COUNT stays 0 and PSAT_COUNT still
+counts.
+
+``flagged_framing`` keeps the dead times, gains and flags of ``flagged_workload`` and
+adds flags on pixels 99, 100, 101, 699, 700, 701 and 2046. It starts without a
+view-start flag, ends a view early after 2047 pixels, misses the flag after the full
+view that follows, ends views early after 100, 1 and 1 pixels, and ends a final view
+of 700 pixels by FLUSH. Each short view has a flagged last pixel and a flagged pixel
+just beyond its end, except the views of one pixel, whose only pixel is flagged."""
+
+
+def case_table(summaries):
+    width = max(10, max(len(name) for name, _ in summaries))
+    rule = "=" * width + "  =====  =======  =====  =====  =====  =====  =====  =====  ====="
+    lines = [rule, "%-*s  Beats  Results  Views  Flush  VIEW   FRAME  SHORT  PSAT   LSAT" % (width, "Case"),
+             rule]
+    for name, info in summaries:
+        lines.append("%-*s  %-5d  %-7d  %-5d  %-5d  %-5d  %-5d  %-5d  %-5d  %d" % (
+            width, name, info["beats"], info["results"], info["views"], info["flush_at_end"],
+            info["VIEW_COUNT"], info["FRAME_ERR_COUNT"], info["SHORT_COUNT"],
+            info["PSAT_COUNT"], info["LSAT_COUNT"]))
+    lines.append(rule)
+    return lines
+
+
+def readme(summaries, revision_summaries):
     lines = [
         "Test cases",
         "==========",
@@ -394,14 +540,7 @@ def readme(summaries):
         "FRAME_ERR_COUNT and SHORT_COUNT, VIEW for VIEW_COUNT.",
         "",
     ]
-    rule = "==========  =====  =======  =====  =====  =====  =====  =====  =====  ====="
-    lines += [rule, "Case        Beats  Results  Views  Flush  VIEW   FRAME  SHORT  PSAT   LSAT", rule]
-    for name, info in summaries:
-        lines.append("%-10s  %-5d  %-7d  %-5d  %-5d  %-5d  %-5d  %-5d  %-5d  %d" % (
-            name, info["beats"], info["results"], info["views"], info["flush_at_end"],
-            info["VIEW_COUNT"], info["FRAME_ERR_COUNT"], info["SHORT_COUNT"],
-            info["PSAT_COUNT"], info["LSAT_COUNT"]))
-    lines.append(rule)
+    lines += case_table(summaries)
     lines += [
         "",
         "``workload`` holds four full views of a water body with a bone insert, with dead and",
@@ -422,7 +561,14 @@ def readme(summaries):
         "full view, a full view after each group of short views, and a final view of 700",
         "pixels ended by FLUSH.",
         "",
+        "3 Cases of the eco120b revision",
+        "-------------------------------",
+        "",
+        REVISION_INTRO,
+        "",
     ]
+    lines += case_table(revision_summaries)
+    lines += ["", REVISION_NOTES, ""]
     return "\n".join(lines)
 
 # -----------------------------------------------------------------------------
@@ -450,7 +596,7 @@ def read_hex(path, digits, count=None):
     return values
 
 
-def check_case(directory):
+def check_case(directory, bad_pixels):
     info = read_hex(directory / "info.hex", 8, len(INFO_FIELDS))
     info = dict(zip(INFO_FIELDS, info))
     cal = read_hex(directory / "cal.hex", 16, PIXELS)
@@ -471,7 +617,7 @@ def check_case(directory):
 
     # model run from the files
     beats = [(word >> 48, model.counts_fields(word)) for word in beat_words]
-    results, counters = model.process(beats, cal, air, coef, info["flush_at_end"])
+    results, counters = model.process(beats, cal, air, coef, info["flush_at_end"], bad_pixels)
     expected = [(sof << 64) | model.li_word(li) for sof, li in results]
     if len(expected) != len(result_words):
         raise CheckError("%s: model gives %d results, file holds %d" % (directory, len(expected),
@@ -487,6 +633,57 @@ def check_case(directory):
     return info
 
 
+def view_pixels(beats):
+    pixels = []
+    view_open = False
+    count = 0
+    for sof, _ in beats:
+        if view_open and sof:
+            view_open = False
+        if not view_open:
+            view_open = True
+            count = 0
+        pixels.append(count)
+        count += 1
+        if count == PIXELS:
+            view_open = False
+    return pixels
+
+
+# A design that ignores the flag, or that drops a flagged pixel's counts from
+# its neighbours' windows, or its pile-up passes from PSAT_COUNT, must fail the
+# case set. The first two are checked on each case that can show them, the
+# last over the set.
+def flag_properties(case):
+    errors = []
+    pixels = view_pixels(case.beats)
+    flagged = [model.cal_bad(case.cal[pixel]) for pixel in pixels]
+    results, counters = model.process(case.beats, case.cal, case.air, case.coef, case.flush_at_end,
+                                      True)
+    if len(results) != len(case.beats):
+        errors.append("%s: every beat must give a result" % case.name)
+
+    # flag ignored
+    plain, plain_counters = model.process(case.beats, case.cal, case.air, case.coef,
+                                          case.flush_at_end)
+    if plain == results or plain_counters["LSAT_COUNT"] == counters["LSAT_COUNT"]:
+        errors.append("%s: results and LSAT_COUNT must differ with the flag ignored" % case.name)
+
+    # flagged counts dropped from the windows, where charge sharing reads them
+    if not all(flagged) and any(case.coef[16:]):
+        dropped_beats = [(sof, [0] * BINS if flag else counts)
+                         for (sof, counts), flag in zip(case.beats, flagged)]
+        dropped, _ = model.process(dropped_beats, case.cal, case.air, case.coef, case.flush_at_end,
+                                   True)
+        if all(dropped[index] == results[index] for index in range(len(results))
+               if not flagged[index]):
+            errors.append("%s: no unflagged result depends on a flagged pixel's counts" % case.name)
+
+    flagged_psat = sum(model.pileup(counts, model.cal_fields(case.cal[pixel])[0])[1]
+                       for (_, counts), pixel, flag in zip(case.beats, pixels, flagged) if flag)
+    return errors, flagged_psat
+
+
 def tree_size(directory):
     return sum(path.stat().st_size for path in directory.rglob("*") if path.is_file())
 
@@ -495,10 +692,10 @@ def tree_size(directory):
 # -----------------------------------------------------------------------------
 
 def print_summary(summaries, sizes):
-    print("%-10s %6s %8s %6s %6s %6s %6s %6s %6s %6s %s" % (
+    print("%-16s %6s %8s %6s %6s %6s %6s %6s %6s %6s %s" % (
         "case", "beats", "results", "views", "flush", "VIEW", "FRAME", "SHORT", "PSAT", "LSAT", "sizes"))
     for name, info in summaries:
-        print("%-10s %6d %8d %6d %6d %6d %6d %6d %6d %6d %s" % (
+        print("%-16s %6d %8d %6d %6d %6d %6d %6d %6d %6d %s" % (
             name, info["beats"], info["results"], info["views"], info["flush_at_end"],
             info["VIEW_COUNT"], info["FRAME_ERR_COUNT"], info["SHORT_COUNT"],
             info["PSAT_COUNT"], info["LSAT_COUNT"], " ".join(str(size) for size in sizes[name])))
@@ -512,16 +709,18 @@ def main():
     arguments = parser.parse_args()
 
     # generate
+    released = build_cases()
+    revision = build_revision_cases()
     summaries = []
     sizes = {}
     tree = {}
-    for case in build_cases():
+    for case in released + revision:
         files, info, view_sizes = render(case)
         summaries.append((case.name, info))
         sizes[case.name] = view_sizes
         for file_name, text in files.items():
             tree[Path(case.name) / file_name] = text
-    tree[Path("README.rst")] = readme(summaries)
+    tree[Path("README.rst")] = readme(summaries[:len(released)], summaries[len(released):])
 
     # write or compare
     errors = []
@@ -539,9 +738,10 @@ def main():
             path.write_text(text)
 
     # read back
+    bad_pixels = {case.name: case.bad_pixels for case in released + revision}
     for name, info in summaries:
         try:
-            read_info = check_case(arguments.dir / name)
+            read_info = check_case(arguments.dir / name, bad_pixels[name])
             if read_info != info:
                 errors.append("%s: info.hex differs from the generated case" % name)
         except CheckError as error:
@@ -553,6 +753,13 @@ def main():
         errors.append("extremes: PSAT_COUNT and LSAT_COUNT must both be nonzero")
     if properties["framing"]["flush_at_end"] != 1:
         errors.append("framing: last view must end by FLUSH")
+    flagged_psat = 0
+    for case in revision:
+        case_errors, case_psat = flag_properties(case)
+        errors += case_errors
+        flagged_psat += case_psat
+    if flagged_psat == 0:
+        errors.append("no flagged pixel saturates a pile-up pass")
     size = tree_size(arguments.dir)
     if size > SIZE_LIMIT:
         errors.append("case tree is %d bytes, above %d" % (size, SIZE_LIMIT))

@@ -15,6 +15,7 @@ BINS = 4
 DRAIN_SLOTS = COLUMNS + 1
 
 LI_ZERO_COUNT = 0xFFFF
+BAD_BIT = 10
 COUNTER_MASK = 0xFFFFFFFF
 COUNTER_NAMES = ("VIEW_COUNT", "FRAME_ERR_COUNT", "SHORT_COUNT",
                  "PSAT_COUNT", "LSAT_COUNT")
@@ -47,6 +48,10 @@ def cal_fields(word):
     tau = word & 0x3FF
     gains = [(word >> (16 + 12 * b)) & 0xFFF for b in range(BINS)]
     return tau, gains
+
+
+def cal_bad(word):
+    return (word >> BAD_BIT) & 1
 
 
 def cal_word(tau, gains, reserved=0):
@@ -212,11 +217,17 @@ def lane(C4, E4, K4, coef_row12, gain, air):
     return li, 0
 
 
-def view_results(corr_view, n_accepted, centres, cal, air, coef):
+# With bad_pixels (the eco120b revision) a centre whose CAL bit 10 is set gives
+# 0xFFFF in every bin and no clamp events. Its counts still reach the windows
+# of its neighbours.
+def view_results(corr_view, n_accepted, centres, cal, air, coef, bad_pixels=False):
     rows = [coef_row(coef, b) for b in range(BINS)]
     results = []
     lsat = 0
     for p in range(centres):
+        if bad_pixels and cal_bad(cal[p]):
+            results.append((1 if p == 0 else 0, [LI_ZERO_COUNT] * BINS))
+            continue
         C4, E4, K4 = window_sums(corr_view, n_accepted, p % COLUMNS, p // COLUMNS)
         _, gains = cal_fields(cal[p])
         airs = air_fields(air[p])
@@ -232,7 +243,7 @@ def view_results(corr_view, n_accepted, centres, cal, air, coef):
 # Stream and view framing
 # -----------------------------------------------------------------------------
 
-def process(beats, cal, air, coef, flush_at_end):
+def process(beats, cal, air, coef, flush_at_end, bad_pixels=False):
     counters = dict.fromkeys(COUNTER_NAMES, 0)
     results = []
     view_sizes = []
@@ -243,7 +254,8 @@ def process(beats, cal, air, coef, flush_at_end):
         counters[name] = (counters[name] + amount) & COUNTER_MASK
 
     def close_view():
-        closed, lsat = view_results(corr_view, len(corr_view), len(corr_view), cal, air, coef)
+        closed, lsat = view_results(corr_view, len(corr_view), len(corr_view), cal, air, coef,
+                                    bad_pixels)
         results.extend(closed)
         bump("LSAT_COUNT", lsat)
         view_sizes.append(len(corr_view))
@@ -284,7 +296,7 @@ def process(beats, cal, air, coef, flush_at_end):
             # results whose neighbourhood is complete have left.
             released = max(0, len(corr_view) - DRAIN_SLOTS)
             open_results, lsat = view_results(corr_view, len(corr_view), released,
-                                              cal, air, coef)
+                                              cal, air, coef, bad_pixels)
             results.extend(open_results)
             bump("LSAT_COUNT", lsat)
 
@@ -398,6 +410,30 @@ def self_test():
     check("flush after full view", process(beats[:2052], cal, air, coef, True)[1]["SHORT_COUNT"], 2)
     check("open view release", len(process(beats[:4 + 100], cal, air, coef, False)[0]),
           4 + 100 - 65)
+
+    # bad pixels by hand
+    sharing = identity_coef()
+    for b in range(BINS):
+        sharing[coef_index(1, b, b)] = 100
+        sharing[coef_index(2, b, b)] = 50
+    view = [(1, beat)] + [(0, beat)] * (PIXELS - 1)
+    view[71] = (0, [4095] * 4)
+    quiet_view = list(view)
+    quiet_view[71] = (0, [0] * 4)
+    flagged_cal = list(cal)
+    flagged_cal[70] = cal_word(0, [1024] * 4, 0x01)
+    flagged_cal[71] = cal_word(1023, [0] * 4, 0x3F)
+    flagged_cal[72] = cal_word(0, [0] * 4, 0x3E)
+    results, counters = process(view, flagged_cal, air, sharing, False, True)
+    plain, plain_counters = process(view, flagged_cal, air, sharing, False)
+    quiet = process(quiet_view, flagged_cal, air, sharing, False, True)[0]
+    check("bad pixel results", [results[p][1] for p in (70, 71)], [[0xFFFF] * 4] * 2)
+    check("bad pixel neighbours", [results[p] for p in (6, 7, 8, 72, 135)],
+          [plain[p] for p in (6, 7, 8, 72, 135)])
+    check("bad pixel counts shared", [results[p] == quiet[p] for p in (6, 7, 8, 135)], [False] * 4)
+    check("bad pixel counters", [counters[name] for name in COUNTER_NAMES[3:]], [1, 4])
+    check("flag ignored", [plain[p][1] == [0xFFFF] * 4 for p in (70, 71)], [False, True])
+    check("flag ignored counters", [plain_counters[name] for name in COUNTER_NAMES[3:]], [1, 8])
 
     if failures:
         for line in failures:
