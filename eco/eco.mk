@@ -11,35 +11,51 @@
 # ECO_REVISION selects the revision that every target below serves:
 #   eco120  the 120 MHz revision, made from the base's routed layout;
 #   eco130  the 130 MHz speed grade, made from the 120 MHz revision's last
-#           round (its released layout).
-# Both count their changes against the base DEF (their sign-off configuration's
-# frozen check and cell budget).
-ECO_REVISIONS = eco120 eco130
+#           round (its released layout);
+#   eco120b the bad-pixel revision, a functional ECO on the 120 MHz
+#           revision's last round.
+# The timing ECOs count their changes against the base DEF, the functional
+# ECO against the 120 MHz revision's last round (each sign-off
+# configuration's frozen check and cell budget).
+ECO_REVISIONS = eco120 eco130 eco120b
 ECO_REVISION ?= eco120
 
 ECO_CONFIG_eco120 = signoff/pcp_eco.toml
 ECO_CONFIG_eco130 = signoff/pcp_eco130.toml
+ECO_CONFIG_eco120b = signoff/pcp_eco120b.toml
 ECO_PERIOD_eco120 = 8.333
 ECO_PERIOD_eco130 = 7.692
+ECO_PERIOD_eco120b = 8.333
 ECO_PATCH_eco120  = eco/pcp_func_120mhz.patch
 ECO_PATCH_eco130  = eco/pcp_func_130mhz.patch
+ECO_PATCH_eco120b = eco/pcp_func_120mhz.patch
 ECO_HOME_eco120   = build/eco
 ECO_HOME_eco130   = build/eco130
+ECO_HOME_eco120b  = build/eco120b
 # Round N's script is ECO_SCRIPTS/roundN.tcl
 ECO_SCRIPTS_eco120 = eco
 ECO_SCRIPTS_eco130 = eco/eco130
+ECO_SCRIPTS_eco120b = eco/eco120b
 # Files that the rounds' scripts source
 ECO_SOURCES_eco120 = eco/port_wires.tcl
 ECO_SOURCES_eco130 = eco/eco130/path_cells.tcl
+ECO_SOURCES_eco120b = eco/eco120b/connect.tcl
 # Sign-off runs of the rounds are named ECO_OUT_PREFIX plus the round
 ECO_OUT_PREFIX_eco120 = build/signoff/eco
 ECO_OUT_PREFIX_eco130 = build/signoff/eco130-
+ECO_OUT_PREFIX_eco120b = build/signoff/eco120b-
 # Each revision's whole run of make signoff (flow/release.mk)
 ECO_RELEASE_OUT_eco120 = build/signoff/release-eco120
 ECO_RELEASE_OUT_eco130 = build/signoff/release-eco130
+ECO_RELEASE_OUT_eco120b = build/signoff/release-eco120b
 # The rounds of each revision, in order, by number
 ECO_ROUNDS_eco120 = 1
 ECO_ROUNDS_eco130 = 1
+ECO_ROUNDS_eco120b = 1
+# The revision that each is made from, whose whole run comes first
+ECO_FROM_eco120  = base
+ECO_FROM_eco130  = eco120
+ECO_FROM_eco120b = eco120
 
 ECO_CONFIG       = $(ECO_CONFIG_$(ECO_REVISION))
 ECO_CLOCK_PERIOD = $(ECO_PERIOD_$(ECO_REVISION))
@@ -73,6 +89,25 @@ $(ECO_SDC): constraints/pcp_func.sdc $(ECO_PATCH)
 	cd $(ECO_HOME)/patched && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
 	mv $(ECO_HOME)/patched/constraints/pcp_func.sdc $@
 	@rm -rf $(ECO_HOME)/patched
+
+# ------------------------------------------------------------------------------
+# Synthesized netlist of a functional ECO
+# ------------------------------------------------------------------------------
+
+# The bad-pixel revision's RTL (the files of its design file) through the
+# base's synthesis. Sign-off's equivalence check compares the layout with it.
+ECO_DESIGN_eco120b = rtl/eco120b/design.json
+ECO_SYNTH_eco120b  = $(ECO_HOME_eco120b)/synth/$(DESIGN_NAME).v
+ECO_RTL_eco120b   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("rtl/eco120b/design.json"))["files"]))')
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_$(ECO_REVISION))
+
+$(ECO_SYNTH_eco120b): export VERILOG_FILES = $(ECO_RTL_eco120b)
+$(ECO_SYNTH_eco120b): export SYNTH_NETLIST_FILES = $(ECO_SYNTH_eco120b)
+$(ECO_SYNTH_eco120b): $(ECO_RTL_eco120b) $(ECO_DESIGN_eco120b) $(SYNTH_INPUTS)
+	$(SYNTHESIZE)
 
 # ------------------------------------------------------------------------------
 # Rounds
@@ -123,6 +158,8 @@ ECO_START_eco120     = $(FLOW_RESULTS)/6_final
 ECO_START_RUN_eco120 = $(ECO_BASE_RUN)
 ECO_START_eco130     = $(ECO_HOME_eco120)/round$(lastword $(ECO_ROUNDS_eco120))/6_final
 ECO_START_RUN_eco130 ?= $(ECO_RELEASE_OUT_eco120)
+ECO_START_eco120b     = $(ECO_START_eco130)
+ECO_START_RUN_eco120b ?= $(ECO_RELEASE_OUT_eco120)
 ECO_START     = $(ECO_START_$(ECO_REVISION))
 ECO_START_RUN = $(ECO_START_RUN_$(ECO_REVISION))
 
@@ -153,7 +190,8 @@ $(ECO_HOME)/round$(1)/6_final.odb: $(ECO_SCRIPTS)/round$(1).tcl $(ECO_ROUND_INPU
 		POST_ROUTE_SDC=$(ECO_SDC) \
 		POST_ROUTE_PERIOD=$(ECO_CLOCK_PERIOD) \
 		POST_ROUTE_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		POST_ROUTE_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		POST_ROUTE_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		POST_ROUTE_ROUTABILITY=$(if $(ECO_SYNTH_$(ECO_REVISION)),1,0)
 endef
 
 # Each round with the one before it, as PREVIOUS:ROUND from 0:FIRST on
@@ -191,12 +229,23 @@ eco-final:
 # Cell budget
 # ------------------------------------------------------------------------------
 
-# The 5 % budget of every revision counts against the base's placed standard
+# The 5 % budget of the timing ECOs counts against the base's placed standard
 # cells, taken from a sign-off run that read the base DEF as it is now. The
 # base's whole run serves as well as this placement run (ECO_BASE_REPORT).
+# The functional ECO's 1 % budget counts against the placed cells of the
+# revision that it is made from, taken from that revision's whole run.
 ECO_BASE_HOME    = $(ECO_HOME_eco120)
 ECO_BASE_REPORT ?= $(ECO_BASE_HOME)/base-placement/report.json
-ECO_BASE_CELLS   = $(ECO_BASE_HOME)/base_cells
+
+ECO_CELLS_FILE_eco120b   = $(ECO_HOME_eco120b)/start_cells
+ECO_CELLS_REPORT_eco120b = $(ECO_RELEASE_OUT_eco120)/report.json
+ECO_CELLS_DEF_eco120b    = $(ECO_HOME_eco120)/final/6_final.def
+ECO_CELLS_VAR_eco120b    = start_placed_cells
+
+ECO_BASE_CELLS   = $(or $(ECO_CELLS_FILE_$(ECO_REVISION)),$(ECO_BASE_HOME)/base_cells)
+ECO_CELLS_REPORT = $(or $(ECO_CELLS_REPORT_$(ECO_REVISION)),$(ECO_BASE_REPORT))
+ECO_CELLS_DEF    = $(or $(ECO_CELLS_DEF_$(ECO_REVISION)),$(FLOW_RESULTS)/6_final.def)
+ECO_CELLS_VAR    = $(or $(ECO_CELLS_VAR_$(ECO_REVISION)),base_placed_cells)
 
 eco-base-placement:
 	@mkdir -p $(ECO_BASE_HOME)
@@ -205,7 +254,7 @@ eco-base-placement:
 
 $(ECO_BASE_CELLS): FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) eco/base_cells.py --report $(ECO_BASE_REPORT) --def $(FLOW_RESULTS)/6_final.def > $@.new \
+	@$(PYTHON) eco/base_cells.py --report $(ECO_CELLS_REPORT) --def $(ECO_CELLS_DEF) > $@.new \
 		|| { rm -f $@.new $@; exit 1; }
 	@mv $@.new $@
 
@@ -229,12 +278,12 @@ ECO_PART_layout   = placement,macros,grid,routing,antenna,power,ir
 ECO_PART_decks    = drc,lvs
 
 # The best verdict of a part is SIGNOFF PARTIAL
-eco-signoff-%: eco-final $(ECO_BASE_CELLS) $(ECO_SDC)
+eco-signoff-%: eco-final $(ECO_BASE_CELLS) $(ECO_SDC) $(ECO_SYNTH_$(ECO_REVISION))
 	@test -n "$(ECO_PART_$*)" || { echo "No sign-off part $*"; exit 1; }
 	@mkdir -p $(dir $(ECO_OUT))
 	@status=0; \
 	signoff run $(ECO_CONFIG) --only $(ECO_PART_$*) -j $(ECO_JOBS) -v \
-		-D base_placed_cells=$$(cat $(ECO_BASE_CELLS)) --out $(ECO_OUT)-$* > $(ECO_OUT)-$*.log 2>&1 || status=$$?; \
+		-D $(ECO_CELLS_VAR)=$$(cat $(ECO_BASE_CELLS)) --out $(ECO_OUT)-$* > $(ECO_OUT)-$*.log 2>&1 || status=$$?; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN) " $(ECO_OUT)-$*.log; \
 	verdict=$$(tail -n 1 $(ECO_OUT)-$*.log); \
 	echo "$$verdict (exit $$status), log in $(ECO_OUT)-$*.log"; \
@@ -280,7 +329,136 @@ eco-equivalence-step: eco-final $(foreach round,0 $(ECO_ROUNDS),$(call eco_layou
 	@test "$(ECO_ROUND)" != 0 || { echo "EQUIVALENCE FAILED: round 0 has no round before it"; exit 1; }
 	@$(foreach pair,$(ECO_PAIRS),$(call eco_step_proof,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))
 
-eco-checks: eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck eco-equivalence-step eco-port-wires
+# A functional ECO changes the function, so its step proof is the flag proof
+# below; its further checks follow
+ECO_CHECK_LIST = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck eco-equivalence-step eco-port-wires
+ECO_CHECK_LIST_eco120b = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck eco-flag-proof \
+                         eco-flag-proof-fault eco-def-check eco-def-check-fault eco-gds-layers eco-port-wires \
+                         eco-equiv-fault
+ECO_CHECKS_OF = $(or $(ECO_CHECK_LIST_$(ECO_REVISION)),$(ECO_CHECK_LIST))
+
+eco-checks: $(ECO_CHECKS_OF)
+
+# ------------------------------------------------------------------------------
+# Checks of a functional ECO
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-def-check eco-def-check-fault eco-gds-layers eco-flag-proof eco-flag-proof-fault eco-equiv-fault
+
+ECO_START_DEF = $(call eco_layout,0).def
+ECO_CHANGES   = $(ECO_HOME)/round$(ECO_ROUND)/changes.txt
+
+# The last round's DEF against the start: every component off the change list
+# in place, every special net, pin and row unchanged, fillers changed only
+# where listed cells now stand (scripts/check_eco_def.py)
+define eco_def_check
+$(PYTHON) scripts/check_eco_def.py --before $(ECO_START_DEF) --after $(1) --changes $(ECO_CHANGES) \
+	--lef $(SC_LEF) $(ADDITIONAL_LEFS)
+endef
+
+eco-def-check: eco-final
+	$(call eco_def_check,$(ECO_LAYOUT).def)
+
+# The same check on a copy of the last round's DEF with one unlisted cell
+# moved by one site, which must fail
+ECO_DEF_FAULT = $(ECO_CHECKS)/def_fault/6_final.def
+
+eco-def-check-fault: eco-final
+	@mkdir -p $(dir $(ECO_DEF_FAULT))
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		match = re.search(r"^( *- u_\S+ sg13g2_\S+ .*?\+ PLACED \( )(\d+)", text, re.M); \
+		print("moved", match.group(0).split()[1], "by one site"); \
+		open(sys.argv[2], "w").write(text[:match.start(2)] + str(int(match.group(2)) + 480) + text[match.end(2):])' \
+		$(ECO_LAYOUT).def $(ECO_DEF_FAULT)
+	@status=0; $(call eco_def_check,$(ECO_DEF_FAULT)) || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAULT NOT FOUND: the DEF check passed a moved cell"; exit 1; fi; \
+	echo "FAULT FOUND: the DEF check failed on the moved cell, as it must"
+
+# The last round's GDS against the start's, layer by layer
+eco-gds-layers: eco-final
+	@mkdir -p $(ECO_CHECKS)
+	$(PYTHON_EXE) scripts/gds_layers.py --before $(call eco_layout,0).gds --after $(ECO_LAYOUT).gds \
+		--table $(ECO_CHECKS)/gds_layers.txt
+
+# The last round with the flag registers cut out (eco/eco120b/cut_flag.tcl),
+# proved equal to the start register by register with the scan inputs free
+ECO_FLAG_REGISTERS_eco120b = 9
+ECO_FLAG_PROOF = $(ECO_HOME)/round$(ECO_ROUND)/flag_proof
+
+define eco_cut_flag
+ODB_FILE=$(1) CHANGES_FILE=$(ECO_CHANGES) FLAG_REGISTERS=$(ECO_FLAG_REGISTERS_$(ECO_REVISION)) \
+	CUT_ODB_FILE=$(2) $(RUN_LAYOUT) eco/eco120b/cut_flag.tcl > $(2:.odb=.log) 2>&1 \
+	|| { tail -n 20 $(2:.odb=.log); exit 1; }
+grep -h "FLW-0962" $(2:.odb=.log)
+endef
+
+eco-flag-proof: eco-final eco/eco120b/cut_flag.tcl flow/write_netlist.tcl
+	@mkdir -p $(ECO_FLAG_PROOF)
+	@rm -f $(ECO_FLAG_PROOF)/cut.odb
+	@$(call eco_cut_flag,$(ECO_LAYOUT).odb,$(ECO_FLAG_PROOF)/cut.odb)
+	@$(call step_proof,$(call eco_layout,0).odb,$(ECO_FLAG_PROOF)/cut.odb,$(ECO_FLAG_PROOF)/proof)
+
+# The same proof on a copy with one existing gate of another function, which
+# must end with a difference, not with a missing file or a time-out
+ECO_FLAG_FAULT = $(ECO_HOME)/round$(ECO_ROUND)/flag_proof_fault
+
+eco-flag-proof-fault: eco-final eco/eco120b/cut_flag.tcl flow/write_netlist.tcl flow/change_cell.tcl
+	@mkdir -p $(ECO_FLAG_FAULT)
+	@rm -f $(ECO_FLAG_FAULT)/changed.odb $(ECO_FLAG_FAULT)/cut.odb
+	ODB_FILE=$(ECO_LAYOUT).odb CHANGED_ODB_FILE=$(ECO_FLAG_FAULT)/changed.odb \
+		FROM_MASTER=$(FAULT_FROM) TO_MASTER=$(FAULT_TO) INSTANCE_PATTERN='$(FAULT_NAMES)' \
+		$(RUN_LAYOUT) flow/change_cell.tcl > $(ECO_FLAG_FAULT)/change_cell.log 2>&1 \
+		|| { tail -n 20 $(ECO_FLAG_FAULT)/change_cell.log; exit 1; }
+	@grep -h "Changed " $(ECO_FLAG_FAULT)/change_cell.log
+	@$(call eco_cut_flag,$(ECO_FLAG_FAULT)/changed.odb,$(ECO_FLAG_FAULT)/cut.odb)
+	@status=0; \
+	( $(call step_proof,$(call eco_layout,0).odb,$(ECO_FLAG_FAULT)/cut.odb,$(ECO_FLAG_FAULT)/proof) ) || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_FLAG_FAULT)/proof/eqcheck.log; then \
+		echo "FAULT NOT FOUND: the flag proof of the faulty copy ended with exit $$status"; exit 1; \
+	fi; \
+	echo "FAULT FOUND: the flag proof failed on the faulty copy, as it must"
+
+# Worst setup path at the slow corner and hold path at the fast one through
+# each new cell and overall, on the parasitics of a sign-off run that read the
+# last round's DEF (ECO_PATHS_RUN)
+ECO_FLAG_PATHS = $(ECO_CHECKS)/flag_paths
+
+define eco_flag_paths
+ODB_FILE=$(ECO_LAYOUT).odb SPEF_FILE=$(ECO_PATHS_RUN)/parasitics/$(1).spef LIB_FILES="$(TIMING_LIBS_$(1))" \
+	SDC_FILE=$(ECO_SDC) PCP_CLOCK_PERIOD=$(ECO_CLOCK_PERIOD) CHANGES_FILE=$(ECO_CHANGES) PATH_DELAY=$(2) \
+	PATHS_OUT=$(ECO_FLAG_PATHS)/$(1).txt $(RUN_LAYOUT) eco/eco120b/report_flag_paths.tcl \
+	> $(ECO_FLAG_PATHS)/$(1).log 2>&1 || { tail -n 20 $(ECO_FLAG_PATHS)/$(1).log; exit 1; }
+cat $(ECO_FLAG_PATHS)/$(1).txt
+endef
+
+.PHONY: eco-flag-paths
+
+eco-flag-paths: eco-final $(ECO_SDC) eco/eco120b/report_flag_paths.tcl
+	@mkdir -p $(ECO_FLAG_PATHS)
+	$(call check_signoff_layout,$(ECO_LAYOUT).odb,$(ECO_PATHS_RUN))
+	@$(call eco_flag_paths,slow_1p08V_125C,max)
+	@$(call eco_flag_paths,fast_1p32V_m40C,min)
+
+# Sign-off's equivalence checks on a copy whose flag is taken from bit 11 of
+# each bank's CAL word (eco/eco120b/flag_bit11.tcl); both must fail
+ECO_EQUIV_FAULT = $(ECO_HOME)/round$(ECO_ROUND)/equiv_fault
+
+eco-equiv-fault: eco-final eco/eco120b/flag_bit11.tcl $(ECO_SDC)
+	@mkdir -p $(ECO_EQUIV_FAULT)
+	@rm -f $(ECO_EQUIV_FAULT)/6_final.def
+	ODB_FILE=$(ECO_LAYOUT).odb FAULT_DEF_FILE=$(ECO_EQUIV_FAULT)/6_final.def \
+		$(RUN_LAYOUT) eco/eco120b/flag_bit11.tcl > $(ECO_EQUIV_FAULT)/flag_bit11.log 2>&1 \
+		|| { tail -n 20 $(ECO_EQUIV_FAULT)/flag_bit11.log; exit 1; }
+	@grep -h "FLW-0965" $(ECO_EQUIV_FAULT)/flag_bit11.log
+	@status=0; \
+	signoff run $(ECO_CONFIG) --only equiv,rtl -j $(ECO_JOBS) -D eco_def=$(ECO_EQUIV_FAULT)/6_final.def \
+		--out $(ECO_EQUIV_FAULT)/signoff > $(ECO_EQUIV_FAULT)/signoff.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|ERROR) " $(ECO_EQUIV_FAULT)/signoff.log; \
+	if grep -q "^FAIL  equiv" $(ECO_EQUIV_FAULT)/signoff.log && grep -q "^FAIL  rtl" $(ECO_EQUIV_FAULT)/signoff.log; then \
+		echo "FAULT FOUND: sign-off's equiv and rtl checks failed on the flag from bit 11, as they must"; \
+	else \
+		echo "FAULT NOT FOUND: sign-off's equiv and rtl checks on the flag from bit 11 (exit $$status)"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Port wires

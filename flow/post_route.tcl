@@ -213,7 +213,14 @@ utl::info FLW 972 "Nets routed again: [llength $rerouted]."
 # Routing
 # ------------------------------------------------------------------------------
 
-global_route -end_incremental
+# A functional ECO records the global route's congestion before its detailed
+# route
+if {[info exists ::env(POST_ROUTE_ROUTABILITY)] && $::env(POST_ROUTE_ROUTABILITY)} {
+    global_route -end_incremental -verbose -congestion_report_file $output/congestion.rpt
+} else {
+    global_route -end_incremental
+}
+
 detailed_route -output_drc $output/route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -18,6 +18,8 @@ RELEASE_CHECKS     = check-floorplan equivalence equivalence-routed scan-shift-f
 # ECO_RELEASE_OUT of eco/eco.mk (build/signoff/release-REVISION)
 ECO_RELEASE_CHECKS = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
                      eco-equivalence-step eco-port-wires
+# The functional ECO's checks (eco/eco.mk) and the directed test of its flag
+ECO_RELEASE_CHECKS_eco120b = $(ECO_CHECK_LIST_eco120b) bad-flag-test
 # Each derivative's layout (LAYOUT=NAME), whole run and own checks
 DERIVATIVES               = compact cal1k
 DERIVATIVE_CONFIG_compact = signoff/pcp_compact.toml
@@ -56,13 +58,20 @@ signoff-full:
 
 # An ECO revision (ECO_REVISION), on its last round, with the base's placed
 # cells from the base's whole run
-signoff-eco: eco-final eco-constraints
+signoff-eco: eco-final eco-constraints $(ECO_SYNTH_$(ECO_REVISION))
 	@$(MAKE) --no-print-directory $(ECO_BASE_CELLS) ECO_BASE_REPORT=$(RELEASE_OUT)/report.json
-	$(call run_signoff,$(ECO_CONFIG),$(ECO_RELEASE_OUT),-D base_placed_cells=$$(cat $(ECO_BASE_CELLS)))
+	$(call run_signoff,$(ECO_CONFIG),$(ECO_RELEASE_OUT),-D $(ECO_CELLS_VAR)=$$(cat $(ECO_BASE_CELLS)))
 
 # ------------------------------------------------------------------------------
 # Release
 # ------------------------------------------------------------------------------
+
+# Each ECO revision's step before it (the whole run of the revision that it is
+# made from, ECO_FROM of eco/eco.mk) and its checks, as a shell case
+CLOSE := )
+eco_release_case = $(foreach revision,$(ECO_REVISIONS),$(revision)$(CLOSE) \
+	before=$(if $(filter base,$(ECO_FROM_$(revision))),signoff-full,signoff-$(ECO_FROM_$(revision))); \
+	checks="$(or $(ECO_RELEASE_CHECKS_$(revision)),$(ECO_RELEASE_CHECKS))";;)
 
 # A derivative's steps in the shell of the release target, after the ECO
 # revisions. Argument: the derivative's layout name.
@@ -82,10 +91,10 @@ endef
 
 # Every step runs in a make of its own, with its log in RELEASE_LOGS. A
 # revision's sign-off and checks run only once its layout is built. The ECO
-# revisions follow in the order of ECO_REVISIONS, each made from the one
-# before it: its rounds run only once that one has passed its whole sign-off
-# run, whose parasitics its first round reads (the base's for eco120, the 120
-# MHz revision's for eco130). The derivatives come last, in the order of
+# revisions follow in the order of ECO_REVISIONS: a revision's rounds run only
+# once the revision that it is made from has passed its whole sign-off run,
+# whose parasitics its first round reads (the base's for eco120, the 120 MHz
+# revision's for eco130 and eco120b). The derivatives come last, in the order of
 # DERIVATIVES, and each is signed off only once the base's layout is built
 # too, since its sign-off compares its pin order with the base's. The summary
 # lists every step, and any failure fails the target.
@@ -114,8 +123,8 @@ signoff:
 	else \
 		skipped=" signoff-full $(RELEASE_CHECKS)"; \
 	fi; \
-	before=signoff-full; \
 	for revision in $(ECO_REVISIONS); do \
+		case $$revision in $(eco_release_case) esac; \
 		case " $$passed " in \
 		*" $$before "*) step eco-$$revision $(MAKE) --no-print-directory eco ECO_REVISION=$$revision \
 			ECO_BASE_RUN=$(RELEASE_OUT) ;; \
@@ -124,13 +133,12 @@ signoff:
 		case " $$passed " in \
 		*" eco-$$revision "*) \
 			step signoff-$$revision $(MAKE) --no-print-directory signoff-eco ECO_REVISION=$$revision; \
-			for check in $(ECO_RELEASE_CHECKS); do \
+			for check in $$checks; do \
 				step $$check-$$revision $(MAKE) --no-print-directory $$check ECO_REVISION=$$revision \
 					ECO_SIGNOFF_RUN=build/signoff/release-$$revision; \
 			done ;; \
-		*) skipped="$$skipped signoff-$$revision $(addsuffix -$$revision,$(ECO_RELEASE_CHECKS))" ;; \
+		*) skipped="$$skipped signoff-$$revision $$(for check in $$checks; do echo $$check-$$revision; done)" ;; \
 		esac; \
-		before=signoff-$$revision; \
 	done; \
 	$(foreach derivative,$(DERIVATIVES),$(call release_derivative,$(derivative))) \
 	echo; \
