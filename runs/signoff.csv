@@ -76,6 +76,26 @@ pcp-eco120,setup_slack_ns,0.351537
 pcp-eco120,synth_cells,48215
 pcp-eco120,timed_endpoints,25104
 pcp-eco120,wire_length_um,3.70902e+06
+pcp-eco120b,bench_idle_end_ns,1.19268e+06
+pcp-eco120b,bench_idle_start_ns,1.16768e+06
+pcp-eco120b,bench_latency_cycles,33
+pcp-eco120b,bench_load_end_ns,1.11476e+06
+pcp-eco120b,bench_load_start_ns,1.01235e+06
+pcp-eco120b,bench_view_cycles,6144
+pcp-eco120b,cell_area_um2,801417
+pcp-eco120b,core_area_um2,3.84653e+06
+pcp-eco120b,die_area_um2,4.02184e+06
+pcp-eco120b,eco_changed_cells_pct,0.0369309
+pcp-eco120b,excepted_endpoints,2978
+pcp-eco120b,exceptions,8
+pcp-eco120b,hold_slack_ns,0.05382
+pcp-eco120b,max_delays_ns,64.999
+pcp-eco120b,period_ns,8.333
+pcp-eco120b,power_mw,46.6501
+pcp-eco120b,setup_slack_ns,0.376277
+pcp-eco120b,synth_cells,48335
+pcp-eco120b,timed_endpoints,25140
+pcp-eco120b,wire_length_um,3.71219e+06
 pcp-eco130,bench_idle_end_ns,1.10081e+06
 pcp-eco130,bench_idle_start_ns,1.07773e+06
 pcp-eco130,bench_latency_cycles,33
