@@ -1187,11 +1187,12 @@ dead-time read belongs to the pixel entering in this slot and the gains and
 air reads to the centre 65 pixels behind, mostly in the same bank. The
 gains read is requested in phase 2 because the pile-up engine's latency is
 fixed at 13 cycles (S + 18 is phase 0) and the window waits for the first
-phase after the step that is not the dead-time read's (section 4.5). All units act in fixed phases of the grid, so these phases
-hold for every slot: the first and last pixels of a view, the drain steps of
-a short view or of a view followed at once by the next, which share slots of
-the next view's row 0, and the first slot after a reset, when the phase
-counter restarts at 0 with the grid. The window's rule alone would also
+phase after the step that is not the dead-time read's (section 4.5). All
+units act in fixed phases of the grid, so these phases hold for every slot:
+the first and last pixels of a view, the drain steps of a short view or of a
+view followed at once by the next, which share slots of the next view's
+row 0, and the first slot after a reset, when the phase counter restarts at
+0 with the grid. The window's rule alone would also
 allow a gains request in phase 0, whose air read would then be requested
 in phase 1 with the dead-time read, so the plan rests on the engine's fixed
 depth, which puts its step in phase 0.
@@ -1538,15 +1539,16 @@ A new flip-flop enters a scan chain just ahead of an existing flip-flop of
 the ``clk`` domain within 60 um, taking that flip-flop's scan input and
 driving it in turn. Among those, the one in the shortest chain is taken, so
 that the change keeps the chains as even as the flip-flops near the twins
-allow. The chains' lengths before and after the change are listed below
-from the change's run (section 13.7), and the scan shift checks them on the
-routed netlist.
+allow. Only chains 5 and 6 pass within 60 um of the twins, so the ``clk``
+chains spread over 5 flops after the change, against 1 before. The chains'
+lengths before and after the change are listed below from the change's run
+(section 13.7), and the scan shift checks them on the routed netlist.
 
 ========  ======  ======  ======  ======  ======  ======  ======  ======  =======
 Chain     0       1       2       3       4       5       6       7       Total
 ========  ======  ======  ======  ======  ======  ======  ======  ======  =======
 Round 1   99      709     709     709     710     709     709     710     5,064
-eco120b   99      709     709     709     710     714     713     710     5,073
+eco120b   99      709     709     709     710     713     714     710     5,073
 ========  ======  ======  ======  ======  ======  ======  ======  ======  =======
 
 13.4 Routing
@@ -1599,3 +1601,31 @@ sinks aside), and the power grid above Metal5 wire for wire. Beside it:
   revision's case sets, a directed test of the flag, coverage and mutants;
 - scan shift with the new chain lengths, the four-state reset check,
   insertion delay at every sink, idle power and port wires.
+
+13.7 Figures from runs
+----------------------
+
+The revision's figures are listed below with the runs that made them. The
+layout is that of ECO run e3 (``runs/eco120b_round1.rst``), which the whole
+runs eco120b-1-full and eco120b-full2 judged.
+
+=========================================  ==================================  ==============================
+Figure                                     Value                               Run
+=========================================  ==================================  ==============================
+Cells added, resized, moved                21, 0, 0 (0.037 % of 56,863)        eco120b-full2, frozen check
+Flip-flops, scan chains                    5,073 in chains of 99, 709, 709,    e3, ``make eco-scan-shift``
+                                           709, 710, 713, 714 and 710
+Global-route overflow of the changed nets  none                                e3
+Setup slack at 120 MHz, slow corner        +0.376 ns                           eco120b-full2
+Hold slack, slow, typical and fast         +0.221, +0.124 and +0.054 ns        eco120b-full2
+Worst setup and hold through new cells     +1.429 ns, +0.173 ns                ``make eco-flag-paths``
+Largest insertion delay (new sinks)        2.014 ns (1.886 to 1.964 ns)        ``make eco-insertion-delay``
+Standard-cell power, full load and idle    44.12 mW and 5.41 mW (12.26 %)      ``make eco-idle-power``, typical
+Static IR drop                             1.067 mV (0.089 %)                  eco120b-full2
+Longest port wire                          204.9 um                            ``make eco-port-wires``
+=========================================  ==================================  ==============================
+
+Round 1's full load was 44.06 mW on the workload case. The revision's
+workload run takes the case ``flagged_workload``, whose 88 flagged pixels
+hold their results at 0xFFFF, so the two figures come from different
+stimulus.
