@@ -27,6 +27,7 @@ include flow/flow.mk
 include tools/equivalence.mk
 include flow/signoff.mk
 include tools/xcheck.mk
+include tests/formal/formal.mk
 include flow/checks.mk
 include flow/release.mk
 include flow/post_route.mk

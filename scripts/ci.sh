@@ -56,12 +56,21 @@ step signoff_early_compact make -s LAYOUT=compact early
 step signoff_function_cal1k signoff run signoff/pcp_cal1k.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-function-cal1k
 step store_test_cal1k make -s store-test
+step host_rule_cal1k make -s host-rule-test
 step synth_cal1k make -s LAYOUT=cal1k synth
 step place_cal1k make -s LAYOUT=cal1k place
 step place_checks_cal1k make -s LAYOUT=cal1k check-place
 step floorplan_cal1k make -s LAYOUT=cal1k check-floorplan
 step equivalence_cal1k make -s LAYOUT=cal1k equivalence
 step signoff_early_cal1k make -s LAYOUT=cal1k early
+
+# The bad-pixel revision: its function checks with its own case sets, the
+# directed test of the flag and its synthesis. Its layout is an ECO on the
+# 120 MHz revision's routed database, which only a release run builds.
+step signoff_function_eco120b signoff run signoff/pcp_eco120b.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci-function-eco120b
+step bad_flag_test make -s bad-flag-test
+step synth_eco120b make -s eco-synth ECO_REVISION=eco120b
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
