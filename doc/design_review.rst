@@ -812,14 +812,27 @@ findings are listed below with the run or check that covers each.
        exercised near its edge. The nearest legal host request comes more
        than ten cycles after the last air read.
      - Minor
-     - Section 12.3 names the busy flag as the cover. A bounded proof on
-       ``pcp_top`` (no dead-time, gains or air request in the cycle of a host
-       request or the three after it) would hold the rule, since the
-       testbench is locked. The proof was not written, and the item is
-       listed open.
-     - ``host_alone`` in every run; the store's unit testbench
-       (``make store-test``) drives host accesses only between pipeline
-       reads, so it does not cover the rule either
+     - Section 12.3 names the busy flag as the cover. The rule (no
+       dead-time, gains or air request in the cycle of a host request or
+       the three after it) is checked on ``pcp_top`` with the derivative's
+       sources. A bounded proof (``make host-rule-proof``, macro read data
+       free, clock gates taken as enables) finds no counterexample for any
+       input up to 120 cycles from the reset, and a run by hand reached
+       187 cycles in 60 minutes. A host access after a view lies beyond
+       that, because every view ends with a drain of 65 slots (195
+       cycles), and an unbounded proof by induction failed on unreachable
+       credit counts. A directed test therefore brings accepted
+       host accesses to the edge after a short and a full view: the first
+       access that ``BUSY`` and ``RUN`` allow, whose host request comes two
+       cycles after the flag falls, with ``RUN`` set at once after it and a
+       beat waiting. It saw the closest read 18 cycles after a host request
+       and the closest host request 13 cycles after a read.
+     - ``make host-rule-test`` on the derivative's RTL, seen to fail with
+       the busy flag cut and with only the input unit's part cut
+       (``make host-rule-test-fault``); ``make host-rule-proof`` to depth
+       120, seen to fail with either cut (``make host-rule-proof-fault``, a
+       read one cycle after a host request at cycle 15); ``host_alone`` in
+       every run
    * - C9
      - Section 12.7 plans the hold repair into the macro inputs at the fast
        corner. The kit's hold requirement is larger at the slow corner,
@@ -863,8 +876,9 @@ findings are listed below with the run or check that covers each.
        sign-off
 
 The review also worked these cases and found them sound. The three reads of
-a slot open a bank's macro in three different phases (dead time in phase 2,
-gains in phase 0, air in phase 1) for the first and last pixels of a view,
+a slot open a bank's macro in three different phases (``A_MEN`` of the
+dead-time read in phase 2, of the gains read in phase 0 and of the air read
+in phase 1, each one cycle after its request phase 1, 2 or 0) for the first and last pixels of a view,
 the drain of a full view in the slots of the next view's row 0, the phantom
 steps of a short view (a dead-time read of pixel 0 in bank 0), back-to-back
 views, the bank change at pixel 512 (dead time in bank 1 while the gains and

@@ -147,6 +147,64 @@ answer, not by finding the difference, which a proof that pairs no
 registers may not do within its budget. The target fails on any exit but 0,
 so an undecided proof counts as a failure.
 
+Planted faults in the proof against the RTL
+-------------------------------------------
+
+The proof against the RTL was run again by hand on faulty copies of the
+placed netlist, with the job of ``make equivalence LAYOUT=cal1k`` (budget
+600 s) on 3 threads in a scratch folder, and with two of its settings
+changed. Each row was run once.
+
+=====================================================  ========================================================
+Run                                                    Result
+=====================================================  ========================================================
+Good netlist, the job as it stands                     EQUIVALENT (exit 0) after 14 s
+Input of ``u_output.not_empty_q`` inverted             difference found: NOT-EQUIVALENT (exit 1) after 289 s,
+(``_66065_``, nand3 changed to and3)                   first at ``li_sof``, suspects ``_66065_`` and the register
+``li_data[0]``'s read multiplexer (``_70562_``,        no answer: INCONCLUSIVE (exit 2) after 457 s, suspects
+nand3 changed to nor3)                                 ``_70562_`` and ``li_data[0]``, no run that shows them
+``_38976_`` changed to nor2, reset named               no answer: INCONCLUSIVE (exit 2) after 495 s
+(``rst_n`` and ``s_axi_aresetn`` 0 for 4 cycles)
+``_70562_`` changed to nor3, reset named               no answer: INCONCLUSIVE (exit 2) after 492 s
+``_70562_`` changed to nor3, reset named, and          no answer: INCONCLUSIVE (exit 2) after 479 s
+registers that it leaves unset chosen after it
+Good netlist, ``registers: paired``                    no answer: INCONCLUSIVE (exit 2) after 37 s, unmatched
+in place of ``mode: replace``                          registers (``_2510_[0]`` has no partner by name)
+``_38976_`` changed to nor2, ``registers: paired``     no answer: INCONCLUSIVE (exit 2) after 64 s, unmatched
+                                                       registers
+=====================================================  ========================================================
+
+The proof pairs no registers because its claim does not ask it to. In mode
+``replace`` the registers are free: the checker looks for a relation
+between the two designs' registers and shows a difference only by a run
+from a state of the netlist that reaches a port. It pairs registers by name
+or behaviour only to name suspects. It cannot pair them one to one either.
+The reference that synthesis writes from the RTL names its registers by
+number (``_2510_``), and the netlist has 297 registers without a partner,
+256 of them the register-level clock gates of the derivative's synthesis,
+so the paired claim ended undecided on the good netlist.
+
+The nand2 ``_38976_`` selects bits 10 and 11 of the position of a short
+view's drain steps (``u_input.phantom_pos_q`` or ``early_count_q``).
+As nor2 it differs only while exactly one of the two bits is 1, a position
+of 1,024 or more, which only a view of over 1,024 accepted beats, some
+3,100 cycles after the reset, reaches. The diagnosis listed the 144 register
+inputs that then differ (``u_slot.credits_q`` and ``u_input.phantom_q``
+among them), but no run reached them, with or without the reset. The
+inverted input of ``not_empty_q`` puts the output's valid flag against the
+FIFO's own count within a cycle of any state, and was found. The golden may
+power up with any FIFO contents, so the changed read multiplexer shows only
+once a run has written known results into the FIFO, some 30 cycles after
+counts enter, and no such run was found. The proof against the RTL
+therefore finds a fault only where a short run from any state shows it at
+a port, and an undecided proof of a faulty netlist stays a failure of the
+target. None of the settings tried (the reset named, with or without
+registers chosen after it, and registers paired) helps, so the job is
+unchanged, and ``make equivalence`` was not rerun for the other layouts.
+The placed-to-routed link and the ECO proofs pair every register and found
+each single changed cell. Not tried: a reference whose registers keep their
+RTL names, which a paired claim would need, and a budget above 600 s.
+
 Not run and open
 ================
 

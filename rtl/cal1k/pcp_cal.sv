@@ -7,11 +7,11 @@
 // The derivative's design file lists this file in place of rtl/pcp_cal.sv and
 // rtl/pcp_sram_512x64.sv; the ports are the same, so pcp_top is unchanged.
 //
-// A bank's macro takes at most one access a cycle. The pipeline's reads sit at
-// fixed phases of the slot (specification, section 12):
-//   phase 1  dead-time read of the incoming pixel (CAL half), as in the base
-//   phase 2  gains read of the centre pixel (CAL half), the cycle of ga_req_i
-//   phase 0  air read of the centre pixel (AIR half), the cycle after ga_req_i
+// A bank's macro takes at most one access a cycle. Each pipeline read opens
+// it (A_MEN) in the cycle after its request, in fixed request phases:
+//   phase 1  dead-time read of the incoming pixel (CAL half), dt_req_i
+//   phase 2  gains read of the centre pixel (CAL half), ga_req_i
+//   phase 0  air read of the centre pixel (AIR half), air_req_q
 // The window asks for the gains only outside the dead-time phase, and the
 // slot grid puts its request on phase 2, so the air read never meets a
 // dead-time read (assertions below). Host accesses come only while the
