@@ -1226,7 +1226,11 @@ holds no credit, and the input unit's busy flag covers it from the request
 to ``dt_valid``. ``RUN`` changes only by a CTRL write through the same
 request sequence as the host's accesses, so no host access can meet a
 pipeline read at its edge. The assertion ``host_alone`` checks the rule in
-every testbench run.
+every testbench run. The host-rule test (``make host-rule-test``) brings
+accepted host accesses to the first cycle that the busy flag allows after a
+short and a full view, and a bounded proof (``make host-rule-proof``) finds
+no dead-time, gains or air read in the cycle of a host request or the three
+after it, to a depth of 120 cycles. Both fail with the busy flag cut.
 
 12.4 Outline
 ------------
@@ -1377,7 +1381,8 @@ mutants of its own sources; the four-state reset check; scan shift through
 eight chains on its routed netlist; its placed netlist proved against its
 RTL and its routed netlist against its placed netlist; the floorplan check,
 the insertion-delay, idle-power and port-wire checks; and sign-off with
-``--release``.
+``--release``. The store's unit testbench, the host-rule test and its bounded
+proof come on top.
 
 12.10 Figures from runs
 -----------------------
