@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Functional ECO of the bad-pixel revision (eco120b), round 1
-==========================================================
+===========================================================
 
 The round adds the bad-pixel flag of specification section 13 to the 120 MHz
 revision's round 1 (its released layout, DEF SHA-256 ``02e9b6d3...``) with
