@@ -19,7 +19,10 @@ The block is delivered in three revisions with the same RTL, pins, outline,
 macros, power grid and clock tree, in a compact derivative with the same
 RTL and pins in a smaller outline, synthesized on its own with register-level
 clock gates, and in a cal1k derivative with the same function and pins,
-whose calibration store is four 1024x64 macros, in a smaller outline still. The 120 MHz revision is made by
+whose calibration store is four 1024x64 macros, in a smaller outline still.
+The eco120b revision adds the bad-pixel flag of the CAL word ("Langeland-PCP
+interface", section 5.4) to the 120 MHz revision's layout by a functional
+ECO, with the same pins, outline, macros and power grid. The 120 MHz revision is made by
 timing ECO rounds on the base's routed database, and the 130 MHz speed grade
 by further rounds on the 120 MHz revision's layout. In each ECO revision at
 most 5 % of the base's placed standard cells are added, resized or moved,
@@ -45,6 +48,10 @@ cal1k       8.333 ns          16.667 ns         the derivative's own        ``si
             (120 MHz)         (60 MHz)          netlist and layout, run
                                                 cal1k-13
                                                 (``LAYOUT=cal1k``)
+eco120b     8.333 ns          16.667 ns         eco120's layout with the    ``signoff/pcp_eco120b.toml``
+            (120 MHz)         (60 MHz)          flag's 21 cells, ECO run
+                                                e3 (``make eco
+                                                ECO_REVISION=eco120b``)
 ==========  ================  ================  ==========================  ===========================
 
 The base layout is that of run r18, with the line-buffer stack 65 um below
@@ -95,6 +102,17 @@ function, latencies and registers seen at the ports are the base's. Its
 whole sign-off run cal1k-full4 gave SIGNOFF PASS with 31 checks passed:
 setup +0.559 ns at 120 MHz at the slow corner, hold +0.103, +0.077 and
 +0.039 ns at the slow, typical and fast corners.
+
+The eco120b revision is the 120 MHz revision's layout with 21 cells added
+in free sites at the gains register and the lanes (9 flip-flops, 8 gates, 3
+tie cells and one leaf inverter of lane 1's gated clock), nothing else
+added, resized or moved, and 60 nets routed again (runs/eco120b_round1.rst).
+Its pins, pin shapes, outline, macros and power grid equal the 120 MHz
+revision's, so a chip that moves to it keeps its floorplan and takes the
+revision's views. Its whole run with ``--release`` gave SIGNOFF PASS with 31
+checks passed: setup +0.376 ns at 120 MHz at the slow corner, hold +0.221,
++0.124 and +0.054 ns. Software cannot read the revision from ``ID``
+(interface, section 7.1), so the chip must record it.
 
 3 Clocks
 ========
@@ -253,8 +271,10 @@ calibration between scans with ``RUN`` = 0 after ``BUSY`` has fallen.
 ======
 
 The block has full scan with eight chains on ``scan_in[7:0]`` and
-``scan_out[7:0]``. Chain 0 shifts the ``clk_axi`` domain and chains 1 to 7
-the ``clk`` domain. The modes are listed below.
+``scan_out[7:0]``. Chain 0 shifts the ``clk_axi`` domain (99 flip-flops) and
+chains 1 to 7 the ``clk`` domain (709 or 710 flip-flops, and in the eco120b
+revision 713 in chain 5 and 714 in chain 6, so a pattern there takes 714
+shift cycles). The modes are listed below.
 
 =======  =============  ===========  =======================================================
 Mode     ``scan_mode``  ``scan_en``  Clocks
@@ -353,7 +373,8 @@ calibration reads at full load, runs/cal1k_layout.rst).
 =================
 
 ``make handoff`` builds the views of every revision, each in
-``build/pcp/handoff/REVISION/`` (``base``, ``eco120``, ``eco130``), and the
+``build/pcp/handoff/REVISION/`` (``base``, ``eco120``, ``eco130``,
+``eco120b``), and the
 derivatives' in ``build/pcp-compact/handoff/compact/`` and
 ``build/pcp-cal1k/handoff/cal1k/``; ``make handoff-views REVISION=NAME``
 builds one of them (with ``LAYOUT=NAME`` for a derivative). An ECO revision's views come from the database of its
@@ -451,7 +472,10 @@ largest being the late clock-to-output of ``li_data`` at the slow corner
 figures equal those of the whole run compact-full3. The cal1k derivative's
 agree within 3.7 ps (the late clock-to-output of ``li_data[57]`` at the slow
 corner) on the views built from the release run rel7, whose figures equal
-those of the whole run cal1k-full4.
+those of the whole run cal1k-full4. The eco120b revision's agree within
+5.2 ps (the late clock-to-output of ``li_data[36]`` at the slow corner, as in
+the 120 MHz revision) on views built from its whole run with ``--release``
+on the layout of ECO run e3.
 
 12 Estimates
 ============
