@@ -443,7 +443,7 @@ eco-flag-paths: eco-final $(ECO_SDC) eco/eco120b/report_flag_paths.tcl
 # each bank's CAL word (eco/eco120b/flag_bit11.tcl); both must fail
 ECO_EQUIV_FAULT = $(ECO_HOME)/round$(ECO_ROUND)/equiv_fault
 
-eco-equiv-fault: eco-final eco/eco120b/flag_bit11.tcl $(ECO_SDC)
+eco-equiv-fault: eco-final eco/eco120b/flag_bit11.tcl $(ECO_SDC) $(ECO_SYNTH_$(ECO_REVISION))
 	@mkdir -p $(ECO_EQUIV_FAULT)
 	@rm -f $(ECO_EQUIV_FAULT)/6_final.def
 	ODB_FILE=$(ECO_LAYOUT).odb FAULT_DEF_FILE=$(ECO_EQUIV_FAULT)/6_final.def \

@@ -58,7 +58,10 @@ signoff-full:
 
 # An ECO revision (ECO_REVISION), on its last round, with the base's placed
 # cells from the base's whole run
-signoff-eco: eco-final eco-constraints $(ECO_SYNTH_$(ECO_REVISION))
+# A functional ECO's synthesized netlist is made here by name, since this file
+# is read before eco/eco.mk defines its path.
+signoff-eco: eco-final eco-constraints
+	@$(MAKE) --no-print-directory eco-synth
 	@$(MAKE) --no-print-directory $(ECO_BASE_CELLS) ECO_BASE_REPORT=$(RELEASE_OUT)/report.json
 	$(call run_signoff,$(ECO_CONFIG),$(ECO_RELEASE_OUT),-D $(ECO_CELLS_VAR)=$$(cat $(ECO_BASE_CELLS)))
 
