@@ -207,7 +207,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run, past which it is a hang")
     parser.add_argument("--no-directed", action="store_true", help="the design file's bench runs alone")
     parser.add_argument("--only", nargs="+", help="these mutants alone")
-    parser.add_argument("--proof-timeout", type=int, default=900,
+    parser.add_argument("--proof-timeout", type=int, default=600,
                         help="seconds an equivalence proof may take, past which it is undecided")
     arguments = parser.parse_args()
 

@@ -15,7 +15,39 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 FORMAL = ROOT / "tests" / "formal"
-HELPERS = ("flag_cells.v", "flag_miter.sv", "flag_pairs.py", "clock_gates.py")
+HELPERS = ("flag_cells.v", "flag_miter.sv", "flag_pairs.py", "clock_gates.py", "flag_cuts.py")
+
+# Arithmetic nets that no flag reaches, each driven by one free value in both
+# copies once flag_cuts has matched its two cones. They take out the pile-up
+# engine, the window sums, the lanes' products, table and difference, the
+# coefficients and the store's read-back word.
+CUTS = (
+    "step_corr",
+    "psat",
+    "g_lane[0].u_lane.scaled_count",
+    "g_lane[0].u_lane.difference",
+    "g_lane[1].u_lane.scaled_count",
+    "g_lane[1].u_lane.difference",
+    "u_regs.coef_q",
+    "host_rdata",
+)
+
+# Control nets that no flag reaches, which the mutant copy takes from the
+# revision after the same match. A free value would break the slot timing
+# that the flag logic depends on.
+MACROS = ["u_window.u_line%d.u_macro" % line for line in range(3)]
+MACROS += ["u_cal.g_bank[%d].u_%s_mem.u_macro" % (bank, kind) for bank in range(4) for kind in ("cal", "air")]
+MERGES = (
+    "dt_req", "dt_pixel", "ga_req", "ga_pixel",
+    "host_req", "host_we", "host_air", "host_pixel", "host_half", "host_wdata", "host_wstrb",
+    "lane_in_valid", "lane_in_tag", "lane_out_valid", "u_output.lane_tag_i", "lane_busy",
+    "credit_return", "view_start", "frame_err", "short_view", "pipeline_busy", "view_open",
+    "req", "req_write", "req_addr", "req_wdata", "req_wstrb", "run", "flush",
+    "cnt_ready", "s_axi_awready", "s_axi_wready", "s_axi_bresp", "s_axi_bvalid",
+    "s_axi_arready", "s_axi_rresp", "s_axi_rvalid",
+    *["u_cal.g_bank[%d].%s_data_q" % (bank, kind) for bank in range(4) for kind in ("cal", "air")],
+    *["%s.%s" % (macro, pin) for macro in MACROS for pin in ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN", "A_BM")],
+)
 
 
 class ProofError(Exception):
@@ -83,23 +115,24 @@ def write_sources(directory, design, mutant):
 # Job
 # ------------------------------------------------------------------------------
 
-def write_job(directory, revision, mutated, engine, timeout):
+def write_job(directory, revision, mutated, engine, timeout, depth):
     for helper in HELPERS:
         if not (FORMAL / helper).is_file():
             raise ProofError("no file %s" % (FORMAL / helper))
     sources = revision + mutated
+    mode = ["mode bmc", "depth %d" % depth] if depth else ["mode prove"]
     lines = [
         "[options]",
-        "mode prove",
+        *mode,
         "timeout %d" % timeout,
         "",
         "[engines]",
-        engine,
+        "abc bmc3" if depth else engine,
         "",
         "[script]",
         "read_verilog -sv flag_cells.v",
         "read_slang --ignore-assertions %s --top pcp_top --top pcp_top_mutant" % " ".join(sources),
-        "read_slang flag_miter.sv --top flag_miter",
+        "read_slang %sflag_miter.sv --top flag_miter" % ("-D FLAG_BOUNDED " if depth else ""),
         "hierarchy -top flag_miter",
         "proc",
         "flatten",
@@ -112,6 +145,10 @@ def write_job(directory, revision, mutated, engine, timeout):
         "dffunmap",
         "plugin -i clock_gates.py",
         "clock_gates_as_enables",
+        "plugin -i flag_cuts.py",
+        "flag_cuts %s" % " ".join(CUTS),
+        "flag_cuts -merge %s" % " ".join(MERGES),
+        "opt_clean",
         "flag_pairs -registers",
         "setundef -undriven -anyseq",
         "opt -fast",
@@ -135,7 +172,9 @@ def main():
     parser.add_argument("--design", type=Path, default=ROOT / "rtl/eco120b/design.json")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/flag_proofs")
     parser.add_argument("--engine", default="abc pdr")
-    parser.add_argument("--timeout", type=int, default=900, help="seconds, past which the proof is undecided")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds, past which the proof is undecided")
+    parser.add_argument("--bmc", type=int, default=0, metavar="DEPTH",
+                        help="search for a counterexample up to DEPTH cycles instead; never a proof")
     arguments = parser.parse_args()
 
     directory = (arguments.out / arguments.mutant).resolve()
@@ -144,7 +183,7 @@ def main():
         design = json.loads(arguments.design.read_text())
         directory.mkdir(parents=True, exist_ok=True)
         revision, mutated = write_sources(directory, design, mutant)
-        write_job(directory, revision, mutated, arguments.engine, arguments.timeout)
+        write_job(directory, revision, mutated, arguments.engine, arguments.timeout, arguments.bmc)
     except (ProofError, OSError, KeyError, ValueError) as error:
         print("PROOF FAILED on %s: %s" % (arguments.mutant, error))
         return 1
@@ -165,6 +204,16 @@ def main():
     verdict = verdicts[-1] if verdicts else "NONE"
     if status is None:
         verdict = "TIMEOUT"
+    # A bounded search passes nothing. It shows that the setup can see a
+    # difference, on a mutant that the benches kill.
+    if arguments.bmc:
+        trace = sorted(directory.glob("flag/engine_*/trace.vcd"))
+        steps = re.findall(r"Checking assertions in step (\d+)", log.read_text())
+        print("PROOF FAILED on %s: bounded search to %d cycles, verdict %s after %.0f s%s; log %s" % (
+            arguments.mutant, arguments.bmc, verdict, seconds,
+            ", counterexample at step %s (%s)" % (steps[-1] if steps else "?", trace[0]) if verdict == "FAIL" else "",
+            log))
+        return 1
     if status == 0 and verdict == "PASS":
         print("PROOF PASSED on %s in %.0f s: %s, no state of the two copies parts them" % (
             arguments.mutant, seconds, arguments.engine))

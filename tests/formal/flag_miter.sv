@@ -166,6 +166,34 @@ module flag_miter (
     .scan_out      (scan_out_mutant)
   );
 
+`ifdef FLAG_BOUNDED
+  // Bounded search only: after the reset the stream and the host are held to
+  // one run, with a start flag on the first beat alone, so that the control
+  // is fixed and the search spends its depth on the pipeline. The first
+  // result leaves about 250 cycles after the reset, behind the window's first
+  // row. A difference found so is one of the free miter as well.
+  logic first_beat_q = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (cnt_valid && cnt_ready_revision) begin
+      first_beat_q <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    assume (s_axi_awaddr == 16'h8004);
+    assume (s_axi_wdata == 32'h0000_0001);
+    assume (s_axi_wstrb == 4'hF);
+    assume (s_axi_araddr == 16'h8004);
+    assume (!s_axi_arvalid);
+    assume (s_axi_bready && s_axi_rready && li_ready);
+    assume (cnt_sof == first_beat_q);
+    if (start_q == 3'd4) begin
+      assume (rst_n && s_axi_aresetn && cnt_valid && s_axi_awvalid && s_axi_wvalid);
+    end
+  end
+`endif
+
   // ==========================================================================
   // Ports
   // ==========================================================================
