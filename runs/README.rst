@@ -177,3 +177,26 @@ release-cal1k of rel7 (SIGNOFF PASS with ``--release``, 31 passed); hold at
 the fast corner. rel7 is ``make signoff`` and ``make handoff`` from a clean
 clone of release 1.5's commit, all five layouts, whose cal1k derivative
 equals cal1k-13 byte for byte (``signoff_release7.rst``).
+
+The bad-pixel revision (``ECO_REVISION=eco120b``) has ECO runs of its own,
+listed below. Each is a run of the post-route stage on the 120 MHz
+revision's round 1 with the edits of ``eco/eco120b/round1.tcl`` as it stood
+in the session's working tree ahead of commit 861f21c, which holds e3's
+scripts. Overflow is that of the incremental global route of the changed
+nets.
+
+=========  ========  ================  ===========  =========  ==============  ==========  =====  ===========  ===========================
+Run        Commit    Stage reached     WNS (ns)     TNS (ns)   Hold WNS (ns)   Overflow    DRC    Cells added  Record
+=========  ========  ================  ===========  =========  ==============  ==========  =====  ===========  ===========================
+e1         861f21c   global route      --           --         --              not read    --     21           eco120b_round1.rst
+e2         861f21c   GDS               +0.366 (1)   0          +0.054 (1)      0           0      21           eco120b_round1.rst
+e3         861f21c   sign-off          +0.376 (2)   0          +0.054 (2)      0           0      21           eco120b_round1.rst
+rel8       dfc962f   release 1.6       +0.376 (2)   0          +0.054 (2)      0           0      21           signoff_release8.rst
+=========  ========  ================  ===========  =========  ==============  ==========  =====  ===========  ===========================
+
+(1) The router's timer on sign-off's parasitics of round 1 with the stage's
+own extraction of the changed nets. (2) Whole runs eco120b-1-full (29
+passed; the frozen check's except list named the fillers and not the new
+leaf inverter, and the record had no rows), eco120b-full2 (``--record``,
+SIGNOFF PASS, 30 passed) and release-eco120b (SIGNOFF PASS with
+``--release``, 31 passed) on the same DEF; hold at the fast corner.

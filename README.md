@@ -9,55 +9,64 @@ four 16-bit line integrals per pixel. One pixel is processed every three
 cycles, 6,144 cycles a view. The block is one flat level, `pcp` (top module
 `pcp_top`), with eight 512x64 calibration SRAMs, three 64x64 line-buffer
 SRAMs, an AXI4-Lite slave at half the core clock, full scan and unit-level
-clock gating. It comes in three revisions with one layout family: the base at
+clock gating. It comes in four revisions with one layout family: the base at
 115 MHz, the 120 MHz revision, made by timing ECO on the base's routed
-database, and the 130 MHz speed grade, made by further timing ECO on the
-120 MHz revision's layout. A compact derivative lays the same RTL out afresh
+database, the 130 MHz speed grade, made by further timing ECO on the
+120 MHz revision's layout, and the bad-pixel revision described below. A compact derivative lays the same RTL out afresh
 in a die 20 % smaller, from a synthesis of its own that adds register-level
 clock gates, and is signed off directly at 120 MHz. A cal1k derivative holds
 each calibration bank in one 1024x64 macro instead of two 512x64 macros, so
 that the block has seven macros, and is laid out in a die 27 % smaller than
-the base's, again signed off directly at 120 MHz.
+the base's, again signed off directly at 120 MHz. The bad-pixel revision
+(eco120b, 120 MHz) adds a flag to the CAL word that makes a dead or noisy pixel's
+results 0xFFFF without counting them as saturations, made by a functional
+ECO on the 120 MHz revision's routed layout.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 97096cd. One `make signoff` ran from a clean clone of
+Release 1.6 is commit dfc962f. One `make signoff` ran from a clean clone of
 that commit with an empty `build/`, laid beside the project's own checkout so
-that the sign-off command's lock check judges it (the locked limits and
-testbench), and `make handoff` ran next in the same clone (run rel7,
-`runs/signoff_release7.rst`). It ended `RELEASE PASSED`, every one of its 47
-steps passed, on 2026-12-22 (96 minutes for `make signoff`, 6 for `make
-handoff`); the cal1k derivative's figures equal those of its whole run
-cal1k-full4 on the same layout. Every figure below comes from that run or from
-the runs that its row names. Commits after 97096cd change only documents and
-run records. Release 1.4 is recorded in `runs/signoff_release6.rst`.
+that the sign-off command's lock check judges it, and `make handoff` ran next
+in the same clone (run rel8, `runs/signoff_release8.rst`). It ended RELEASE PASSED, every one of its 61 steps passed, on 2026-12-22 (124 minutes for `make signoff`, 486 s for `make handoff`); the bad-pixel revision's figures equal those of its whole run eco120b-full2 on the same layout. Every figure below comes from that run or the runs its row names.
+Commits after dfc962f change only documents, run records and the proof harness of the flag's mutants, which no release step runs. Release 1.5 is
+recorded in `runs/signoff_release7.rst`.
 
-- The base revision (115 MHz), the 120 MHz revision, the 130 MHz speed
-  grade and the compact derivative are **signed off**, unchanged since
-  release 1.4: each gave SIGNOFF PASS for its whole run with `--release`,
-  lock and record checks included, and every own check passed. Their DEFs
-  keep their SHA-256 (`6d9b6106...`, `02e9b6d3...`, `bcb7d72e...`,
-  `28388416...`), checked on rebuilds with the release commit's flow before
-  rel7 and again in rel7.
-- The cal1k derivative is **signed off**: SIGNOFF PASS `pcp-cal1k` with
-  `--release` for its whole run, lock and record included, and every own
-  check passed. It has the same function, ports, interface timing and
-  testbench, with its calibration store in four 1024x64 macros
-  (`rtl/cal1k/`, selected by its design file), in a die of 2,082.24 x
-  1,409.94 um (2,935,833 um2, at most 2,960,000), signed off directly at
-  120 MHz: setup +0.559 ns, the read capture +0.634 ns, hold +0.103, +0.077
-  and +0.039 ns, standard cells 35.21 mW at full load (not above the compact
-  derivative's 35.25 mW) and 2.13 mW idle, and global routing with no
-  overflow (`runs/cal1k_layout.rst`, specification section 12, review rows
-  C1 to C12 in `doc/design_review.rst`).
-- Two figures of release 1.4's records are corrected: the compact
-  derivative's 43,646 synthesized cells count the 11 macros and sign-off's
-  43,635 do not, and its 93 port buffers are release 1.4's layout (pw10)
-  where the equivalence record's 87 are release 1.3's (rel5).
+- The bad-pixel revision is **signed off**: SIGNOFF PASS `pcp-eco120b` with
+  `--release`, 31 passed, lock and record included. CAL bit 10 is the flag
+  `bad` ("Langeland-PCP interface", sections 4.2 and 5.4); its RTL
+  (`rtl/eco120b/`, selected by its design file) carries the flag with the
+  gains from the store's output register through each lane's four stages.
+  The change went into the 120 MHz revision's round 1 as one scripted ECO
+  round (`make eco ECO_REVISION=eco120b`, `eco/eco120b/round1.tcl`): 21
+  cells in free sites next to their twins, nothing else added, resized or
+  moved (0.037 % of 56,863, at most 1 %), 60 nets routed again, the power
+  grid, macros, pins, clock gates and tree buffers where they were
+  (`runs/eco120b_round1.rst`). Its plan is specification section 13, and
+  its review before the first ECO script gave rows F1 to F10 (two serious,
+  both fixed). Setup +0.376 ns and hold +0.221, +0.124 and +0.054 ns at
+  120 MHz; sign-off's equiv and rtl checks against the revision's RTL, the
+  round with its flag registers cut out proved equal to round 1, and both
+  seen to fail on faulty copies.
+- The other five layouts are **signed off**, unchanged since release 1.5:
+  SIGNOFF PASS with `--release` for each, and their DEFs keep their SHA-256
+  (`6d9b6106...`, `02e9b6d3...`, `bcb7d72e...`, `28388416...`,
+  `19749529...`), checked before rel8 and in rel8.
+- Review row C8 of the cal1k derivative is closed by a directed test at the
+  busy flag's edge and a bounded proof to 120 cycles, both seen to fail with
+  the flag cut; its RTL proof found a planted fault, and the store's phases
+  are named by request in its header and specification.
+
+![Cells added by the bad-pixel revision's ECO round over the die](runs/eco120b_round1_cells.png)
+
+The first picture shows the 21 cells that the bad-pixel revision's ECO round
+added to the 120 MHz revision's layout (run e3, `make eco-cell-map
+ECO_REVISION=eco120b`), at the gains register, the lanes and bit 16's
+select gates above and below the line-buffer stack; the layout is otherwise
+the 120 MHz revision's.
 
 ![Routed layout of the cal1k derivative, 2,082 x 1,410 um](runs/cal1k_routed.png)
 
-The picture is the cal1k derivative's routed layout (run cal1k-13, `make
+The next picture is the cal1k derivative's routed layout (run cal1k-13, `make
 route-image LAYOUT=cal1k` at 3.5 um a pixel), with a 1024x64 calibration
 macro in each corner and the line-buffer stack 80 um from the east core
 edge; `runs/cal1k_congestion.png` shows its placement by unit at global
@@ -66,7 +75,7 @@ tracks of its second trial with the stack against the east edge.
 
 ![Routed layout of the compact derivative, 2,187 x 1,478 um](runs/compact_routed.png)
 
-The second picture is the compact derivative's routed layout (run pw10,
+The one after is the compact derivative's routed layout (run pw10,
 `make route-image LAYOUT=compact` at 4 um a pixel), with the line-buffer
 stack under the east banks; `runs/compact_power_congestion.png` shows its
 global-route overflow over the units, `runs/compact_pw1_congestion.png` the
@@ -76,7 +85,7 @@ release 1.3's layout and of the first plan.
 
 ![Routed layout of pcp, 2,440 x 1,648 um](runs/pcp_routed.png)
 
-The third picture is the base's routed layout (run r18, commit 8d90a7b,
+The last picture is the base's routed layout (run r18, commit 8d90a7b,
 `make route-image` at 4 um a pixel), which the 120 MHz revision keeps but
 for its 77 port buffers, and the 130 MHz grade but for those and its 98
 resized cells. The release runs rebuild the same base layout: rel2's and
@@ -119,31 +128,31 @@ cost 2.75 mW (33 %) more.
 
 ## Targets and results
 
-| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | 130 MHz grade (round 1) | Compact derivative, 120 MHz | Cal1k derivative, 120 MHz | Status |
-|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all five signed off |
-| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | 6,144 (bench at 8.333 ns) | 6,144 (bench at 8.333 ns) | met |
-| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | +0.610 ns (TNS 0) | +0.559 ns (TNS 0); read capture +0.634 ns | met |
-| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.159, +0.091, +0.044 ns | +0.103, +0.077, +0.039 ns | met |
-| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | all met, least slack +0.906 ns (`li_data[11]`) | all met, least slack +1.089 ns (`li_data[58]`) | met |
-| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | 1.825 ns slow, 1.148 typical, 0.787 fast (SRAM pins 1.372 ns) | 1.876 ns slow, 1.205 typical, 0.820 fast (SRAM pins 1.285 ns) | met |
-| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | 5.97 % (2.11 of 35.25 mW) | 6.05 % (2.13 of 35.21 mW) | met |
-| Standard-cell power, full load | the compact derivative at most 40.4 mW at 120 MHz (10 % below release 1.3); the cal1k derivative not above the compact derivative's 35.25 mW | 42.18 mW | 44.06 mW | 47.75 mW | 35.25 mW (44.92 mW in release 1.3) | 35.21 mW, not above the compact derivative's 35.25 mW; macros 2.91 mW against 2.53 mW in the power check (cause in `runs/cal1k_layout.rst`) | met |
-| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | 0.09 % (1.12 mV) | 0.12 % (1.40 mV) | met |
-| ECO cells changed, against the base | at most 5 % of 56,786 placed | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | -- (laid out afresh) | -- (laid out afresh) | met |
-| Outline | die at most 4,022,000 um2; the compact derivative's at most 3,235,000 um2, the cal1k derivative's at most 2,960,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | 3,232,874 um2 (2,187.36 x 1,477.98 um), at most 3,235,000 um2 | 2,935,833 um2 (2,082.24 x 1,409.94 um), at most 2,960,000 um2 | met |
-| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 43,635 synthesized (its own netlist, rel6's sign-off count without the 11 macros, which the synthesis log's 43,646 includes), 52,901 placed | 43,391 synthesized (sign-off's count; 43,398 with the 7 macros), 50,819 placed | within the ceiling |
-| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 7.692 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
-| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | same | 100 % (30 of 30); 90 % (18 of 20): survivor 102 killed by `make store-test`, 110 as in the others | met |
-| Equivalence | proved | equiv and rtl pass; placed netlist proved against the RTL and routed against placed (`make equivalence`, `make equivalence-routed`) | equiv and rtl pass; every round proved against the layout it was made from (`make eco-equivalence-step`) | equiv and rtl pass; every round proved against the layout it was made from, from the 120 MHz revision's round 1 | equiv and rtl pass; placed netlist proved against the RTL and routed against placed | equiv and rtl pass; placed netlist proved against the RTL with its own store and routed against placed | met |
-| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | 8 chains, 5,064 flops, no mismatch | 8 chains, 4,819 flops, no mismatch | met |
-| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
-| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
-| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | 0 markers of 862 rules (pw10's GDS, equal to rel6's; `runs/drc_extra_compact2.rst`) | 0 markers of 862 rules (cal1k-13's GDS; `runs/drc_extra_cal1k.rst`) | met |
-| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 5.2 ps, `li_data` late clock-to-output) | 40 of 40 within 10 ps (largest 3.7 ps, `li_data[57]` late clock-to-output) | ECO revisions and both derivatives met; base's `cnt_sof` explained, not closed |
-| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um with 93 port buffers (pw10, whose DEF rel6 rebuilt byte for byte; the equivalence record's 87 are release 1.3's layout, rel5) | none; longest 99.1 um with 76 port buffers (cal1k-13) | met |
-| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | 2 tracks on two edges at the stack's west face and bank 3's channel mouth (run pw10) | none (cal1k-13) | not met |
+| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | 130 MHz grade (round 1) | Bad-pixel revision eco120b, 120 MHz (round 1) | Compact derivative, 120 MHz | Cal1k derivative, 120 MHz | Status |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all six signed off |
+| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | 6,144 (bench at 8.333 ns, flagged cases) | 6,144 (bench at 8.333 ns) | 6,144 (bench at 8.333 ns) | met |
+| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | +0.376 ns (TNS 0) | +0.610 ns (TNS 0) | +0.559 ns (TNS 0); read capture +0.634 ns | met |
+| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.159, +0.091, +0.044 ns | +0.103, +0.077, +0.039 ns | met |
+| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | all met, as round 1 (least output setup +1.255 ns, `li_data[36]`) | all met, least slack +0.906 ns (`li_data[11]`) | all met, least slack +1.089 ns (`li_data[58]`) | met |
+| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | 2.014 ns slow, 1.284 typical, 0.880 fast; new sinks 1.886 to 1.964 ns slow | 1.825 ns slow, 1.148 typical, 0.787 fast (SRAM pins 1.372 ns) | 1.876 ns slow, 1.205 typical, 0.820 fast (SRAM pins 1.285 ns) | met |
+| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | 12.26 % (5.41 of 44.12 mW, flagged workload) | 5.97 % (2.11 of 35.25 mW) | 6.05 % (2.13 of 35.21 mW) | met |
+| Standard-cell power, full load | the compact derivative at most 40.4 mW at 120 MHz (10 % below release 1.3); the cal1k derivative not above the compact derivative's 35.25 mW | 42.18 mW | 44.06 mW | 47.75 mW | 44.12 mW on the flagged workload, beside round 1's 44.06 mW | 35.25 mW (44.92 mW in release 1.3) | 35.21 mW, not above the compact derivative's 35.25 mW; macros 2.91 mW against 2.53 mW in the power check (cause in `runs/cal1k_layout.rst`) | met |
+| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | 0.09 % (1.07 mV) | 0.09 % (1.12 mV) | 0.12 % (1.40 mV) | met |
+| ECO cells changed | timing ECOs at most 5 % of the base's 56,786 placed; eco120b at most 1 % of round 1's 56,863 | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | against round 1: 0.037 % of 56,863 (at most 1 %): 21 added, 0 resized, 0 moved | -- (laid out afresh) | -- (laid out afresh) | met |
+| Outline | die at most 4,022,000 um2; the compact derivative's at most 3,235,000 um2, the cal1k derivative's at most 2,960,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | same | 3,232,874 um2 (2,187.36 x 1,477.98 um), at most 3,235,000 um2 | 2,935,833 um2 (2,082.24 x 1,409.94 um), at most 2,960,000 um2 | met |
+| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 48,335 synthesized (its RTL), 56,884 placed | 43,635 synthesized (its own netlist, rel6's sign-off count without the 11 macros, which the synthesis log's 43,646 includes), 52,901 placed | 43,391 synthesized (sign-off's count; 43,398 with the 7 macros), 50,819 placed | within the ceiling |
+| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 7.692 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns on its case sets; gatesim 22 of 22; directed flag test passes | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
+| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | 100 % (30 of 30); 95 % (19 of 20); own set over the new lines 83.9 % (26 of 31), control 84 % (21 of 25): not met | same | 100 % (30 of 30); 90 % (18 of 20): survivor 102 killed by `make store-test`, 110 as in the others | sign-off's draw met in all six; eco120b's own set over its new lines not met (open) |
+| Equivalence | proved | equiv and rtl pass; placed netlist proved against the RTL and routed against placed (`make equivalence`, `make equivalence-routed`) | equiv and rtl pass; every round proved against the layout it was made from (`make eco-equivalence-step`) | equiv and rtl pass; every round proved against the layout it was made from, from the 120 MHz revision's round 1 | equiv and rtl pass against its RTL; round with the flag registers cut out proved equal to round 1 (`make eco-flag-proof`) | equiv and rtl pass; placed netlist proved against the RTL and routed against placed | equiv and rtl pass; placed netlist proved against the RTL with its own store and routed against placed | met |
+| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | 8 chains, 5,073 flops (713 and 714 in chains 5 and 6), no mismatch | 8 chains, 5,064 flops, no mismatch | 8 chains, 4,819 flops, no mismatch | met |
+| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
+| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
+| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | DRCX_CELL | 0 markers of 862 rules (pw10's GDS, equal to rel6's; `runs/drc_extra_compact2.rst`) | 0 markers of 862 rules (cal1k-13's GDS; `runs/drc_extra_cal1k.rst`) | met |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 5.2 ps, `li_data[36]`) | 40 of 40 within 10 ps (largest 5.2 ps, `li_data` late clock-to-output) | 40 of 40 within 10 ps (largest 3.7 ps, `li_data[57]` late clock-to-output) | ECO revisions and both derivatives met; base's `cnt_sof` explained, not closed |
+| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um with 93 port buffers (pw10, whose DEF rel6 rebuilt byte for byte; the equivalence record's 87 are release 1.3's layout, rel5) | none; longest 99.1 um with 76 port buffers (cal1k-13) | met |
+| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | round 1's routing; the round's 60 nets route incrementally with no overflow | 2 tracks on two edges at the stack's west face and bank 3's channel mouth (run pw10) | none (cal1k-13) | not met |
 
 ## What is closed and what is open
 
@@ -158,8 +167,38 @@ Closed:
   2,400.00 x 1,602.72 um and die 2,440.32 x 1,648.08 um (52 % at 1.5:1). One
   later RTL change (9f720d6) gates the register bank's coefficients and
   counters, with its reason from the idle-power check.
-- All five layouts' sign-off (run rel7, above), with the lock check judged
+- All six layouts' sign-off (run rel8, above), with the lock check judged
   in the release clone.
+- The bad-pixel revision (specification, section 13): the interface's flag
+  (sections 4.2 and 5.4, and how software can and cannot tell the revision),
+  its RTL in `rtl/eco120b/` selected by its design file, its synthesized
+  netlist through the base's synthesis (`make eco-synth
+  ECO_REVISION=eco120b`), the reference model's flag option and five case
+  sets of its own (`tests/cases/flagged_*`, the released sets regenerated
+  byte for byte), the locked bench on them (15 of 15 items on its RTL, 6 of
+  15 on the base's), a directed test of the flag (`make bad-flag-test`,
+  seen to fail on the base RTL) and 31 mutants of its new lines
+  (`scripts/flag_mutants.py`). Its plan was reviewed before the first ECO
+  script (F1 to F10 in `doc/design_review.rst`), and both serious rows were
+  fixed: every net that the ECO joins is held to 8 loads, and lane 1's full
+  gated-clock leaves got one new leaf inverter. The ECO is one scripted
+  round of the post-route stage that finds its cells and nets by query
+  (`eco/eco120b/round1.tcl`), writes its change list, records its global
+  route's congestion and is checked by a DEF comparison by change list
+  (`scripts/check_eco_def.py`), a layer-by-layer GDS comparison
+  (`scripts/gds_layers.py`), sign-off's equiv and rtl checks (seen to fail
+  with the flag taken from bit 11, `make eco-equiv-fault`) and the proof of
+  the round with its flag registers cut out against round 1 (`make
+  eco-flag-proof`, seen to fail with one gate changed), each in
+  `runs/eco120b_round1.rst`, with the spare cells that a metal-only change
+  would have needed.
+- The cal1k derivative's host rule (review row C8): `make host-rule-test`
+  brings accepted host accesses to the first cycle that the busy flag
+  allows after a short and a full view, and `make host-rule-proof` finds no
+  pipeline read in the cycle of a host request or the three after it to a
+  depth of 120 cycles; both fail with the busy flag cut. Its RTL proof
+  found a planted fault (an inverted input of `u_output.not_empty_q`,
+  `runs/equivalence_chain.rst`).
 - The cal1k derivative (specification, section 12): the specification's
   limits copied unchanged (`signoff/pcp_cal1k.limits.toml`), its
   configuration (`signoff/pcp_cal1k.toml`, run name `pcp-cal1k`, whose
@@ -286,16 +325,30 @@ Closed:
 
 Open:
 
-- The cal1k derivative's host rule (no pipeline read in the cycle of a host
-  request or the three after it) rests on the busy flag and the assertion
-  `host_alone` in every bench run; the locked bench never brings an accepted
-  host access near a pipeline read, and the bounded proof that review row C8
-  asks for was not written.
-- The cal1k derivative's proof against its RTL was seen to fail on a faulty
-  netlist only by giving no answer within its budget (exit 2), not by
-  finding the difference (`runs/equivalence_chain.rst`); its routed proof
-  found both faults. Sign-off's rtl check rests 400 of its 16,549 compare
-  points on random cycles in the derivative.
+- The bad-pixel revision's own mutants of its new lines: 26 of 31 killed
+  (83.9 %, under the 85 % bar; 21 of 25 in control). The five survivors (the
+  flag register loading every cycle, or from the dead-time read or the
+  previous bank register, and the flag one lane stage early in two places)
+  change no output under the design's fixed slot phases, by reasoning and a
+  lockstep simulation over every bench run, but that is not a proof. Three
+  attempts at a proof gave no answer: a miter of the whole design with sby
+  (600 s each), eqcheck from reset with free registers (exit 2), and the
+  same miter with the shared arithmetic cut out by a structural check,
+  where killed mutants do give counterexamples (600 s each,
+  `tests/mutants/README.rst`). Sign-off's own draw kills 30 of 30 and 19
+  of 20, though none of its mutants fell in the new lines.
+- The bad-pixel revision's `clk` chains spread over 5 flops (709 to 714),
+  because only chains 5 and 6 pass within 60 um of the new registers.
+- The bad-pixel revision's full-load figure (44.12 mW) comes from its own
+  flagged workload, so it is set beside round 1's 44.06 mW on different
+  stimulus.
+- The host-rule proof of the cal1k derivative is bounded at 120 cycles,
+  short of a host access after a view (over 200 cycles); the directed test
+  covers that edge, and unbounded proofs did not converge. Its RTL proof
+  finds a fault only where a short run from any state shows it at a port:
+  on other faulty netlists it gives no answer within its budget (exit 2),
+  since the job pairs no registers. Sign-off's rtl check rests 400 of its
+  16,549 compare points on random cycles in the derivative.
 - The power check's figure for a macro follows its clock rate and the
   probabilities of its enables, and stays well under the macros' read
   energy: the cal1k derivative's calibration reads cost 11.02 mW at full
@@ -378,7 +431,11 @@ sign-off command's early run on the placed design, for the compact
 derivative its own synthesis and flow through global placement, stop rules,
 floorplan check, equivalence proof of its placed netlist and early run, and
 for the cal1k derivative the sign-off command's function checks on its RTL,
-its store's unit testbench and the same steps as the compact derivative's.
+its store's unit testbench, its host-rule test and the same steps as the
+compact derivative's, and for the bad-pixel revision the sign-off command's
+function checks on its RTL with its case sets and directed test, the
+directed test alone and its synthesis (its layout is an ECO on a routed
+database, which only `make signoff` builds).
 It ends with a line `N passed, M failed` (23 passed in 657 s on a clean clone of commit 12bb057, with an empty HOME).
 
 | Command | What it does |
@@ -387,16 +444,24 @@ It ends with a line `N passed, M failed` (23 passed in 657 s on a clean clone of
 | `make gds final-def` | the flow on to the routed, merged GDS and the DEF for sign-off |
 | `make gds final-def LAYOUT=compact` | the same for the compact derivative, in `build/pcp-compact`; `LAYOUT=compact` serves every flow and check target |
 | `make gds final-def LAYOUT=cal1k` | the same for the cal1k derivative, in `build/pcp-cal1k`; `LAYOUT=cal1k` serves every flow and check target |
-| `make signoff` | all three revisions and both derivatives from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (96 minutes in rel7, 8 threads) |
+| `make signoff` | all four revisions and both derivatives from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (96 minutes in rel7, 8 threads) |
 | `make equivalence` | the placed netlist against the RTL (`LAYOUT=compact` or `LAYOUT=cal1k` for a derivative) |
 | `make equivalence-routed` | a layout's routed netlist against its placed netlist, register by register |
 | `make equivalence-routed-fault` | the same proof on a copy with one gate's function changed, which must fail |
 | `make idle-power LAYOUT=compact` | the sign-off command's power check on the full-load and idle windows, and idle over full load |
+| `make eco ECO_REVISION=eco120b` | the bad-pixel revision's ECO round on the 120 MHz revision's last round, with that revision's whole run's parasitics |
+| `make eco-def-check ECO_REVISION=eco120b` | the round's DEF against its start by change list (`eco-def-check-fault` on a copy with one cell moved) |
+| `make eco-gds-layers ECO_REVISION=eco120b` | the round's GDS against its start's, layer by layer |
+| `make eco-flag-proof ECO_REVISION=eco120b` | the round with its flag registers cut out, proved against its start (`eco-flag-proof-fault` with one gate changed, `eco-equiv-fault` for sign-off's checks with the flag from bit 11) |
+| `make eco-flag-paths ECO_REVISION=eco120b` | the worst setup and hold paths through each new cell and overall |
+| `make bad-flag-test` | the directed test of the flag (`BAD_FLAG_FILES` takes another file list) |
+| `python3 scripts/flag_mutants.py --jobs 4` | the mutants of the flag's new lines, with proofs of those taken as equivalent |
+| `make host-rule-test`, `make host-rule-proof` | the cal1k host rule by directed test and bounded proof (each with a `-fault` target) |
 | `make store-test` | the cal1k store's unit testbench against its memory model (`STORE_RTL` takes a changed copy) |
 | `make read-capture LAYOUT=cal1k` | each `A_DOUT` pin of the cal1k macros wired to its capture register alone, on the routed netlist |
 | `make read-capture-timing LAYOUT=cal1k` | each bank's read capture and the worst register path on a sign-off run's parasitics, setup at the slow corner and hold at the fast one |
 | `python3 scripts/power_breakdown.py --run DIR [--compare DIR]` | a power run of the sign-off command broken down by group, unit, drive, net class and instance |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of every revision in `build/pcp/handoff/base/`, `eco120/` and `eco130/`, and of the derivatives in `build/pcp-compact/handoff/compact/` and `build/pcp-cal1k/handoff/cal1k/`, and the agreement of the views with the block |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of every revision in `build/pcp/handoff/base/`, `eco120/`, `eco130/` and `eco120b/`, and of the derivatives in `build/pcp-compact/handoff/compact/` and `build/pcp-cal1k/handoff/cal1k/`, and the agreement of the views with the block |
 | `make handoff-agreement REVISION=base` | the table of one revision's views against the block, port by port, at the slow and fast corners |
 | `make correlate` | the router's timing of a routed database on sign-off's SPEF, against sign-off's reports |
 | `make post-route` | timing repair and incremental routing of a routed database (the ECO rounds' stage) |
@@ -423,16 +488,16 @@ equivalence programs, and which step each runs, are described in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file; `rtl/cal1k/` the cal1k derivative's store and its design file |
+| `rtl/` | SystemVerilog of the block, one module per file; `rtl/cal1k/` the cal1k derivative's store and its design file; `rtl/eco120b/` the bad-pixel revision's changed units and its design file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-accurate reference model and the case generator |
 | `tests/cases/` | test cases generated by `model/gen_cases.py` |
-| `tests/` | harnesses of the scan shift and four-state checks, and the cal1k store's unit testbench |
+| `tests/` | harnesses of the scan shift and four-state checks, the cal1k store's unit and host-rule testbenches, the flag's directed test, its mutants (`tests/mutants/`) and the formal harnesses (`tests/formal/`) |
 | `constraints/` | SDC by mode (`func`, `shift`), interfaces, synthesis and flow variants |
 | `flow/` | flow settings (the derivatives' in `flow/compact.mk` and `flow/cal1k.mk`), floorplan generator, layout hooks, post-route stage and release steps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and the CI sequence |
-| `signoff/` | sign-off configurations of the three revisions and the two derivatives, the locked limits and the pending list |
-| `eco/` | the ECO revisions: rounds, design files and constraint patches (`eco/eco130/` for the 130 MHz grade) |
+| `signoff/` | sign-off configurations of the four revisions and the two derivatives, the locked limits and the pending list |
+| `eco/` | the ECO revisions: rounds, design files and constraint patches (`eco/eco130/` for the 130 MHz grade, `eco/eco120b/` for the bad-pixel revision's edits and copies) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records, pictures and report excerpts |
