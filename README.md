@@ -335,7 +335,8 @@ Open:
   (600 s each), eqcheck from reset with free registers (exit 2), and the
   same miter with the shared arithmetic cut out by a structural check,
   where killed mutants do give counterexamples (600 s each,
-  `tests/mutants/README.rst`). Sign-off's own draw kills 30 of 30 and 19
+  `tests/mutants/README.rst`). A fourth run of that cut miter with 7,200 s a proof
+  (session of 2026-12-22) also ended undecided for all five, at frames 38 to 65. Sign-off's own draw kills 30 of 30 and 19
   of 20, though none of its mutants fell in the new lines.
 - The bad-pixel revision's `clk` chains spread over 5 flops (709 to 714),
   because only chains 5 and 6 pass within 60 um of the new registers.
@@ -436,7 +437,7 @@ compact derivative's, and for the bad-pixel revision the sign-off command's
 function checks on its RTL with its case sets and directed test, the
 directed test alone and its synthesis (its layout is an ECO on a routed
 database, which only `make signoff` builds).
-It ends with a line `N passed, M failed` (23 passed in 657 s on a clean clone of commit 12bb057, with an empty HOME).
+It ends with a line `N passed, M failed` (27 passed, 0 failed, 2,148 s of steps, on a clean clone of commit d9e9885 with an empty HOME and a bare environment, on 2026-12-22, beside five model-checker runs on the same machine; 861 s alone on a clean clone of 85e9128).
 
 | Command | What it does |
 |---|---|
