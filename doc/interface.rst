@@ -160,7 +160,7 @@ range -2.0 to +1.999).
 
 A line integral is 16 bits, unsigned U5.11 (LSB 2^-11 nat). A pixel whose
 gain-scaled count is zero gives 0xFFFF, and so does a flagged pixel in the
-eco120b revision (section 5.4).
+eco120b, eco120s and eco120m revisions (section 5.4).
 
 4.6 Tables
 ----------
@@ -298,6 +298,8 @@ Everything else is unchanged. The pixel's corrected counts still enter the
 windows of its neighbours, its pile-up passes still count in ``PSAT_COUNT``,
 and its CAL word reads back as written. A host writes ``bad`` under the rule
 of every CAL write (section 7.5), so a flag takes effect from the next view.
+The eco120s and eco120m revisions treat the flag in the same way, and
+eco120m also reports it in ``STATUS.BAD`` (section 7.3).
 In the other revisions bit 10 is reserved, so a flagged pixel gives the
 result of section 5.3, and a pixel with zero gains gives 0xFFFF and four
 ``log_saturations`` events.
@@ -404,7 +406,10 @@ Address             Name                  Access            Reset         Descri
 ``ID`` reads 0x50435001 in every revision, so no register tells the eco120b
 revision from the others, and the chip must record which revision it holds.
 A view can show it: a pixel flagged with zero gains counts four in
-``LSAT_COUNT`` in the other revisions and none in eco120b.
+``LSAT_COUNT`` in the other revisions and none in eco120b, eco120s and
+eco120m. The eco120s revision is eco120b with spare cells and behaves as
+eco120b. In the eco120m revision the same view also sets ``STATUS.BAD``
+(section 7.3), which reads 0 in every other revision.
 
 The SRAM contents are undefined after power-up and are kept through either
 reset. Bits that the tables of this section do not name read 0, and writes to
@@ -438,10 +443,26 @@ Bit    Name        Access       Set by
 9      ``FRAME``   sticky, W1C  An increment of ``FRAME_ERR_COUNT``
 10     ``PSAT``    sticky, W1C  A pile-up saturation
 11     ``LSAT``    sticky, W1C  A line-integral clamp
+12     ``BAD``     sticky, W1C  A flagged pixel's results (eco120m revision only;
+                                reserved, reads 0, in the others)
 =====  ==========  ===========  ========================================================
 
 ``irq`` is high while any of ``STATUS[11:8]`` is set together with the same
-bit of ``IRQ_EN``. It is driven from a ``clk_axi`` register.
+bit of ``IRQ_EN``. It is driven from a ``clk_axi`` register. ``STATUS.BAD``
+is not an interrupt source, and ``IRQ_EN`` keeps its four bits.
+
+In the eco120m revision, ``STATUS.BAD`` is set when the results of a pixel
+whose CAL word has ``bad`` = 1 (section 5.4) are produced: at the point where
+``LSAT_COUNT`` and ``STATUS.LSAT`` take their events. A pixel's four results
+reach that point in two consecutive ``clk`` cycles, bins 0 and 1 in the first
+and bins 2 and 3 in the second, and ``STATUS.BAD`` is set in each of them,
+in the cycles in which ``LSAT_COUNT`` would count those results. It stays set
+across views and across ``RUN`` = 0 until the host writes 1 to bit 12 or
+``rst_n`` resets the core, as for bits 11:8. If a write of 1 to bit 12 and a new
+event meet in one cycle, the event wins and the bit stays set, as for every
+sticky bit of ``STATUS``. A write of 0 to bit 12 has no effect. A view
+without a flagged pixel does not set it, and a flagged pixel that ends in no
+result (a view cut short before it) does not set it.
 
 7.4 Coefficients
 ----------------
