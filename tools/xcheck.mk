@@ -139,6 +139,26 @@ bad-flag-test:
 bench-run:
 	$(call RUN_BENCH,BENCH RUN $(BENCH_ARGS),$(BENCH_LOG),$(BENCH_FILES),tb/pcp_tb.sv,$(BENCH_TOP),$(BENCH_ARGS))
 
+# STATUS.BAD of the eco120m revision, on its file list unless BAD_STATUS_FILES
+# names another (eco120b's list, where bit 12 reads 0, must fail it)
+BAD_STATUS_HOME  ?= build/checks/bad_status
+BAD_STATUS_BENCH  = tests/bad_status_tb.sv
+BAD_STATUS_FILES ?= $(call design_files,rtl/eco120m/design.json)
+BAD_STATUS_SEED  ?= 1
+
+.PHONY: bad-status-test bad-status-test-fault
+
+bad-status-test:
+	$(call RUN_BENCH,BAD STATUS TEST,$(BAD_STATUS_HOME)/bad_status_test.log,$(BAD_STATUS_FILES),$(BAD_STATUS_BENCH),bad_status_tb,+seed=$(BAD_STATUS_SEED))
+
+# The same test on eco120b's RTL, which has no STATUS.BAD: passes only if the
+# test fails there
+bad-status-test-fault:
+	@status=0; $(MAKE) --no-print-directory bad-status-test BAD_STATUS_HOME=$(BAD_STATUS_HOME)/eco120b \
+		BAD_STATUS_FILES="$(call design_files,rtl/eco120b/design.json)" || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAULT NOT FOUND: the STATUS.BAD test passed on eco120b's RTL"; exit 1; fi; \
+	echo "FAULT FOUND: the STATUS.BAD test failed on eco120b's RTL, as it must"
+
 # ------------------------------------------------------------------------------
 # Host rule of the cal1k derivative
 # ------------------------------------------------------------------------------
