@@ -1634,3 +1634,175 @@ Round 1's full load was 44.06 mW on the workload case. The revision's
 workload run takes the case ``flagged_workload``, whose 88 flagged pixels
 hold their results at 0xFFFF, so the two figures come from different
 stimulus.
+
+14 Spare cells
+==============
+
+The bad-pixel revision eco120b is the shipping layout, and like every
+released layout it carries no spare cells, so any change to it after its
+base layers are made needs a new mask set. The eco120s revision adds
+designed spare cells to eco120b's routed layout and changes nothing else,
+so that a later fix can be made in the metal and via layers alone. Its
+function, RTL, synthesized netlist and constraints are eco120b's. Its
+sign-off configuration is ``signoff/pcp_eco120s.toml`` (run name
+``pcp-eco120s``), and ``make eco ECO_REVISION=eco120s`` builds it. The plan
+below knows no particular change. It is derived from the four ECO records
+of the project (``runs/eco_rounds.rst``, ``runs/eco120b_round1.rst``).
+
+14.1 What earlier changes needed
+--------------------------------
+
+Each earlier change is listed below with the cells that a metal-only version
+of it would have needed.
+
+======================================  ==========================================  ===========================================
+Change                                  Cells it used                               Lesson for the spares
+======================================  ==========================================  ===========================================
+120 MHz revision, round 1               77 buffers on port wires over 210 um        Buffers of some strength at the die's
+                                                                                    edges, not only in the dense logic
+130 MHz grade, round 1                  98 cells sized up, 36 moved                 Sizing is no metal-only change; a
+                                                                                    stronger gate or a buffer beside a
+                                                                                    path must stand in, near the lanes
+                                                                                    and the window
+Bad-pixel revision, round 1             9 scan flip-flops, a22oi, a21oi, a21o,      Flip-flops with reset are the largest
+                                        or2, nor2b, 3 tie cells, 1 clock inverter   need; small and-or gates; a clock
+                                                                                    leaf where the nearest leaves are full
+That record's spare-cell mix            17 logic cells and 1 clock cell within      Spares within about 15 um of each change
+                                        about 15 um of five places                  point are ideal; every spare flip-flop
+                                                                                    needs a leaf with a free sink
+Review row F2 of that change            One leaf inverter for lane 1                The kit's fan-out limit of 8 leaves many
+                                                                                    leaves full, so a group needs its own
+                                                                                    leaf cell
+======================================  ==========================================  ===========================================
+
+14.2 Group
+----------
+
+The spares come in groups. A full group holds the cells listed below, 16
+logic and clock cells and 6 tie cells. The mix covers the inversions and
+two-level and-or functions that the earlier changes needed, a multiplexer
+and an exclusive-or for a changed select or comparison, a buffer and a delay
+cell for a long wire or a hold miss, two scan flip-flops with reset, and a
+clock inverter of the strength of most leaves of the tree (675 of the base
+layout's 777 leaf drivers are ``buf_4`` or ``inv_4``).
+
+==========================  =====  ==================================================
+Cell                        Count  Use
+==========================  =====  ==================================================
+``sg13g2_inv_1``            2      Inversion
+``sg13g2_nand2_1``          2      And-or logic, clear terms
+``sg13g2_nor2_1``           2      And-or logic; with one input left on its tie, an
+                                   inverter
+``sg13g2_a21oi_1``          1      Set-clear next state, enables
+``sg13g2_a22oi_1``          1      Two-way select
+``sg13g2_mux2_1``           1      Select; with one input left on its tie, an and
+``sg13g2_xor2_1``           1      Comparison, polarity
+``sg13g2_buf_2``            1      Long wire
+``sg13g2_dlygate4sd3_1``    1      Hold repair
+``sg13g2_sdfrbpq_1``        2      Register with reset and scan
+``sg13g2_inv_4``            1      Clock leaf
+``sg13g2_tielo``            5      Ties of the inputs, at most 8 each
+``sg13g2_tiehi``            1      Reset pins of the two flip-flops
+==========================  =====  ==================================================
+
+A fringe group serves the edges and channels, where earlier changes were
+port buffers: one ``sdfrbpq_1``, one ``buf_2``, one ``inv_1``, one
+``nand2_1``, one ``nor2_1`` and one ``a21oi_1``, with two ``tielo`` and one
+``tiehi``, 9 cells.
+
+Every input of a spare is tied. The tie cells are shared within a group, and
+each tie net keeps at most 8 loads, the kit's fan-out limit. The logic
+cells' inputs and the flip-flops' data, scan input, scan enable and clock
+go to ``tielo``, and the flip-flops' reset pins to ``tiehi``, so a spare
+flip-flop is out of reset and its clock is held low. Every spare output is
+left open. A change then cuts a spare input from its tie net and joins it
+to a live net, and a multiplexer or nor gate whose other input stays on its
+tie serves as an and gate or an inverter.
+
+14.3 Clock and scan of a spare flip-flop
+-----------------------------------------
+
+A spare flip-flop's clock pin is tied low, not clocked. A clocked spare
+would need a free sink on a leaf near it, which many leaves lack (review row
+F2 of section 13), and joining the tree at eco120s would change the tree
+that sign-off judged at eco120b. It would also cost power in every cycle:
+by the kit's typical Liberty the ``sdfrbpq_1`` clock pin takes about
+21 fJ of internal energy and 4 fJ for its 2.9 fF a cycle, so the 78 spare
+flip-flops of section 14.4 would draw about 0.23 mW at 120 MHz even when
+idle, 4.3 % of eco120b's idle 5.41 mW, before the leaves that drive them,
+against nothing when tied. When a change uses a spare flip-flop, its clock pin is joined by
+metal to the nearest leaf net of the wanted clock with a free sink, or to
+the group's ``inv_4``, whose input is joined to a net of the level above
+that has the polarity the leaf needs and room for one more load.
+
+A spare flip-flop is in no scan chain at eco120s, and its scan input and
+scan enable are tied low. A change that uses it joins its scan enable to the
+nearest scan-enable net with room and puts it into a chain by metal, ahead
+of a flip-flop of the same clock nearby: that flip-flop's scan input net is
+cut there and joined to the spare's scan input, and the spare's output
+drives the flip-flop's scan input. The reset pin goes from ``tiehi`` to
+the unit's reset net where the register has a reset, and stays on
+``tiehi`` where it has none.
+
+14.4 Number and placement of groups
+-----------------------------------
+
+The pitch of the groups is set by the delay of the wire from a change point
+to its group and back. At the slow corner a wire adds about 0.173 fF/um, and
+a ``nand2_1`` or ``inv_1`` slows by about 5.1 ps/fF of load, so each
+100 um of wire driven by a small spare costs about 90 ps, and about 40 ps
+behind the group's ``buf_2``. The 120 MHz revision's worst setup slack is
++0.352 ns, in the lanes, and its port wires were buffered above 210 um. The
+groups therefore follow the logic: most stand where the cells are dense,
+so that a change point there has a group within about 100 um on average,
+and fringe groups bring every standard cell within 250 um of a group,
+where a detour costs at most about 0.45 ns with a small driver, in channels
+and at ports where paths have ns to spare.
+
+The groups are placed by the stage from eco120b's layout, as below.
+
+- Full groups: 28 centres from a weighted k-means of the standard cells'
+  positions (Manhattan distance, fixed seed), so the lanes, the window, the
+  register bank and the store's output, which hold most cells, get most
+  groups.
+- Fringe groups: while any standard cell lies farther than 250 um from
+  every centre, a fringe group goes to the mean position of the cells
+  beyond 250 um within 250 um of the farthest one.
+- Each spare is placed at its group's centre and legalized into free sites
+  (eco120b's fillers and empty sites) with every other cell locked, so no
+  existing cell moves. The macros' halos and the power grid are left as
+  they are, and a centre over a macro is legalized into the nearest rows.
+
+On eco120b's layout this gives about 28 full and 22 fringe groups, about 816
+cells (1.4 % of eco120b's 56,884 placed cells, against 2 %) and about
+10,400 um2 (1.3 % of its standard-cell area). eco120b's placed utilization
+is 56 %, so the rows near every centre have free runs for a group. The
+stage's run gives the exact figures (section 14.6).
+
+14.5 Stage and checks
+---------------------
+
+``make eco ECO_REVISION=eco120s`` runs one round of the post-route stage on
+eco120b's routed database (DEF ``baba81ef...``). It removes the fillers,
+places the spares, routes only the tie nets with the router's incremental
+global and detailed routes, with the global route's overflow recorded
+before the detailed route, and fills the core again. No existing cell is
+moved or resized, and no other net is routed again. Macros, pins, the power
+grid, the clock gates and the clock tree stay, and at most 2 % of eco120b's
+56,884 placed cells are added, counted by name.
+
+The revision is signed off with ``--release`` at 120 MHz against eco120b's
+RTL and netlist, with the targets of the 120 MHz revision. Beside sign-off:
+
+- the DEF against eco120b's by the change list, every other component in
+  place and every special net unchanged;
+- the GDS against eco120b's layer by layer;
+- a structural check that every spare output drives nothing and every
+  spare input is on a tie net, seen to fail on a copy with one spare's
+  output joined to a live net;
+- the routed netlist with its spares and their tie cells removed, proved
+  equal to eco120b's routed netlist;
+- a picture of the groups over the die (``make spare-map``), a table of the
+  groups, and for each kind of spare the largest distance from any standard
+  cell to the nearest one;
+- idle power with the spares beside eco120b's on the same stimulus.
