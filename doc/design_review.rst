@@ -1148,3 +1148,241 @@ replaced every filler. The frozen check's ``except`` list covers the fillers
 and the new flip-flops, and the new gates are not start cells. The planned
 17 cells with the fixes above come to about 23, 0.04 % of round 1's cells,
 against the budget of 568.
+
+8 Spare cells
+=============
+
+The spare-cell plan (specification, section 14) was reviewed before the
+first script of the eco120s stage, against the bad-pixel revision's plan
+(specification, section 13) and its review (section 7), the record of
+eco120b's round 1, the flow's settings (``flow/config.mk``), the post-route
+stage (``flow/post_route.tcl``), the project's scan-shift, floorplan and
+insertion-delay scripts, ``signoff/pcp_eco120s.toml``, the sign-off
+command's description of its checks, the kit's standard-cell LEF, its slow
+and typical Liberty and the flow's wire parasitics (the kit's ``setRC.tcl``).
+The eco120m RTL was read for one worked case. eco120b's database was not yet
+built, so the room for the spares was read from the base's routed layout
+(run ``pcp``, ``6_final.odb`` and ``6_final.def``), which differs from
+eco120b by about 98 cells, by database queries: the masters and area of the
+placed cells, every clock leaf net with its driver, its sinks and the net of
+the level above, the buffers and inverters from each leaf to its clock gate
+or port, the loads of the tie nets and the cells that abut a tie cell. The
+groups' centres were computed again from the base's cell positions by a
+weighted k-means of 28 centres (Manhattan distance, seed 1) and the plan's
+rule for fringe groups. No spare was placed, routed, extracted, simulated,
+proved or signed off for the review, and no check of the sign-off command was
+run, so every delay below is an estimate from the Liberty tables and the
+flow's wire capacitance. The findings are listed below with the run or check
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A used spare flip-flop is clocked from a leaf with a free sink or from
+       the group's inv_4 on a net of the level above (section 14.3). In the
+       base's tree 385 of the 757 leaf nets are driven by buffers (all 186
+       of the window's gate, all 87 of the ungated ``clk`` tree and all 112
+       of the four bank gates) and 372 by inverters (the output unit's, the
+       pile-up engine's, both lanes', the register bank's two gates and
+       ``clk_axi``). Above a buffer leaf the net has the leaves' own
+       polarity, so an inv_4 on it clocks the spare on the falling edge. The
+       nearest net of the other polarity is the input of the first inverter
+       on the way up, 4 nets above the leaf in a bank tree, 5 in the
+       window's and 10 in the ungated one, near the gate or the root. The eco120m change meets this at once, because ``STATUS.BAD`` and
+       its event register run on the ungated clock, where the sticky bits
+       sit on ``clknet_leaf_23_clk`` (buf_8, 8 sinks) and ``clknet_leaf_24_clk``
+       (buf_4, 6 sinks) below ``clknet_12_2__f_clk``. A fringe group has no
+       clock cell at all.
+     - Serious
+     - Each full group carries a buf_4 beside the inv_4 (3.84 um more row).
+       Section 14.3 states the rule by the tree's kind: in a buffer tree the
+       spare takes a leaf with a free sink or the group's buf_4 on a net of
+       the level above, in an inverter tree a leaf or the group's inv_4, and
+       the clock cell's input net keeps at most 8 loads. A fringe group's
+       flip-flop takes a leaf with a free sink, or its buf_2 as a leaf in a
+       buffer tree, which section 14.3 also states.
+     - Sign-off's ``equiv`` on the metal-only round (each register's clock
+       source and edge); the project's insertion-delay script at every sink;
+       sign-off's clock and hold checks
+   * - M2
+     - The 78 spare flip-flops fail three of the project's own checks at
+       eco120s, before any change uses them. The scan-shift script stops
+       with "scan flops in no chain" before it simulates, and the floorplan
+       check has the same rule. The insertion-delay script takes every
+       register clock pin (``all_registers -clock_pins``) as a sink and fails
+       on a sink with no clock arrival, which every tied clock pin is. The
+       plan gives the spares no names by which a check could tell them
+       apart.
+     - Serious
+     - Section 14 names the spares by a fixed prefix and group number. The
+       three checks leave out exactly the unused spare flip-flops, known by
+       that prefix and by clock, data, scan input and scan enable on tie
+       nets, print their number (78), and still fail on any other flop
+       outside a chain or without a clock. Each is seen to fail on a copy
+       with one ordinary flop taken out of its chain. A spare that a change
+       uses then counts as an ordinary flop.
+     - ``make eco-scan-shift`` and ``make eco-insertion-delay`` on eco120s,
+       with their failing copies; the floorplan check's scan rule
+   * - M3
+     - Section 14 sets out the eco120s stage and its checks, but not the
+       metal-only round that the spares serve. The stage as run for eco120b
+       removes every filler and fills the core again (146 fillers out and
+       114 in, over 19 free runs), legalizes, may repair design and timing
+       by sizing and buffering, and adds tie cells and leaf cells where nets
+       are full (section 13.3). Each of these changes the base layers, so
+       the eco120m round could not show 0 cells changed, and sign-off's
+       frozen check with ``base_layers`` (the same cells in the same places,
+       fill included) would fail.
+     - Serious
+     - A subsection states the metal-only round. It starts from eco120s's
+       routed database, keeps every cell and filler, places, sizes and fills
+       nothing, runs no design or timing repair, adds no tie, leaf or diode
+       cell, and only cuts spare pins from tie nets and joins them to live
+       nets, which the router then routes. A miss that the spares cannot
+       mend stops the round. Its frozen check keeps ``base_layers``,
+       ``placement``, ``ports``, ``pins`` and the clock tree (the used clock
+       cells named) with 0 cells added, removed, resized or moved. Its GDS
+       comparison allows differences on Metal1 to Metal5 and Via1 to Via4
+       only, in every datatype, and holds every other layer (Activ, GatPoly,
+       Cont, the implants, NWell, TopVia1, TopMetal1, TopVia2 and TopMetal2)
+       and every cell structure equal. This is feasible, because the router
+       works between Metal1 and Metal5 (the flow's routing layers) with Via1
+       to Via4 and draws no Cont, the block carries no fill, and eco120b's
+       layer table changed those layers only.
+     - Sign-off's frozen check with ``base_layers`` on eco120m (0 changed);
+       the GDS layer comparison and the DEF comparison, each seen to fail on
+       a copy with one filler moved
+   * - M4
+     - Section 14.2 says that a multiplexer with one input on its tie serves
+       as an and gate. That holds only with ``A0`` on the tie (Y = S and A1).
+       With ``A1`` tied it gives S inverted and A0, and with ``S`` tied a
+       buffer of ``A0``. A nand2 with one input on ``tielo`` is constant 1
+       and becomes an inverter only when that input moves to ``tiehi``. The
+       nor2 with one input on ``tielo`` is an inverter, as stated.
+     - Minor
+     - Section 14.2 names the pins: ``mux2_1`` keeps ``A0`` on ``tielo`` for
+       an and gate, and a nand2 used as an inverter takes the group's
+       ``tiehi``, which has 6 of its 8 loads free.
+     - Sign-off's ``equiv`` and ``rtl`` on the metal-only round
+   * - M5
+     - The wire figure is right, since 0.173 fF/um is the flow's signal
+       wire capacitance (1.73072E-04 pF/um in the kit's ``setRC.tcl``), between
+       0.086 fF/um on Metal5 and 0.183 fF/um on Metal3. The gate figure of
+       5.1 ps/fF lies between ``inv_1`` (3.7 to 4.3 ps/fF) and ``nand2_1``
+       (4.3 to 6.8 ps/fF) at the slow corner, but ``nor2_1``, ``a21oi_1``,
+       ``a22oi_1`` and ``xor2_1`` reach 9.1 ps/fF on their slow edge (input
+       slew 0.174 ns, 39 to 108 fF). With those gates 100 um of wire costs
+       about 157 ps, and the 500 um out and back to a fringe group 250 um
+       away about 0.79 ns rather than 0.45 ns, before the load that the
+       detour adds to the live driver. The recomputed full groups leave a
+       cell 121 um from the nearest centre on average (median 118 um, 90 %
+       within 192 um), somewhat more than the plan's 100 um. The plan also
+       does not show the slack at ports and channels on which the fringe
+       distance rests.
+     - Minor
+     - Section 14.4 gives the figure by cell and edge, states that a spare
+       gate more than about 100 um from its loads drives them through the
+       group's ``buf_2`` (about 2 ps/fF), and takes the slack of the paths
+       that fringe groups serve from eco120b's sign-off reports.
+     - Sign-off's slack checks at every corner on the metal-only round; the
+       round's report of the worst paths through the used spares
+   * - M6
+     - Section 14 says nothing of antennas in a metal-only change. The tie
+       nets of eco120s are short and driven by a tie output with diffusion
+       (``ANTENNADIFFAREA`` 0.3927 on ``L_HI``), but a later change joins a
+       spare's gate to a live net over up to about 500 um, and its repair
+       cannot use a diode, since the kit's antenna cell is drawn in the base
+       layers.
+     - Minor
+     - The metal-only round runs the router's antenna check after the
+       detailed route, repairs only by a change of layer, and stops on any
+       violation left.
+     - Sign-off's antenna check; the round's own antenna check
+   * - M7
+     - Sign-off's ``equiv`` and ``rtl`` compare each register's clock, edge
+       and reset, and its structure and constrained checks judge constant
+       outputs and endpoints without a clock. The eco120s netlist holds 78
+       registers that eco120b's synthesized netlist and RTL lack, each with
+       a constant clock and no load, and 502 spare gates with open outputs.
+       The plan does not say how these checks are to read them, and
+       ``signoff/pcp_eco120s.toml`` names none of them.
+     - Minor
+     - Section 14.5 states the expected outcome and, where a check lists the
+       spares, the configuration's entry by the spares' prefix with its
+       reason, with no limit eased. The revision's first whole run settles
+       it.
+     - The revision's whole sign-off run
+   * - M8
+     - Section 14.5 lists no run of the kit's extra DRC rules, and
+       ``signoff/pcp_eco120s.toml`` leaves them out (``extra_rules =
+       false``), as row F10 found for eco120b. The groups bring abutments
+       that the released layouts lack: in the base no ``tiehi`` abuts
+       another ``tiehi`` and no tie cell abuts a ``mux2_1``, and the kit's
+       decap cells were already left out of the fill for a Metal1 spacing
+       fault.
+     - Minor
+     - Section 14.5 lists a run of ``signoff/pcp_drc.toml`` on eco120s's GDS
+       and on each metal-only round's, with no marker.
+     - That run, ``--only drc``
+   * - M9
+     - The groups give 28 x 22 + 22 x 9 = 814 cells, not 816. By the kit's
+       LEF a full group takes 79.20 um of row (299.4 um2) and a fringe group
+       32.64 um (123.4 um2), 11,097 um2 in all, which is 1.39 % of the
+       base's 799,615 um2 of standard cells, against the plan's 10,400 um2
+       and 1.3 %. Section 14.4 refers to a section 14.6 that does not exist.
+     - Minor
+     - The figures are corrected, and a section 14.6 gives the stage's counts
+       and areas from its run.
+     - The stage's run; the frozen check's ``cells_added``
+
+M1, M2 and M3 must be fixed in the plan before the first script of the
+eco120s stage, since they change the group's cells, the spares' names and
+the steps of the metal-only round, and M4 to M9 are settled in sections 14.2
+to 14.5 before the round runs.
+
+The review also worked these cases and found them sound. A full group's
+spares put 33 inputs on ``tielo`` (25 of the 14 gates and the data, scan
+input, scan enable and clock of both flip-flops) against 5 x 8 = 40, and 2
+reset pins on ``tiehi``. A fringe group puts 13 on its two ``tielo`` (16)
+and 1 on ``tiehi``, so no tie net need carry more than 8 (for example 7, 7,
+7, 6 and 6). The base's own ``tiehi`` nets carry up to 8 loads (450 of 835
+full) and its ``tielo`` nets one each. ``dlygate4sd3_1`` and every other
+cell of the mix lie outside the flow's don't-use list (``lgcp_1``,
+``sighold``, ``slgcp_1``, ``dfrbp_2``), and the base already holds 65
+``dlygate4sd3_1``, 21 ``mux2_1`` and 405 ``inv_4``. Each of the 136 nets of
+the level above the leaves carries at most 7 loads (72 above buffer leaves,
+64 above inverter leaves), so each can take one more clock cell, while 174
+of the 757 leaves are full. By the typical Liberty the clock pin of
+``sdfrbpq_1`` takes 2.94 fF and about 22 fJ of internal energy a cycle, so
+the plan's 0.23 mW for 78 clocked spares holds. A spare flip-flop with its
+clock tied low and its reset tied high keeps an unknown state in the
+four-state reset check and a random one in gate simulation, but it loads
+nothing, so no control output can become unknown. In the base, tie cells
+abut one another (162 ``tielo`` pairs and 131 ``tiehi`` and ``tielo``
+pairs), ``sdfrbpq_1`` (138), ``a22oi_1`` (20), ``inv_4`` (16), ``xor2_1``
+and ``dlygate4sd3_1``, and the base's layout passed the main deck and the
+kit's extra rules (run r18). The 814 cells are 1.43 % of eco120b's 56,884,
+within the 2 % budget.
+The centre rule computed again gave 21 fringe groups (the plan has about
+22) and left every cell within 246 um of a group. Three of the 49 centres
+fall over a macro (line buffer 1 at (1402, 718) um, bank 2's AIR macro at
+(364, 317) um and, for a fringe group, bank 3's AIR macro at (2402, 322)
+um), and the plan legalizes them into the nearest rows, where the grid holds
+only the Metal1 followpins, since the Metal5 straps lie over the macros. A
+spare enters a chain by cutting one scan-input net and joining two pins,
+and its scan enable joins a scan-enable net with room, which row F6 found
+within 33 to 72 um in the lanes. The eco120m change to ``STATUS.BAD`` needs
+three flip-flops (lane 0's flag at its output on lane 0's inverter tree,
+where the group's inv_4 works, and the event and sticky registers on the
+ungated clock) and about four gates from the mix (the event as a ``mux2_1``
+with ``A0`` tied, the next state as a nand2, an a21oi and an inverter),
+besides a term into bit 12 of the host read multiplexer, which was not
+traced. ``clknet_leaf_24_clk`` has 2 free sinks in the base, so the two
+registers on the ungated clock can take it even before M1 is fixed.
