@@ -1678,13 +1678,18 @@ Review row F2 of that change            One leaf inverter for lane 1            
 14.2 Group
 ----------
 
-The spares come in groups. A full group holds the cells listed below, 16
+The spares come in groups, and every spare is named
+``spare_<group>_<kind>_<index>`` (``spare_07_sdff_1``), so that a check or a
+change can find it by name. A full group holds the cells listed below, 17
 logic and clock cells and 6 tie cells. The mix covers the inversions and
 two-level and-or functions that the earlier changes needed, a multiplexer
 and an exclusive-or for a changed select or comparison, a buffer and a delay
 cell for a long wire or a hold miss, two scan flip-flops with reset, and a
-clock inverter of the strength of most leaves of the tree (675 of the base
-layout's 777 leaf drivers are ``buf_4`` or ``inv_4``).
+clock inverter and a clock buffer of the strength of most leaves of the tree
+(675 of the base layout's 777 leaf drivers are ``buf_4`` or ``inv_4``). The
+tree has both kinds: its leaves are buffers below the window's and the
+banks' gates and on the ungated ``clk``, and inverters below the other gates
+(design review, row M1).
 
 ==========================  =====  ==================================================
 Cell                        Count  Use
@@ -1700,7 +1705,8 @@ Cell                        Count  Use
 ``sg13g2_buf_2``            1      Long wire
 ``sg13g2_dlygate4sd3_1``    1      Hold repair
 ``sg13g2_sdfrbpq_1``        2      Register with reset and scan
-``sg13g2_inv_4``            1      Clock leaf
+``sg13g2_inv_4``            1      Clock leaf in an inverter tree
+``sg13g2_buf_4``            1      Clock leaf in a buffer tree
 ``sg13g2_tielo``            5      Ties of the inputs, at most 8 each
 ``sg13g2_tiehi``            1      Reset pins of the two flip-flops
 ==========================  =====  ==================================================
@@ -1716,8 +1722,10 @@ cells' inputs and the flip-flops' data, scan input, scan enable and clock
 go to ``tielo``, and the flip-flops' reset pins to ``tiehi``, so a spare
 flip-flop is out of reset and its clock is held low. Every spare output is
 left open. A change then cuts a spare input from its tie net and joins it
-to a live net, and a multiplexer or nor gate whose other input stays on its
-tie serves as an and gate or an inverter.
+to a live net. Some cells serve as simpler functions with one input left on
+its tie: ``mux2_1`` with ``A0`` on ``tielo`` is ``S`` and ``A1``, and
+``nor2_1`` with ``B`` on ``tielo`` is an inverter of ``A``. A ``nand2_1``
+used as an inverter takes the group's ``tiehi`` on ``B``.
 
 14.3 Clock and scan of a spare flip-flop
 -----------------------------------------
@@ -1731,9 +1739,12 @@ by the kit's typical Liberty the ``sdfrbpq_1`` clock pin takes about
 flip-flops of section 14.4 would draw about 0.23 mW at 120 MHz even when
 idle, 4.3 % of eco120b's idle 5.41 mW, before the leaves that drive them,
 against nothing when tied. When a change uses a spare flip-flop, its clock pin is joined by
-metal to the nearest leaf net of the wanted clock with a free sink, or to
-the group's ``inv_4``, whose input is joined to a net of the level above
-that has the polarity the leaf needs and room for one more load.
+metal to the nearest leaf net of the wanted clock with a free sink. Where
+none has room, the group's clock cell becomes a new leaf: in a buffer tree
+its ``buf_4``, and in an inverter tree its ``inv_4``, with its input joined
+to a net of the level above with room for one more load, so the new leaf
+has the polarity of its siblings. A fringe group's flip-flop takes a leaf
+with a free sink, or in a buffer tree its ``buf_2`` as the leaf.
 
 A spare flip-flop is in no scan chain at eco120s, and its scan input and
 scan enable are tied low. A change that uses it joins its scan enable to the
@@ -1748,16 +1759,22 @@ the unit's reset net where the register has a reset, and stays on
 -----------------------------------
 
 The pitch of the groups is set by the delay of the wire from a change point
-to its group and back. At the slow corner a wire adds about 0.173 fF/um, and
-a ``nand2_1`` or ``inv_1`` slows by about 5.1 ps/fF of load, so each
-100 um of wire driven by a small spare costs about 90 ps, and about 40 ps
-behind the group's ``buf_2``. The 120 MHz revision's worst setup slack is
+to its group and back. At the slow corner a wire adds about 0.173 fF/um (the
+flow's wire model), and by the kit's slow Liberty a ``nand2_1`` or
+``inv_1`` slows by about 5.1 ps/fF of load, a ``nor2_1``, ``a21oi_1``,
+``a22oi_1`` or ``xor2_1`` by about 9.1 ps/fF and the ``buf_2`` by 2.35 ps/fF.
+Each 100 um of wire then costs about 90 ps behind a nand or an inverter,
+about 160 ps behind an and-or gate and about 40 ps behind the ``buf_2``. A
+spare that lies more than 100 um from its loads therefore drives them
+through the group's ``buf_2``. The 120 MHz revision's worst setup slack is
 +0.352 ns, in the lanes, and its port wires were buffered above 210 um. The
 groups therefore follow the logic: most stand where the cells are dense,
-so that a change point there has a group within about 100 um on average,
-and fringe groups bring every standard cell within 250 um of a group,
-where a detour costs at most about 0.45 ns with a small driver, in channels
-and at ports where paths have ns to spare.
+so that a change point there has a full group within about 120 um on
+average, and fringe groups bring every standard cell within 250 um of a
+group. A detour of 250 um each way costs about 0.45 ns behind a nand and up
+to 0.8 ns behind an and-or gate, so the fringe groups serve the channels and
+ports, whose paths have ns to spare, and a change on a path with less slack
+takes its cells from a full group.
 
 The groups are placed by the stage from eco120b's layout, as below.
 
@@ -1773,11 +1790,11 @@ The groups are placed by the stage from eco120b's layout, as below.
   existing cell moves. The macros' halos and the power grid are left as
   they are, and a centre over a macro is legalized into the nearest rows.
 
-On eco120b's layout this gives about 28 full and 22 fringe groups, about 816
-cells (1.4 % of eco120b's 56,884 placed cells, against 2 %) and about
-10,400 um2 (1.3 % of its standard-cell area). eco120b's placed utilization
+On the base's layout this gives 28 full and about 21 fringe groups, about
+840 cells (1.5 % of eco120b's 56,884 placed cells, against 2 %) and about
+11,400 um2 (1.4 % of its standard-cell area). eco120b's placed utilization
 is 56 %, so the rows near every centre have free runs for a group. The
-stage's run gives the exact figures (section 14.6).
+stage's run gives the exact figures (section 14.7).
 
 14.5 Stage and checks
 ---------------------
@@ -1801,8 +1818,54 @@ RTL and netlist, with the targets of the 120 MHz revision. Beside sign-off:
   spare input is on a tie net, seen to fail on a copy with one spare's
   output joined to a live net;
 - the routed netlist with its spares and their tie cells removed, proved
-  equal to eco120b's routed netlist;
+  equal to eco120b's routed netlist, and seen to fail on a copy with one
+  gate changed;
+- the kit's extra DRC rules (``signoff/pcp_drc.toml``) on the revision's
+  GDS, with no marker, since the groups bring abutments that the layout did
+  not have;
 - a picture of the groups over the die (``make spare-map``), a table of the
   groups, and for each kind of spare the largest distance from any standard
   cell to the nearest one;
 - idle power with the spares beside eco120b's on the same stimulus.
+
+The spare flip-flops stand in no chain and have no clock, so the project's
+scan-shift and insertion-delay scripts leave out the flip-flops named
+``spare_*`` whose clock, data, scan input and scan enable are all on tie
+nets, print their number, and still fail on any other flip-flop outside a
+chain or without a clock. A spare that a change uses counts as an ordinary
+flip-flop. Sign-off's equivalence checks take the unused spares as
+registers with no load, and its structure check as cells whose outputs are
+unread, which need no entry (design review, row M7; the whole run of the
+revision shows how they end).
+
+14.6 Metal-only round
+---------------------
+
+A change that uses the spares is made by one metal-only round, ``make eco``
+with a revision whose rounds keep every cell. It starts from eco120s's routed
+database (or that of a later metal-only round) and keeps every cell,
+fillers included, in its place with its master. It places, sizes and fills
+nothing, runs no design or timing repair and adds no tie, leaf or diode
+cell. It only cuts spare pins from their tie nets and joins them, and pins
+of existing cells where the change needs a new source, to live nets, and the
+router routes the touched nets with its incremental global and detailed
+routes. The round stops if any cell was added, removed, resized or moved,
+and if the router's check or its antenna check finds a violation, since a
+metal-only round cannot add a diode. A miss that the spares cannot mend
+stops the round and becomes a finding against this plan.
+
+The revision's frozen check keeps ``base_layers``, ``placement``, ports,
+pins and the clock tree (the used flip-flops and clock cells named) with 0
+cells added, removed, resized or moved. Its GDS comparison allows
+differences on Metal1 to Metal5 and Via1 to Via4 only, in every datatype,
+and holds every other layer (the cells' own layers, TopVia1, TopMetal1,
+TopVia2 and TopMetal2) and every cell placement equal. It is seen to fail
+on a copy with one filler swapped. The kit's extra DRC rules run on the
+round's GDS as well.
+
+14.7 Figures from runs
+----------------------
+
+The figures of the eco120s stage are given with the runs that made them in
+``runs/eco120s_round1.rst``.
+
