@@ -8,8 +8,10 @@ Each layer's shapes of the top cell are compared as a multiset of exact
 polygons, and the top cell's instances as a multiset of cell name and
 transformation. The table gives each layer's shapes in both files and how
 many are only in one of them; the cells placed below the top are compared
-by name, so a changed library cell is caught as well. Runs in a Python with
-the klayout module.
+by name, so a changed library cell is caught as well. With --metal-only the
+comparison fails unless every difference lies on Metal1 to Metal5 or Via1 to
+Via4 and the instances are the same, as a metal-only change requires. Runs
+in a Python with the klayout module.
 """
 
 import argparse
@@ -27,6 +29,10 @@ except ImportError:
 LAYER_NAMES = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5",
                126: "TopMetal1", 134: "TopMetal2", 19: "Via1", 29: "Via2", 49: "Via3",
                66: "Via4", 125: "TopVia1", 133: "TopVia2", 189: "prBoundary"}
+
+
+# Layers that a metal-only change may alter: Metal1 to Metal5, Via1 to Via4
+METAL_ONLY_LAYERS = {8, 10, 30, 50, 67, 19, 29, 49, 66}
 
 
 def layer_label(layer, datatype):
@@ -87,6 +93,8 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--table", help="write the table here as well")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail on any difference off Metal1 to Metal5 and Via1 to Via4, or in the instances")
     args = parser.parse_args()
 
     old_layout, old_top = read(args.before)
@@ -141,6 +149,16 @@ def main():
     if redrawn:
         print("GDS LAYERS FAILED: library or macro cells are drawn differently")
         return 1
+    if args.metal_only:
+        held = [layer for layer in changed_layers if layer[0] not in METAL_ONLY_LAYERS]
+        if held or removed or added:
+            print("GDS LAYERS FAILED: not a metal-only change: " +
+                  ", ".join([layer_label(*layer) for layer in held] +
+                            ([f"{sum(removed.values()) + sum(added.values())} instances differ"]
+                             if removed or added else [])))
+            return 1
+        print("GDS LAYERS COMPARED: metal-only, differences on Metal1 to Metal5 and Via1 to Via4 alone")
+        return 0
     print("GDS LAYERS COMPARED")
     return 0
 

@@ -83,10 +83,38 @@ if {[llength $bare_clock_drivers]} {
 # Sinks
 # ------------------------------------------------------------------------------
 
-# Register clock pins, and the SRAM clock pins whatever their Liberty says
+# Register clock pins, and the SRAM clock pins whatever their Liberty says.
+# Unused spare flip-flops (spare_*, with clock, data, scan input and scan
+# enable on tie cells) have no clock and are left out.
+proc on_tie {cell pin_name} {
+    set pin [get_pins -quiet [get_full_name $cell]/$pin_name]
+    if {![llength $pin]} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[get_property [get_cells -of_objects $driver] ref_name] in {sg13g2_tielo sg13g2_tiehi}} {
+            return 1
+        }
+    }
+    return 0
+}
 set sinks [dict create]
+set unused_spares 0
 foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match "spare_*" [get_full_name $cell]] && [on_tie $cell CLK] && [on_tie $cell D]
+        && [on_tie $cell SCD] && [on_tie $cell SCE]} {
+        incr unused_spares
+        continue
+    }
     dict set sinks [get_full_name $pin] $pin
+}
+if {$unused_spares} {
+    puts "INSERTION DELAY $corner: $unused_spares unused spare flip-flops left out"
 }
 set macro_pins 0
 foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {

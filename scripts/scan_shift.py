@@ -32,6 +32,7 @@ PLAIN_SEQUENTIAL = re.compile(r"sg13g2_(df|dl[hl])")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
 BUFFER = re.compile(r"sg13g2_(buf_|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 MACRO = re.compile(r"RM_IHPSG13_")
 
 
@@ -313,7 +314,16 @@ def trace_chains(netlist, directions):
         domains = sorted({clock_root(single(flops[flop], "CLK", flop)) for flop in order})
         chains.append({"flops": order, "inverted": parity, "domains": domains})
     unchained = sorted(set(flops) - set(chained))
-    return chains, unchained, plain
+
+    # Unused spare flip-flops stand in no chain: named spare_*, with clock,
+    # data, scan input and scan enable all on tie cells
+    def tied(bit):
+        return bit is not None and bit in driver and driver[bit][0] in TIE_CELLS
+
+    spares = [flop for flop in unchained if flop.startswith("spare_")
+              and all(tied(single(flops[flop], pin, flop)) for pin in ("CLK", "D", "SCD", "SCE"))]
+    unchained = [flop for flop in unchained if flop not in spares]
+    return chains, unchained, plain, spares
 
 
 # ------------------------------------------------------------------------------
@@ -410,7 +420,7 @@ def main():
         missing = {cell for cell, _, _ in netlist.instances} - modelled_cells(models + [os.path.join(ROOT, CLOCK_GATES)])
         if missing:
             raise CheckError(f"no simulation model for {sorted(missing)}")
-        chains, unchained, plain = trace_chains(netlist, directions)
+        chains, unchained, plain, spares = trace_chains(netlist, directions)
         traced = time.monotonic()
 
         print(f"scan_shift: {netlist_path}")
@@ -421,6 +431,8 @@ def main():
             print(f"{index:>5}  {len(chain['flops']):>6}  {domains:<22}  {'yes' if chain['inverted'] else 'no':<8}")
         total = sum(len(chain["flops"]) for chain in chains)
         print(f"traced {total} scan flops in {CHAINS} chains in {traced - start:.1f} s")
+        if spares:
+            print(f"left out {len(spares)} unused spare flops, tied and in no chain")
         if unchained or plain:
             raise CheckError(f"{len(unchained)} scan flops in no chain (such as {unchained[:3]}) and "
                              f"{len(plain)} flops or latches without scan (such as {plain[:3]})")
