@@ -13,49 +13,72 @@
 #   eco130  the 130 MHz speed grade, made from the 120 MHz revision's last
 #           round (its released layout);
 #   eco120b the bad-pixel revision, a functional ECO on the 120 MHz
-#           revision's last round.
+#           revision's last round;
+#   eco120s the bad-pixel revision with spare cells, on eco120b's last round;
+#   eco120m STATUS.BAD, a metal-only ECO on eco120s's last round, which
+#           uses only its spare cells.
 # The timing ECOs count their changes against the base DEF, the functional
 # ECO against the 120 MHz revision's last round (each sign-off
 # configuration's frozen check and cell budget).
-ECO_REVISIONS = eco120 eco130 eco120b
+ECO_REVISIONS = eco120 eco130 eco120b eco120s eco120m
 ECO_REVISION ?= eco120
 
 ECO_CONFIG_eco120 = signoff/pcp_eco.toml
 ECO_CONFIG_eco130 = signoff/pcp_eco130.toml
 ECO_CONFIG_eco120b = signoff/pcp_eco120b.toml
+ECO_CONFIG_eco120s = signoff/pcp_eco120s.toml
+ECO_CONFIG_eco120m = signoff/pcp_eco120m.toml
 ECO_PERIOD_eco120 = 8.333
 ECO_PERIOD_eco130 = 7.692
 ECO_PERIOD_eco120b = 8.333
+ECO_PERIOD_eco120s = 8.333
+ECO_PERIOD_eco120m = 8.333
 ECO_PATCH_eco120  = eco/pcp_func_120mhz.patch
 ECO_PATCH_eco130  = eco/pcp_func_130mhz.patch
 ECO_PATCH_eco120b = eco/pcp_func_120mhz.patch
+ECO_PATCH_eco120s = eco/pcp_func_120mhz.patch
+ECO_PATCH_eco120m = eco/pcp_func_120mhz.patch
 ECO_HOME_eco120   = build/eco
 ECO_HOME_eco130   = build/eco130
 ECO_HOME_eco120b  = build/eco120b
+ECO_HOME_eco120s  = build/eco120s
+ECO_HOME_eco120m  = build/eco120m
 # Round N's script is ECO_SCRIPTS/roundN.tcl
 ECO_SCRIPTS_eco120 = eco
 ECO_SCRIPTS_eco130 = eco/eco130
 ECO_SCRIPTS_eco120b = eco/eco120b
+ECO_SCRIPTS_eco120s = eco/eco120s
+ECO_SCRIPTS_eco120m = eco/eco120m
 # Files that the rounds' scripts source
 ECO_SOURCES_eco120 = eco/port_wires.tcl
 ECO_SOURCES_eco130 = eco/eco130/path_cells.tcl
 ECO_SOURCES_eco120b = eco/eco120b/connect.tcl
+ECO_SOURCES_eco120s = eco/eco120b/connect.tcl scripts/spare_groups.py
+ECO_SOURCES_eco120m = eco/eco120b/connect.tcl
 # Sign-off runs of the rounds are named ECO_OUT_PREFIX plus the round
 ECO_OUT_PREFIX_eco120 = build/signoff/eco
 ECO_OUT_PREFIX_eco130 = build/signoff/eco130-
 ECO_OUT_PREFIX_eco120b = build/signoff/eco120b-
+ECO_OUT_PREFIX_eco120s = build/signoff/eco120s-
+ECO_OUT_PREFIX_eco120m = build/signoff/eco120m-
 # Each revision's whole run of make signoff (flow/release.mk)
 ECO_RELEASE_OUT_eco120 = build/signoff/release-eco120
 ECO_RELEASE_OUT_eco130 = build/signoff/release-eco130
 ECO_RELEASE_OUT_eco120b = build/signoff/release-eco120b
+ECO_RELEASE_OUT_eco120s = build/signoff/release-eco120s
+ECO_RELEASE_OUT_eco120m = build/signoff/release-eco120m
 # The rounds of each revision, in order, by number
 ECO_ROUNDS_eco120 = 1
 ECO_ROUNDS_eco130 = 1
 ECO_ROUNDS_eco120b = 1
+ECO_ROUNDS_eco120s = 1
+ECO_ROUNDS_eco120m = 1
 # The revision that each is made from, whose whole run comes first
 ECO_FROM_eco120  = base
 ECO_FROM_eco130  = eco120
 ECO_FROM_eco120b = eco120
+ECO_FROM_eco120s = eco120b
+ECO_FROM_eco120m = eco120s
 
 ECO_CONFIG       = $(ECO_CONFIG_$(ECO_REVISION))
 ECO_CLOCK_PERIOD = $(ECO_PERIOD_$(ECO_REVISION))
@@ -96,9 +119,15 @@ $(ECO_SDC): constraints/pcp_func.sdc $(ECO_PATCH)
 
 # The bad-pixel revision's RTL (the files of its design file) through the
 # base's synthesis. Sign-off's equivalence check compares the layout with it.
+# The spares change no function, so eco120s takes eco120b's netlist, and the
+# STATUS.BAD revision's RTL goes through the same synthesis.
 ECO_DESIGN_eco120b = rtl/eco120b/design.json
 ECO_SYNTH_eco120b  = $(ECO_HOME_eco120b)/synth/$(DESIGN_NAME).v
 ECO_RTL_eco120b   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("rtl/eco120b/design.json"))["files"]))')
+ECO_SYNTH_eco120s  = $(ECO_SYNTH_eco120b)
+ECO_DESIGN_eco120m = rtl/eco120m/design.json
+ECO_SYNTH_eco120m  = $(ECO_HOME_eco120m)/synth/$(DESIGN_NAME).v
+ECO_RTL_eco120m   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("rtl/eco120m/design.json"))["files"]))')
 
 .PHONY: eco-synth
 
@@ -107,6 +136,11 @@ eco-synth: $(ECO_SYNTH_$(ECO_REVISION))
 $(ECO_SYNTH_eco120b): export VERILOG_FILES = $(ECO_RTL_eco120b)
 $(ECO_SYNTH_eco120b): export SYNTH_NETLIST_FILES = $(ECO_SYNTH_eco120b)
 $(ECO_SYNTH_eco120b): $(ECO_RTL_eco120b) $(ECO_DESIGN_eco120b) $(SYNTH_INPUTS)
+	$(SYNTHESIZE)
+
+$(ECO_SYNTH_eco120m): export VERILOG_FILES = $(ECO_RTL_eco120m)
+$(ECO_SYNTH_eco120m): export SYNTH_NETLIST_FILES = $(ECO_SYNTH_eco120m)
+$(ECO_SYNTH_eco120m): $(ECO_RTL_eco120m) $(ECO_DESIGN_eco120m) $(SYNTH_INPUTS)
 	$(SYNTHESIZE)
 
 # ------------------------------------------------------------------------------
@@ -160,6 +194,10 @@ ECO_START_eco130     = $(ECO_HOME_eco120)/round$(lastword $(ECO_ROUNDS_eco120))/
 ECO_START_RUN_eco130 ?= $(ECO_RELEASE_OUT_eco120)
 ECO_START_eco120b     = $(ECO_START_eco130)
 ECO_START_RUN_eco120b ?= $(ECO_RELEASE_OUT_eco120)
+ECO_START_eco120s     = $(ECO_HOME_eco120b)/round$(lastword $(ECO_ROUNDS_eco120b))/6_final
+ECO_START_RUN_eco120s ?= $(ECO_RELEASE_OUT_eco120b)
+ECO_START_eco120m     = $(ECO_HOME_eco120s)/round$(lastword $(ECO_ROUNDS_eco120s))/6_final
+ECO_START_RUN_eco120m ?= $(ECO_RELEASE_OUT_eco120s)
 ECO_START     = $(ECO_START_$(ECO_REVISION))
 ECO_START_RUN = $(ECO_START_RUN_$(ECO_REVISION))
 
@@ -191,8 +229,12 @@ $(ECO_HOME)/round$(1)/6_final.odb: $(ECO_SCRIPTS)/round$(1).tcl $(ECO_ROUND_INPU
 		POST_ROUTE_PERIOD=$(ECO_CLOCK_PERIOD) \
 		POST_ROUTE_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		POST_ROUTE_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		POST_ROUTE_ROUTABILITY=$(if $(ECO_SYNTH_$(ECO_REVISION)),1,0)
+		POST_ROUTE_ROUTABILITY=$(if $(ECO_SYNTH_$(ECO_REVISION)),1,0) \
+		POST_ROUTE_METAL_ONLY=$(if $(ECO_METAL_ONLY_$(ECO_REVISION)),1,0)
 endef
+
+# A metal-only revision's rounds keep every cell (flow/post_route.tcl)
+ECO_METAL_ONLY_eco120m = 1
 
 # Each round with the one before it, as PREVIOUS:ROUND from 0:FIRST on
 ECO_PAIRS = $(wordlist 1,$(words $(ECO_ROUNDS)),$(join 0 $(ECO_ROUNDS),$(addprefix :,$(ECO_ROUNDS))))
@@ -241,6 +283,14 @@ ECO_CELLS_FILE_eco120b   = $(ECO_HOME_eco120b)/start_cells
 ECO_CELLS_REPORT_eco120b = $(ECO_RELEASE_OUT_eco120)/report.json
 ECO_CELLS_DEF_eco120b    = $(ECO_HOME_eco120)/final/6_final.def
 ECO_CELLS_VAR_eco120b    = start_placed_cells
+ECO_CELLS_FILE_eco120s   = $(ECO_HOME_eco120s)/start_cells
+ECO_CELLS_REPORT_eco120s = $(ECO_RELEASE_OUT_eco120b)/report.json
+ECO_CELLS_DEF_eco120s    = $(ECO_HOME_eco120b)/final/6_final.def
+ECO_CELLS_VAR_eco120s    = start_placed_cells
+ECO_CELLS_FILE_eco120m   = $(ECO_HOME_eco120m)/start_cells
+ECO_CELLS_REPORT_eco120m = $(ECO_RELEASE_OUT_eco120s)/report.json
+ECO_CELLS_DEF_eco120m    = $(ECO_HOME_eco120s)/final/6_final.def
+ECO_CELLS_VAR_eco120m    = start_placed_cells
 
 ECO_BASE_CELLS   = $(or $(ECO_CELLS_FILE_$(ECO_REVISION)),$(ECO_BASE_HOME)/base_cells)
 ECO_CELLS_REPORT = $(or $(ECO_CELLS_REPORT_$(ECO_REVISION)),$(ECO_BASE_REPORT))
@@ -335,6 +385,12 @@ ECO_CHECK_LIST = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck ec
 ECO_CHECK_LIST_eco120b = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck eco-flag-proof \
                          eco-flag-proof-fault eco-def-check eco-def-check-fault eco-gds-layers eco-port-wires \
                          eco-equiv-fault
+ECO_CHECK_LIST_eco120s = eco-idle-power eco-insertion-delay eco-scan-shift eco-scan-shift-fault eco-xcheck \
+                         eco-spare-proof eco-spare-proof-fault eco-spare-check eco-spare-check-fault \
+                         eco-def-check eco-def-check-fault eco-gds-layers spare-map eco-port-wires
+ECO_CHECK_LIST_eco120m = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck eco-bad-proof \
+                         eco-bad-proof-fault eco-def-check eco-def-check-fault eco-gds-layers eco-gds-layers-fault \
+                         spare-map eco-port-wires eco-equiv-fault
 ECO_CHECKS_OF = $(or $(ECO_CHECK_LIST_$(ECO_REVISION)),$(ECO_CHECK_LIST))
 
 eco-checks: $(ECO_CHECKS_OF)
@@ -374,11 +430,34 @@ eco-def-check-fault: eco-final
 	if [ $$status -eq 0 ]; then echo "FAULT NOT FOUND: the DEF check passed a moved cell"; exit 1; fi; \
 	echo "FAULT FOUND: the DEF check failed on the moved cell, as it must"
 
-# The last round's GDS against the start's, layer by layer
+# The last round's GDS against the start's, layer by layer; a metal-only
+# revision's only on Metal1 to Metal5 and Via1 to Via4
+ECO_GDS_OPTIONS = $(if $(ECO_METAL_ONLY_$(ECO_REVISION)),--metal-only)
+
 eco-gds-layers: eco-final
 	@mkdir -p $(ECO_CHECKS)
 	$(PYTHON_EXE) scripts/gds_layers.py --before $(call eco_layout,0).gds --after $(ECO_LAYOUT).gds \
-		--table $(ECO_CHECKS)/gds_layers.txt
+		--table $(ECO_CHECKS)/gds_layers.txt $(ECO_GDS_OPTIONS)
+
+# The metal-only comparison on a copy of the last round's GDS with one
+# fill_2 filler swapped for a fill_1, which must fail
+ECO_GDS_FAULT = $(ECO_CHECKS)/gds_fault
+
+.PHONY: eco-gds-layers-fault
+
+eco-gds-layers-fault: eco-final
+	@mkdir -p $(ECO_GDS_FAULT)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		top = layout.top_cells()[0]; wide = layout.cell("sg13g2_fill_2"); narrow = layout.cell("sg13g2_fill_1"); \
+		found = [inst for inst in top.each_inst() if inst.cell_index == wide.cell_index()][:1]; \
+		sys.exit("no fill_2 filler") if not found else None; found[0].cell_index = narrow.cell_index(); \
+		print("swapped one fill_2 for a fill_1 at", found[0].dcplx_trans.disp); layout.write(sys.argv[2])' \
+		$(ECO_LAYOUT).gds $(ECO_GDS_FAULT)/6_final.gds
+	@status=0; $(PYTHON_EXE) scripts/gds_layers.py --before $(call eco_layout,0).gds --after $(ECO_GDS_FAULT)/6_final.gds \
+		--metal-only > $(ECO_GDS_FAULT)/gds_layers.txt 2>&1 || status=$$?; \
+	tail -n 1 $(ECO_GDS_FAULT)/gds_layers.txt; \
+	if [ $$status -eq 0 ]; then echo "FAULT NOT FOUND: the metal-only comparison passed a swapped filler"; exit 1; fi; \
+	echo "FAULT FOUND: the metal-only comparison failed on the swapped filler, as it must"
 
 # The last round with the flag registers cut out (eco/eco120b/cut_flag.tcl),
 # proved equal to the start register by register with the scan inputs free
@@ -443,21 +522,26 @@ eco-flag-paths: eco-final $(ECO_SDC) eco/eco120b/report_flag_paths.tcl
 # each bank's CAL word (eco/eco120b/flag_bit11.tcl); both must fail
 ECO_EQUIV_FAULT = $(ECO_HOME)/round$(ECO_ROUND)/equiv_fault
 
-eco-equiv-fault: eco-final eco/eco120b/flag_bit11.tcl $(ECO_SDC) $(ECO_SYNTH_$(ECO_REVISION))
+# eco120m's copy sets STATUS.BAD from LSAT's event (eco/eco120m/bad_from_lsat.tcl)
+ECO_EQUIV_FAULT_SCRIPT_eco120b = eco/eco120b/flag_bit11.tcl
+ECO_EQUIV_FAULT_SCRIPT_eco120m = eco/eco120m/bad_from_lsat.tcl
+ECO_EQUIV_FAULT_SCRIPT = $(ECO_EQUIV_FAULT_SCRIPT_$(ECO_REVISION))
+
+eco-equiv-fault: eco-final $(ECO_EQUIV_FAULT_SCRIPT) $(ECO_SDC) $(ECO_SYNTH_$(ECO_REVISION))
 	@mkdir -p $(ECO_EQUIV_FAULT)
 	@rm -f $(ECO_EQUIV_FAULT)/6_final.def
 	ODB_FILE=$(ECO_LAYOUT).odb FAULT_DEF_FILE=$(ECO_EQUIV_FAULT)/6_final.def \
-		$(RUN_LAYOUT) eco/eco120b/flag_bit11.tcl > $(ECO_EQUIV_FAULT)/flag_bit11.log 2>&1 \
-		|| { tail -n 20 $(ECO_EQUIV_FAULT)/flag_bit11.log; exit 1; }
-	@grep -h "FLW-0965" $(ECO_EQUIV_FAULT)/flag_bit11.log
+		$(RUN_LAYOUT) $(ECO_EQUIV_FAULT_SCRIPT) > $(ECO_EQUIV_FAULT)/fault.log 2>&1 \
+		|| { tail -n 20 $(ECO_EQUIV_FAULT)/fault.log; exit 1; }
+	@grep -h "FLW-0965" $(ECO_EQUIV_FAULT)/fault.log
 	@status=0; \
 	signoff run $(ECO_CONFIG) --only equiv,rtl -j $(ECO_JOBS) -D eco_def=$(ECO_EQUIV_FAULT)/6_final.def \
 		--out $(ECO_EQUIV_FAULT)/signoff > $(ECO_EQUIV_FAULT)/signoff.log 2>&1 || status=$$?; \
 	grep -E "^(PASS|FAIL|ERROR) " $(ECO_EQUIV_FAULT)/signoff.log; \
 	if grep -q "^FAIL  equiv" $(ECO_EQUIV_FAULT)/signoff.log && grep -q "^FAIL  rtl" $(ECO_EQUIV_FAULT)/signoff.log; then \
-		echo "FAULT FOUND: sign-off's equiv and rtl checks failed on the flag from bit 11, as they must"; \
+		echo "FAULT FOUND: sign-off's equiv and rtl checks failed on the faulty copy, as they must"; \
 	else \
-		echo "FAULT NOT FOUND: sign-off's equiv and rtl checks on the flag from bit 11 (exit $$status)"; exit 1; \
+		echo "FAULT NOT FOUND: sign-off's equiv and rtl checks on the faulty copy (exit $$status)"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------
@@ -535,3 +619,154 @@ eco-paths: $(ECO_SDC)
 		$(RUN_LAYOUT) eco/report_paths.tcl > $(ECO_PATHS:.txt=.log) 2>&1 || { tail -n 20 $(ECO_PATHS:.txt=.log); exit 1; }
 	@sed -n '1,/^Failing endpoints/p' $(ECO_PATHS)
 	@sed -n '/^Groups/,/^$$/p' $(ECO_PATHS)
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-scan-shift-fault eco-spare-check eco-spare-check-fault eco-spare-proof eco-spare-proof-fault spare-map
+
+# The scan shift on a copy of the last round's netlist in which one ordinary
+# flop is taken out of its chain (the next flop takes its scan input), which
+# must fail while the unused spares are left out
+ECO_SCAN_FAULT = $(ECO_CHECKS)/scan_shift_fault
+
+eco-scan-shift-fault: eco-final
+	@mkdir -p $(ECO_SCAN_FAULT)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		match = re.search(r"sg13g2_sdfrbpq_\d\s+(\\?u_regs\S+)\s*\((.*?)\);", text, re.S); \
+		pins = dict(re.findall(r"\.(\w+)\((\\?\S+?\s?)\)", match.group(2))); \
+		text, count = re.subn(re.escape(".SCD(" + pins["Q"] + ")"), lambda found: ".SCD(" + pins["SCD"] + ")", text, count=1); \
+		sys.exit("no scan link after " + match.group(1)) if count != 1 else None; \
+		place = text.index(match.group(0)); \
+		text = text[:place] + match.group(0).replace(".SCD(" + pins["SCD"] + ")", ".SCD(" + pins["Q"] + ")") \
+			+ text[place + len(match.group(0)):]; \
+		print("took", match.group(1), "out of its chain"); open(sys.argv[2], "w").write(text)' \
+		$(ECO_FINAL)/6_final.v $(ECO_SCAN_FAULT)/6_final.v
+	@status=0; $(PYTHON) scripts/scan_shift.py --netlist $(ECO_SCAN_FAULT)/6_final.v --out $(ECO_SCAN_FAULT)/run \
+		--threads $(ECO_JOBS) > $(ECO_SCAN_FAULT)/scan_shift.log 2>&1 || status=$$?; \
+	grep -E "^(left out|SCAN SHIFT)" $(ECO_SCAN_FAULT)/scan_shift.log; \
+	if [ $$status -eq 0 ] || ! grep -q "1 scan flops in no chain" $(ECO_SCAN_FAULT)/scan_shift.log; then \
+		echo "FAULT NOT FOUND: the scan shift passed a flop out of its chain"; exit 1; \
+	fi; \
+	echo "FAULT FOUND: the scan shift failed on the flop out of its chain, as it must"
+
+# Every spare output drives nothing and every spare input is on a spare tie
+# net (scripts/check_spares.py), on the last round's routed netlist
+eco-spare-check: eco-final
+	$(PYTHON) scripts/check_spares.py --netlist $(ECO_FINAL)/6_final.v
+
+# The same check on a copy in which one spare inverter drives a live net
+ECO_SPARE_FAULT = $(ECO_CHECKS)/spare_fault
+
+eco-spare-check-fault: eco-final
+	@mkdir -p $(ECO_SPARE_FAULT)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		live = re.search(r"sg13g2_nand2_1\s+(?!spare_)\S+\s*\(.*?\.Y\((\\?\S+?\s?)\)", text, re.S).group(1); \
+		match = re.search(r"(sg13g2_inv_1\s+(spare_\S+)\s*\()(.*?)(\);)", text, re.S); \
+		body = re.sub(r"\s*\.Y\(\s*\),?", "", match.group(3)).rstrip().rstrip(","); \
+		print("joined", match.group(2) + "/Y", "to", live.strip()); \
+		open(sys.argv[2], "w").write(text[:match.start()] + match.group(1) + body + ",\n    .Y(" + live + "));" + text[match.end():])' \
+		$(ECO_FINAL)/6_final.v $(ECO_SPARE_FAULT)/6_final.v
+	@status=0; $(PYTHON) scripts/check_spares.py --netlist $(ECO_SPARE_FAULT)/6_final.v || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAULT NOT FOUND: the spare check passed a spare that drives a live net"; exit 1; fi; \
+	echo "FAULT FOUND: the spare check failed on the spare that drives a live net, as it must"
+
+# The last round with its spares removed (eco/eco120s/cut_spares.tcl), proved
+# equal to the round's start register by register
+ECO_SPARE_PROOF = $(ECO_HOME)/round$(ECO_ROUND)/spare_proof
+
+define eco_cut_spares
+ODB_FILE=$(1) CUT_ODB_FILE=$(2) $(RUN_LAYOUT) eco/eco120s/cut_spares.tcl > $(2:.odb=.log) 2>&1 \
+	|| { tail -n 20 $(2:.odb=.log); exit 1; }
+grep -h "FLW-0952" $(2:.odb=.log)
+endef
+
+eco-spare-proof: eco-final eco/eco120s/cut_spares.tcl flow/write_netlist.tcl
+	@mkdir -p $(ECO_SPARE_PROOF)
+	@rm -f $(ECO_SPARE_PROOF)/cut.odb
+	@$(call eco_cut_spares,$(ECO_LAYOUT).odb,$(ECO_SPARE_PROOF)/cut.odb)
+	@$(call step_proof,$(call eco_layout,0).odb,$(ECO_SPARE_PROOF)/cut.odb,$(ECO_SPARE_PROOF)/proof)
+
+# The same proof on a copy with one existing gate of another function, which
+# must end with a difference
+ECO_SPARE_PROOF_FAULT = $(ECO_HOME)/round$(ECO_ROUND)/spare_proof_fault
+
+eco-spare-proof-fault: eco-final eco/eco120s/cut_spares.tcl flow/write_netlist.tcl flow/change_cell.tcl
+	@mkdir -p $(ECO_SPARE_PROOF_FAULT)
+	@rm -f $(ECO_SPARE_PROOF_FAULT)/changed.odb $(ECO_SPARE_PROOF_FAULT)/cut.odb
+	ODB_FILE=$(ECO_LAYOUT).odb CHANGED_ODB_FILE=$(ECO_SPARE_PROOF_FAULT)/changed.odb \
+		FROM_MASTER=$(FAULT_FROM) TO_MASTER=$(FAULT_TO) INSTANCE_PATTERN='$(FAULT_NAMES)' \
+		$(RUN_LAYOUT) flow/change_cell.tcl > $(ECO_SPARE_PROOF_FAULT)/change_cell.log 2>&1 \
+		|| { tail -n 20 $(ECO_SPARE_PROOF_FAULT)/change_cell.log; exit 1; }
+	@grep -h "Changed " $(ECO_SPARE_PROOF_FAULT)/change_cell.log
+	@$(call eco_cut_spares,$(ECO_SPARE_PROOF_FAULT)/changed.odb,$(ECO_SPARE_PROOF_FAULT)/cut.odb)
+	@status=0; \
+	( $(call step_proof,$(call eco_layout,0).odb,$(ECO_SPARE_PROOF_FAULT)/cut.odb,$(ECO_SPARE_PROOF_FAULT)/proof) ) \
+		|| status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_SPARE_PROOF_FAULT)/proof/eqcheck.log; then \
+		echo "FAULT NOT FOUND: the spare proof of the faulty copy ended with exit $$status"; exit 1; \
+	fi; \
+	echo "FAULT FOUND: the spare proof failed on the faulty copy, as it must"
+
+# Picture of the spare groups over the die, with the group table and each
+# kind's largest distance to any standard cell (scripts/spare_map.py). A
+# revision that uses spares lists them in ECO_SPARES_USED, drawn in red.
+SPARE_MAP = $(ECO_CHECKS)/spare_map
+
+spare-map: eco-final
+	@mkdir -p $(SPARE_MAP)
+	$(PYTHON_EXE) scripts/spare_map.py --def $(ECO_FINAL)/6_final.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+		$(if $(ECO_SPARES_USED_$(ECO_REVISION)),--used $(ECO_SPARES_USED_$(ECO_REVISION))) \
+		--image $(SPARE_MAP)/spares.png --table $(SPARE_MAP)/spares.txt
+
+# ------------------------------------------------------------------------------
+# STATUS.BAD
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-bad-proof eco-bad-proof-fault
+
+# The spares that the metal-only round used (its spares_used.txt), drawn red
+# by make spare-map
+ECO_SPARES_USED_eco120m = $(ECO_HOME_eco120m)/round1/spares_used.txt
+ECO_BAD_REGISTERS       = 3
+ECO_BAD_PROOF           = $(ECO_HOME)/round$(ECO_ROUND)/bad_proof
+
+# Arguments: database, copy
+define eco_cut_bad
+ODB_FILE=$(1) SPARES_FILE=$(ECO_SPARES_USED_eco120m) BAD_REGISTERS=$(ECO_BAD_REGISTERS) CUT_ODB_FILE=$(2) \
+	$(RUN_LAYOUT) eco/eco120m/cut_bad.tcl > $(2:.odb=.log) 2>&1 || { tail -n 20 $(2:.odb=.log); exit 1; }
+grep -h "FLW-0932" $(2:.odb=.log)
+endef
+
+# The last round with STATUS.BAD's output tied to 0 and its three flip-flops
+# cut out, proved equal to the start with the same three spares removed
+eco-bad-proof: eco-final eco/eco120m/cut_bad.tcl flow/write_netlist.tcl
+	@mkdir -p $(ECO_BAD_PROOF)
+	@rm -f $(ECO_BAD_PROOF)/cut.odb $(ECO_BAD_PROOF)/start.odb
+	@$(call eco_cut_bad,$(ECO_LAYOUT).odb,$(ECO_BAD_PROOF)/cut.odb)
+	@$(call eco_cut_bad,$(call eco_layout,0).odb,$(ECO_BAD_PROOF)/start.odb)
+	@$(call step_proof,$(ECO_BAD_PROOF)/start.odb,$(ECO_BAD_PROOF)/cut.odb,$(ECO_BAD_PROOF)/proof)
+
+# The same proof on a copy with one existing gate of another function, which
+# must end with a difference
+ECO_BAD_PROOF_FAULT = $(ECO_HOME)/round$(ECO_ROUND)/bad_proof_fault
+
+eco-bad-proof-fault: eco-final eco/eco120m/cut_bad.tcl flow/write_netlist.tcl flow/change_cell.tcl
+	@mkdir -p $(ECO_BAD_PROOF_FAULT)
+	@rm -f $(ECO_BAD_PROOF_FAULT)/changed.odb $(ECO_BAD_PROOF_FAULT)/cut.odb $(ECO_BAD_PROOF_FAULT)/start.odb
+	ODB_FILE=$(ECO_LAYOUT).odb CHANGED_ODB_FILE=$(ECO_BAD_PROOF_FAULT)/changed.odb \
+		FROM_MASTER=$(FAULT_FROM) TO_MASTER=$(FAULT_TO) INSTANCE_PATTERN='$(FAULT_NAMES)' \
+		$(RUN_LAYOUT) flow/change_cell.tcl > $(ECO_BAD_PROOF_FAULT)/change_cell.log 2>&1 \
+		|| { tail -n 20 $(ECO_BAD_PROOF_FAULT)/change_cell.log; exit 1; }
+	@grep -h "Changed " $(ECO_BAD_PROOF_FAULT)/change_cell.log
+	@$(call eco_cut_bad,$(ECO_BAD_PROOF_FAULT)/changed.odb,$(ECO_BAD_PROOF_FAULT)/cut.odb)
+	@$(call eco_cut_bad,$(call eco_layout,0).odb,$(ECO_BAD_PROOF_FAULT)/start.odb)
+	@status=0; \
+	( $(call step_proof,$(ECO_BAD_PROOF_FAULT)/start.odb,$(ECO_BAD_PROOF_FAULT)/cut.odb,$(ECO_BAD_PROOF_FAULT)/proof) ) \
+		|| status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_BAD_PROOF_FAULT)/proof/eqcheck.log; then \
+		echo "FAULT NOT FOUND: the STATUS.BAD proof of the faulty copy ended with exit $$status"; exit 1; \
+	fi; \
+	echo "FAULT FOUND: the STATUS.BAD proof failed on the faulty copy, as it must"
+

@@ -72,7 +72,12 @@ report_slack "Slack of the input layout"
 # Cells and nets before the edits
 # ------------------------------------------------------------------------------
 
-remove_fillers
+# A metal-only round keeps every cell, fillers included, and only cuts and
+# joins pins, so nothing is placed, sized or filled again.
+set metal_only [expr {[info exists ::env(POST_ROUTE_METAL_ONLY)] && $::env(POST_ROUTE_METAL_ONLY)}]
+if {!$metal_only} {
+    remove_fillers
+}
 
 set cells {}
 foreach inst [$block getInsts] {
@@ -105,9 +110,11 @@ if {$::env(POST_ROUTE_REPAIR_DESIGN)} {
 
 # Cells stay where they are, so that only the nets of new and resized cells
 # need new wires.
-repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_cell_moves -verbose
-repair_timing -hold -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
-    -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -skip_cell_moves -verbose
+if {!$metal_only} {
+    repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_cell_moves -verbose
+    repair_timing -hold -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
+        -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -skip_cell_moves -verbose
+}
 
 # ------------------------------------------------------------------------------
 # Placement of new and resized cells
@@ -115,18 +122,20 @@ repair_timing -hold -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
 
 # Every cell that kept its master is locked while the new and resized ones are
 # legalized, then set back to PLACED.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+if {!$metal_only} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 check_placement -verbose
 
@@ -157,6 +166,9 @@ foreach inst [$block getInsts] {
 set removed [lmap name [dict keys $cells] { if {[$block findInst $name] ne "NULL"} continue; set name }]
 utl::info FLW 971 "Cells added [llength $added], resized [llength $resized], moved [llength $moved],\
     removed [llength $removed]."
+if {$metal_only && [llength $added] + [llength $resized] + [llength $moved] + [llength $removed]} {
+    utl::error FLW 977 "A metal-only round changed cells; see the counts above."
+}
 
 # Sizing may put a larger cell on another site; sign-off counts such a cell
 # as moved as well as resized
@@ -222,7 +234,9 @@ if {[info exists ::env(POST_ROUTE_ROUTABILITY)] && $::env(POST_ROUTE_ROUTABILITY
 }
 
 detailed_route -output_drc $output/route_drc.rpt
-filler_placement $::env(FILL_CELLS)
+if {!$metal_only} {
+    filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
 
@@ -240,6 +254,15 @@ if {!$markers && [file size $output/drc.rpt]} {
     utl::error FLW 975 "Cannot read the router's check in $output/drc.rpt."
 }
 utl::info FLW 973 "Router's check: $markers violations."
+
+# A metal-only round cannot add a diode, so any antenna violation stops it
+if {$metal_only} {
+    set antenna_nets [check_antennas -report_file $output/antenna.rpt]
+    if {![string is integer -strict $antenna_nets]} {
+        utl::error FLW 968 "Cannot read the antenna check's result."
+    }
+    utl::info FLW 969 "Antenna check: $antenna_nets nets in violation."
+}
 
 # ------------------------------------------------------------------------------
 # Results
@@ -278,4 +301,7 @@ report_slack "Slack of the repaired layout"
 
 if {$markers} {
     utl::error FLW 974 "The router's check found $markers violations; see $output/drc.rpt."
+}
+if {$metal_only && $antenna_nets} {
+    utl::error FLW 967 "The antenna check found $antenna_nets nets in violation; see $output/antenna.rpt."
 }

@@ -18,8 +18,12 @@ RELEASE_CHECKS     = check-floorplan equivalence equivalence-routed scan-shift-f
 # ECO_RELEASE_OUT of eco/eco.mk (build/signoff/release-REVISION)
 ECO_RELEASE_CHECKS = eco-idle-power eco-insertion-delay eco-scan-shift eco-xcheck \
                      eco-equivalence-step eco-port-wires
-# The functional ECO's checks (eco/eco.mk) and the directed test of its flag
+# The functional ECO's checks (eco/eco.mk) and the directed test of its flag;
+# the spare-cell revision's and the metal-only revision's own checks, with the
+# directed test of STATUS.BAD and its failing run on eco120b's RTL
 ECO_RELEASE_CHECKS_eco120b = $(ECO_CHECK_LIST_eco120b) bad-flag-test
+ECO_RELEASE_CHECKS_eco120s = $(ECO_CHECK_LIST_eco120s)
+ECO_RELEASE_CHECKS_eco120m = $(ECO_CHECK_LIST_eco120m) bad-status-test bad-status-test-fault
 # Each derivative's layout (LAYOUT=NAME), whole run and own checks
 DERIVATIVES               = compact cal1k
 DERIVATIVE_CONFIG_compact = signoff/pcp_compact.toml
@@ -97,7 +101,8 @@ endef
 # revisions follow in the order of ECO_REVISIONS: a revision's rounds run only
 # once the revision that it is made from has passed its whole sign-off run,
 # whose parasitics its first round reads (the base's for eco120, the 120 MHz
-# revision's for eco130 and eco120b). The derivatives come last, in the order of
+# revision's for eco130 and eco120b, eco120b's for eco120s and eco120s's for
+# eco120m). The derivatives come last, in the order of
 # DERIVATIVES, and each is signed off only once the base's layout is built
 # too, since its sign-off compares its pin order with the base's. The summary
 # lists every step, and any failure fails the target.
