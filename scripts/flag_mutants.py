@@ -123,12 +123,18 @@ def run_make(target, variables, log, timeout):
     return False, reason
 
 
+# Directed tests by make target, with the variables that take the file list
+# and the log folder
+DIRECTED = {"bad-flag-test": ("BAD_FLAG_FILES", "BAD_FLAG_HOME"),
+            "bad-status-test": ("BAD_STATUS_FILES", "BAD_STATUS_HOME")}
+
+
 def judge(label, files, runs, directed, directory, timeout):
     joined = " ".join(files)
     steps = []
-    if directed:
-        steps.append(("directed", "bad-flag-test",
-                      {"BAD_FLAG_FILES": joined, "BAD_FLAG_HOME": str(directory)}))
+    for target in directed:
+        files_variable, home_variable = DIRECTED[target]
+        steps.append((target, target, {files_variable: joined, home_variable: str(directory / target)}))
     for number, plusargs in enumerate(runs):
         steps.append((plusargs.rsplit(" +period_ns=", 1)[0], "bench-run",
                       {"BENCH_FILES": joined, "BENCH_ARGS": plusargs,
@@ -206,6 +212,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run, past which it is a hang")
     parser.add_argument("--no-directed", action="store_true", help="the design file's bench runs alone")
+    parser.add_argument("--directed", nargs="+", default=["bad-flag-test"], choices=sorted(DIRECTED),
+                        help="the directed tests that run before the bench")
     parser.add_argument("--only", nargs="+", help="these mutants alone")
     parser.add_argument("--proof-timeout", type=int, default=600,
                         help="seconds an equivalence proof may take, past which it is undecided")
@@ -218,11 +226,11 @@ def main():
     except (MutantError, OSError, KeyError, ValueError) as error:
         print("MUTANTS FAILED: %s" % error)
         return 1
-    directed = not arguments.no_directed
+    directed = [] if arguments.no_directed else arguments.directed
     out = arguments.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     print("%d mutants, %d bench runs%s, %d jobs" % (len(mutants), len(runs),
-                                                     " and the directed test" if directed else "",
+                                                     "".join(" and %s" % target for target in directed),
                                                      arguments.jobs))
 
     # unmutated copy

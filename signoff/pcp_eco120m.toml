@@ -1,0 +1,161 @@
+# ==============================================================================
+# pcp_eco120m.toml: sign-off configuration of the STATUS.BAD revision
+# ==============================================================================
+
+include = "signoff/pcp.limits.toml"
+name    = "pcp-eco120m"
+design  = "rtl/eco120m/design.json"
+
+# The revision adds STATUS.BAD to the spare-cell revision by a metal-only
+# change that uses its spare cells. Its synthesized netlist is its own RTL
+# through the base's synthesis, which the equivalence check compares with the
+# layout. start_placed_cells is eco120s's placed standard-cell count, which
+# make passes from eco120s's whole run.
+[vars]
+window_from        = "load_start_ns"
+window_to          = "load_end_ns"
+clock_period       = "8.333"
+start_def          = "build/eco120s/final/6_final.def"
+eco_def            = "build/eco120m/final/6_final.def"
+eco_gds            = "build/eco120m/final/6_final.gds"
+eco_synth          = "build/eco120m/synth/pcp_top.v"
+eco_sdc            = "build/eco120m/constraints/pcp_func.sdc"
+start_placed_cells = "0"
+power_case         = "flagged_workload"
+
+[files]
+synth = "$eco_synth"
+def   = "$eco_def"
+gds   = "$eco_gds"
+
+# ------------------------------------------------------------------------------
+# ECO limits
+# ------------------------------------------------------------------------------
+
+# A metal-only change: every cell of eco120s, fillers included, stays in its
+# place with its master, and the power grid above the signal layers stays.
+# The spare flip-flops that the change clocks become sinks of the tree.
+[frozen]
+start  = "$start_def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["SPARE_SINKS"]
+reason = "metal-only change on the spare-cell revision: spare flip-flops, tied at eco120s, are joined to clock leaves"
+
+[[goal]]
+figure = "period_ns"
+max    = 8.333
+
+[[goal]]
+figure = "period_s_axi_aclk_ns"
+max    = 16.667
+
+# No cell is added, removed, resized or moved
+[[goal]]
+figure = "eco_changed_cells"
+value  = "cells_added + cells_removed + cells_resized + cells_moved"
+max    = 0
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The functional constraints are the base's with eco/pcp_func_120mhz.patch,
+# which make applies to a copy (make eco-constraints)
+[[mode]]
+name = "func"
+sdc  = ["$eco_sdc"]
+vars = { PCP_CLOCK_PERIOD = "$clock_period" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pcp_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Every neighbour drives through about a buf_4 and loads an output with one
+# register input and about 100 um of wire. Scan ports are held to a quarter of
+# the period in each direction, as the tester's own budget.
+[[timing.port]]
+name       = ["*"]
+driver     = "sg13g2_buf_4"
+load_ff    = 20
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the interface ignores address bits 1:0; every access is a 32-bit word"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["func"]
+reason = "reset ports are asynchronous; each is sampled as data by a two-flop synchronizer of its own domain"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules take over an hour on this die and are left out, as a
+# release run leaves them out above 10,000 cells; the main deck runs in full.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The workload runs at the 120 MHz period of the revision's design file, on
+# the flagged case unless power_case names another (-D power_case=workload
+# gives the 120 MHz revision's stimulus)
+[power]
+workload = "test=workload,case=$power_case"
+from_ns  = "$window_from"
+to_ns    = "$window_to"
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# Directed tests of the bad-pixel flag and of STATUS.BAD
+[[extra_bench]]
+top      = "bad_flag_tb"
+files    = ["tests/bad_flag_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top      = "bad_status_tb"
+files    = ["tests/bad_status_tb.sv"]
+plusargs = ["+seed=1"]
