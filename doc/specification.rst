@@ -1869,3 +1869,133 @@ round's GDS as well.
 The figures of the eco120s stage are given with the runs that made them in
 ``runs/eco120s_round1.rst``.
 
+
+15 STATUS.BAD revision
+======================
+
+The eco120m revision adds ``STATUS.BAD`` ("Langeland-PCP interface", section
+7.3) to the spare-cell revision eco120s by a metal-only change: it uses only
+eco120s's spare cells and its wires, and every cell stays where eco120s
+placed it, fillers included. It runs at 120 MHz with the constraints of the
+120 MHz revision, its sign-off configuration is ``signoff/pcp_eco120m.toml``
+(run name ``pcp-eco120m``), and ``make eco ECO_REVISION=eco120m`` builds it
+as one metal-only round (section 14.6). Its RTL is selected by its design
+file ``rtl/eco120m/design.json``, which lists ``rtl/eco120m/pcp_lane.sv``,
+``pcp_top.sv`` and ``pcp_regs.sv`` in place of eco120b's and the base's. The
+same RTL through the base's synthesis gives the netlist (48,165 cells, 5,076
+flip-flops) that sign-off's equivalence check compares with the layout.
+
+15.1 Function
+-------------
+
+Three registers are added, as listed below. Lane 0 carries the flag beside
+its result, since both lanes take the same pixel in the same cycles, and the
+register bank takes the event beside ``lsat_count_q``, so that ``BAD`` is set
+in the cycle in which ``STATUS.LSAT`` would take the same results.
+
+=============================  ===========  ==================  ============================================
+Register                       Unit         Clock and reset     Next state
+=============================  ===========  ==================  ============================================
+``g_lane[0].u_lane.out_bad``   Lane 0       Lane's gated clock  ``log_bad``
+``u_regs.bad_event_q``         Registers    ``clk``, reset 0    ``lane_out_valid[0] & out_bad``
+``u_regs.status_bad_q``        Registers    ``clk``, reset 0    ``status_bad_q & ~(write to STATUS & bit 12)``
+                                                                ``| bad_event_q``
+=============================  ===========  ==================  ============================================
+
+Bit 12 of a ``STATUS`` read is ``status_bad_q``. ``irq``, ``IRQ_EN`` and the
+other bits are unchanged.
+
+15.2 Netlist change
+-------------------
+
+The change is written by hand from the RTL difference as the smallest edit
+of eco120s's routed netlist and is proved against the revision's RTL
+(section 15.5). Each function takes the nearest unused spare of its kind to
+the point that it serves, and the cells below are those that the query of
+eco120s's database gave for that rule. A register bit of the read data
+(``ack_rdata_o[12]``) is built in eco120s as ``nand4(..., nand2(ack_rdata_o[12],
+hold))``. The nand2's input of the nand4 is cut and takes
+``a22oi(select & qualifier, BAD, ack_rdata_o[12], hold)``, which is the
+nand2's function with the new term, so the nand2 is left driving nothing.
+
+=======================  ====================  ===============================================================
+Function                 Spare                 Connections
+=======================  ====================  ===============================================================
+``out_bad``              ``spare_08_sdff_1``   D ``log_bad`` of lane 0; CLK lane 0 leaf ``clknet_leaf_40__000722_``
+Event                    ``spare_08_mux2_0``   S lane 0's ``out_valid``, A1 ``out_bad``, A0 left on its tie
+Event wire               ``spare_08_buf_0``    The event over about 1.3 mm to the register bank
+``bad_event_q``          ``spare_05_sdff_1``   D the event; CLK ``clknet_leaf_10_clk``; reset from the core reset
+``status_bad_q``         ``spare_05_sdff_0``   D the next state; CLK ``clknet_leaf_10_clk``; reset as above
+Write to STATUS          ``spare_05_inv_0``    A: the inverted write to STATUS (input of ``sticky_q[3]``'s clear)
+Clear of bit 12          ``spare_05_nand2_1``  The write to STATUS and ``cmd_wdata_q[12]``
+Next state               ``spare_05_a21oi_0``  A1 ``status_bad_q``, A2 the inverted clear, B1 ``bad_event_q``
+Next state               ``spare_05_inv_1``    The a21oi's output, to ``status_bad_q``'s D
+Read select              ``spare_24_mux2_0``   A1 the STATUS select, S the read qualifier, A0 left on its tie
+Read data bit 12         ``spare_24_a22oi_0``  As above, into the nand4 of ``ack_rdata_o[12]``
+=======================  ====================  ===============================================================
+
+These are 11 spares of eco120s's 814, from three groups. Their reset pins
+take the nearest net of the core reset's tree with room (``spare_08_sdff_1``
+keeps its tie-high, since ``out_bad`` has no reset), and every net that the
+change joins keeps at most 8 loads. The STATUS select is the net that pairs
+with ``sticky_q[3]`` in the read multiplexer, and the read qualifier the net
+that pairs with bit 11's read data in its hold gate; the script finds both
+from those registers and stops if the netlist is not built as planned.
+
+15.3 Clock and scan
+-------------------
+
+``out_bad`` takes lane 0's gated clock from a leaf with a free sink within
+100 um, and both register-bank flip-flops take ``clknet_leaf_10_clk`` (a
+``buf_8`` leaf with 2 sinks). No clock cell of the spares is needed. The
+three flip-flops enter scan chains by metal ahead of a flip-flop of the same
+clock within 60 um, the one in the shortest chain: ``out_bad`` ahead of lane
+0's ``log_offset[4]`` in chain 6, ``bad_event_q`` ahead of
+``u_regs.counter_q[4][3]`` in chain 3 and ``status_bad_q`` ahead of
+``u_cal.host_stage_q[3]`` in chain 4. Scan enables come from the nearest
+scan-enable net with room. The chains' lengths are listed below.
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======  =======
+Chain      0       1       2       3       4       5       6       7       Total
+=========  ======  ======  ======  ======  ======  ======  ======  ======  =======
+eco120s    99      709     709     709     710     713     714     710     5,073
+eco120m    99      709     709     710     711     713     715     710     5,076
+=========  ======  ======  ======  ======  ======  ======  ======  ======  =======
+
+15.4 Routing and timing
+-----------------------
+
+The round is metal-only (section 14.6): the touched nets are routed again
+by the router's incremental global and detailed routes, no cell or filler
+moves, and the round stops on any router or antenna violation. The new
+paths are register to register at 8.333 ns. The longest is the event from
+lane 0's output to ``bad_event_q``, about 1.3 mm behind the ``buf_2``, about
+1.5 ns by section 14.4's figures. The read path goes from ``status_bad_q``
+over about 320 um to the a22oi and about 180 um on to ``ack_rdata_o[12]``'s
+nand4. If timing needs repair, it is done with spares only, and a miss that
+the spares cannot mend stops the round as a finding against section 14.
+
+15.5 Checks
+-----------
+
+The revision is signed off with ``--release`` at 120 MHz. Its frozen check
+keeps eco120s's base layers, placement, ports, pins, outline and clock tree
+(the three flip-flops named as new sinks), and a goal holds the cells added,
+removed, resized or moved at 0. Beside it:
+
+- the DEF against eco120s's, every component identical and every special
+  net unchanged, and seen to fail on a copy with one cell moved;
+- the GDS against eco120s's in the metal-only mode, seen to fail on a copy
+  with one filler swapped;
+- sign-off's ``equiv`` and ``rtl`` against the revision's RTL, seen to fail
+  on a copy that sets ``BAD`` from ``LSAT``'s event;
+- the netlist with ``status_bad_q``'s output tied to 0 and the three
+  flip-flops cut out, proved equal to eco120s's with the same three spares
+  removed, and seen to fail on a copy with one gate changed;
+- the kit's extra DRC rules on the revision's GDS;
+- the locked testbench with eco120b's case sets, gatesim at 8.333 ns, the
+  directed tests of the flag and of ``STATUS.BAD``, coverage, and the
+  mutants of the new lines (``tests/mutants/bad_status.toml``);
+- scan shift with the chains above, the four-state reset check, insertion
+  delay at every sink, idle power, port wires and the picture of the spares
+  used (``make spare-map``).
