@@ -1386,3 +1386,173 @@ with ``A0`` tied, the next state as a nand2, an a21oi and an inverter),
 besides a term into bit 12 of the host read multiplexer, which was not
 traced. ``clknet_leaf_24_clk`` has 2 free sinks in the base, so the two
 registers on the ungated clock can take it even before M1 is fixed.
+
+9 STATUS.BAD revision
+=====================
+
+The plan of the eco120m metal-only change (specification, sections 14.6 and
+15, and the interface, section 7.3) was reviewed before its round runs,
+against the eco120m RTL beside eco120b's and the base's, the round's script
+(``eco/eco120m/round1.tcl``) with the procedures it sources, the cut script of
+the revision's own proof and ``signoff/pcp_eco120m.toml``. The change list
+that the script makes was read from a query run of that script on eco120s's
+routed database, which wrote no layout. eco120s's routed netlist was read in
+full, and the logic cones of the nets that the change taps were evaluated
+exhaustively over the registers that feed them (23 register bits for the
+write to ``STATUS`` and the read qualifier). The positions of the used
+spares, their groups and every cell on a joined net, the loads of each joined
+net and the clock path of every flip-flop concerned were queried from the
+database. Clock arrivals and slacks were read from the sign-off reports of
+eco120b's release run at the slow and fast corners in functional and shift
+mode, which hold for eco120s, since its change touched no live net. Delays of
+new wires are estimates from the kit's slow Liberty and the flow's wire
+parasitics (2.07 ohm/um and 0.173 fF/um). A timing query of eco120s's
+database was tried and discarded, because its parasitics were not annotated.
+The round was not run for the review, and no routing, extraction, timing run
+with the new connections, simulation, proof or sign-off run was made. The
+findings are listed below with the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M10
+     - ``bad_event_q`` (``spare_05_sdff_1``) and ``status_bad_q``
+       (``spare_05_sdff_0``) are clocked from ``clknet_leaf_10_clk``, which
+       section 15.3 calls a buf_8 leaf with 2 sinks. It is no leaf. Its two
+       loads are ``clkbuf_10_0_0_clk``, the buffer above the register bank's
+       ungated leaves, and the clock input of the counter gate, and 269
+       sinks hang below it. The script takes any net named as a leaf of
+       ``clk`` with fewer than 8 loads within 100 um. In eco120b's sign-off
+       the net arrives 0.46 ns ahead of the bank's leaves at the slow corner
+       (1.275 against 1.739 ns) and 0.20 to 0.30 ns ahead at the fast one
+       (0.544 against 0.748 ns at ``clknet_leaf_25_clk`` and 0.846 ns at the
+       counter leaves). In shift mode at the fast corner ``status_bad_q``
+       then launches into ``u_cal.host_stage_q[3]``'s scan input, whose
+       present link from ``counter_q[0][10]`` has +0.183 ns of hold slack
+       with a launch about 0.30 ns later, so the new link comes to about
+       -0.1 ns. ``bad_event_q`` into ``counter_q[4][3]`` comes to about
+       0 ns, against +0.199 ns for the same link from ``sticky_q[3]``. A
+       metal-only round cannot repair either with cells of its own, and the
+       two added pins also shift the arrival of the 269 sinks below.
+     - Serious
+     - The script takes as a leaf only a net whose loads are all register
+       clock pins, and tries the twin's own leaf first. Both flip-flops take
+       ``clknet_leaf_24_clk`` (``sticky_q[3]``'s leaf, buf_4 at (1087.2,
+       1419.4) um, 6 sinks, 35 um and 52 um from the two spares), which then
+       carries 8. ``bad_event_q`` into ``counter_q[4][3]`` is then the same
+       kind of link as ``sticky_q[3]`` into ``counter_q[4][4]``. Section 15.3
+       names the leaf and the frozen check's new sinks follow it.
+     - Sign-off hold in shift and functional mode at the fast corner; the
+       project's insertion-delay script at every sink; the frozen check's
+       clock tree
+   * - M11
+     - Sections 14.3 and 15.3 put a used spare into its chain ahead of a
+       flip-flop of the same clock, but the script chooses the flop of the
+       shortest chain within 60 um and compares no clock. ``bad_event_q``
+       lands ahead of ``counter_q[4][3]``, which is on the counter gate's
+       tree, not on ``clk``'s ungated leaves. In shift mode the gate is open,
+       so the link works, but its hold margin depends on the gate's delay,
+       which the plan does not count.
+     - Minor
+     - Sections 14.3 and 15.3 say a flip-flop of the same root clock,
+       gated or not, and the round reports the hold slack of each new scan
+       link in shift mode at the fast corner. The script checks the root of
+       the neighbour's leaf.
+     - Sign-off hold in shift mode at the fast corner; the project's scan
+       shift simulation
+   * - M12
+     - The read select ``spare_24_mux2_0`` at (1315.7, 1313.6) um takes the
+       STATUS select ``_010388_`` straight from its driver ``_053454_``
+       (nor2b_1 at (1014.0, 1400.5) um), whose 4 loads lie within 40 um of
+       it. About 390 um of wire (about 67 fF) is added, about 0.6 ns behind
+       a nor2b_1 on its slow edge. ``_010388_`` lies in the cones of
+       ``ack_rdata_o[8]`` to ``ack_rdata_o[11]``, and ``ack_rdata_o[11]`` had
+       the bank's worst setup slack in eco120b's sign-off, +0.764 ns at the
+       slow corner from ``cmd_addr_q[12]``, which is in ``_010388_``'s cone.
+       Whether that path passes through ``_010388_`` was not traced.
+     - Minor
+     - ``_010388_`` drives the long wire through ``spare_05_buf_0`` (buf_2 at
+       (1072.1, 1434.5) um, about 92 um from ``_053454_``), which section
+       15.2 lists as a twelfth spare. The round reports the slack at
+       ``ack_rdata_o[8]`` to ``ack_rdata_o[12]``.
+     - Sign-off setup at the slow corner; the report of M14
+   * - M13
+     - The event wire is longer and slower than section 15.4 gives. From
+       ``spare_08_buf_0`` at (2030.2, 901.5) um to ``spare_05_sdff_1`` at
+       (1114.8, 1427.0) um is 1.44 mm of Manhattan distance, not 1.3 mm.
+       Section 14.4's 40 ps per 100 um leaves out the wire's resistance. With
+       about 3.0 kohm and 250 fF the wire adds about 0.37 ns of RC delay, the
+       buf_2 takes about 0.7 ns at 0.25 pF with a 0.8 ns output transition,
+       and the far end sees a slew near 1 ns. The path from ``out_bad`` comes
+       to about 2.0 ns, not 1.5 ns. It still has about 5 ns of slack and the
+       slew is below the kit's 2.507 ns, so nothing fails. ``status_bad_q``
+       also drives the a22oi about 350 um away and the a22oi drives the
+       nand4 about 180 um away, both without the buf_2 that section 14.4
+       asks for beyond 100 um, and eco120b's worst setup slack at
+       ``ack_rdata_o[12]`` (+2.80 ns) covers both.
+     - Minor
+     - Section 15.4 gives these figures and states that the read path
+       exceeds the 100 um rule because of its slack.
+     - Sign-off setup and slew at the slow corner; the report of M14
+   * - M14
+     - Section 15.5 lists no report of the worst paths through the 11 used
+       spares, which row M5 named as a cover, and the check list of
+       ``make eco`` for eco120m holds none (the report of eco120b's flag
+       paths names eco120b's cells). Section 15.5 also does not list the
+       revision's hand-off views and their agreement with the block within
+       10 ps, although ``make handoff`` takes every ECO revision.
+     - Minor
+     - Section 15.5 lists a report of the worst setup and hold paths
+       through the used spares in both modes at both corners, and the
+       hand-off views with their agreement.
+     - The round's report; ``make handoff-agreement REVISION=eco120m``
+
+M10 must be fixed in the plan and the script before the round runs, since a
+metal-only round cannot repair the hold misses that it makes, and M11 to M14
+are settled in sections 15.2 to 15.5 before the round runs.
+
+The review also worked these cases and found them sound. The net
+``_030395_`` (nand2 ``_073526_``) equals the inverse of the RTL's write to
+``STATUS`` (``reg_write & page_regs & index == STATUS``, with ``perform``'s
+DECODE state and its DECERR and SLVERR terms) in all 2^23 states of its 23
+register bits, so the planned inverter, nand2, a21oi and inverter give
+``status_bad_q & ~(write_status & cmd_wdata_q[12]) | bad_event_q``. The read
+select ``_010388_`` is ``index == 2`` and not the COEF page, and the
+qualifier ``net10564`` is ``perform & ~cmd_write_q & ~cal_space``, so their
+product equals the RTL's condition for ``STATUS`` in ``ack_rdata_o`` in every
+state, and no COEF, CAL or AIR read and no read of ``ID``, whose bit 12 is 1,
+sees ``BAD``. ``net9539`` equals the hold term (neither DECODE nor HOST with
+``host_ack``) and ``_058128_`` is nand2 of ``ack_rdata_o[12]`` and the same
+term, so the a22oi gives the old next state or ``BAD`` in a ``STATUS`` read.
+The event mux gives ``out_valid & out_bad``, and ``g_lane[0].u_lane.out_valid``
+is the output of lane 0's ``out_valid`` register. ``clknet_leaf_40__000722_``
+hangs below lane 0's gate, like ``out_lsat``'s ``leaf_44``, through four
+inverting stages each, and goes from 7 to 8 sinks. After the change every
+joined net has at most 8 loads (``net12325``, ``net11819``, ``net14046``,
+``net10564`` and that leaf 8, ``net12185`` and ``out_valid`` 7, ``net11319``,
+``_030395_``, ``_010388_``, ``net9539`` and ``cmd_wdata_q[12]`` 5 or 6,
+``ack_rdata_o[12]`` 4, ``log_bad`` 3). The reset nets ``net12325`` and
+``net12185`` carry the same function of ``rst_n``, ``scan_mode`` and the
+core reset synchronizer as ``sticky_q[3]``'s, whose recovery slack was
++6.30 ns, and every joined scan-enable net is ``scan_en`` in true polarity.
+The event mux adds about 90 um of wire (about 16 fF) to ``out_valid``,
+whose worst setup slack was +2.31 ns. ``out_bad`` enters chain 6 about
+7 um from ``log_offset[4]``, on a sibling leaf of the same gate. The chain
+lengths of section 15.3 match the change list. The nand2 left without a load
+is accepted by sign-off's structure check, which passed eco120s with 502
+spare gates whose outputs are open. ``out_bad`` keeps its reset pin on the
+group's tie-high, as the synthesized netlist's registers without reset do,
+and the sign-off command's description says that its equivalence checks
+match renamed registers. The revision's own proof ties the cut flip-flops'
+loads to 0 and closes their scan links, which turns the a22oi back into the
+old nand2. The event wire ends on one gate input, and its buf_2 output brings
+0.7068 um2 of diffusion, which raises the kit's cumulative antenna ratio
+from 200 far beyond the wire's about 1,300. In the four-state reset check the
+event mux gives 0 while ``out_valid`` is 0, so ``out_bad``, which has no
+reset, leaves ``bad_event_q`` known.

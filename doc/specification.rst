@@ -1924,17 +1924,20 @@ Function                 Spare                 Connections
 ``out_bad``              ``spare_08_sdff_1``   D ``log_bad`` of lane 0; CLK lane 0 leaf ``clknet_leaf_40__000722_``
 Event                    ``spare_08_mux2_0``   S lane 0's ``out_valid``, A1 ``out_bad``, A0 left on its tie
 Event wire               ``spare_08_buf_0``    The event over about 1.3 mm to the register bank
-``bad_event_q``          ``spare_05_sdff_1``   D the event; CLK ``clknet_leaf_10_clk``; reset from the core reset
-``status_bad_q``         ``spare_05_sdff_0``   D the next state; CLK ``clknet_leaf_10_clk``; reset as above
+``bad_event_q``          ``spare_05_sdff_1``   D the event; CLK ``clknet_leaf_24_clk``; reset from the core reset
+``status_bad_q``         ``spare_05_sdff_0``   D the next state; CLK ``clknet_leaf_24_clk``; reset as above
 Write to STATUS          ``spare_05_inv_0``    A: the inverted write to STATUS (input of ``sticky_q[3]``'s clear)
 Clear of bit 12          ``spare_05_nand2_1``  The write to STATUS and ``cmd_wdata_q[12]``
 Next state               ``spare_05_a21oi_0``  A1 ``status_bad_q``, A2 the inverted clear, B1 ``bad_event_q``
 Next state               ``spare_05_inv_1``    The a21oi's output, to ``status_bad_q``'s D
-Read select              ``spare_24_mux2_0``   A1 the STATUS select, S the read qualifier, A0 left on its tie
-Read data bit 12         ``spare_24_a22oi_0``  As above, into the nand4 of ``ack_rdata_o[12]``
+Read select              ``spare_05_mux2_0``   A1 the STATUS select, S the read qualifier, A0 left on its tie
+Read select wire         ``spare_05_buf_0``    The select over about 330 um to the read gate
+Read data bit 12         ``spare_24_a22oi_0``  As above
+Read data wire           ``spare_24_buf_0``    The a22oi's output over about 180 um into the nand4 of
+                                               ``ack_rdata_o[12]``
 =======================  ====================  ===============================================================
 
-These are 11 spares of eco120s's 814, from three groups. Their reset pins
+These are 13 spares of eco120s's 814, from three groups. Their reset pins
 take the nearest net of the core reset's tree with room (``spare_08_sdff_1``
 keeps its tie-high, since ``out_bad`` has no reset), and every net that the
 change joins keeps at most 8 loads. The STATUS select is the net that pairs
@@ -1945,14 +1948,20 @@ from those registers and stops if the netlist is not built as planned.
 15.3 Clock and scan
 -------------------
 
-``out_bad`` takes lane 0's gated clock from a leaf with a free sink within
-100 um, and both register-bank flip-flops take ``clknet_leaf_10_clk`` (a
-``buf_8`` leaf with 2 sinks). No clock cell of the spares is needed. The
-three flip-flops enter scan chains by metal ahead of a flip-flop of the same
-clock within 60 um, the one in the shortest chain: ``out_bad`` ahead of lane
-0's ``log_offset[4]`` in chain 6, ``bad_event_q`` ahead of
-``u_regs.counter_q[4][3]`` in chain 3 and ``status_bad_q`` ahead of
-``u_cal.host_stage_q[3]`` in chain 4. Scan enables come from the nearest
+A spare flip-flop takes its twin's leaf if it has room, else the nearest
+leaf of the same clock with room within 100 um. A leaf is a net that drives
+register clock pins alone, since some nets of the tree named as leaves also
+drive a buffer or a clock gate and arrive early (design review, row M10).
+``out_bad`` takes lane 0's gated clock from ``clknet_leaf_40__000722_`` (7
+sinks before), and both register-bank flip-flops take ``sticky_q[3]``'s leaf
+``clknet_leaf_24_clk`` (6 sinks before, 8 after). No clock cell of the
+spares is needed. The three flip-flops enter scan chains by metal ahead of
+a flip-flop on a leaf of the same root clock within 60 um, the one in the
+shortest chain: ``out_bad`` ahead of lane 0's ``log_offset[4]`` in chain 6,
+``bad_event_q`` ahead of ``u_regs.lsat_count_q[2]`` in chain 3 and
+``status_bad_q`` ahead of ``u_cal.host_stage_q[3]`` in chain 4. The round's
+record gives each new scan link's hold slack in shift mode at the fast
+corner. Scan enables come from the nearest
 scan-enable net with room. The chains' lengths are listed below.
 
 =========  ======  ======  ======  ======  ======  ======  ======  ======  =======
@@ -1969,10 +1978,13 @@ The round is metal-only (section 14.6): the touched nets are routed again
 by the router's incremental global and detailed routes, no cell or filler
 moves, and the round stops on any router or antenna violation. The new
 paths are register to register at 8.333 ns. The longest is the event from
-lane 0's output to ``bad_event_q``, about 1.3 mm behind the ``buf_2``, about
-1.5 ns by section 14.4's figures. The read path goes from ``status_bad_q``
-over about 320 um to the a22oi and about 180 um on to ``ack_rdata_o[12]``'s
-nand4. If timing needs repair, it is done with spares only, and a miss that
+lane 0's output to ``bad_event_q``, about 1.44 mm behind the ``buf_2``. Section
+14.4's load figures give about 0.6 ns for it, and the wire's own resistance
+adds about 0.4 ns, so about 2.0 ns in all against about 5 ns of slack, with
+a slew near 1 ns against the kit's limit of 2.5 ns. The read select and the
+a22oi's output each cross their distance behind a ``buf_2``, as section 14.4
+asks beyond 100 um. ``status_bad_q`` drives the a22oi over about 350 um
+from its own output, since the register drives nothing else far away. If timing needs repair, it is done with spares only, and a miss that
 the spares cannot mend stops the round as a finding against section 14.
 
 15.5 Checks
@@ -1998,4 +2010,7 @@ removed, resized or moved at 0. Beside it:
   mutants of the new lines (``tests/mutants/bad_status.toml``);
 - scan shift with the chains above, the four-state reset check, insertion
   delay at every sink, idle power, port wires and the picture of the spares
-  used (``make spare-map``).
+  used (``make spare-map``);
+- the worst setup and hold paths through each used spare, on sign-off's
+  parasitics of the revision, and the hand-off views of the revision with
+  their agreement within 10 ps.
