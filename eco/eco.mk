@@ -505,6 +505,7 @@ ECO_FLAG_PATHS = $(ECO_CHECKS)/flag_paths
 define eco_flag_paths
 ODB_FILE=$(ECO_LAYOUT).odb SPEF_FILE=$(ECO_PATHS_RUN)/parasitics/$(1).spef LIB_FILES="$(TIMING_LIBS_$(1))" \
 	SDC_FILE=$(ECO_SDC) PCP_CLOCK_PERIOD=$(ECO_CLOCK_PERIOD) CHANGES_FILE=$(ECO_CHANGES) PATH_DELAY=$(2) \
+	CELLS_FILE=$(ECO_SPARES_USED_$(ECO_REVISION)) \
 	PATHS_OUT=$(ECO_FLAG_PATHS)/$(1).txt $(RUN_LAYOUT) eco/eco120b/report_flag_paths.tcl \
 	> $(ECO_FLAG_PATHS)/$(1).log 2>&1 || { tail -n 20 $(ECO_FLAG_PATHS)/$(1).log; exit 1; }
 cat $(ECO_FLAG_PATHS)/$(1).txt

@@ -150,14 +150,25 @@ def main():
         print("GDS LAYERS FAILED: library or macro cells are drawn differently")
         return 1
     if args.metal_only:
+        # The router's vias are cells of their own; an instance may differ
+        # only if its cell is drawn on the metal and via layers alone
+        def metal_cell(layout, name):
+            cell = layout.cell(name)
+            layers = {layout.get_info(index).layer for index in layout.layer_indexes()
+                      if not cell.bbox_per_layer(index).empty()}
+            return bool(layers) and layers <= METAL_ONLY_LAYERS
+
         held = [layer for layer in changed_layers if layer[0] not in METAL_ONLY_LAYERS]
-        if held or removed or added:
+        cells_differ = sorted({name for name, _ in removed if not metal_cell(old_layout, name)} |
+                              {name for name, _ in added if not metal_cell(new_layout, name)})
+        count = sum(count for (name, _), count in (removed + added).items() if name in cells_differ)
+        if held or cells_differ:
             print("GDS LAYERS FAILED: not a metal-only change: " +
                   ", ".join([layer_label(*layer) for layer in held] +
-                            ([f"{sum(removed.values()) + sum(added.values())} instances differ"]
-                             if removed or added else [])))
+                            ([f"{count} instances of {', '.join(cells_differ[:5])} differ"] if cells_differ else [])))
             return 1
-        print("GDS LAYERS COMPARED: metal-only, differences on Metal1 to Metal5 and Via1 to Via4 alone")
+        print("GDS LAYERS COMPARED: metal-only, differences on Metal1 to Metal5 and Via1 to Via4 alone, "
+              "in shapes and in via cells")
         return 0
     print("GDS LAYERS COMPARED")
     return 0

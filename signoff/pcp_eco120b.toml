@@ -22,7 +22,7 @@ eco_gds            = "build/eco120b/final/6_final.gds"
 eco_synth          = "build/eco120b/synth/pcp_top.v"
 eco_sdc            = "build/eco120b/constraints/pcp_func.sdc"
 start_placed_cells = "0"
-power_case         = "flagged_workload"
+power_workload     = "test=workload,case=flagged_workload"
 
 [files]
 synth = "$eco_synth"
@@ -140,10 +140,11 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 
 # The workload runs at the 120 MHz period of the revision's design file, on
-# the flagged case unless power_case names another (-D power_case=workload
-# gives the 120 MHz revision's stimulus)
+# the flagged case unless power_workload names other plusargs (-D
+# power_workload="+test=workload +case=workload" gives the 120 MHz
+# revision's stimulus)
 [power]
-workload = "test=workload,case=$power_case"
+workload = "$power_workload"
 from_ns  = "$window_from"
 to_ns    = "$window_to"
 

@@ -21,7 +21,7 @@ eco_gds            = "build/eco120m/final/6_final.gds"
 eco_synth          = "build/eco120m/synth/pcp_top.v"
 eco_sdc            = "build/eco120m/constraints/pcp_func.sdc"
 start_placed_cells = "0"
-power_case         = "flagged_workload"
+power_workload     = "test=workload,case=flagged_workload"
 
 [files]
 synth = "$eco_synth"
@@ -39,7 +39,7 @@ gds   = "$eco_gds"
 start  = "$start_def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["SPARE_SINKS"]
+except = ["spare_08_sdff_1", "spare_05_sdff_1", "spare_05_sdff_0"]
 reason = "metal-only change on the spare-cell revision: spare flip-flops, tied at eco120s, are joined to clock leaves"
 
 [[goal]]
@@ -138,10 +138,11 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 
 # The workload runs at the 120 MHz period of the revision's design file, on
-# the flagged case unless power_case names another (-D power_case=workload
-# gives the 120 MHz revision's stimulus)
+# the flagged case unless power_workload names other plusargs (-D
+# power_workload="+test=workload +case=workload" gives the 120 MHz
+# revision's stimulus)
 [power]
-workload = "test=workload,case=$power_case"
+workload = "$power_workload"
 from_ns  = "$window_from"
 to_ns    = "$window_to"
 

@@ -21,7 +21,7 @@ eco_gds            = "build/eco120s/final/6_final.gds"
 eco_synth          = "build/eco120b/synth/pcp_top.v"
 eco_sdc            = "build/eco120s/constraints/pcp_func.sdc"
 start_placed_cells = "0"
-power_case         = "flagged_workload"
+power_workload     = "test=workload,case=flagged_workload"
 
 [files]
 synth = "$eco_synth"
@@ -33,12 +33,15 @@ gds   = "$eco_gds"
 # ------------------------------------------------------------------------------
 
 # Macros, pins, the outline and the power grid above the signal layers stay,
-# and every start cell keeps its place (fillers are not judged). The spares'
-# clock pins are tied, so the tree keeps its sinks.
+# and every start cell keeps its place (fillers are not judged). The tree
+# keeps its cells and sinks; the spare flip-flops count as added to it,
+# although their clock pins are tied.
 [frozen]
 start  = "$start_def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_*_sdff_*"]
+reason = "spare flip-flops with their clock pins on tie cells, added for later metal-only changes; no leaf reaches them"
 
 [[goal]]
 figure = "period_ns"
@@ -136,10 +139,11 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 
 # The workload runs at the 120 MHz period of the revision's design file, on
-# the flagged case unless power_case names another (-D power_case=workload
-# gives the 120 MHz revision's stimulus)
+# the flagged case unless power_workload names other plusargs (-D
+# power_workload="+test=workload +case=workload" gives the 120 MHz
+# revision's stimulus)
 [power]
-workload = "test=workload,case=$power_case"
+workload = "$power_workload"
 from_ns  = "$window_from"
 to_ns    = "$window_to"
 

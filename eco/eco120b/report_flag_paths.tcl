@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # One corner a session, as sign-off times: LIB_FILES, ODB_FILE, SPEF_FILE,
-# SDC_FILE with PCP_CLOCK_PERIOD, CHANGES_FILE (the round's added cells),
-# PATH_DELAY (max or min) and PATHS_OUT.
+# SDC_FILE with PCP_CLOCK_PERIOD, CHANGES_FILE (the round's added cells) or
+# CELLS_FILE (cell names, one a line, such as the spares that a metal-only
+# round used), PATH_DELAY (max or min) and PATHS_OUT.
 
 foreach library $::env(LIB_FILES) {
     read_liberty $library
@@ -44,11 +45,17 @@ puts $out ""
 
 # Worst path through each new cell's output, or into a new flip-flop
 puts $out [format "%-44s %-18s %9s  %s" "Cell" "Master" "Slack" "Path"]
-set changes [open $::env(CHANGES_FILE)]
+set cells_file [expr {[info exists ::env(CELLS_FILE)] && $::env(CELLS_FILE) ne "" ? $::env(CELLS_FILE) : ""}]
+set changes [open [expr {$cells_file ne "" ? $cells_file : $::env(CHANGES_FILE)}]]
 set count 0
 while {[gets $changes line] >= 0} {
-    lassign $line kind name
-    if {$kind ne "added"} {
+    if {$cells_file ne ""} {
+        set kind added
+        set name [string trim $line]
+    } else {
+        lassign $line kind name
+    }
+    if {$kind ne "added" || $name eq ""} {
         continue
     }
     set inst [$block findInst $name]
@@ -75,5 +82,5 @@ while {[gets $changes line] >= 0} {
 close $changes
 close $out
 if {!$count} {
-    utl::error FLW 995 "No path through the added cells."
+    utl::error FLW 995 "No path through the listed cells."
 }
