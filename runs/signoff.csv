@@ -96,6 +96,26 @@ pcp-eco120b,setup_slack_ns,0.376277
 pcp-eco120b,synth_cells,48335
 pcp-eco120b,timed_endpoints,25140
 pcp-eco120b,wire_length_um,3.71219e+06
+pcp-eco120s,bench_idle_end_ns,1.19268e+06
+pcp-eco120s,bench_idle_start_ns,1.16768e+06
+pcp-eco120s,bench_latency_cycles,33
+pcp-eco120s,bench_load_end_ns,1.11476e+06
+pcp-eco120s,bench_load_start_ns,1.01235e+06
+pcp-eco120s,bench_view_cycles,6144
+pcp-eco120s,cell_area_um2,812920
+pcp-eco120s,core_area_um2,3.84653e+06
+pcp-eco120s,die_area_um2,4.02184e+06
+pcp-eco120s,eco_changed_cells_pct,1.43098
+pcp-eco120s,excepted_endpoints,2978
+pcp-eco120s,exceptions,8
+pcp-eco120s,hold_slack_ns,0.053897
+pcp-eco120s,max_delays_ns,64.999
+pcp-eco120s,period_ns,8.333
+pcp-eco120s,power_mw,46.6651
+pcp-eco120s,setup_slack_ns,0.376335
+pcp-eco120s,synth_cells,48335
+pcp-eco120s,timed_endpoints,25140
+pcp-eco120s,wire_length_um,3.72734e+06
 pcp-eco130,bench_idle_end_ns,1.10081e+06
 pcp-eco130,bench_idle_start_ns,1.07773e+06
 pcp-eco130,bench_latency_cycles,33
