@@ -96,6 +96,26 @@ pcp-eco120b,setup_slack_ns,0.376277
 pcp-eco120b,synth_cells,48335
 pcp-eco120b,timed_endpoints,25140
 pcp-eco120b,wire_length_um,3.71219e+06
+pcp-eco120m,bench_idle_end_ns,1.19268e+06
+pcp-eco120m,bench_idle_start_ns,1.16768e+06
+pcp-eco120m,bench_latency_cycles,33
+pcp-eco120m,bench_load_end_ns,1.11476e+06
+pcp-eco120m,bench_load_start_ns,1.01235e+06
+pcp-eco120m,bench_view_cycles,6144
+pcp-eco120m,cell_area_um2,812920
+pcp-eco120m,core_area_um2,3.84653e+06
+pcp-eco120m,die_area_um2,4.02184e+06
+pcp-eco120m,eco_changed_cells,0
+pcp-eco120m,excepted_endpoints,2982
+pcp-eco120m,exceptions,8
+pcp-eco120m,hold_slack_ns,0.053953
+pcp-eco120m,max_delays_ns,64.999
+pcp-eco120m,period_ns,8.333
+pcp-eco120m,power_mw,46.6875
+pcp-eco120m,setup_slack_ns,0.376692
+pcp-eco120m,synth_cells,48154
+pcp-eco120m,timed_endpoints,25156
+pcp-eco120m,wire_length_um,3.73056e+06
 pcp-eco120s,bench_idle_end_ns,1.19268e+06
 pcp-eco120s,bench_idle_start_ns,1.16768e+06
 pcp-eco120s,bench_latency_cycles,33

@@ -72,6 +72,16 @@ step signoff_function_eco120b signoff run signoff/pcp_eco120b.toml --only lock,d
 step bad_flag_test make -s bad-flag-test
 step synth_eco120b make -s eco-synth ECO_REVISION=eco120b
 
+# The STATUS.BAD revision: its function checks on its own RTL with eco120b's
+# case sets, the directed test of STATUS.BAD and its failing run on eco120b's
+# RTL, and its synthesis. Its layout is a metal-only change on the spare-cell
+# revision, which only a release run builds.
+step signoff_function_eco120m signoff run signoff/pcp_eco120m.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci-function-eco120m
+step bad_status_test make -s bad-status-test
+step bad_status_test_fault make -s bad-status-test-fault
+step synth_eco120m make -s eco-synth ECO_REVISION=eco120m
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"
