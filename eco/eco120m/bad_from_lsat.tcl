@@ -14,6 +14,7 @@ if {$next_n eq "NULL"} {
     utl::error FLW 964 "No net bad_next_n in $::env(ODB_FILE)."
 }
 set gate [[$next_n getFirstOutput] getInst]
+$gate setDoNotTouch 0
 set event [[$block findInst {u_regs.lsat_count_q\[0\]$_DFF_PP0_}] findITerm Q]
 set term [$gate findITerm B1]
 set before [[$term getNet] getName]
