@@ -1866,8 +1866,29 @@ round's GDS as well.
 14.7 Figures from runs
 ----------------------
 
-The figures of the eco120s stage are given with the runs that made them in
-``runs/eco120s_round1.rst``.
+The revision's figures are listed below with the runs that made them. The
+layout is that of stage run s1 (``runs/eco120s_round1.rst``), which the
+whole run eco120s-full1 judged.
+
+=========================================  ==================================  ==============================
+Figure                                     Value                               Run
+=========================================  ==================================  ==============================
+Groups                                     28 full, 22 fringe                  s1
+Cells added, resized, moved                814, 0, 0 (1.431 % of 56,884)       eco120s-full1, frozen check
+Spare cell area                            11,503 um2 (1.44 % of 801,417 um2)  s1, ``make spare-map``
+Largest distance to a spare, by kind       241 to 262 um (kinds in every       ``make spare-map``
+                                           group), 503 to 516 um (full
+                                           groups only)
+Global-route overflow of the tie nets      none                                s1
+Setup slack at 120 MHz, slow corner        +0.376 ns                           eco120s-full1
+Hold slack, slow, typical and fast         +0.223, +0.126 and +0.054 ns        eco120s-full1
+Largest insertion delay                    2.015 ns                            ``make eco-insertion-delay``
+Standard-cell power, full load and idle    44.14 mW and 5.41 mW (12.26 %)      ``make eco-idle-power``, typical
+Static IR drop                             1.068 mV (0.089 %)                  eco120s-full1
+=========================================  ==================================  ==============================
+
+eco120b's full load on the same flagged workload is 44.12 mW (rel8), so
+the spares, whose inputs are tied, draw about 0.02 mW.
 
 
 15 STATUS.BAD revision
@@ -2014,3 +2035,28 @@ removed, resized or moved at 0. Beside it:
 - the worst setup and hold paths through each used spare, on sign-off's
   parasitics of the revision, and the hand-off views of the revision with
   their agreement within 10 ps.
+
+15.6 Figures from runs
+----------------------
+
+The revision's figures are listed below with the runs that made them. The
+layout is that of metal-only round m1 (``runs/eco120m_round1.rst``), which
+the whole run eco120m-full1 judged.
+
+=========================================  ==================================  ==============================
+Figure                                     Value                               Run
+=========================================  ==================================  ==============================
+Cells added, removed, resized, moved       0, 0, 0, 0                          eco120m-full1, frozen check
+Spares used, nets routed                   13, 44                              m1
+Flip-flops, scan chains                    5,076 in chains of 99, 709, 709,    m1, ``make eco-scan-shift``
+                                           710, 711, 713, 715 and 710
+Global-route overflow of the changed nets  none                                m1
+Setup slack at 120 MHz, slow corner        +0.377 ns                           eco120m-full1
+Hold slack, slow, typical and fast         +0.223, +0.126 and +0.054 ns        eco120m-full1
+Worst setup and hold through used spares   +3.046 ns, +0.184 ns                ``make eco-flag-paths``
+New scan links, hold in shift mode, fast   +0.158 to +0.285 ns                 eco120m-full1
+Largest insertion delay                    2.015 ns                            ``make eco-insertion-delay``
+Standard-cell power, full load and idle    44.16 mW and 5.42 mW (12.28 %)      ``make eco-idle-power``, typical
+Static IR drop                             1.069 mV (0.089 %)                  eco120m-full1
+=========================================  ==================================  ==============================
+

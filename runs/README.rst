@@ -200,3 +200,25 @@ passed; the frozen check's except list named the fillers and not the new
 leaf inverter, and the record had no rows), eco120b-full2 (``--record``,
 SIGNOFF PASS, 30 passed) and release-eco120b (SIGNOFF PASS with
 ``--release``, 31 passed) on the same DEF; hold at the fast corner.
+
+The spare-cell revision (``ECO_REVISION=eco120s``) and the STATUS.BAD
+revision (``ECO_REVISION=eco120m``) have runs of their own, listed below.
+s1 is the post-route stage on eco120b's layout with the spares of
+``eco/eco120s/round1.tcl`` (commit 15b9b45), and m1 the metal-only round on
+s1's layout with the edits of ``eco/eco120m/round1.tcl`` (commit b5d14af).
+The eco120m script ran twice before m1 as a query on s1's database that
+wrote no layout (``runs/eco120m_round1.rst``). Overflow is that of the
+incremental global route of the changed nets.
+
+=========  ========  ================  ===========  =========  ==============  ==========  =====  ===============  ===========================
+Run        Commit    Stage reached     WNS (ns)     TNS (ns)   Hold WNS (ns)   Overflow    DRC    Cells changed    Record
+=========  ========  ================  ===========  =========  ==============  ==========  =====  ===============  ===========================
+s1         15b9b45   sign-off          +0.376 (1)   0          +0.054 (1)      0           0      814 added        eco120s_round1.rst
+m1         b5d14af   sign-off          +0.377 (2)   0          +0.054 (2)      0           0      0 (13 spares)    eco120m_round1.rst
+=========  ========  ================  ===========  =========  ==============  ==========  =====  ===============  ===========================
+
+(1) Whole run eco120s-full1 (``--record``, SIGNOFF PASS, 30 passed); a
+first attempt was stopped after its frozen check failed on the 78 spare
+flip-flops as added to the clock tree, which the configuration now lists.
+(2) Whole run eco120m-full1 (``--record``, SIGNOFF PASS, 30 passed, no cell
+changed). Hold at the fast corner.
