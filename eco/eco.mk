@@ -771,3 +771,32 @@ eco-bad-proof-fault: eco-final eco/eco120m/cut_bad.tcl flow/write_netlist.tcl fl
 	fi; \
 	echo "FAULT FOUND: the STATUS.BAD proof failed on the faulty copy, as it must"
 
+
+# The insertion-delay check on a copy of the last round's DEF in which one
+# ordinary flop's clock pin is moved to a spare tie net, on copies of the
+# sign-off run's parasitics; it must fail while the unused spares are left out
+ECO_INSERTION_FAULT = $(ECO_CHECKS)/insertion_fault
+
+.PHONY: eco-insertion-delay-fault
+
+eco-insertion-delay-fault: eco-final
+	@rm -rf $(ECO_INSERTION_FAULT) && mkdir -p $(ECO_INSERTION_FAULT)/layout $(ECO_INSERTION_FAULT)/run/parasitics
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		nets = text.index("\nNETS "); \
+		match = re.compile(r"\( (u_regs\S+) CLK \)").search(text, nets); \
+		tie = re.compile(r"\n *- spare_00_lo_0 ").search(text, nets); \
+		sys.exit("no register clock pin or spare tie net") if not match or not tie else None; \
+		pin = match.group(0); print("moved", match.group(1) + "/CLK", "to spare_00_lo_0"); \
+		text = text[:match.start()] + text[match.end():]; tie = re.compile(r"\n *- spare_00_lo_0 ").search(text, nets); \
+		open(sys.argv[2], "w").write(text[:tie.end()] + pin + " " + text[tie.end():])' \
+		$(ECO_FINAL)/6_final.def $(ECO_INSERTION_FAULT)/layout/6_final.def
+	@cp $(ECO_SIGNOFF_RUN)/parasitics/*.spef $(ECO_INSERTION_FAULT)/run/parasitics/
+	@touch $(ECO_INSERTION_FAULT)/run/parasitics/*.spef
+	@status=0; $(MAKE) --no-print-directory insertion-delay FLOW_RESULTS=$(ECO_INSERTION_FAULT)/layout \
+		SIGNOFF_FULL=$(ECO_INSERTION_FAULT)/run INSERTION_OUT=$(ECO_INSERTION_FAULT)/out \
+		PCP_CLOCK_PERIOD=$(ECO_CLOCK_PERIOD) > $(ECO_INSERTION_FAULT)/insertion_delay.log 2>&1 || status=$$?; \
+	grep -h "unused spare\|without a clock\|^INSERTION DELAY .*\(PASS\|FAIL\)" $(ECO_INSERTION_FAULT)/out/*.log | head -n 6; \
+	if [ $$status -eq 0 ] || ! grep -q "sinks without a clock arrival" $(ECO_INSERTION_FAULT)/out/*.log; then \
+		echo "FAULT NOT FOUND: the insertion-delay check passed a flop without a clock"; exit 1; \
+	fi; \
+	echo "FAULT FOUND: the insertion-delay check failed on the flop without a clock, as it must"

@@ -164,15 +164,19 @@ Own checks
   of its chain in a copy and the check failed on it with the spares still
   left out.
 - ``make eco-insertion-delay`` on eco120s-full1's parasitics: 2.015 ns at
-  the slow corner over 5,084 sinks, 78 unused spares left out.
+  the slow corner over 5,084 sinks, 78 unused spares left out. ``make
+  eco-insertion-delay-fault`` moved ``u_regs.coef_q[35][9]``'s clock pin to a
+  spare tie net in a copy of the DEF, and the check failed on that sink at
+  every corner with the 78 spares still left out.
 - ``make eco-xcheck``: no unknown control output in 400 cycles.
 - ``make eco-port-wires``: longest port wire 204.9 um.
 
 Not run or open
 ===============
 
-- The insertion-delay script's rule for unused spares was not seen to fail
-  on a faulty copy (review row M2 asks for it); a copy would need a DEF and
-  SPEF with one ordinary flop's clock tied.
+- The floorplan check's scan rule, which review row M2 names too, runs on
+  the flow's own layouts and not on an ECO round, so it meets no spare.
+- ``make eco-insertion-delay-fault`` is not a step of ``make signoff``; it
+  ran once in the project's checkout.
 - The fringe groups hold no clock cell, so a spare flip-flop of a fringe
   group needs a leaf with a free sink (section 14.3).
