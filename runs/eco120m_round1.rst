@@ -107,7 +107,13 @@ The frozen check kept eco120s's base layers, placement, ports, pins,
 outline and clock tree with the three new sinks, and the goal on changed
 cells read 0. ``equiv`` (against the revision's synthesized netlist) and
 ``rtl`` (against its RTL) passed with the spare flip-flops as the renamed
-registers ``out_bad``, ``bad_event_q`` and ``status_bad_q``.
+registers ``out_bad``, ``bad_event_q`` and ``status_bad_q``. ``make
+eco-equiv-fault`` moved the next-state gate's event input
+(``spare_05_a21oi_0/B1``) from ``bad_event_q`` to ``lsat_count_q[0]`` in a
+copy, so that ``BAD`` follows LSAT's event, and both checks failed on it
+(``equiv`` and ``rtl`` 5 of 6 items each). Its first run stopped before the
+copy was written, on the keep mark of the gate (ODB-0370), which the fault
+script now clears.
 
 The worst paths through each used spare (``make eco-flag-paths`` with the
 spare list, the router's timer on eco120m-full1's parasitics) are listed
@@ -165,6 +171,10 @@ Own checks
   cycles. ``make eco-insertion-delay``: 2.015 ns at the slow corner over
   5,087 sinks, 75 unused spares left out. ``make eco-port-wires``: 204.9 um.
 - ``make bad-status-test`` passes on the revision's RTL, and
-  ``make bad-status-test-fault`` fails it on eco120b's RTL. The mutants of
-  the new lines: 24 of 26 killed (92.3 %), control 19 of 20 (95 %), with
-  ``lane_out_bad_early`` and ``top_event_lane_1`` surviving.
+  ``make bad-status-test-fault`` fails it on eco120b's RTL. The 26 mutants of
+  the new lines (``tests/mutants/bad_status.toml``, ``scripts/flag_mutants.py``
+  with both directed tests): 24 killed. ``top_event_lane_1`` (the event from
+  lane 1) is proved equivalent at the ports in 611 s and left out, so the
+  figure is 24 of 25 (96.0 %), control 19 of 20 (95 %). ``lane_out_bad_early``
+  survives: its proof ended undecided after 1,800 s (abc pdr). A first run
+  without the two proof entries gave 24 of 26 (92.3 %).

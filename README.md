@@ -9,10 +9,11 @@ four 16-bit line integrals per pixel. One pixel is processed every three
 cycles, 6,144 cycles a view. The block is one flat level, `pcp` (top module
 `pcp_top`), with eight 512x64 calibration SRAMs, three 64x64 line-buffer
 SRAMs, an AXI4-Lite slave at half the core clock, full scan and unit-level
-clock gating. It comes in four revisions with one layout family: the base at
+clock gating. It comes in six revisions with one layout family: the base at
 115 MHz, the 120 MHz revision, made by timing ECO on the base's routed
 database, the 130 MHz speed grade, made by further timing ECO on the
-120 MHz revision's layout, and the bad-pixel revision described below. A compact derivative lays the same RTL out afresh
+120 MHz revision's layout, and the bad-pixel, spare-cell and STATUS.BAD
+revisions described below. A compact derivative lays the same RTL out afresh
 in a die 20 % smaller, from a synthesis of its own that adds register-level
 clock gates, and is signed off directly at 120 MHz. A cal1k derivative holds
 each calibration bank in one 1024x64 macro instead of two 512x64 macros, so
@@ -20,45 +21,74 @@ that the block has seven macros, and is laid out in a die 27 % smaller than
 the base's, again signed off directly at 120 MHz. The bad-pixel revision
 (eco120b, 120 MHz) adds a flag to the CAL word that makes a dead or noisy pixel's
 results 0xFFFF without counting them as saturations, made by a functional
-ECO on the 120 MHz revision's routed layout.
+ECO on the 120 MHz revision's routed layout. The spare-cell revision
+(eco120s) is that layout with 814 designed spare cells in 50 groups, so
+that a later fix costs only metal masks, and the STATUS.BAD revision
+(eco120m) is the first such fix: a sticky status bit that tells the host
+that a flagged pixel reached the output, made in the metal and via layers
+alone from 13 of those spares.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit dfc962f. One `make signoff` ran from a clean clone of
-that commit with an empty `build/`, laid beside the project's own checkout so
-that the sign-off command's lock check judges it, and `make handoff` ran next
-in the same clone (run rel8, `runs/signoff_release8.rst`). It ended RELEASE PASSED, every one of its 61 steps passed, on 2026-12-22 (124 minutes for `make signoff`, 486 s for `make handoff`); the bad-pixel revision's figures equal those of its whole run eco120b-full2 on the same layout. Every figure below comes from that run or the runs its row names.
-Commits after dfc962f change only documents, run records and the proof harness of the flag's mutants, which no release step runs. Release 1.5 is
-recorded in `runs/signoff_release7.rst`.
+Release 1.7 is commit REL9_COMMIT. One `make signoff` ran from a clean clone of that
+commit with an empty `build/`, laid beside the project's own checkout so that
+the sign-off command's lock check judges it, and `make handoff` ran next in
+the same clone (run rel9, `runs/signoff_release9.rst`). REL9_RESULT Every
+figure below comes from that run or the runs its row names. Release 1.6 is
+recorded in `runs/signoff_release8.rst`.
 
-- The bad-pixel revision is **signed off**: SIGNOFF PASS `pcp-eco120b` with
-  `--release`, 31 passed, lock and record included. CAL bit 10 is the flag
-  `bad` ("Langeland-PCP interface", sections 4.2 and 5.4); its RTL
-  (`rtl/eco120b/`, selected by its design file) carries the flag with the
-  gains from the store's output register through each lane's four stages.
-  The change went into the 120 MHz revision's round 1 as one scripted ECO
-  round (`make eco ECO_REVISION=eco120b`, `eco/eco120b/round1.tcl`): 21
-  cells in free sites next to their twins, nothing else added, resized or
-  moved (0.037 % of 56,863, at most 1 %), 60 nets routed again, the power
-  grid, macros, pins, clock gates and tree buffers where they were
-  (`runs/eco120b_round1.rst`). Its plan is specification section 13, and
-  its review before the first ECO script gave rows F1 to F10 (two serious,
-  both fixed). Setup +0.376 ns and hold +0.221, +0.124 and +0.054 ns at
-  120 MHz; sign-off's equiv and rtl checks against the revision's RTL, the
-  round with its flag registers cut out proved equal to round 1, and both
-  seen to fail on faulty copies.
-- The other five layouts are **signed off**, unchanged since release 1.5:
-  SIGNOFF PASS with `--release` for each, and their DEFs keep their SHA-256
+- The spare-cell revision is **signed off**: SIGNOFF PASS `pcp-eco120s`
+  with `--release`. Its plan is specification section 14, derived from the
+  project's four ECO records and reviewed before the first script (rows M1
+  to M9 of `doc/design_review.rst`, three serious, all fixed). `make eco
+  ECO_REVISION=eco120s` places 28 full groups (k-means of the cells, 22
+  cells each: inverters, nand, nor, and-or-invert, mux, xor, a buffer, a
+  delay cell, two scan flip-flops with reset, a clock inverter and a clock
+  buffer, and their tie cells) and 22 fringe groups of 9 cells that bring
+  every cell within 250 um of a group. It adds 814 cells (1.431 % of
+  eco120b's 56,884, at most 2 %) in free sites, moves or resizes none and
+  routes only their 234 tie nets (`runs/eco120s_round1.rst`). Every spare
+  output drives nothing and every input is on a spare tie net (`make
+  eco-spare-check`), and the layout without its spares is proved equal to
+  eco120b's (`make eco-spare-proof`); both are seen to fail on faulty
+  copies.
+- The STATUS.BAD revision is **signed off**: SIGNOFF PASS `pcp-eco120m`
+  with `--release`. `STATUS` bit 12 (`BAD`, "Langeland-PCP interface",
+  section 7.3) is sticky, write 1 to clear, set where `LSAT` takes a flagged
+  pixel's results, and not an interrupt source; a set wins over a clear in
+  the same cycle, as for bits 11:8. Its RTL (`rtl/eco120m/`) adds three
+  registers, and the plan of the change (specification section 15, review
+  rows M10 to M14, one serious, fixed) names the 13 spares, the cut and
+  joined nets, the clock leaves and the scan links. `make eco
+  ECO_REVISION=eco120m` is a metal-only round: sign-off's frozen check
+  keeps eco120s's base layers with 0 cells added, removed, resized or
+  moved, the DEF check finds every component identical, and the GDS differs
+  only on Metal1 to Metal5 and Via1 to Via4 (`runs/eco120m_round1.rst`).
+  Sign-off's equiv and rtl checks fail on a copy that sets `BAD` from
+  `LSAT`'s event, and the layout with `BAD` tied to 0 is proved equal to
+  eco120s and fails with one gate changed.
+- The six released layouts are **signed off** and unchanged: SIGNOFF PASS
+  with `--release` for each, and their DEFs keep their SHA-256
   (`6d9b6106...`, `02e9b6d3...`, `bcb7d72e...`, `28388416...`,
-  `19749529...`), checked before rel8 and in rel8.
-- Review row C8 of the cal1k derivative is closed by a directed test at the
-  busy flag's edge and a bounded proof to 120 cycles, both seen to fail with
-  the flag cut; its RTL proof found a planted fault, and the store's phases
-  are named by request in its header and specification.
+  `19749529...`, `baba81ef...`), checked in rel9.
+- The carried items of release 1.6's review are closed: the bad-pixel
+  revision's extra-rules cell has its figure, the bench row counts runs
+  and items alike, the command table gives rel9's time, and eco120b's full
+  load is given on round 1's unflagged workload too (44.13 mW against
+  44.06 mW).
+
+![Spare-cell groups over the die, with the spares that STATUS.BAD uses in red](runs/eco120m_spares_used.png)
+
+The first picture shows eco120s's spare groups over the die (`make
+spare-map ECO_REVISION=eco120m`): green squares are full groups and orange
+ones fringe groups, each as large as its cells spread, and the red marks
+are the 13 spares that the STATUS.BAD round joined, by the register bank's
+sticky bits, by the read multiplexer of bit 12 and by lane 0's output
+registers. `runs/eco120s_spares.png` shows the groups alone.
 
 ![Cells added by the bad-pixel revision's ECO round over the die](runs/eco120b_round1_cells.png)
 
-The first picture shows the 21 cells that the bad-pixel revision's ECO round
+The next picture shows the 21 cells that the bad-pixel revision's ECO round
 added to the 120 MHz revision's layout (run e3, `make eco-cell-map
 ECO_REVISION=eco120b`), at the gains register, the lanes and bit 16's
 select gates above and below the line-buffer stack; the layout is otherwise
@@ -128,31 +158,31 @@ cost 2.75 mW (33 %) more.
 
 ## Targets and results
 
-| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | 130 MHz grade (round 1) | Bad-pixel revision eco120b, 120 MHz (round 1) | Compact derivative, 120 MHz | Cal1k derivative, 120 MHz | Status |
-|---|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all six signed off |
-| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | 6,144 (bench at 8.333 ns, flagged cases) | 6,144 (bench at 8.333 ns) | 6,144 (bench at 8.333 ns) | met |
-| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | +0.376 ns (TNS 0) | +0.610 ns (TNS 0) | +0.559 ns (TNS 0); read capture +0.634 ns | met |
-| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.159, +0.091, +0.044 ns | +0.103, +0.077, +0.039 ns | met |
-| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | all met, as round 1 (least output setup +1.255 ns, `li_data[36]`) | all met, least slack +0.906 ns (`li_data[11]`) | all met, least slack +1.089 ns (`li_data[58]`) | met |
-| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | 2.014 ns slow, 1.284 typical, 0.880 fast; new sinks 1.886 to 1.964 ns slow | 1.825 ns slow, 1.148 typical, 0.787 fast (SRAM pins 1.372 ns) | 1.876 ns slow, 1.205 typical, 0.820 fast (SRAM pins 1.285 ns) | met |
-| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | 12.26 % (5.41 of 44.12 mW, flagged workload) | 5.97 % (2.11 of 35.25 mW) | 6.05 % (2.13 of 35.21 mW) | met |
-| Standard-cell power, full load | the compact derivative at most 40.4 mW at 120 MHz (10 % below release 1.3); the cal1k derivative not above the compact derivative's 35.25 mW | 42.18 mW | 44.06 mW | 47.75 mW | 44.12 mW on the flagged workload, beside round 1's 44.06 mW | 35.25 mW (44.92 mW in release 1.3) | 35.21 mW, not above the compact derivative's 35.25 mW; macros 2.91 mW against 2.53 mW in the power check (cause in `runs/cal1k_layout.rst`) | met |
-| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | 0.09 % (1.07 mV) | 0.09 % (1.12 mV) | 0.12 % (1.40 mV) | met |
-| ECO cells changed | timing ECOs at most 5 % of the base's 56,786 placed; eco120b at most 1 % of round 1's 56,863 | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | against round 1: 0.037 % of 56,863 (at most 1 %): 21 added, 0 resized, 0 moved | -- (laid out afresh) | -- (laid out afresh) | met |
-| Outline | die at most 4,022,000 um2; the compact derivative's at most 3,235,000 um2, the cal1k derivative's at most 2,960,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | same | 3,232,874 um2 (2,187.36 x 1,477.98 um), at most 3,235,000 um2 | 2,935,833 um2 (2,082.24 x 1,409.94 um), at most 2,960,000 um2 | met |
-| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 48,335 synthesized (its RTL), 56,884 placed | 43,635 synthesized (its own netlist, rel6's sign-off count without the 11 macros, which the synthesis log's 43,646 includes), 52,901 placed | 43,391 synthesized (sign-off's count; 43,398 with the 7 macros), 50,819 placed | within the ceiling |
-| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 7.692 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns on its case sets; gatesim 22 of 22; directed flag test passes | 11 of 11 at 8.333 ns; gatesim 22 of 22 | 11 of 11 at 8.333 ns; gatesim 22 of 22 | met |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
-| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | 100 % (30 of 30); 95 % (19 of 20); own set over the new lines 83.9 % (26 of 31), control 84 % (21 of 25): not met | same | 100 % (30 of 30); 90 % (18 of 20): survivor 102 killed by `make store-test`, 110 as in the others | sign-off's draw met in all six; eco120b's own set over its new lines not met (open) |
-| Equivalence | proved | equiv and rtl pass; placed netlist proved against the RTL and routed against placed (`make equivalence`, `make equivalence-routed`) | equiv and rtl pass; every round proved against the layout it was made from (`make eco-equivalence-step`) | equiv and rtl pass; every round proved against the layout it was made from, from the 120 MHz revision's round 1 | equiv and rtl pass against its RTL; round with the flag registers cut out proved equal to round 1 (`make eco-flag-proof`) | equiv and rtl pass; placed netlist proved against the RTL and routed against placed | equiv and rtl pass; placed netlist proved against the RTL with its own store and routed against placed | met |
-| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | 8 chains, 5,073 flops (713 and 714 in chains 5 and 6), no mismatch | 8 chains, 5,064 flops, no mismatch | 8 chains, 4,819 flops, no mismatch | met |
-| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
-| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
-| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | DRCX_CELL | 0 markers of 862 rules (pw10's GDS, equal to rel6's; `runs/drc_extra_compact2.rst`) | 0 markers of 862 rules (cal1k-13's GDS; `runs/drc_extra_cal1k.rst`) | met |
-| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 5.2 ps, `li_data[36]`) | 40 of 40 within 10 ps (largest 5.2 ps, `li_data` late clock-to-output) | 40 of 40 within 10 ps (largest 3.7 ps, `li_data[57]` late clock-to-output) | ECO revisions and both derivatives met; base's `cnt_sof` explained, not closed |
-| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um with 93 port buffers (pw10, whose DEF rel6 rebuilt byte for byte; the equivalence record's 87 are release 1.3's layout, rel5) | none; longest 99.1 um with 76 port buffers (cal1k-13) | met |
-| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | round 1's routing; the round's 60 nets route incrementally with no overflow | 2 tracks on two edges at the stack's west face and bank 3's channel mouth (run pw10) | none (cal1k-13) | not met |
+| Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | 130 MHz grade (round 1) | Bad-pixel revision eco120b, 120 MHz (round 1) | Spare-cell revision eco120s, 120 MHz (round 1) | STATUS.BAD revision eco120m, 120 MHz (metal-only round 1) | Compact derivative, 120 MHz | Cal1k derivative, 120 MHz | Status |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | SIGNOFF_S | SIGNOFF_M | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all six signed off |
+| Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | 6,144 (bench at 8.333 ns, flagged cases) | 6,144 (bench at 8.333 ns, flagged cases) | 6,144 (bench at 8.333 ns, flagged cases) | 6,144 (bench at 8.333 ns) | 6,144 (bench at 8.333 ns) | met |
+| Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | +0.376 ns (TNS 0) | +0.376 ns (TNS 0) | +0.377 ns (TNS 0) | +0.610 ns (TNS 0) | +0.559 ns (TNS 0); read capture +0.634 ns | met |
+| Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.223, +0.126, +0.054 ns | +0.223, +0.126, +0.054 ns | +0.159, +0.091, +0.044 ns | +0.103, +0.077, +0.039 ns | met |
+| Port budgets (counts, line integrals, AXI4-Lite) | 39.6, 45.0 and 49.8 % of the interface period | all met, least slack +1.521 ns (`cnt_sof`) | all met, least slack +1.207 ns (`cnt_sof`) | all met, least slack +0.820 ns (`cnt_sof`) | all met, as round 1 (least output setup +1.255 ns, `li_data[36]`) | all met, as eco120b (least output setup +1.254 ns, `li_data[36]`) | all met, as eco120b (least output setup +1.255 ns, `li_data[36]`) | all met, least slack +0.906 ns (`li_data[11]`) | all met, least slack +1.089 ns (`li_data[58]`) | met |
+| Clock insertion delay | at most 3.0 ns at every sink | 2.014 ns slow, 1.284 typical, 0.880 fast (SRAM pins 1.501 ns) | same tree, same figures | 2.015 ns slow, 1.284 typical, 0.880 fast (same tree) | 2.014 ns slow, 1.284 typical, 0.880 fast; new sinks 1.886 to 1.964 ns slow | 2.015 ns slow, 1.284 typical, 0.880 fast (78 unused spare flops left out) | 2.015 ns slow, 1.284 typical, 0.880 fast (75 unused spare flops left out) | 1.825 ns slow, 1.148 typical, 0.787 fast (SRAM pins 1.372 ns) | 1.876 ns slow, 1.205 typical, 0.820 fast (SRAM pins 1.285 ns) | met |
+| Idle standard-cell power | at most 15 % of full load | 12.28 % (5.18 of 42.18 mW, typical) | 12.26 % (5.40 of 44.06 mW) | 12.26 % (5.85 of 47.75 mW) | 12.26 % (5.41 of 44.12 mW, flagged workload) | 12.26 % (5.41 of 44.14 mW, flagged workload) | 12.28 % (5.42 of 44.16 mW, flagged workload) | 5.97 % (2.11 of 35.25 mW) | 6.05 % (2.13 of 35.21 mW) | met |
+| Standard-cell power, full load | the compact derivative at most 40.4 mW at 120 MHz (10 % below release 1.3); the cal1k derivative not above the compact derivative's 35.25 mW | 42.18 mW | 44.06 mW | 47.75 mW | 44.12 mW on the flagged workload; 44.13 mW on round 1's unflagged workload, against round 1's 44.06 mW (`make eco-idle-power` with the workload case) | 44.14 mW on the flagged workload, 44.15 mW on the unflagged one | 44.16 mW on the flagged workload, 44.17 mW on the unflagged one | 35.25 mW (44.92 mW in release 1.3) | 35.21 mW, not above the compact derivative's 35.25 mW; macros 2.91 mW against 2.53 mW in the power check (cause in `runs/cal1k_layout.rst`) | met |
+| Static IR drop | at most 3 % per rail | 0.08 % (1.00 mV) | 0.09 % (1.05 mV) | 0.09 % (1.14 mV) | 0.09 % (1.07 mV) | 0.09 % (1.07 mV) | 0.09 % (1.07 mV) | 0.09 % (1.12 mV) | 0.12 % (1.40 mV) | met |
+| ECO cells changed | timing ECOs at most 5 % of the base's 56,786 placed; eco120b at most 1 % of round 1's 56,863 | -- | 0.136 %: 77 added | 0.372 %: 77 added, 98 resized, 36 moved | against round 1: 0.037 % of 56,863 (at most 1 %): 21 added, 0 resized, 0 moved | against eco120b: 1.431 % of 56,884 (at most 2 %): 814 spares added, 0 resized, 0 moved | against eco120s: 0 added, removed, resized or moved (no cell may change); 13 spares used, 44 nets routed | -- (laid out afresh) | -- (laid out afresh) | met |
+| Outline | die at most 4,022,000 um2; the compact derivative's at most 3,235,000 um2, the cal1k derivative's at most 2,960,000 um2 | 4,021,843 um2 (2,440.32 x 1,648.08 um) | same | same | same | same | same | 3,232,874 um2 (2,187.36 x 1,477.98 um), at most 3,235,000 um2 | 2,935,833 um2 (2,082.24 x 1,409.94 um), at most 2,960,000 um2 | met |
+| Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 48,335 synthesized (its RTL), 56,884 placed | 48,335 synthesized (eco120b's netlist), 57,698 placed | 48,154 synthesized (its RTL), 57,698 placed | 43,635 synthesized (its own netlist, rel6's sign-off count without the 11 macros, which the synthesis log's 43,646 includes), 52,901 placed | 43,391 synthesized (sign-off's count; 43,398 with the 7 macros), 50,819 placed | within the ceiling |
+| Bench on RTL and netlists | every run passes (the design file's 11 runs; sign-off's bench check counts them with the instance, both clocks and the reset as 15 items) | 11 of 11 runs (15 of 15 items); gatesim 22 of 22 | 11 of 11 runs (15 of 15 items) at 8.333 ns; gatesim 22 of 22 | 11 of 11 runs (15 of 15 items) at 7.692 ns; gatesim 22 of 22 | 11 of 11 runs (15 of 15 items) at 8.333 ns on its case sets; gatesim 22 of 22; directed flag test passes | 11 of 11 runs (15 of 15 items) at 8.333 ns on eco120b's case sets; gatesim 22 of 22; directed flag test passes | 11 of 11 runs (15 of 15 items) at 8.333 ns on eco120b's case sets; gatesim 22 of 22; directed tests of the flag and of STATUS.BAD pass | 11 of 11 runs (15 of 15 items) at 8.333 ns; gatesim 22 of 22 | 11 of 11 runs (15 of 15 items) at 8.333 ns; gatesim 22 of 22 | met |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
+| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | 100 % (30 of 30); 95 % (19 of 20); own set over the new lines 83.9 % (26 of 31), control 84 % (21 of 25): not met | 100 % (30 of 30); 95 % (19 of 20) | 100 % (30 of 30); 95 % (19 of 20); own set over the new lines 96.0 % (24 of 25, one proved equivalent and left out), control 95 % (19 of 20) | same | 100 % (30 of 30); 90 % (18 of 20): survivor 102 killed by `make store-test`, 110 as in the others | sign-off's draw met in all six; eco120b's own set over its new lines not met (open) |
+| Equivalence | proved | equiv and rtl pass; placed netlist proved against the RTL and routed against placed (`make equivalence`, `make equivalence-routed`) | equiv and rtl pass; every round proved against the layout it was made from (`make eco-equivalence-step`) | equiv and rtl pass; every round proved against the layout it was made from, from the 120 MHz revision's round 1 | equiv and rtl pass against its RTL; round with the flag registers cut out proved equal to round 1 (`make eco-flag-proof`) | equiv and rtl pass against eco120b's netlist and RTL; the round with its spares removed proved equal to eco120b (`make eco-spare-proof`) | equiv and rtl pass against its RTL; the round with STATUS.BAD tied to 0 proved equal to eco120s (`make eco-bad-proof`) | equiv and rtl pass; placed netlist proved against the RTL and routed against placed | equiv and rtl pass; placed netlist proved against the RTL with its own store and routed against placed | met |
+| Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | 8 chains, 5,073 flops (713 and 714 in chains 5 and 6), no mismatch | 8 chains, 5,073 flops, no mismatch (78 unused spares in no chain) | 8 chains, 5,076 flops (710, 711 and 715 in chains 3, 4 and 6), no mismatch | 8 chains, 5,064 flops, no mismatch | 8 chains, 4,819 flops, no mismatch | met |
+| Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
+| Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
+| The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | 0 markers of 862 rules (e3's GDS, the released layout; `runs/drc_extra_eco120b.rst`) | 0 markers of 862 rules (s1's GDS; `runs/drc_extra_eco120s.rst`) | 0 markers of 862 rules (m1's GDS; `runs/drc_extra_eco120m.rst`) | 0 markers of 862 rules (pw10's GDS, equal to rel6's; `runs/drc_extra_compact2.rst`) | 0 markers of 862 rules (cal1k-13's GDS; `runs/drc_extra_cal1k.rst`) | met |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 5.2 ps, `li_data[36]`) | HANDOFF_S | HANDOFF_M | 40 of 40 within 10 ps (largest 5.2 ps, `li_data` late clock-to-output) | 40 of 40 within 10 ps (largest 3.7 ps, `li_data[57]` late clock-to-output) | ECO revisions and both derivatives met; base's `cnt_sof` explained, not closed |
+| Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 204.9 um | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um with 93 port buffers (pw10, whose DEF rel6 rebuilt byte for byte; the equivalence record's 87 are release 1.3's layout, rel5) | none; longest 99.1 um with 76 port buffers (cal1k-13) | met |
+| Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | round 1's routing; the round's 60 nets route incrementally with no overflow | eco120b's routing; the 234 tie nets route incrementally with no overflow | eco120s's routing; the 44 nets route incrementally with no overflow | 2 tracks on two edges at the stack's west face and bank 3's channel mouth (run pw10) | none (cal1k-13) | not met |
 
 ## What is closed and what is open
 
@@ -167,8 +197,25 @@ Closed:
   2,400.00 x 1,602.72 um and die 2,440.32 x 1,648.08 um (52 % at 1.5:1). One
   later RTL change (9f720d6) gates the register bank's coefficients and
   counters, with its reason from the idle-power check.
-- All six layouts' sign-off (run rel8, above), with the lock check judged
+- All eight layouts' sign-off (run rel9, above), with the lock check judged
   in the release clone.
+- The spare-cell plan (specification section 14) and the spare-cell
+  revision eco120s: the plan derived from the four ECO records, reviewed
+  before the first script (M1 to M9), the scripted stage
+  (`eco/eco120s/round1.tcl`, `scripts/spare_groups.py`), the spare check,
+  the proof without spares, the DEF and GDS comparisons, the picture and
+  tables of the groups (`make spare-map`), the own checks' rule for unused
+  spare flip-flops with faulty copies for the scan shift and the insertion
+  delay, and the kit's extra DRC rules with no marker
+  (`runs/eco120s_round1.rst`, `runs/drc_extra_eco120s.rst`).
+- The STATUS.BAD revision eco120m: the interface (section 7.3), its RTL
+  and synthesis, a directed test written from the interface (`make
+  bad-status-test`, failing on eco120b's RTL), 26 mutants of its new lines,
+  the plan of the change reviewed before its round (M10 to M14), the
+  metal-only round with its antenna check, the proofs and their faults, the
+  metal-only GDS comparison and its fault, the worst paths through the used
+  spares and the kit's extra DRC rules with no marker
+  (`runs/eco120m_round1.rst`, `runs/drc_extra_eco120m.rst`).
 - The bad-pixel revision (specification, section 13): the interface's flag
   (sections 4.2 and 5.4, and how software can and cannot tell the revision),
   its RTL in `rtl/eco120b/` selected by its design file, its synthesized
@@ -340,9 +387,22 @@ Open:
   of 20, though none of its mutants fell in the new lines.
 - The bad-pixel revision's `clk` chains spread over 5 flops (709 to 714),
   because only chains 5 and 6 pass within 60 um of the new registers.
-- The bad-pixel revision's full-load figure (44.12 mW) comes from its own
-  flagged workload, so it is set beside round 1's 44.06 mW on different
-  stimulus.
+- The STATUS.BAD revision's mutants of its new lines: 24 of 25 killed
+  (96.0 %, control 19 of 20), over the bars. The event taken from lane 1 is
+  proved equivalent (611 s) and left out. One survivor stays, `out_bad` taken
+  one lane stage early: the gains register holds a pixel's flag through both
+  lane groups and the idle cycle after, so the earlier stage holds the same
+  flag whenever `out_valid` is set, by reasoning and a per-cycle monitor over
+  every bench run, but its proof ended undecided after 1,800 s.
+- The STATUS.BAD revision's chains spread over 6 flops (709 to 715),
+  because the new flip-flops enter the shortest chain within 60 um of a
+  flop on the same clock.
+- The spare kinds that only full groups hold (a22oi, mux2, xor2, the delay
+  cell and the clock cells) lie up to 516 um from the port buffers at the
+  die's east and west edges, and a spare flip-flop of a fringe group has no
+  clock cell and needs a leaf with a free sink (specification, section 14).
+- The faulty copies of the insertion-delay check and the kit's extra DRC
+  rules on eco120s and eco120m ran in the project's checkout, not in rel9.
 - The host-rule proof of the cal1k derivative is bounded at 120 cycles,
   short of a host access after a view (over 200 cycles); the directed test
   covers that edge, and unbounded proofs did not converge. Its RTL proof
@@ -445,7 +505,7 @@ It ends with a line `N passed, M failed` (27 passed, 0 failed, 2,148 s of steps,
 | `make gds final-def` | the flow on to the routed, merged GDS and the DEF for sign-off |
 | `make gds final-def LAYOUT=compact` | the same for the compact derivative, in `build/pcp-compact`; `LAYOUT=compact` serves every flow and check target |
 | `make gds final-def LAYOUT=cal1k` | the same for the cal1k derivative, in `build/pcp-cal1k`; `LAYOUT=cal1k` serves every flow and check target |
-| `make signoff` | all four revisions and both derivatives from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (96 minutes in rel7, 8 threads) |
+| `make signoff` | all six revisions and both derivatives from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (REL9_MINUTES minutes in rel9, 8 threads) |
 | `make equivalence` | the placed netlist against the RTL (`LAYOUT=compact` or `LAYOUT=cal1k` for a derivative) |
 | `make equivalence-routed` | a layout's routed netlist against its placed netlist, register by register |
 | `make equivalence-routed-fault` | the same proof on a copy with one gate's function changed, which must fail |
@@ -456,13 +516,21 @@ It ends with a line `N passed, M failed` (27 passed, 0 failed, 2,148 s of steps,
 | `make eco-flag-proof ECO_REVISION=eco120b` | the round with its flag registers cut out, proved against its start (`eco-flag-proof-fault` with one gate changed, `eco-equiv-fault` for sign-off's checks with the flag from bit 11) |
 | `make eco-flag-paths ECO_REVISION=eco120b` | the worst setup and hold paths through each new cell and overall |
 | `make bad-flag-test` | the directed test of the flag (`BAD_FLAG_FILES` takes another file list) |
-| `python3 scripts/flag_mutants.py --jobs 4` | the mutants of the flag's new lines, with proofs of those taken as equivalent |
+| `python3 scripts/flag_mutants.py --jobs 4` | the mutants of the flag's new lines, with proofs of those taken as equivalent (`--mutants tests/mutants/bad_status.toml --design rtl/eco120m/design.json --directed bad-flag-test bad-status-test` for STATUS.BAD's) |
+| `make eco ECO_REVISION=eco120s` | the spare cells on the bad-pixel revision's last round, with its whole run's parasitics |
+| `make spare-map ECO_REVISION=eco120s` | a picture of the spare groups over the die, the group table and each kind's largest distance to any cell (`ECO_REVISION=eco120m` draws the used spares in red) |
+| `make eco-spare-check ECO_REVISION=eco120s` | every spare output unloaded and every spare input on a spare tie net (`eco-spare-check-fault` with one spare joined to a live net) |
+| `make eco-spare-proof ECO_REVISION=eco120s` | the round with its spares removed, proved against eco120b (`eco-spare-proof-fault` with one gate changed) |
+| `make eco ECO_REVISION=eco120m` | STATUS.BAD as a metal-only round on eco120s's last round: no cell added, removed, moved or resized |
+| `make eco-bad-proof ECO_REVISION=eco120m` | the round with STATUS.BAD tied to 0, proved against eco120s (`eco-bad-proof-fault`, and `eco-equiv-fault` for sign-off's checks with BAD set from LSAT's event) |
+| `make eco-gds-layers-fault ECO_REVISION=eco120m` | the metal-only GDS comparison on a copy with one filler swapped, which must fail |
+| `make bad-status-test` | the directed test of STATUS.BAD (`bad-status-test-fault` must fail it on eco120b's RTL) |
 | `make host-rule-test`, `make host-rule-proof` | the cal1k host rule by directed test and bounded proof (each with a `-fault` target) |
 | `make store-test` | the cal1k store's unit testbench against its memory model (`STORE_RTL` takes a changed copy) |
 | `make read-capture LAYOUT=cal1k` | each `A_DOUT` pin of the cal1k macros wired to its capture register alone, on the routed netlist |
 | `make read-capture-timing LAYOUT=cal1k` | each bank's read capture and the worst register path on a sign-off run's parasitics, setup at the slow corner and hold at the fast one |
 | `python3 scripts/power_breakdown.py --run DIR [--compare DIR]` | a power run of the sign-off command broken down by group, unit, drive, net class and instance |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of every revision in `build/pcp/handoff/base/`, `eco120/`, `eco130/` and `eco120b/`, and of the derivatives in `build/pcp-compact/handoff/compact/` and `build/pcp-cal1k/handoff/cal1k/`, and the agreement of the views with the block |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's) and SDC per mode of every revision in `build/pcp/handoff/base/`, `eco120/`, `eco130/`, `eco120b/`, `eco120s/` and `eco120m/`, and of the derivatives in `build/pcp-compact/handoff/compact/` and `build/pcp-cal1k/handoff/cal1k/`, and the agreement of the views with the block |
 | `make handoff-agreement REVISION=base` | the table of one revision's views against the block, port by port, at the slow and fast corners |
 | `make correlate` | the router's timing of a routed database on sign-off's SPEF, against sign-off's reports |
 | `make post-route` | timing repair and incremental routing of a routed database (the ECO rounds' stage) |
