@@ -133,8 +133,9 @@ The 64-bit CAL word of pixel p holds the fields below.
 Bits     Field        Format       Meaning
 =======  ===========  ===========  ===================================================
 9:0      ``tau``      unsigned     Dead time, LSB 2^-25 of a frame per count
-10       ``bad``      flag         1 marks a dead or noisy pixel (eco120b revision,
-                                   section 5.4). Reserved in the other revisions.
+10       ``bad``      flag         1 marks a dead or noisy pixel (eco120b, eco120s
+                                   and eco120m revisions, section 5.4). Reserved
+                                   in the other revisions.
 15:11    reserved                  Stored and read back, ignored by the pipeline
 27:16    ``gain0``    U2.10        Gain of bin 0 (1.0 = 1024)
 39:28    ``gain1``    U2.10        Gain of bin 1
@@ -282,8 +283,8 @@ Each ``pileup_saturations`` event increments ``PSAT_COUNT`` and sets
 ``STATUS.PSAT``. Each ``log_saturations`` event increments ``LSAT_COUNT`` and
 sets ``STATUS.LSAT``.
 
-5.4 Bad pixels (eco120b revision)
----------------------------------
+5.4 Bad pixels (eco120b, eco120s and eco120m revisions)
+-------------------------------------------------------
 
 In the eco120b revision, a centre pixel whose CAL word has ``bad`` = 1 gives
 li = 0xFFFF for each of its four output bins, in place of the result of
