@@ -215,10 +215,13 @@ Run        Commit    Stage reached     WNS (ns)     TNS (ns)   Hold WNS (ns)   O
 =========  ========  ================  ===========  =========  ==============  ==========  =====  ===============  ===========================
 s1         15b9b45   sign-off          +0.376 (1)   0          +0.054 (1)      0           0      814 added        eco120s_round1.rst
 m1         b5d14af   sign-off          +0.377 (2)   0          +0.054 (2)      0           0      0 (13 spares)    eco120m_round1.rst
+rel9       a82edcb   release 1.7       +0.377 (2)   0          +0.054 (2)      0           0      as s1 and m1     signoff_release9.rst
 =========  ========  ================  ===========  =========  ==============  ==========  =====  ===============  ===========================
 
 (1) Whole run eco120s-full1 (``--record``, SIGNOFF PASS, 30 passed); a
 first attempt was stopped after its frozen check failed on the 78 spare
 flip-flops as added to the clock tree, which the configuration now lists.
 (2) Whole run eco120m-full1 (``--record``, SIGNOFF PASS, 30 passed, no cell
-changed). Hold at the fast corner.
+changed) and release-eco120m of rel9 (SIGNOFF PASS with ``--release``, 31
+passed) on the same DEF; rel9's release-eco120s gave SIGNOFF PASS, 31
+passed, on s1's DEF. Hold at the fast corner.

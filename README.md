@@ -30,10 +30,10 @@ alone from 13 of those spares.
 
 ## Release 1.7
 
-Release 1.7 is commit REL9_COMMIT. One `make signoff` ran from a clean clone of that
+Release 1.7 is commit a82edcb. One `make signoff` ran from a clean clone of that
 commit with an empty `build/`, laid beside the project's own checkout so that
 the sign-off command's lock check judges it, and `make handoff` ran next in
-the same clone (run rel9, `runs/signoff_release9.rst`). REL9_RESULT Every
+the same clone (run rel9, `runs/signoff_release9.rst`). It ended RELEASE PASSED, every one of its 94 steps passed, on 2026-12-22 (180 minutes for `make signoff`, beside CI and power runs, and 710 s for `make handoff`), and both new layouts equal the project's own runs s1 and m1 byte for byte. Commits after a82edcb change only documents, run records, the STATUS.BAD mutants' proof entries and one check target that no release step runs. Every
 figure below comes from that run or the runs its row names. Release 1.6 is
 recorded in `runs/signoff_release8.rst`.
 
@@ -160,7 +160,7 @@ cost 2.75 mW (33 %) more.
 
 | Target | Limit | Base, 115 MHz | 120 MHz revision (round 1) | 130 MHz grade (round 1) | Bad-pixel revision eco120b, 120 MHz (round 1) | Spare-cell revision eco120s, 120 MHz (round 1) | STATUS.BAD revision eco120m, 120 MHz (metal-only round 1) | Compact derivative, 120 MHz | Cal1k derivative, 120 MHz | Status |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | SIGNOFF_S | SIGNOFF_M | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all six signed off |
+| Sign-off | SIGNOFF PASS with `--release` | PASS: 30 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | PASS: 31 passed, lock and record included | all eight signed off |
 | Throughput | at most 6,144 cycles a view | 6,144 | 6,144 (bench at 8.333 ns) | 6,144 (bench at 7.692 ns) | 6,144 (bench at 8.333 ns, flagged cases) | 6,144 (bench at 8.333 ns, flagged cases) | 6,144 (bench at 8.333 ns, flagged cases) | 6,144 (bench at 8.333 ns) | 6,144 (bench at 8.333 ns) | met |
 | Setup, slow corner, 5 % OCV | slack >= 0 | +0.703 ns | +0.352 ns (TNS 0) | +0.014 ns (TNS 0; round 0 -0.289 ns) | +0.376 ns (TNS 0) | +0.376 ns (TNS 0) | +0.377 ns (TNS 0) | +0.610 ns (TNS 0) | +0.559 ns (TNS 0); read capture +0.634 ns | met |
 | Hold, slow, typical and fast | slack >= 0 | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.221, +0.124, +0.054 ns | +0.223, +0.126, +0.054 ns | +0.223, +0.126, +0.054 ns | +0.159, +0.091, +0.044 ns | +0.103, +0.077, +0.039 ns | met |
@@ -174,13 +174,13 @@ cost 2.75 mW (33 %) more.
 | Cells | about 32,000 planned; ceiling 64,000 | 48,215 synthesized, 56,786 placed | 48,215 synthesized, 56,863 placed | 48,215 synthesized, 56,863 placed | 48,335 synthesized (its RTL), 56,884 placed | 48,335 synthesized (eco120b's netlist), 57,698 placed | 48,154 synthesized (its RTL), 57,698 placed | 43,635 synthesized (its own netlist, rel6's sign-off count without the 11 macros, which the synthesis log's 43,646 includes), 52,901 placed | 43,391 synthesized (sign-off's count; 43,398 with the 7 macros), 50,819 placed | within the ceiling |
 | Bench on RTL and netlists | every run passes (the design file's 11 runs; sign-off's bench check counts them with the instance, both clocks and the reset as 15 items) | 11 of 11 runs (15 of 15 items); gatesim 22 of 22 | 11 of 11 runs (15 of 15 items) at 8.333 ns; gatesim 22 of 22 | 11 of 11 runs (15 of 15 items) at 7.692 ns; gatesim 22 of 22 | 11 of 11 runs (15 of 15 items) at 8.333 ns on its case sets; gatesim 22 of 22; directed flag test passes | 11 of 11 runs (15 of 15 items) at 8.333 ns on eco120b's case sets; gatesim 22 of 22; directed flag test passes | 11 of 11 runs (15 of 15 items) at 8.333 ns on eco120b's case sets; gatesim 22 of 22; directed tests of the flag and of STATUS.BAD pass | 11 of 11 runs (15 of 15 items) at 8.333 ns; gatesim 22 of 22 | 11 of 11 runs (15 of 15 items) at 8.333 ns; gatesim 22 of 22 | met |
 | Coverage | 90 % of lines and branches | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | 100 % and 100 % | met |
-| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | 100 % (30 of 30); 95 % (19 of 20); own set over the new lines 83.9 % (26 of 31), control 84 % (21 of 25): not met | 100 % (30 of 30); 95 % (19 of 20) | 100 % (30 of 30); 95 % (19 of 20); own set over the new lines 96.0 % (24 of 25, one proved equivalent and left out), control 95 % (19 of 20) | same | 100 % (30 of 30); 90 % (18 of 20): survivor 102 killed by `make store-test`, 110 as in the others | sign-off's draw met in all six; eco120b's own set over its new lines not met (open) |
+| Mutants | 85 %; 70 % in control | 100 % (30 of 30); 95 % (19 of 20) | same | same | 100 % (30 of 30); 95 % (19 of 20); own set over the new lines 83.9 % (26 of 31), control 84 % (21 of 25): not met | 100 % (30 of 30); 95 % (19 of 20) | 100 % (30 of 30); 95 % (19 of 20); own set over the new lines 96.0 % (24 of 25, one proved equivalent and left out), control 95 % (19 of 20) | same | 100 % (30 of 30); 90 % (18 of 20): survivor 102 killed by `make store-test`, 110 as in the others | sign-off's draw met in all eight; eco120m's own set met; eco120b's own set over its new lines not met (open) |
 | Equivalence | proved | equiv and rtl pass; placed netlist proved against the RTL and routed against placed (`make equivalence`, `make equivalence-routed`) | equiv and rtl pass; every round proved against the layout it was made from (`make eco-equivalence-step`) | equiv and rtl pass; every round proved against the layout it was made from, from the 120 MHz revision's round 1 | equiv and rtl pass against its RTL; round with the flag registers cut out proved equal to round 1 (`make eco-flag-proof`) | equiv and rtl pass against eco120b's netlist and RTL; the round with its spares removed proved equal to eco120b (`make eco-spare-proof`) | equiv and rtl pass against its RTL; the round with STATUS.BAD tied to 0 proved equal to eco120s (`make eco-bad-proof`) | equiv and rtl pass; placed netlist proved against the RTL and routed against placed | equiv and rtl pass; placed netlist proved against the RTL with its own store and routed against placed | met |
 | Scan shift, routed netlist | every chain shifts | 8 chains, 5,064 flops, no mismatch | same | same | 8 chains, 5,073 flops (713 and 714 in chains 5 and 6), no mismatch | 8 chains, 5,073 flops, no mismatch (78 unused spares in no chain) | 8 chains, 5,076 flops (710, 711 and 715 in chains 3, 4 and 6), no mismatch | 8 chains, 5,064 flops, no mismatch | 8 chains, 4,819 flops, no mismatch | met |
 | Four-state reset check, routed netlist | no unknown control output | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | none in 400 cycles | met |
 | Routing, antennas, DRC, LVS | no violation | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | met |
 | The kit's extra DRC rules | no marker | 0 markers of 862 rules (r18's GDS; `runs/drc_extra_r18.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco1.rst`) | 0 markers of 862 rules (round 1's GDS; `runs/drc_extra_eco130.rst`) | 0 markers of 862 rules (e3's GDS, the released layout; `runs/drc_extra_eco120b.rst`) | 0 markers of 862 rules (s1's GDS; `runs/drc_extra_eco120s.rst`) | 0 markers of 862 rules (m1's GDS; `runs/drc_extra_eco120m.rst`) | 0 markers of 862 rules (pw10's GDS, equal to rel6's; `runs/drc_extra_compact2.rst`) | 0 markers of 862 rules (cal1k-13's GDS; `runs/drc_extra_cal1k.rst`) | met |
-| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 5.2 ps, `li_data[36]`) | HANDOFF_S | HANDOFF_M | 40 of 40 within 10 ps (largest 5.2 ps, `li_data` late clock-to-output) | 40 of 40 within 10 ps (largest 3.7 ps, `li_data[57]` late clock-to-output) | ECO revisions and both derivatives met; base's `cnt_sof` explained, not closed |
+| Hand-off views against the block | within 10 ps, or explained | 38 of 40 within 10 ps; every port: `cnt_sof` setup +21.2 ps, hold -18.7 ps at the slow corner | 40 of 40; every port within 5.5 ps | 40 of 40; every port within 5.6 ps | 40 of 40 within 10 ps (largest 5.2 ps, `li_data[36]`) | 40 of 40 within 10 ps (largest 5.0 ps, `li_data` late clock-to-output) | 40 of 40 within 10 ps (largest 5.0 ps, `li_data` late clock-to-output) | 40 of 40 within 10 ps (largest 5.2 ps, `li_data` late clock-to-output) | 40 of 40 within 10 ps (largest 3.7 ps, `li_data[57]` late clock-to-output) | ECO revisions and both derivatives met; base's `cnt_sof` explained, not closed |
 | Port wires (the 120 MHz round 1 rule) | none over 210 um | -- | none; longest 204.9 um | none; longest 204.9 um | none; longest 204.9 um | none; longest 204.9 um | none; longest 204.9 um | none; longest 99.0 um with 93 port buffers (pw10, whose DEF rel6 rebuilt byte for byte; the equivalence record's 87 are release 1.3's layout, rel5) | none; longest 99.1 um with 76 port buffers (cal1k-13) | met |
 | Global-route overflow (flow's own rule) | none before detailed routing | 3 tracks on Metal1 (run r18, same layout) | same base routing; round 1 routes its 154 nets incrementally | same; round 1 routes its 267 nets incrementally | round 1's routing; the round's 60 nets route incrementally with no overflow | eco120b's routing; the 234 tie nets route incrementally with no overflow | eco120s's routing; the 44 nets route incrementally with no overflow | 2 tracks on two edges at the stack's west face and bank 3's channel mouth (run pw10) | none (cal1k-13) | not met |
 
@@ -497,7 +497,7 @@ compact derivative's, and for the bad-pixel revision the sign-off command's
 function checks on its RTL with its case sets and directed test, the
 directed test alone and its synthesis (its layout is an ECO on a routed
 database, which only `make signoff` builds).
-It ends with a line `N passed, M failed` (27 passed, 0 failed, 2,148 s of steps, on a clean clone of commit d9e9885 with an empty HOME and a bare environment, on 2026-12-22, beside five model-checker runs on the same machine; 861 s alone on a clean clone of 85e9128).
+It ends with a line `N passed, M failed` (31 passed, 0 failed, 1,153 s of steps, on a clean clone of commit fa0d7ed with an empty HOME and a bare environment, on 2026-12-22, beside the release run rel9 on the same machine; later commits change only documents and run records).
 
 | Command | What it does |
 |---|---|
@@ -505,7 +505,7 @@ It ends with a line `N passed, M failed` (27 passed, 0 failed, 2,148 s of steps,
 | `make gds final-def` | the flow on to the routed, merged GDS and the DEF for sign-off |
 | `make gds final-def LAYOUT=compact` | the same for the compact derivative, in `build/pcp-compact`; `LAYOUT=compact` serves every flow and check target |
 | `make gds final-def LAYOUT=cal1k` | the same for the cal1k derivative, in `build/pcp-cal1k`; `LAYOUT=cal1k` serves every flow and check target |
-| `make signoff` | all six revisions and both derivatives from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (REL9_MINUTES minutes in rel9, 8 threads) |
+| `make signoff` | all six revisions and both derivatives from a clean checkout to GDS, ECO rounds included, each one's whole sign-off run with `--release` and every own check, the equivalence proofs from the RTL to each routed netlist, scan shift and the four-state check on each routed netlist (180 minutes in rel9, 8 threads, beside other runs) |
 | `make equivalence` | the placed netlist against the RTL (`LAYOUT=compact` or `LAYOUT=cal1k` for a derivative) |
 | `make equivalence-routed` | a layout's routed netlist against its placed netlist, register by register |
 | `make equivalence-routed-fault` | the same proof on a copy with one gate's function changed, which must fail |
