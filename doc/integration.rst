@@ -201,9 +201,11 @@ and the first result after the reset carries ``li_sof``. A short view gives
 one result per accepted pixel and is not padded.
 
 The deserializer must hold its beats while ``cnt_ready`` is low. This happens
-for at most 66 slots (198 cycles) after a short view, while ``li_ready`` is
-low long enough to fill the result FIFO, while ``RUN`` = 0 with no view open,
-and while the ``clk`` domain is in reset.
+for at most 66 slots (198 cycles) after a short view, or 132 slots (396
+cycles) after a ``FLUSH`` that ends a view whose first beat still waits for
+the drain before it, while ``li_ready`` is low long enough to fill the result
+FIFO, while ``RUN`` = 0 with no view open, and while the ``clk`` domain is in
+reset.
 
 6 Port budgets
 ==============

@@ -79,6 +79,11 @@ until the result is taken. The block places no rule on ``cnt_valid`` or on
 
 The block works in slots of three ``clk`` cycles on a grid that starts when
 the ``clk``-domain reset is released. It accepts at most one beat per slot.
+Slot k starts at rising edge O + 3k of ``clk``, where O is the edge at which
+the ``clk``-domain reset is released. A beat accepted at an edge starts in
+the first slot that starts at or after that edge, unless it waits for a drain
+(section 6.3), for ``RUN`` (section 6.4) or for room in the result FIFO. The
+slot of pixel p + 65, or the drain step in its place, yields centre p.
 With ``li_ready`` high and beats always offered, it accepts one beat every
 three cycles and views follow each other every 6,144 cycles. The throughput
 figure ``bench_view_cycles`` is the number of cycles between the first output
@@ -101,7 +106,10 @@ Lag of a centre behind the pixel whose       65 pixels
 slot yields it
 Latency, slot start to ``li_valid``          31 cycles (``LANES`` = 2 or 3), 30 (``LANES`` = 4)
 Result FIFO depth                            11 results
-``cnt_ready`` low after a short view ends    At most 66 slots (198 cycles)
+``cnt_ready`` low after a short view ends    At most 66 slots (198 cycles), or 132 slots
+                                             (396 cycles) after a ``FLUSH`` that ends a view
+                                             whose first beat still waits for the drain
+                                             before it
 ===========================================  ===============================================
 
 3.4 Clocks and resets at the ports
@@ -281,7 +289,10 @@ AIR word of the centre pixel.
 
 Each ``pileup_saturations`` event increments ``PSAT_COUNT`` and sets
 ``STATUS.PSAT``. Each ``log_saturations`` event increments ``LSAT_COUNT`` and
-sets ``STATUS.LSAT``.
+sets ``STATUS.LSAT``. An event reaches its counter and its ``STATUS`` bit at a
+rising edge of ``clk`` that is not specified, after the start of its pixel's
+slot and no later than the first edge at which that pixel's result can be
+taken on ``li``.
 
 5.4 Bad pixels (eco120b, eco120s and eco120m revisions)
 -------------------------------------------------------
@@ -350,9 +361,14 @@ of pixel (0, 1).
 After a short view, the first beat of the next view starts only when the short
 view's drain has finished. The drain takes at most 65 slots, and the waiting
 beat starts in the slot after it, so ``cnt_ready`` is low for at most 66 slots
-(198 cycles) after the short view ended. In case b this is the beat that ended
-the short view. It is accepted and waits in
-the input register, and ``cnt_ready`` is low while it waits.
+(198 cycles) after the short view ended, or 132 slots (396 cycles) after a
+``FLUSH`` that ends a view whose first beat still waits for the drain before
+it. Such a view drains after the earlier view's drain, so its result leaves
+after both. In case b this is the beat that ended the short view. It is
+accepted and waits in the input register, and ``cnt_ready`` is low while it
+waits. Unless the beat is held (section 6.4), the view of that beat is open
+from its acceptance (``OPEN`` = 1). ``RUN`` = 0 then still lets it take
+beats, and a ``FLUSH`` while the beat waits ends it as a view of one pixel.
 
 6.4 RUN and the input
 ---------------------
@@ -502,10 +518,9 @@ The front end handles one transaction at a time and accepts the next address
 only after the response of the previous one has been taken. A write is
 presented when ``AWVALID`` and ``WVALID`` are both high, and ``AWREADY`` and
 ``WREADY`` are asserted together in one cycle. A response is held until
-``BREADY`` or ``RREADY``. A write to the register bank is performed at the
-rising edge of ``clk`` at which the bank takes its address and data, the same
-number of cycles after the handshake for every register, and takes effect
-before its response is given. ``RUN`` takes effect on the
+``BREADY`` or ``RREADY``. A write to a register is performed at the rising
+edge of ``clk`` at which ``AWREADY`` and ``WREADY`` complete its handshake,
+and takes effect before its response is given. ``RUN`` takes effect on the
 ``clk`` cycle in which the write is performed.
 
 8 Where requests meet
@@ -557,7 +572,9 @@ Case                                            Outcome
 First beat of a view without ``cnt_sof``        Taken as pixel 0. ``FRAME_ERR_COUNT`` increments, ``STATUS.FRAME``
                                                 is set. ``li_sof`` marks its result.
 ``cnt_sof`` on a beat of an open view, with     Case b. The view is short, the beat is pixel 0 of the next view
-``RUN`` = 1                                     and waits for the drain, ``cnt_ready`` low for at most 66 slots.
+``RUN`` = 1                                     and waits for the drain, ``cnt_ready`` low for at most 66 slots, or
+                                                132 slots after a ``FLUSH`` that ends a view whose first beat
+                                                still waits for the drain before it.
 ``cnt_sof`` on pixel 0 and again on pixel 1     A view of one pixel with one result. The second beat is pixel 0
                                                 of the next view. ``FRAME_ERR_COUNT`` and ``SHORT_COUNT``
                                                 increment once each.
@@ -620,9 +637,10 @@ yet answered                                    ``clk`` domain in reset. A late 
                                                 low from the second rising edge of ``s_axi_aclk`` after the port
                                                 falls. ``irq`` is low from the third edge after the fall until the
                                                 third edge after the rise. A transaction in progress gets no
-                                                response, and a write in it may
-                                                or may not take effect. The register bank, the calibration and the
-                                                pipeline are unaffected.
+                                                response, and a write in it may or may not take effect. A write
+                                                is in progress from the first ``s_axi_aclk`` edge at which it is
+                                                presented (section 7.6). The register bank, the calibration and
+                                                the pipeline are unaffected.
 Reply after ``s_axi_aresetn`` for a             Discarded.
 transaction from before it
 Both resets together                            Both domains reset. A transaction in progress gets no response.

@@ -216,7 +216,10 @@ register until the short view's drain has finished, which takes at most 65
 slots, and starts in the slot after it. The
 drain of a short view can still read all three line buffers, and the next
 view's row 0 would overwrite one of them. ``cnt_ready`` is low while the beat
-waits.
+waits: at most 66 slots (198 cycles), or 132 slots (396 cycles) after a
+``FLUSH`` that ends a view whose first beat still waits for the drain before
+it. That view of one pixel drains after the earlier view's drain, and the
+next view's first beat waits for both.
 
 With ``RUN`` = 0, beats are accepted only while a view is open, so the open
 view can complete. A beat with ``cnt_sof`` that arrives then ends the view
